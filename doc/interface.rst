@@ -6,7 +6,7 @@ The VSE block has three clock domains and four data interfaces. Scores arrive on
 the configuration ring runs on ``cfg_clk``. This page gives every port, packet format,
 register field and the outcome of every conflict that can be seen from outside. It is
 written so that a testbench can be built from it alone, together with the search rules
-in :doc:`specification`.
+in :doc:`search`.
 
 Ports
 -----
@@ -246,7 +246,7 @@ header, and each following beat is data.
 A 64-bit entry takes two beats, low half first. The entry index advances by one for each
 complete entry. Entries beyond the end of a table, packets for tables 5 to 15, and an
 unfinished 64-bit entry at ``ml_tlast`` are dropped. A packet of one beat (header with
-``ml_tlast``) writes nothing. Record formats are given in :doc:`specification`.
+``ml_tlast``) writes nothing. Record formats are given in :doc:`search`.
 
 ``ml_tready`` is high while no utterance is open, no frame search or result walk is
 running, BIST is not running and ``rst_n`` is not asserted. Once a packet has started it
@@ -355,7 +355,8 @@ new bit 63. A configuration value is therefore shifted in with its bit 63 first.
      - most core cycles any frame's search took since ``rst_n``, saturating at 4,095
    * - 59:56
      - ``frames_bad``
-     - bad score frames since ``am_rst_n``, saturating at 15
+     - bad score frames since ``am_rst_n``, saturating at 15, as of the last good frame
+       handed to the core (the count travels with the frame)
    * - 63:60
      - ``frames_ignored``
      - frames dropped outside an utterance since ``rst_n``, saturating at 15
@@ -367,8 +368,9 @@ Resets
 ------
 
 Each clock domain has its own reset, and any of them can be asserted alone at any time.
-Every reset is released through a two-stage synchronizer in its own domain, and each
-domain tells the other two through a synchronizer that it is in reset.
+Every reset is released through a two-stage synchronizer in its own domain. The core
+learns through a synchronizer when ``am_clk`` or ``cfg_clk`` is in reset, and both of
+them learn when ``clk`` is.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +433,7 @@ Requests that meet
    * - two new words in consecutive cycles
      - each takes its own free slot, the lower-numbered slot going to the earlier word end
    * - a survivor and an entered child on one key
-     - one record, each state taking the lower cost, as in :doc:`specification`
+     - one record, each state taking the lower cost, as in :doc:`search`
    * - a model-load packet and a frame that opens an utterance
      - the packet finishes first, and the frame waits
    * - model load during an utterance

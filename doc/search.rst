@@ -202,8 +202,9 @@ least ``n`` of the items up to and including this one, ``m`` the item's least ``
 ``m < INF`` and ``m <= R + beam``, and also ``m <= R + (beam >> 1)`` once ``w >= 960``.
 It is refused, and ``list_overflow`` is set, when it passes those tests with
 ``w = 1,024``. The record keeps ``n0, n1, n2``, the class and the has-children bit.
-Because ``R >= B(t)``, this test never drops a record that step 1 of the next frame would
-keep, so it only saves list space and cycles.
+Because ``R >= B(t)``, the test with the full beam never drops a record that step 1 of
+the next frame would keep, so it only saves list space and cycles. The tighter test past
+960 records does drop such records, which is its purpose.
 
 **7. Word-end merge.** For a word end (source slot ``s``, word ``v``, cost ``e``,
 pointer ``p``):
