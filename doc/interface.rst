@@ -337,7 +337,7 @@ new bit 63. A configuration value is therefore shifted in with its bit 63 first.
      - the last BIST has finished
    * - 14
      - ``list_overflow``
-     - a record was refused at the 1,024 limit in this utterance
+     - items were dropped beyond the 1,024th of a frame in this utterance
    * - 15
      - ``utterance_open``
      -
