@@ -496,9 +496,13 @@ module vse_frame_ctrl (
   end
 
   // Transition costs, loaded as table 4 and kept through rst_n like the tables
+  // A decoded write: the indexed part-select as a target was read wrongly by the
+  // synthesis front end, which kept only entry 0.
   always_ff @(posedge clk) begin
-    if (trans_we) begin
-      trans_costs[trans_index*8 +: 8] <= trans_data;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (trans_we && trans_index == 3'(entry)) begin
+        trans_costs[entry*8 +: 8] <= trans_data;
+      end
     end
   end
 
