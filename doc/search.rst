@@ -256,7 +256,8 @@ restart cost is chosen (the lowest-numbered on equal costs). When no slot has a 
 restart, a single result word with bit 22 is sent. Otherwise its record chain is walked
 from the pending pointer toward older records. The walk stops at the null pointer, and
 is cut short, with bit 21 on the last result word, when a record's frame number is not
-below the one before or after 512 records. The words are then sent in time order, oldest
+below the one before. That record is not sent. Because the frame numbers fall strictly
+along a walk, it reads at most 511 records and needs no step limit. The words are then sent in time order, oldest
 first. The next utterance opens only after the last word has been accepted.
 
 Status that the model gives

@@ -1,0 +1,544 @@
+// Word-end unit. Each word end takes its language-model score from the word index and from
+// the bigram bucket of its source slot, is matched against the slot predecessors and merged
+// into the next restart of its target slot, one word end a cycle. At frame end we visit the
+// slots that hold a next restart in increasing order, ask vse_traceback for a record for
+// each, and then retire the whole table in one cycle.
+module vse_word_end #(
+  parameter int SLOTS = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                utt_start,
+  input  logic [3:0]          lm_scale,
+  input  logic [7:0]          word_penalty,
+  input  logic                we_valid,
+  output logic                we_ready,
+  input  logic [5:0]          we_slot,
+  input  logic [7:0]          we_word,
+  input  logic [11:0]         we_cost,
+  input  logic [8:0]          we_ptr,
+  input  logic                rec_valid,
+  input  logic [5:0]          rec_slot,
+  input  logic                frame_end,
+  input  logic [11:0]         best,
+  input  logic [11:0]         beam,
+  input  logic [11:0]         frame_num,
+  output logic                frame_end_done,
+  output logic                slot_drop,
+  output logic                restart_drop,
+  output logic [SLOTS-1:0]    pend_valid,
+  output logic [SLOTS*12-1:0] pend_cost,
+  output logic [SLOTS*9-1:0]  pend_ptr,
+  output logic                best_valid,
+  output logic [8:0]          best_ptr,
+  output logic                alloc_req,
+  output logic [7:0]          alloc_word,
+  output logic [11:0]         alloc_frame,
+  output logic [8:0]          alloc_pred,
+  output logic [11:0]         alloc_cost,
+  input  logic                alloc_ack,
+  input  logic                alloc_ok,
+  input  logic [8:0]          alloc_ptr,
+  output logic                bigram_en,
+  output logic [8:0]          bigram_addr,
+  input  logic [63:0]         bigram_rdata,
+  output logic                words_en,
+  output logic [7:0]          words_addr,
+  input  logic [31:0]         words_rdata
+);
+
+  localparam logic [8:0]  NULL_PTR = 9'd511;
+  localparam logic [11:0] INF = 12'd4095;
+
+  // Lowest set bit as a one-hot vector, with a log-depth prefix OR
+  function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < SLOTS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
+  endfunction
+
+  // Slot table
+  logic [SLOTS-1:0]       in_use;
+  logic [SLOTS-1:0]       has_record;
+  logic                   start_mark;
+  logic [SLOTS-1:0][7:0]  pred_word;
+  logic [SLOTS-1:0][8:0]  bigram_base;
+  logic [SLOTS-1:0][6:0]  bucket_mask;
+  logic [SLOTS-1:0][7:0]  backoff;
+  logic [SLOTS-1:0]       next_valid;
+  logic [SLOTS-1:0][11:0] next_cost;
+  logic [SLOTS-1:0][8:0]  next_ptr;
+  logic [SLOTS-1:0][11:0] pend_cost_q;
+  logic [SLOTS-1:0][8:0]  pend_ptr_q;
+
+  assign pend_cost = pend_cost_q;
+  assign pend_ptr = pend_ptr_q;
+
+  // Frame-end control, declared early for the stage enables
+  logic             fe_pending;
+  logic             walking;
+  logic             walk_start;
+  logic             advance;
+  logic             check;
+  logic             finish;
+  logic [SLOTS-1:0] todo;
+  logic [SLOTS-1:0] lowest_todo;
+
+  assign we_ready = ~(fe_pending | walking);
+
+  // Stage 1: memory reads. The source slot's fields are selected as the word end is
+  // taken, so that only the bucket add sits before the bigram address.
+  logic        take;
+  logic [8:0]  source_base;
+  logic [6:0]  source_mask;
+  logic [7:0]  source_backoff;
+  logic        s1_valid;
+  logic [7:0]  s1_word;
+  logic [11:0] s1_cost;
+  logic [8:0]  s1_ptr;
+  logic [8:0]  s1_base;
+  logic [6:0]  s1_mask;
+  logic [7:0]  s1_backoff;
+  logic        s1_start;
+  logic [12:0] penalized;
+
+  assign take = we_valid & we_ready;
+
+  always_comb begin
+    source_base = '0;
+    source_mask = '0;
+    source_backoff = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (we_slot == 6'(i)) begin
+        source_base = source_base | bigram_base[i];
+        source_mask = source_mask | bucket_mask[i];
+        source_backoff = source_backoff | backoff[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= take & ~utt_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      s1_word <= we_word;
+      s1_cost <= we_cost;
+      s1_ptr <= we_ptr;
+      s1_base <= source_base;
+      s1_mask <= source_mask;
+      s1_backoff <= source_backoff;
+      s1_start <= start_mark & (we_slot == 6'd0);
+    end
+  end
+
+  assign words_en = s1_valid;
+  assign words_addr = s1_word;
+  assign bigram_en = s1_valid & ~s1_start;
+  assign bigram_addr = s1_base + {2'b00, s1_word[6:0] & s1_mask};
+  assign penalized = {1'b0, s1_cost} + {5'b0, word_penalty};
+
+  // Stage 2: read in flight
+  logic        s2_valid;
+  logic [7:0]  s2_word;
+  logic [11:0] s2_cost;
+  logic [8:0]  s2_ptr;
+  logic        s2_start;
+  logic [7:0]  s2_backoff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid & ~utt_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_word <= s1_word;
+      s2_cost <= penalized[12] ? INF : penalized[11:0];
+      s2_ptr <= s1_ptr;
+      s2_start <= s1_start;
+      s2_backoff <= s1_backoff;
+    end
+  end
+
+  // Stage 3: language-model score from the capture registers
+  logic        s3_valid;
+  logic [7:0]  s3_word;
+  logic [11:0] s3_cost;
+  logic [8:0]  s3_ptr;
+  logic        s3_start;
+  logic [7:0]  s3_backoff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid & ~utt_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_word <= s2_word;
+      s3_cost <= s2_cost;
+      s3_ptr <= s2_ptr;
+      s3_start <= s2_start;
+      s3_backoff <= s2_backoff;
+    end
+  end
+
+  logic [7:0] unigram;
+  logic       bigram_hit;
+  logic [7:0] bigram_score;
+  logic [8:0] lm_score;
+
+  assign unigram = words_rdata[31:24];
+
+  // The lowest-numbered pair wins, so scan from the top
+  always_comb begin
+    bigram_hit = 1'b0;
+    bigram_score = '0;
+    for (int pair = 3; pair >= 0; pair--) begin
+      if (bigram_rdata[16*pair +: 8] == s3_word && bigram_rdata[16*pair+8 +: 8] != 8'hff) begin
+        bigram_hit = 1'b1;
+        bigram_score = bigram_rdata[16*pair+8 +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    if (s3_start) begin
+      lm_score = {1'b0, unigram};
+    end else if (bigram_hit) begin
+      lm_score = {1'b0, bigram_score};
+    end else begin
+      lm_score = {1'b0, s3_backoff} + {1'b0, unigram};
+    end
+  end
+
+  // Merge-stage registers, used by the bypasses below
+  logic             m_valid;
+  logic             m_alloc;
+  logic             m_drop;
+  logic [SLOTS-1:0] m_target;
+  logic [7:0]       m_word;
+  logic [23:0]      m_entry;
+  logic [11:0]      m_cost;
+  logic [8:0]       m_ptr;
+
+  // Slot match, one stage ahead of its use. The slot that the merge stage allocates in
+  // this cycle is not yet in the table, so a word end of the same word takes it here.
+  logic [SLOTS-1:0] early_match;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      early_match[i] = in_use[i] & (pred_word[i] == s3_word) & ~(start_mark & (i == 0));
+    end
+    if (m_valid & m_alloc & (m_word == s3_word)) begin
+      early_match = early_match | m_target;
+    end
+  end
+
+  // Stage 4: scaled cost and target slot
+  logic             s4_valid;
+  logic [7:0]       s4_word;
+  logic [11:0]      s4_cost;
+  logic [8:0]       s4_ptr;
+  logic [8:0]       s4_lm;
+  logic [23:0]      s4_entry;
+  logic [SLOTS-1:0] s4_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid & ~utt_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      s4_word <= s3_word;
+      s4_cost <= s3_cost;
+      s4_ptr <= s3_ptr;
+      s4_lm <= lm_score;
+      s4_entry <= words_rdata[23:0];
+      s4_match <= early_match;
+    end
+  end
+
+  logic [10:0] lm_term;
+  logic [12:0] total;
+
+  assign lm_term = 11'((13'(s4_lm) * 13'(lm_scale)) >> 2);
+  assign total = {1'b0, s4_cost} + {2'b00, lm_term};
+
+  logic [SLOTS-1:0] match;
+  logic [SLOTS-1:0] allocating;
+  logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0] target;
+  logic             any_match;
+  logic             any_free;
+
+  // Bypass of the merge stage again, one cycle later: its new slot is taken out of the
+  // free set, and a word end of the same word follows it into that slot.
+  always_comb begin
+    allocating = (m_valid & m_alloc) ? m_target : '0;
+    match = s4_match;
+    if (m_valid & m_alloc & (m_word == s4_word)) begin
+      match = match | m_target;
+    end
+    free = ~in_use & ~allocating;
+    any_match = |match;
+    any_free = |free;
+    target = any_match ? match : lowest_one(free);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+    end else begin
+      m_valid <= s4_valid & ~utt_start;
+    end
+  end
+
+  // During the frame-end walk the target register holds the slot being visited
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      m_target <= '0;
+    end else if (advance) begin
+      m_target <= lowest_todo;
+    end else if (s4_valid) begin
+      m_target <= target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      m_alloc <= ~any_match & any_free;
+      m_drop <= ~any_match & ~any_free;
+      m_word <= s4_word;
+      m_entry <= s4_entry;
+      m_cost <= total[12] ? INF : total[11:0];
+      m_ptr <= s4_ptr;
+    end
+  end
+
+  assign slot_drop = m_valid & m_drop;
+
+  // Merge loop: select the target's next restart, compare, write
+  logic [11:0]      held_cost;
+  logic             held_valid;
+  logic             replace;
+  logic [SLOTS-1:0] write;
+
+  for (genvar b = 0; b < 12; b++) begin : g_held_bit
+    logic [SLOTS-1:0] column;
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign column[i] = next_cost[i][b] & m_target[i];
+    end
+    assign held_cost[b] = |column;
+  end
+
+  assign held_valid = |(next_valid & m_target);
+  assign replace = ~held_valid | (held_cost > m_cost);
+  assign write = (m_valid & replace) ? m_target : '0;
+
+  // Slot fields of the visited slot, for the record request
+  logic [7:0] visit_word;
+  logic [8:0] visit_ptr;
+
+  always_comb begin
+    visit_word = '0;
+    visit_ptr = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (m_target[i]) begin
+        visit_word = visit_word | pred_word[i];
+        visit_ptr = visit_ptr | next_ptr[i];
+      end
+    end
+  end
+
+  // Frame-end walk
+  logic             visiting;
+  logic [12:0]      limit;
+  logic [11:0]      relative;
+  logic             keep;
+  logic             req_q;
+  logic [SLOTS-1:0] alloc_slot;
+  logic [11:0]      alloc_w;
+  logic             granted;
+  logic [11:0]      best_cost;
+
+  // A word-end cost is never below the frame's best, so w - best <= beam is tested as
+  // w <= best + beam, which keeps the subtraction off the enable path.
+  assign visiting = |m_target;
+  assign limit = {1'b0, best} + {1'b0, beam};
+  assign relative = held_cost - best;
+  assign keep = {1'b0, held_cost} <= limit;
+  assign walk_start = fe_pending & ~(s1_valid | s2_valid | s3_valid | s4_valid | m_valid);
+  assign check = walking & visiting & (~req_q | alloc_ack);
+  assign advance = walking & (~visiting | check);
+  assign finish = walking & ~visiting & ~(|todo) & ~req_q;
+  assign lowest_todo = lowest_one(todo);
+  assign granted = req_q & alloc_ack & alloc_ok;
+  assign restart_drop = req_q & alloc_ack & ~alloc_ok;
+  assign alloc_req = req_q;
+  assign alloc_frame = frame_num;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_pending <= 1'b0;
+      walking <= 1'b0;
+      req_q <= 1'b0;
+      todo <= '0;
+      frame_end_done <= 1'b0;
+    end else if (utt_start) begin
+      fe_pending <= 1'b0;
+      walking <= 1'b0;
+      req_q <= 1'b0;
+      todo <= '0;
+      frame_end_done <= 1'b0;
+    end else begin
+      frame_end_done <= finish;
+      if (frame_end) begin
+        fe_pending <= 1'b1;
+      end else if (walk_start) begin
+        fe_pending <= 1'b0;
+      end
+      if (walk_start) begin
+        walking <= 1'b1;
+      end else if (finish) begin
+        walking <= 1'b0;
+      end
+      if (walk_start) begin
+        todo <= next_valid;
+      end else if (advance) begin
+        todo <= todo & ~lowest_todo;
+      end
+      if (check & keep) begin
+        req_q <= 1'b1;
+      end else if (alloc_ack) begin
+        req_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check & keep) begin
+      alloc_word <= visit_word;
+      alloc_pred <= visit_ptr;
+      alloc_cost <= relative;
+      alloc_w <= held_cost;
+      alloc_slot <= m_target;
+    end
+  end
+
+  // Best pending restart, kept while the walk fills the slots in increasing order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+    end else if (utt_start) begin
+      best_valid <= 1'b1;
+    end else if (walk_start) begin
+      best_valid <= 1'b0;
+    end else if (granted) begin
+      best_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (utt_start) begin
+      best_cost <= '0;
+      best_ptr <= NULL_PTR;
+    end else if (granted & (~best_valid | (alloc_w < best_cost))) begin
+      best_cost <= alloc_w;
+      best_ptr <= alloc_ptr;
+    end
+  end
+
+  // Slot state bits
+  logic [SLOTS-1:0] claim;
+  logic [SLOTS-1:0] recorded;
+  logic [SLOTS-1:0] restart;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      claim[i] = m_valid & m_alloc & m_target[i];
+      recorded[i] = rec_valid & (rec_slot == 6'(i));
+      restart[i] = granted & alloc_slot[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_use <= '0;
+      has_record <= '0;
+      next_valid <= '0;
+      pend_valid <= '0;
+      start_mark <= 1'b0;
+    end else if (utt_start) begin
+      in_use <= SLOTS'(1);
+      has_record <= '0;
+      next_valid <= '0;
+      pend_valid <= SLOTS'(1);
+      start_mark <= 1'b1;
+    end else if (finish) begin
+      in_use <= pend_valid | has_record;
+      has_record <= '0;
+      next_valid <= '0;
+      start_mark <= start_mark & (pend_valid[0] | has_record[0]);
+    end else begin
+      in_use <= in_use | claim;
+      has_record <= has_record | recorded;
+      next_valid <= next_valid | write;
+      if (walk_start) begin
+        pend_valid <= '0;
+      end else begin
+        pend_valid <= pend_valid | restart;
+      end
+    end
+  end
+
+  // Slot data, each field behind its own enable
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (claim[i]) begin
+        pred_word[i] <= m_word;
+        bigram_base[i] <= m_entry[8:0];
+        bucket_mask[i] <= m_entry[15:9];
+        backoff[i] <= m_entry[23:16];
+      end
+      if (write[i]) begin
+        next_cost[i] <= m_cost;
+        next_ptr[i] <= m_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (utt_start) begin
+        if (i == 0) begin
+          pend_cost_q[i] <= '0;
+          pend_ptr_q[i] <= NULL_PTR;
+        end
+      end else if (restart[i]) begin
+        pend_cost_q[i] <= alloc_w;
+        pend_ptr_q[i] <= alloc_ptr;
+      end
+    end
+  end
+
+endmodule
