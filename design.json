@@ -42,7 +42,7 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vse.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vse_func.sdc"]},
   "goal": {"figure": "bench_worst_frame_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["low-power speech recognition platform article, section 3.2"]}
 }

@@ -1,0 +1,106 @@
+# vse: synthesis and the physical flow, one target a stage. Each stage keeps
+# a hash of its inputs and of the previous stage's hash, and runs again when
+# that hash changes, whatever the dates of its input files.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+ROOT := $(abspath .)
+BUILD := build
+STAMPS := $(BUILD)/stamps
+NUM_CORES := 8
+export NUM_CORES
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD)/flow
+RESULTS := $(BUILD)/flow/results/ihp-sg13g2/vse/base
+
+SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
+FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
+  flow/core_size.tcl flow/floorplan.tcl flow/clock_root.tcl flow/tracks.tcl flow/layers.tcl \
+  flow/rows.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl
+PLACE_INPUTS := flow/config.mk flow/stitch.tcl flow/check_place.tcl
+CTS_INPUTS := flow/config.mk flow/cts_rules.tcl flow/cts.tcl constraints/vse_func.sdc
+ROUTE_INPUTS := flow/config.mk
+FINAL_INPUTS := flow/config.mk
+
+.PHONY: all synth floorplan place cts route final views early clean FORCE
+all: place
+
+# Input hash of a stage: $(1) stage, $(2) input files, $(3) previous stage
+define stage_hash
+$(STAMPS)/$(1).hash: FORCE $(if $(3),$(STAMPS)/$(3).hash)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); $(if $(3),cat $(STAMPS)/$(3).hash;) echo "$(1) $(NUM_CORES)"; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+$(eval $(call stage_hash,synth,$(SYNTH_INPUTS),))
+$(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),synth))
+$(eval $(call stage_hash,place,$(PLACE_INPUTS),floorplan))
+$(eval $(call stage_hash,cts,$(CTS_INPUTS),place))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),cts))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),route))
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	@test -n "$(RTL)" || { echo "synth: no RTL"; exit 1; }
+	mkdir -p $(BUILD)/synth
+	SYNTH_OUT=$(BUILD)/synth SYNTH_RTL="$(RTL)" TMPDIR=/tmp \
+	  yosys -q -l $(BUILD)/synth/yosys.log -c synth/vse.tcl
+	cat $(BUILD)/synth/summary.txt
+	touch $@
+
+# Floorplan: netlist into the database, core, macros, pins, scan flops, grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
+	cp $(BUILD)/synth/vse.v $(RESULTS)/1_2_yosys.v
+	cp constraints/vse_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+# Placement: global placement, scan stitching, sizing, detailed placement.
+# The pins are fixed by the floorplan, so the flow's pin step is a copy.
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Clock tree
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+	touch $@
+
+# Routing
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, GDS and reports
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-final
+	touch $@
+
+# Hand-off views from the final database
+views: final
+	$(ORFS) do-generate_abstract
+
+# The signoff command's early checks on the placed database
+early: place
+	signoff run signoff/vse.toml --early $(RESULTS)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(STAMPS)

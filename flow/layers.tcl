@@ -1,0 +1,3 @@
+# Signals on Metal2 to Metal5; Metal1 only for pin access, TopMetal1 for the grid
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3

@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells_without_macros
+place-1a,2026-12-20,uncommitted,3_4 sizing (detailed placement failed),-11.725,-5921.0,,30.3% of tiles (placer estimate),,2729910,59,53855
+place-1b,2026-12-20,uncommitted,3_4 sizing (detailed placement failed),,,,30.5% of tiles (placer estimate),,,,
+place-1c,2026-12-20,uncommitted,3_5 detailed placement (constraint gate failed),,,,30.3% of tiles (placer estimate),,2731586,59,
+place-1d,2026-12-20,uncommitted,3_5 detailed placement,-12.233,-5999.5,-0.572,30.3% of tiles (placer estimate),,2731586,59,53269
+place-2,2026-12-20,uncommitted,3_5 detailed placement,-6.704,-4044.0,-0.564,30.8% of tiles (placer estimate),,2725003,59,52167
+place-3,2026-12-20,uncommitted,3_5 detailed placement,-6.685,-878.0,-0.585,30.2% of tiles (placer estimate),,2758167,58,54189
+place-4,2026-12-20,uncommitted,3_5 detailed placement,-7.281,-1163.5,-0.619,29.8% of tiles (placer estimate),,2808584,57,57967
