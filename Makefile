@@ -104,3 +104,47 @@ early: place
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(STAMPS)
+
+# The project's own checks, for what the signoff command does not measure
+.PHONY: test bench model cases check-reset check-sram check-scan check-gating check-clock \
+  check-power check-utilization signoff
+model:
+	python3 -m unittest model.test_model
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/vse.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+check-reset: synth
+	scripts/reset_x_check.sh
+	scripts/reset_x_check.sh $(RESULTS)/6_final.odb
+
+check-sram:
+	python3 scripts/sram_enable_check.py
+	python3 scripts/sram_enable_check.py --odb $(RESULTS)/6_final.odb
+
+check-scan:
+	scripts/scan_shift_check.sh $(RESULTS)/6_final.odb
+
+check-gating: synth
+	python3 scripts/clock_gating_share.py $(BUILD)/synth/vse.v
+
+check-clock:
+	ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/clock_insertion.tcl
+
+check-power:
+	python3 scripts/power_ratios.py --odb $(RESULTS)/6_final.odb
+
+check-utilization: place
+	ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/utilization.tcl
+
+# Every level from a clean checkout to GDS, the signoff command and our checks
+signoff: final
+	signoff run signoff/vse.toml
+	$(MAKE) check-reset check-sram check-scan check-gating check-clock check-power check-utilization
+
+# The command that CI runs
+test:
+	bash .ci/run

@@ -2,6 +2,7 @@
 
 import pathlib
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -336,8 +337,10 @@ class FrameEnd(unittest.TestCase):
         search.slots[2] = Slot(in_use=True, word=8, next=Restart(501, 45))
         search.slots[3] = Slot(in_use=True, word=9, pending=Restart(300, 46))
         search.slots[4] = Slot(in_use=True, word=10, pending=Restart(300, 47))
-        search.frame_end([Record(4, 1, 47, (1, 1, 1), 0, 1)], 100, 400, FrameReport(frame=0))
+        report = FrameReport(frame=0)
+        search.frame_end([Record(4, 1, 47, (1, 1, 1), 0, 1)], 100, 400, report)
         slots = search.slots
+        self.assertEqual(report.restart_slots, [1])
         self.assertEqual(slots[1].pending, Restart(500, 0))
         self.assertEqual(search.trace[0], Trace(word=7, frame=12, pred=44, cost=400))
         self.assertIsNone(slots[2].pending)
@@ -471,6 +474,29 @@ class ModelLoad(unittest.TestCase):
         config = Config.from_ring(0x1_0153_4190)
         self.assertEqual((config.beam, config.lm_scale, config.word_penalty, config.bist_run), (400, 4, 0x53, 1))
         self.assertEqual(Config(beam=400, lm_scale=4, word_penalty=0x53, bist_run=1).ring(), 0x1534190)
+
+
+class Updates(unittest.TestCase):
+    def test_taken_from_the_next_frame(self):
+        # Node 3 ends word 6 in frame 2, the last one. An update that raises the penalty past the
+        # beam leaves no hypothesis, but only when it was written before frame 2.
+        from gen_cases import Case, emit, packet, table_stream
+        tables = small_tables()
+        beats = []
+        for table, wide in ((TABLE_MODEL, False), (TABLE_TREE, True), (TABLE_WORDS, False), (TABLE_TRANS, False)):
+            beats += packet(table, 0, tables.images[table][:8], wide)
+        scores = scores_with({30: 0, 31: 0, 32: 0})
+        frames = [scores] * 3
+        quiet, loud = Config(beam=400, lm_scale=0), Config(beam=100, lm_scale=0, word_penalty=200)
+        with tempfile.TemporaryDirectory() as folder:
+            _, results, _ = emit(Case("update", quiet, [frames]), beats, pathlib.Path(folder))
+            _, updated, _ = emit(Case("update", quiet, [frames], {2: loud}), beats, pathlib.Path(folder))
+            _, earlier, _ = emit(Case("update", quiet, [frames], {1: loud}), beats, pathlib.Path(folder))
+            text = (pathlib.Path(folder) / "update" / "config.hex").read_text().split()
+        self.assertEqual(results, updated)
+        self.assertEqual(results, [6 | (2 << 8) | RESULT_LAST])
+        self.assertEqual(earlier, [RESULT_EMPTY | RESULT_LAST])
+        self.assertEqual(text[-1], f"{(1 << 48) | loud.ring():016x}")
 
 
 class GeneratedTree(unittest.TestCase):

@@ -270,6 +270,7 @@ class FrameReport:
     best: int = 0
     slots_in_use: int = 0
     restarts: int = 0
+    restart_slots: list = field(default_factory=list)
     restarts_dropped: int = 0
     records_freed: int = 0
     records_live: int = 0
@@ -526,6 +527,8 @@ class Search:
             slot.pending = Restart(slot.next.cost, free)
             roots.add(free)
             report.restarts += 1
+
+        report.restart_slots = [index for index, slot in enumerate(self.slots) if slot.pending is not None]
 
         # 8.3 slots
         with_records = {record.slot for record in next_stream}

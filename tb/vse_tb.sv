@@ -9,6 +9,7 @@ module vse_tb;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_UTTERANCES = 256;
+  localparam int MAX_UPDATES = 16;
 
   // Mean frame interval of full_load. partial_load starts its frames at this interval,
   // and full_load fails when its own measurement is more than 5% away from it.
@@ -29,6 +30,12 @@ module vse_tb;
   localparam int BIST_MIN_CYCLES = 4000;
   localparam int IDLE_LIMIT = 60000;
   localparam int IDLE_RUN_CYCLES = 24000;
+  // A configuration update of the case is written while its frame is searched. The
+  // frames before it get UPDATE_GAP cycles to finish, more than two frames' searches,
+  // and the update follows the frame's last beat by UPDATE_DELAY cycles, well after
+  // the frame has started.
+  localparam int UPDATE_GAP = 6000;
+  localparam int UPDATE_DELAY = 100;
   localparam int MAX_PRINTED = 40;
   localparam int MAX_FAILURES = 200;
   localparam real SKEW = 1.0;
@@ -176,7 +183,7 @@ module vse_tb;
   logic [35:0] frame_line [MAX_FRAMES * 256];
   logic [35:0] word_line [MAX_WORDS];
   logic [67:0] status_line [MAX_UTTERANCES];
-  logic [67:0] config_line [1];
+  logic [67:0] config_line [MAX_UPDATES + 2];
   logic [35:0] count_line [4];
 
   int table_beats = 0;
@@ -184,6 +191,9 @@ module vse_tb;
   int utterances = 0;
   int words = 0;
   logic [63:0] case_config = RESET_CONFIG;
+  int updates = 0;
+  int update_frame [MAX_UPDATES];
+  logic [63:0] update_value [MAX_UPDATES];
 
   // utterance layout of the case
   int utt_first [MAX_UTTERANCES];
@@ -408,7 +418,8 @@ module vse_tb;
       word_line[i] = 36'h8_0000_0000;
     for (int i = 0; i < MAX_UTTERANCES; i++)
       status_line[i] = {4'h8, 64'h0};
-    config_line[0] = {4'h8, 64'h0};
+    for (int i = 0; i < MAX_UPDATES + 2; i++)
+      config_line[i] = {4'h8, 64'h0};
 
     $readmemh({dir, "counts.hex"}, count_line);
     if (count_line[3][35])
@@ -439,6 +450,19 @@ module vse_tb;
     if (config_line[0][67])
       abort_run($sformatf("%sconfig.hex is empty", dir));
     case_config = config_line[0][63:0];
+
+    // Each further line is an update: the frame in bits 63:48, the ring value below.
+    updates = 0;
+    while (updates < MAX_UPDATES && !config_line[updates + 1][67]) begin
+      update_frame[updates] = int'(config_line[updates + 1][63:48]);
+      update_value[updates] = {39'd0, config_line[updates + 1][24:0]};
+      if (config_line[updates + 1][47:24] != 0 || update_frame[updates] >= frames
+          || (updates > 0 && update_frame[updates] <= update_frame[updates - 1]))
+        abort_run($sformatf("%sconfig.hex: update %0d is not a configuration for a later frame", dir, updates));
+      updates++;
+    end
+    if (!config_line[MAX_UPDATES + 1][67])
+      abort_run($sformatf("%sconfig.hex has more updates than the bench can hold", dir));
 
     // packets of the table stream
     packets = 0;
@@ -489,6 +513,11 @@ module vse_tb;
       end
     end
     trailing_first = first;
+    for (int i = 0; i < updates; i++) begin
+      if (frame_ignored[update_frame[i]] || update_frame[i] >= first)
+        abort_run($sformatf("%sconfig.hex: update %0d falls on frame %0d, outside an utterance", dir, i,
+                            update_frame[i]));
+    end
     if (closed != utterances)
       abort_run($sformatf("%sframes.hex closes %0d utterances, counts.hex says %0d", dir, closed, utterances));
 
@@ -513,6 +542,8 @@ module vse_tb;
 
     note($sformatf("case %s: %0d table beats in %0d packets, %0d frames, %0d utterances, %0d words, configuration %h",
                    name, table_beats, packets, frames, utterances, words, case_config));
+    if (updates > 0)
+      note($sformatf("case %s: %0d configuration updates during frames", name, updates));
   endtask
 
   // result words
@@ -959,7 +990,7 @@ module vse_tb;
       if (play_request) begin
         if (play_op == PLAY) begin
           expect_from(play_utt);
-          push_frames(utt_first[play_utt], utt_last[play_utt]);
+          play_frames(play_utt);
         end
         wait_utterance(play_utt);
         check_utterance_status(play_utt, utt_mode[play_utt] == EXACT ? MODEL_FIELDS : field_mask(FRAME_COUNT));
@@ -967,6 +998,42 @@ module vse_tb;
       end
     end
   end
+
+  // Sends an utterance's frames with the case's updates in between. An update's frame
+  // is sent alone once the frames before it are done, and the update is written while
+  // that frame is searched, so the search takes it from the next frame on.
+  task automatic play_frames(input int utterance);
+    logic [63:0] seen;
+    int next;
+    next = utt_first[utterance];
+    for (int i = 0; i < updates; i++) begin
+      if (update_frame[i] >= next && update_frame[i] <= utt_last[utterance]) begin
+        if (update_frame[i] > next)
+          push_frames(next, update_frame[i] - 1);
+        wait_sent();
+        phase = $sformatf("update %0d before frame %0d", i, update_frame[i]);
+        ring(RING_SHIFT, update_value[i], seen);
+        clk_wait(UPDATE_GAP);
+        push_frames(update_frame[i], update_frame[i]);
+        wait_sent();
+        clk_wait(UPDATE_DELAY);
+        phase = $sformatf("update %0d in frame %0d", i, update_frame[i]);
+        ring(RING_UPDATE, update_value[i], seen);
+        config_value = update_value[i];
+        next = update_frame[i] + 1;
+      end
+    end
+    if (next <= utt_last[utterance])
+      push_frames(next, utt_last[utterance]);
+  endtask
+
+  function automatic bit has_update(input int utterance);
+    for (int i = 0; i < updates; i++) begin
+      if (update_frame[i] >= utt_first[utterance] && update_frame[i] <= utt_last[utterance])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic utterance_call(input int op, input int utterance);
     play_op = op;
@@ -1037,6 +1104,8 @@ module vse_tb;
       abort_run($sformatf("unknown test %s", test_name));
     case_name = case_of(test_name);
     load_case(case_name);
+    need(updates == 0 || test_name inside {"utterances", "limits", "long"},
+         "configuration updates are only sent by the runs that play every utterance in turn");
     fork
       begin
         int limit_us;
@@ -1140,6 +1209,7 @@ module vse_tb;
           end
         end
         need(stall >= 0, "no utterance is followed by one of two or more frames");
+        need(!has_update(stall) && !has_update(stall + 1), "a configuration update around the held results");
         hold_after = utt_words[stall] > 2 ? 2 : utt_words[stall] - 1;
         note($sformatf("results of utterance %0d are held after %0d words", stall, hold_after));
       end
