@@ -125,7 +125,7 @@ Traceback pointer 511 is the null pointer, so records 0 to 510 can be used.
 Slots
 -----
 
-A tree-copy slot ``s`` (``SLOTS`` of them, 32 in this design) holds:
+A tree-copy slot ``s`` (``SLOTS`` of them, 24 in this design) holds:
 
 * its predecessor word, or the start mark for the copy that opens the utterance;
 * that word's bigram base, bucket mask and back-off weight;

@@ -64,8 +64,9 @@ Operation
 The active HMMs of a frame form one stream of at most 1,024 records, sorted by the key
 (slot, node). Even positions of the stream sit in lane 0's list and odd positions in lane
 1's, so neither list ever holds more than 512 records, whatever the node numbers. A slot
-is one tree copy, conditioned on the word that preceded it. ``SLOTS`` sets their number,
-32 in this design. Any value from 24 to 40 is accepted after trial synthesis.
+is one tree copy, conditioned on the word that preceded it. ``SLOTS`` sets their number.
+The plan allowed 24 to 40, and the first synthesis put every setting above the cell
+estimate, so the design uses 24, the nearest to it (``runs/synthesis-slots.rst``).
 
 A frame runs like this:
 
@@ -211,7 +212,7 @@ for each item, and walks sibling chains at one node a cycle with the tree record
 extra links, so it keeps ahead of the lanes. The entries are merged in key order as the
 stream is read, and the active-list manager never waits for a smaller key.
 
-.. list-table:: Worst-case frame, 1,024 items, ``SLOTS`` = 32
+.. list-table:: Worst-case frame, 1,024 items, ``SLOTS`` = 24
    :header-rows: 1
    :widths: 28 12 60
 
@@ -235,29 +236,30 @@ stream is read, and the active-list manager never waits for a smaller key.
      - 1
      - every unmarked traceback record is freed
    * - slot work
-     - 32
+     - 24
      - one slot a cycle
    * - traceback allocation
-     - 96
+     - 72
      - at most one restart a slot, three cycles each for the lowest-free search, the write
        and the acknowledge
    * - hand-over
      - 2
      - ``frame_end_done``, new base, list swap
    * - **total**
-     - **1,695**
+     - **1,663**
      -
    * - limit
      - 2,499
      -
    * - margin
-     - 804
+     - 836
      -
 
-The traceback mark pass does not appear in the sum. It starts with the frame, reads each
-traceback record at most once, so at most 511 reads, and even with one cycle for each of
-the 512 possible roots it ends within about 1,030 cycles, well before the 1,564 cycles of
-the search. The frame end waits for it, which matters only in short frames. At 40 slots the
+The traceback mark pass does not appear in the sum. It starts with the frame and reads
+each traceback record at most once, so at most 511 reads of three cycles each. With all
+511 records live in one chain it takes 1,536 cycles (measured in the unit's own
+testbench), about as long as the search of a worst-case frame. The frame end waits for
+it. At 40 slots the
 slot work and allocation take 160 cycles and the total is 1,727.
 
 The margin covers stalls that the RTL may add, mainly short word-end back-pressure and

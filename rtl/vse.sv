@@ -1,6 +1,6 @@
 // VSE search engine, top level
 module vse #(
-  parameter int SLOTS = 32
+  parameter int SLOTS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
