@@ -9,7 +9,7 @@ come from that review. Rows R14 to R19 come from the same kind of review of the 
 changes, when the search rules and the microarchitecture were settled.
 
 The last column names the testbench run (``+test=``) or flow run that covers each row.
-Nothing has been run yet, so every row is marked planned.
+The last column says whether the test or run has passed, failed, or is still planned. Bench runs refer to the twelve runs of ``tb/vse_tb.sv`` on the RTL, which all pass.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ Nothing has been run yet, so every row is marked planned.
      - high
      - Each slot has a pending restart, injected in this frame, and a next restart,
        merged in this frame. The frame end turns next into pending.
-     - ``utterances`` (the same word ending in consecutive frames), planned
+     - ``utterances`` (the same word ending in consecutive frames), passes
    * - R2
      - With lanes owning node parities, a frame of 544 even and 480 odd records overflows
        lane 0's 512-entry list, and key order made one lane wait about 900 cycles for the
@@ -38,7 +38,7 @@ Nothing has been run yet, so every row is marked planned.
        its own list. From 960 records the beam is halved for the rest of the frame, and
        records past 1,024 are refused with a sticky flag. The tree-bank sharing that came
        with this fix was later replaced (R15).
-     - ``full_load`` (uneven parity split), ``limits`` (list overflow), planned
+     - ``full_load`` (uneven parity split), ``limits`` (list overflow), both pass
    * - R3
      - A 512-entry traceback ring wraps inside one command. At 4 to 8 restarts a frame, a
        2 s utterance writes 800 records, and the final walk reads overwritten records,
@@ -47,7 +47,7 @@ Nothing has been run yet, so every row is marked planned.
      - Records come from a free list and are reclaimed by a mark pass from the lists and
        slots. Each record carries its frame number, and the walk stops when the number
        fails to decrease or after 512 steps, with a truncation bit.
-     - ``long`` (over 200 frames, records run out), planned
+     - ``long`` (over 200 frames, records run out), passes
    * - R4
      - One traceback pointer serves three states, so "turn lights on" can come out as "dim
        lights on" when two restarts a few frames apart meet in one HMM.
@@ -55,14 +55,14 @@ Nothing has been run yet, so every row is marked planned.
      - One pointer per HMM by a fixed rule. The item takes the entry's pointer only when
        the entry wins state 0 and state 0 is the cheapest, and the reference model makes
        the same approximation.
-     - ``utterances`` (two restarts of one copy four frames apart), planned
+     - ``utterances`` (two restarts of one copy four frames apart), passes
    * - R5
      - Two new words ending in consecutive cycles both see slot 9 as free, and the second
        overwrites the first's copy without counting a drop.
      - medium
      - The slot match stage's bypass covers an allocation of any slot in the cycle before.
      - ``utterances`` (back-to-back word ends of two new words) and the ``signoff``
-       mutants check, planned
+       mutants check, bench run passes; the mutants check misses its bar (``signoff/pending``)
    * - R6
      - A reset of one domain alone desynchronizes the toggle crossings. After ``am_rst_n``
        alone, the loader overwrites the half the lanes still read, or the core sees a
@@ -72,7 +72,7 @@ Nothing has been run yet, so every row is marked planned.
        toggle while its sender is in reset, and ``am_tready`` stays low until both sides
        restart with both halves free.
      - ``reset_core``, ``reset_am``, ``reset_cfg`` (each in mid-traffic, with an access in
-       the first cycle after release), planned
+       the first cycle after release), pass
    * - R7
      - ``*_BIST_EN`` switches the score buffers' port A clock between two asynchronous
        clocks while a frame loads. A runt pulse can corrupt a word, and the search resumes
@@ -81,7 +81,7 @@ Nothing has been run yet, so every row is marked planned.
      - A BIST request and acknowledge cross into ``am_clk``. The loader finishes or drops
        its frame and holds ``am_tready`` low before ``*_BIST_EN`` rises, and both sides
        clear their frame state.
-     - ``bist`` (started while a frame is loading, then a clean utterance), planned
+     - ``bist`` (started while a frame is loading, then a clean utterance), passes
    * - R8
      - In ``bist`` the macros' read arcs start only at the functional clock pins, so reads
        launched by ``*_BIST_CLK`` on another branch are not timed, and ``A_DOUT`` compared
@@ -90,14 +90,14 @@ Nothing has been run yet, so every row is marked planned.
      - Each ``*_BIST_CLK`` shares its macro's functional clock net, with the unit's gate
        held open. Score buffers are written through port A and read through port B, and
        ``A_DOUT`` is left open.
-     - ``signoff`` timing in the ``bist`` mode and the crossings check, planned
+     - ``signoff`` timing in the ``bist`` mode and the crossings check, planned (needs a routed database)
    * - R9
      - In scan shift, a 0 shifted into the second stage of the ``rst_n`` synchronizer
        resets every ``clk`` flop mid-shift, so the chains cannot be flushed.
      - medium
      - In ``test_mode`` each reset comes from its pin through a multiplexer after the
        synchronizer, and no chain ends on a synchronizer's first stage.
-     - scan shift simulation through every chain on the final netlist, planned
+     - scan shift simulation through every chain, passes on the placed netlist; final netlist planned
    * - R10
      - Silence frames back to back at the stream rate arrive every 301 cycles, 6.6 times
        as often as worst-case frames, so partial load is at least 41% of full load from
@@ -105,14 +105,14 @@ Nothing has been run yet, so every row is marked planned.
      - high
      - ``partial_load`` starts frames at the mean interval of ``full_load``, so the runs
        differ in work per frame and not in frame rate.
-     - the three power figures on the final netlist with extracted parasitics, planned
+     - the three power figures, an estimate on the placed netlist passes (idle 3.7%, partial 9.2% of full load); final netlist planned
    * - R11
      - With the slow Liberty the gate and leaf levels of the clock tree take 1.35 ns, and
        the derated insertion delay reaches 3.01 ns against the cap of 3.0 ns.
      - medium
      - The trunk runs on Metal4 and Metal5 with a double-width rule and an
        ``sg13g2_buf_16`` about every millimetre, for about 2.6 ns derated.
-     - insertion and skew script after clock tree synthesis, planned
+     - insertion and skew script after clock tree synthesis, fails on a stock tree (6.1 ns, 0.85 ns); the block's own tree is being built
    * - R12
      - The hub left between the spine and the score column was 0.12 mm², too small for the
        slot table's 0.12 to 0.15 mm² of flops, and the overflow would block the only
@@ -120,7 +120,7 @@ Nothing has been run yet, so every row is marked planned.
      - medium
      - The word index moves to the east end of the lane 1 channel, the slot table gets a
        fence in the hub, and the outline is sized from the first synthesis.
-     - floorplan check in CI, planned
+     - floorplan check in CI, passes
    * - R13
      - The turned score buffers' Metal4 supply stripes run parallel to the Metal5 straps,
        so no via forms and their supplies do not reach the grid. The word index, turned by
@@ -128,7 +128,7 @@ Nothing has been run yet, so every row is marked planned.
      - medium
      - TopMetal1 straps over every turned macro, joined to its Metal4 stripes by stacked
        vias.
-     - CI's unconnected-supply check, planned
+     - CI's unconnected-supply check, passes
    * - R14
      - Entries were written to the next stream without being scored, so every word start
        skipped one frame of scores. A word that ended in frame t first took scores in
@@ -137,7 +137,7 @@ Nothing has been run yet, so every row is marked planned.
      - Entries are made as the current stream is read and scored in the same frame. The
        restart of a word that ended in frame t is scored with frame t+1's scores
        (:doc:`search`, step 2).
-     - ``utterances`` (words against the reference model), planned
+     - ``utterances`` (words against the reference model), passes
    * - R15
      - The expander had one cycle in each three-cycle round of the tree banks and learned
        a child's next sibling only from that child's read, so it entered one child every
@@ -146,7 +146,7 @@ Nothing has been run yet, so every row is marked planned.
      - high
      - The expander makes every tree read, one a cycle, and walks sibling chains with the
        tree record's two extra links (the sibling after next and the second child).
-     - ``full_load`` (``worst_frame_cycles`` below 2,500), planned
+     - ``full_load`` (``worst_frame_cycles`` below 2,500), passes
    * - R16
      - The traceback mark pass was not in the frame budget. With 511 live records it adds
        at least 511 reads after the search, and a worst-case frame of the plan's 2,000
@@ -154,7 +154,7 @@ Nothing has been run yet, so every row is marked planned.
      - high
      - The pass runs during the next frame's search, its result is applied at that
        frame's end, and the frame end waits for it.
-     - ``full_load`` (frame cycles) and ``long`` (a full traceback memory), planned
+     - ``full_load`` (frame cycles) and ``long`` (a full traceback memory), both pass
    * - R17
      - While the receiver held ``word_ready`` low, the next utterance could open and free
        traceback records that the result walk still needed for the words not yet sent, so
@@ -163,7 +163,7 @@ Nothing has been run yet, so every row is marked planned.
      - The next utterance opens only after every result word of the last one has been
        accepted. The opening frame waits in the score buffer and back-pressures the stream.
      - ``utterances`` (``word_ready`` held low while the next utterance's frames arrive),
-       planned
+       passes
    * - R18
      - At the start of an ``am_rst_n`` reset, the loader's frame-ready toggle flop falls
        from 1 to 0, and the core could see that edge before the in-reset level and search
@@ -172,14 +172,14 @@ Nothing has been run yet, so every row is marked planned.
      - high
      - Each synchronized toggle lags its sender's in-reset level by one receiver cycle,
        and ``clk``'s in-reset level also crosses into ``cfg_clk``.
-     - ``reset_am``, ``reset_core`` and the crossings check, planned
+     - ``reset_am``, ``reset_core`` pass; the crossings check is planned
    * - R19
      - After a reset in mid-frame, the rest of the interrupted frame, up to its
        ``am_tlast``, was counted as a new frame and searched with its ``am_tuser`` flags.
      - medium
      - A frame is good only when ``am_tlast`` is on its 256th beat. Any other frame is
        discarded up to its ``am_tlast`` and counted in ``frames_bad``.
-     - ``reset_am``, ``reset_core``, planned
+     - ``reset_am``, ``reset_core``, pass
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40
