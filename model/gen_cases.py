@@ -10,7 +10,7 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from vse_model import (LIST_LIMIT, TABLE_BIGRAM, TABLE_MODEL, TABLE_TRANS, TABLE_TREE,
+from vse_model import (LIST_LIMIT, SLOTS, TABLE_BIGRAM, TABLE_MODEL, TABLE_TRANS, TABLE_TREE,
                        TABLE_WORDS, Config, Search, Tables)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -117,9 +117,9 @@ LANGUAGE_CHECKS = [
 MARGIN_SLOT = 5
 MARGIN_SEED = 3
 
-# The same kind of check as the wide one, after the word that holds slot 27 at the end of a
-# flood, so that its word ends come from a slot numbered 16 or more
-HIGH_SLOT_CHECK = ("one", "move", "nine", "high")
+# The same kind of check as the wide one, after the word that holds slot 23 (binary 10111) at
+# the end of a flood, so that its word ends come from a slot with bit 4 set
+HIGH_SLOT_CHECK = ("for", "move", "nine", "high")
 
 # Two opening words scored alike, with equal unigram and equal bigram to the word after them.
 # The two word ends of that word meet in one slot at equal cost, and the earlier one must stay.
@@ -127,12 +127,16 @@ HIGH_SLOT_CHECK = ("one", "move", "nine", "high")
 TIE_CHECK = ("skip", "stop", "song")
 
 # The limits case: a configuration written during the search of one noisy frame, the slot whose
-# word alone ends after the second flood and the word spoken after it, and the names that end
-# the searches down the long name
+# word alone ends after the second flood and the word spoken after it, the slot of the high-slot
+# check, and the names that end the searches down the long name. A slot that is the lowest with
+# a pending restart is where the expander starts its scan. Slot 15 (binary 01111) is the highest
+# with bit 3 set and slot 23 (10111) the highest with bit 4 set, so that the two together put
+# every bit of that start slot to 1, and a bit lost there moves the scan to a slot below.
 UPDATE_AT = 5
 UPDATED_CONFIG = Config(beam=116, lm_scale=12, word_penalty=10)
-LATE_SLOT = 27
+LATE_SLOT = 15
 LATE_THEN = "up"
+HIGH_SLOT = 23
 DEEP_TARGETS = [branch_name(depth) for depth in range(2, NAME_BRANCHES + 1)] + [middle_name(MIDDLE_DEPTH)]
 
 # Left-context letter pairs tie to triphones, and the transition class follows the centre letter
@@ -532,7 +536,8 @@ def fork(search):
 def full_load(vocab, tables, frames=40):
     """Flat scores, with a share of the senones raised each frame so that the next frame's
     scored stream lands between 1,000 and 1,024 items. Senones of odd nodes are raised first,
-    which leaves more even nodes in the stream."""
+    and of the first three noise draws that reach 1,000 items the one that leaves the most even
+    nodes is kept, so that the stream splits unevenly between the lanes."""
     config = Config(beam=116, lm_scale=4, word_penalty=20)
     rng = random.Random(101)
 
@@ -549,6 +554,7 @@ def full_load(vocab, tables, frames=40):
     for index in range(frames):
         first, last = index == 0, index == frames - 1
         best = None
+        reached = 0
         for _ in range(1 if last else 8):
             noise = [rng.randint(0, 6) for _ in range(1024)]
 
@@ -558,14 +564,14 @@ def full_load(vocab, tables, frames=40):
                     result[senone] = min(255, result[senone] + 120)
                 return result
 
-            counts = {}
+            streams = {}
 
             def items(raised):
-                if raised not in counts:
+                if raised not in streams:
                     trial = fork(search)
                     trial.frame(scores(raised), first, last, config)
-                    counts[raised] = len(trial.scored_stream(config)[2])
-                return counts[raised]
+                    streams[raised] = trial.scored_stream(config)[2]
+                return len(streams[raised])
 
             raised = 0
             if not last and items(0) > LIST_LIMIT:
@@ -578,10 +584,14 @@ def full_load(vocab, tables, frames=40):
                         low = middle
                 raised = high
             count = 0 if last else items(raised)
-            if best is None or (count <= LIST_LIMIT and count > best[0]):
-                best = (count, scores(raised))
+            even = 0 if last else sum(1 for key in streams[raised] if not key & 1)
+            rank = (min(count, 1000), even)
+            if best is None or (count <= LIST_LIMIT and rank > best[0]):
+                best = (rank, scores(raised))
             if count >= 1000:
-                break
+                reached += 1
+                if reached == 3:
+                    break
         search.frame(best[1], first, last, config)
         utterance.append(best[1])
     return Case("full_load", config, [utterance])
@@ -673,29 +683,31 @@ def limits(vocab, tables):
     close, so that records after the high-water mark still pass.
 
     The noisy utterance takes a configuration update in the middle of one frame's search and
-    another in its last frame. After a second flood, restarts are pending in one slot numbered
-    24 or more and in no other, and a word follows. A third flood leaves the predecessor of the
-    high-slot check in that slot. The searches down the long name then fill the expander's stack
-    to the depth of each name in DEEP_TARGETS."""
+    another in its last frame. After a second flood, restarts are pending in LATE_SLOT and in no
+    other, and a word follows. A third flood leaves the predecessor of the high-slot check in
+    HIGH_SLOT, which is then the only slot with restarts. The searches down the long name then
+    fill the expander's stack to the depth of each name in DEEP_TARGETS."""
     config = Config(beam=116, lm_scale=1, word_penalty=0)
     rng = random.Random(404)
     flat = [[0] * 1024 for _ in range(16)]
     noisy = [[rng.randint(0, 20) for _ in range(1024)] for _ in range(12)]
     late = late_slot(vocab, tables, config, rng, LATE_SLOT) + spoken(vocab, rng, LATE_THEN)
-    high = late_slot(vocab, tables, config, rng, LATE_SLOT) + tied(vocab, rng, "", *HIGH_SLOT_CHECK[1:3])
+    high = late_slot(vocab, tables, config, rng, HIGH_SLOT) + tied(vocab, rng, "", *HIGH_SLOT_CHECK[1:3])
     deep = [deep_name(vocab, rng, name) for name in DEEP_TARGETS]
     updates = {len(flat) + UPDATE_AT: UPDATED_CONFIG, len(flat) + len(noisy) - 1: config}
     return Case("limits", config, [flat, noisy, late, high] + deep + [spoken(vocab, rng, "turn off the light")],
                 updates)
 
 
-def long_utterance(vocab, tables, rotation=64):
+def long_utterance(vocab, tables, rotation=96):
     """A command preceded by frames that exhaust the traceback records. In those frames the
     first state of each root child scores well once every 24 frames, at a different frame for
     each child, and its second state in between. Every root-child HMM of a copy therefore takes
     its restart pointer on a different frame and holds it, so each tree copy keeps up to 24
-    records alive and 32 copies need more than the 511 records."""
-    config = Config(beam=186, lm_scale=0, word_penalty=0)
+    records alive, and the 23 copies with a predecessor word need more than the 511 records.
+    That margin is small, so the beam and the two raised scores are set where most copies keep
+    every root child, and the copies get four rounds of the rotation to fill up."""
+    config = Config(beam=189, lm_scale=0, word_penalty=0)
     rng = random.Random(505)
     children = [vocab.senones[vocab.node_triphone[child]] for child in vocab.children[0]]
     frames = []
@@ -703,9 +715,9 @@ def long_utterance(vocab, tables, rotation=64):
         scores = [0] * 1024
         for turn, (first, second, third) in enumerate(children):
             own = index % 24 == turn
-            scores[first] = 0 if own else 150
-            scores[second] = 150 if own else 0
-            scores[third] = 130
+            scores[first] = 0 if own else 120
+            scores[second] = 120 if own else 0
+            scores[third] = 127
         frames.append(scores)
     frames += spoken(vocab, rng, "set timer for ten minutes please", high=(40, 120))
     return Case("long", config, [frames])
@@ -840,11 +852,15 @@ def check_purpose(vocab, case, reports, results, statuses):
         expect(fields[-1][:3] == (0, 0, 0), "a clean utterance last")
         expect(all(len(case.utterances[0]) <= index < len(case.utterances[0]) + len(case.utterances[1])
                    for index in case.updates), "updates in the noisy utterance")
-        expect(any(r.restart_slots and min(r.restart_slots) >= 24 for r in by_utterance[2]),
-               "a frame whose restarts are all in slots 24 and above")
+        expect(any(r.restart_slots == [LATE_SLOT] for r in by_utterance[2]),
+               f"a frame whose restarts are all in slot {LATE_SLOT}")
+        expect(any(r.restart_slots == [HIGH_SLOT] for r in by_utterance[3]),
+               f"a frame whose restarts are all in slot {HIGH_SLOT}")
+        expect(LATE_SLOT & 8 and HIGH_SLOT & 16 and (LATE_SLOT | HIGH_SLOT) == (1 << (SLOTS - 1).bit_length()) - 1,
+               "lone restart slots with bits 3 and 4 that set every bit of a slot number between them")
         expect(sentences[3] == " ".join(HIGH_SLOT_CHECK[:2]), "the high-slot check")
         ends = [end for end in by_utterance[3][-1].word_ends if vocab.words[end.word] in HIGH_SLOT_CHECK[1:3]]
-        expect(ends and all(end.slot >= 16 for end in ends), "the high-slot check's last word ends from slot 16 or more")
+        expect(ends and all(end.slot == HIGH_SLOT for end in ends), f"the high-slot check's last word ends from slot {HIGH_SLOT}")
         expect(vocab.depth == 24, "a tree of 24 levels")
         expect(sentences[4:4 + len(DEEP_TARGETS)] == DEEP_TARGETS, "the deep names")
     elif case.name == "long":

@@ -1,13 +1,14 @@
 """Hand-worked checks of the reference model against the search rules."""
 
 import pathlib
+import re
 import sys
 import tempfile
 import unittest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from vse_model import (INF, NULL, RECORDS, RESULT_EMPTY, RESULT_LAST, RESULT_TRUNCATED, TABLE_BIGRAM,
+from vse_model import (INF, NULL, RECORDS, RESULT_EMPTY, RESULT_LAST, RESULT_TRUNCATED, SLOTS, TABLE_BIGRAM,
                        TABLE_MODEL, TABLE_TRANS, TABLE_TREE, TABLE_WORDS, Config, FrameReport, Record,
                        Restart, Search, Slot, Tables, Trace, WordEnd, add)
 
@@ -187,42 +188,43 @@ def wide_tables(children):
     return tables
 
 
-def all_slots_restarting(tables):
+def slots_restarting(tables, count=SLOTS):
     search = ready(tables)
-    for slot in range(32):
+    for slot in range(count):
         search.slots[slot] = Slot(in_use=True, word=slot, pending=Restart(0, NULL))
     return search
 
 
 class ListLimits(unittest.TestCase):
     def test_full_list_without_overflow(self):
-        search = all_slots_restarting(wide_tables(32))
+        # 16 slots x 64 children
+        search = slots_restarting(wide_tables(64), 16)
         report = search.frame(scores_with({}, rest=0), False, False, Config(beam=100))
         self.assertEqual((report.items, report.scored_dropped, report.written), (1024, 0, 1024))
         self.assertEqual(search.status.list_overflow, 0)
 
     def test_overflow_and_high_water(self):
-        # 32 slots x 40 children: 1,280 candidates, the last 256 dropped in key order. Nodes
-        # 1 to 20 score 70, within the beam of 100 but not within 50 of the running best 0.
-        # Slots 0 to 23 write 960 records. From item 960 (slot 24, node 1) on, only nodes 21
-        # to 40 of slot 24 and nodes 21 to 24 of slot 25 are written.
-        search = all_slots_restarting(wide_tables(40))
-        scores = scores_with({k: 70 for k in range(1, 21)}, rest=0)
+        # 24 slots x 48 children: 1,152 candidates, the last 128 dropped in key order. Nodes
+        # 1 to 12 score 70, within the beam of 100 but not within 50 of the running best 0.
+        # Slots 0 to 19 write 960 records. From item 960 (slot 20, node 1) on, only nodes 13
+        # to 48 of slot 20 and nodes 13 to 16 of slot 21 are written.
+        search = slots_restarting(wide_tables(48), 24)
+        scores = scores_with({k: 70 for k in range(1, 13)}, rest=0)
         report = search.frame(scores, False, False, Config(beam=100))
-        self.assertEqual((report.items, report.scored_dropped), (1024, 256))
+        self.assertEqual((report.items, report.scored_dropped), (1024, 128))
         self.assertEqual(search.status.list_overflow, 1)
-        self.assertEqual(report.written, 984)
-        self.assertEqual(max(record.slot for record in search.stream), 25)
-        self.assertFalse(any(record.slot >= 24 and record.node <= 20 for record in search.stream))
-        self.assertTrue(any(record.slot == 23 and record.node == 1 for record in search.stream))
+        self.assertEqual(report.written, 1000)
+        self.assertEqual(max(record.slot for record in search.stream), 21)
+        self.assertFalse(any(record.slot >= 20 and record.node <= 12 for record in search.stream))
+        self.assertTrue(any(record.slot == 19 and record.node == 1 for record in search.stream))
 
     def test_running_best(self):
         # Node 1 scores 90 and node 2 scores 0. With beam 50, node 1 of slot 0 comes first and
         # passes its own running best, although it lies outside the frame's best plus the beam.
         # Node 1 of every later slot is tested against the running best 0 and fails.
-        search = all_slots_restarting(wide_tables(2))
+        search = slots_restarting(wide_tables(2))
         report = search.frame(scores_with({1: 90, 2: 0}, rest=0), False, False, Config(beam=50))
-        self.assertEqual(report.written, 33)
+        self.assertEqual(report.written, SLOTS + 1)
         self.assertEqual(report.best, 0)
         self.assertEqual(written(search, 0, 1).costs[0], 90)
         self.assertFalse(any(record.node == 1 for record in search.stream[1:]))
@@ -320,7 +322,7 @@ class SlotMerge(unittest.TestCase):
         self.assertEqual(self.end(10, 50, 1).target, 2)
 
     def test_no_free_slot(self):
-        for index in range(32):
+        for index in range(SLOTS):
             if not self.search.slots[index].in_use:
                 self.search.slots[index] = Slot(in_use=True, word=100 + index)
         end = self.end(20, 50, 1)
@@ -497,6 +499,14 @@ class Updates(unittest.TestCase):
         self.assertEqual(results, [6 | (2 << 8) | RESULT_LAST])
         self.assertEqual(earlier, [RESULT_EMPTY | RESULT_LAST])
         self.assertEqual(text[-1], f"{(1 << 48) | loud.ring():016x}")
+
+
+class Sizes(unittest.TestCase):
+    def test_slots_of_the_top(self):
+        text = (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "vse.sv").read_text()
+        found = re.search(r"parameter\s+int\s+SLOTS\s*=\s*(\d+)", text)
+        self.assertIsNotNone(found, "no SLOTS parameter in rtl/vse.sv")
+        self.assertEqual(SLOTS, int(found.group(1)))
 
 
 class GeneratedTree(unittest.TestCase):

@@ -26,7 +26,7 @@ module vse_active_mgr #(
   output logic        record_parent,
   output logic [11:0] record_exit,
   output logic        record_end,
-  input  logic [2:0]  record_count,
+  input  logic        record_free,
 
   // items issued by the expander
   input  logic        items_done,
@@ -131,14 +131,23 @@ module vse_active_mgr #(
   logic        pending_list1;
   logic        pending_list2;
   logic        norm_valid;
-  logic [2:0]  in_flight;
+  logic        dropped;
+  logic [3:0]  credits;
 
-  logic [3:0]  outstanding;
-
-  assign in_flight = {2'd0, pending1} + {2'd0, pending2} + {2'd0, norm_valid};
-  assign outstanding = {1'b0, record_count} + {1'b0, in_flight};
-  assign read_issue = running && read_pos != stream_length && outstanding < 4'(RECORD_QUEUE);
+  // Credits for the expander's record queue: a read takes one, and a record
+  // that the expander frees, or that is dropped here, returns it.
+  assign read_issue = running && read_pos != stream_length && credits != 4'd0;
   assign read_list = read_pos[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 4'(RECORD_QUEUE);
+    end else if (start) begin
+      credits <= 4'(RECORD_QUEUE);
+    end else begin
+      credits <= credits - {3'd0, read_issue} + {3'd0, dropped} + {3'd0, record_free};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,13 +221,22 @@ module vse_active_mgr #(
 
   assign exit_sum = {1'b0, norm_costs[35:24]} + {5'd0, trans_costs[32 + 8 * norm_class +: 8]};
   assign record_valid = norm_valid && norm_costs != {3{INF}};
+  assign dropped = norm_valid && norm_costs == {3{INF}};
   assign record_slot = norm_slot;
   assign record_node = norm_node;
   assign record_ptr = norm_ptr;
   assign record_costs = norm_costs;
   assign record_parent = norm_children && exit_sum <= exit_limit;
   assign record_exit = exit_sum[11:0];
-  assign record_end = read_pos == stream_length && !pending1 && !pending2 && !norm_valid;
+
+  // registered, and low in the cycle after a start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_end <= 1'b0;
+    end else begin
+      record_end <= !start && running && read_pos == stream_length && !pending1 && !pending2 && !norm_valid;
+    end
+  end
 
   // results in item order, lane 0 holding the even items
   logic [10:0] taken;
@@ -238,8 +256,8 @@ module vse_active_mgr #(
   logic        item_word_end;
   logic [7:0]  item_word;
   logic [11:0] item_exit;
-  logic [11:0] item_full_bound;
-  logic [11:0] item_half_bound;
+  logic [11:0] last_full_bound;
+  logic [11:0] last_half_bound;
 
   logic [11:0] threshold_full;
   logic [11:0] threshold_half;
@@ -272,29 +290,26 @@ module vse_active_mgr #(
     end
   end
 
-  logic [11:0] head_least;
-
-  assign head_least = take_lane ? result1_least : result0_least;
-
   always_ff @(posedge clk) begin
     if (take) begin
       item_slot <= take_lane ? result1_slot : result0_slot;
       item_node <= take_lane ? result1_node : result0_node;
       item_ptr <= take_lane ? result1_ptr : result0_ptr;
       item_costs <= take_lane ? result1_costs : result0_costs;
-      item_least <= head_least;
+      item_least <= take_lane ? result1_least : result0_least;
       item_class <= take_lane ? result1_class : result0_class;
       item_children <= take_lane ? result1_children : result0_children;
       item_word_end <= take_lane ? result1_word_end : result0_word_end;
       item_word <= take_lane ? result1_word : result0_word;
       item_exit <= take_lane ? result1_exit : result0_exit;
-      item_full_bound <= sat_add(head_least, beam);
-      item_half_bound <= sat_add(head_least, {1'b0, beam[11:1]});
     end
   end
 
-  // write test against the best of the items before this one
-  assign item_written = item_least != INF && item_least <= threshold_full && (!late || item_least <= threshold_half);
+  // Write test against the best of the items before this one. The bounds of
+  // the item just before are still held apart from the thresholds, so that
+  // the sum and the minimum each take a cycle of their own.
+  assign item_written = item_least != INF && item_least <= threshold_full && item_least <= last_full_bound
+                     && (!late || (item_least <= threshold_half && item_least <= last_half_bound));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,10 +325,14 @@ module vse_active_mgr #(
     if (start) begin
       threshold_full <= INF;
       threshold_half <= INF;
+      last_full_bound <= INF;
+      last_half_bound <= INF;
       running_best <= INF;
     end else if (item_valid && !stall) begin
-      threshold_full <= least_of(threshold_full, item_full_bound);
-      threshold_half <= least_of(threshold_half, item_half_bound);
+      threshold_full <= least_of(threshold_full, last_full_bound);
+      threshold_half <= least_of(threshold_half, last_half_bound);
+      last_full_bound <= sat_add(item_least, beam);
+      last_half_bound <= sat_add(item_least, {1'b0, beam[11:1]});
       running_best <= least_of(running_best, item_least);
     end
   end

@@ -1,9 +1,10 @@
 // Tree expander. It merges the kept records of the current stream with the entries
 // of pending restarts and exits, in key order, and makes every tree read: one read
 // gives a record its node, or tests a candidate child against its look-ahead, or
-// both when they share a key. Open parents sit on a stack, each with its next two
-// candidates, and the sibling-after-next and second-child links let a chain be read
-// at one candidate a cycle. Items go alternately to lane 0 and lane 1.
+// both when they share a key. Open parents sit on a stack whose top three levels
+// are registers, each level holding its next two candidates, and the
+// sibling-after-next and second-child links let a chain be read at one candidate
+// a cycle. Items go alternately to lane 0 and lane 1 through an output register.
 module vse_expander #(
   parameter int SLOTS = 32,
   parameter int RECORD_QUEUE = 4,
@@ -27,7 +28,7 @@ module vse_expander #(
   input  logic                record_parent,
   input  logic [11:0]         record_exit,
   input  logic                record_end,
-  output logic [2:0]          record_count,
+  output logic                record_free,
 
   // tree banks
   output logic                tree0_en,
@@ -38,8 +39,8 @@ module vse_expander #(
   input  logic [63:0]         tree1_rdata,
 
   // items to the lanes
-  input  logic [2:0]          lane0_count,
-  input  logic [2:0]          lane1_count,
+  input  logic                lane0_taken,
+  input  logic                lane1_taken,
   output logic                item0_valid,
   output logic                item1_valid,
   output logic [5:0]          item_slot,
@@ -58,14 +59,19 @@ module vse_expander #(
 );
 
   localparam logic [11:0] INF = 12'hfff;
-  localparam int SAVED = 23;
+  localparam int LEVELS = 24;
+  localparam int SAVED = LEVELS - 2;
+  localparam int BUFFERED = RECORD_QUEUE - 1;
+  localparam int INDEX = $clog2(BUFFERED);
   localparam logic [1:0] KNOWN = 2'd0;
   localparam logic [1:0] NONE = 2'd1;
   localparam logic [1:0] PENDING = 2'd2;
   localparam logic [10:0] ITEM_LIMIT = 11'd1024;
 
-  // an open parent: its entry cost and pointer, and its next two candidates
+  // An open parent: its entry cost and pointer, and its next two candidates. A
+  // dead level is closed whatever its candidates.
   typedef struct packed {
+    logic        dead;
     logic [11:0] entry;
     logic [8:0]  ptr;
     logic [9:0]  next;
@@ -83,7 +89,7 @@ module vse_expander #(
     logic [11:0] exit_cost;
   } record_t;
 
-  // a tree read in flight
+  // a tree read in flight, with the stack positions owed its links
   typedef struct packed {
     logic        root;
     logic        record;
@@ -100,15 +106,45 @@ module vse_expander #(
     logic [4:0]  child_level;
   } tag_t;
 
-  // a link fills the first candidate still waiting for one
-  function automatic level_t fill(input level_t level, input logic [9:0] link);
+  // A link fills the first candidate still waiting for one. A parent whose own
+  // look-ahead fails the test has no child that passes it, so its level dies
+  // when its second-child link arrives.
+  function automatic level_t fill(input level_t level, input logic arrives,
+                                  input logic [9:0] link, input logic none,
+                                  input logic fail);
     fill = level;
-    if (level.next_state == PENDING) begin
-      fill.next = link;
-      fill.next_state = (link == 10'd0) ? NONE : KNOWN;
-    end else if (level.later_state == PENDING) begin
-      fill.later = link;
-      fill.later_state = (link == 10'd0) ? NONE : KNOWN;
+    if (arrives) begin
+      if (level.next_state == PENDING) begin
+        fill.next = link;
+        fill.next_state = none ? NONE : KNOWN;
+      end else if (level.later_state == PENDING) begin
+        fill.later = link;
+        fill.later_state = none ? NONE : KNOWN;
+      end
+      if (fail) begin
+        fill.dead = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic level_t advance(input level_t level);
+    advance = level;
+    advance.next = level.later;
+    advance.next_state = level.later_state;
+    advance.later_state = PENDING;
+  endfunction
+
+  // whether a stack position is the one at base once the depth has stepped
+  function automatic logic at_step(input logic [4:0] level, input logic [4:0] base,
+                                   input logic down, input logic up, input logic two);
+    if (down) begin
+      at_step = level == base - 5'd1;
+    end else if (up) begin
+      at_step = level == base + 5'd1;
+    end else if (two) begin
+      at_step = level == base + 5'd2;
+    end else begin
+      at_step = level == base;
     end
   endfunction
 
@@ -116,17 +152,17 @@ module vse_expander #(
   logic        capped;
   logic        go;
 
-  // record queue, head at entry 0
-  record_t     records [RECORD_QUEUE];
+  // record queue: the head in its own register, the rest in a ring behind it
   record_t     head;
+  logic        head_valid;
   record_t     incoming;
-  logic        have_record;
+  record_t     buffer [BUFFERED];
+  record_t     buffer_head;
+  logic [INDEX-1:0] read_index;
+  logic [INDEX-1:0] write_index;
+  logic [INDEX:0]   buffered;
   logic        records_done;
   logic        record_taken;
-
-  assign head = records[0];
-  assign have_record = record_count != 3'd0;
-  assign records_done = record_end && !have_record;
 
   always_comb begin
     incoming.slot = record_slot;
@@ -137,44 +173,83 @@ module vse_expander #(
     incoming.exit_cost = record_exit;
   end
 
+  always_comb begin
+    buffer_head = buffer[0];
+    for (int i = 1; i < BUFFERED; i++) begin
+      if (read_index == INDEX'(i)) begin
+        buffer_head = buffer[i];
+      end
+    end
+  end
+
+  assign records_done = record_end && !head_valid;
+
+  // A record that arrives while the head is taken with the ring empty goes
+  // straight to the head. The ring entry is written anyway, which keeps the
+  // late take decision off the ring's write enables.
+  logic buffer_write;
+  logic buffer_push;
+  logic buffer_pop;
+
+  assign buffer_write = record_valid && head_valid;
+  assign buffer_push = buffer_write && !(record_taken && buffered == '0);
+  assign buffer_pop = record_taken && buffered != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_count <= 3'd0;
+      head_valid <= 1'b0;
+      buffered <= '0;
+      read_index <= '0;
+      write_index <= '0;
+      record_free <= 1'b0;
     end else if (start) begin
-      record_count <= 3'd0;
-    end else if (record_valid || record_taken) begin
-      record_count <= record_count + {2'd0, record_valid} - {2'd0, record_taken};
+      head_valid <= 1'b0;
+      buffered <= '0;
+      read_index <= '0;
+      write_index <= '0;
+      record_free <= 1'b0;
+    end else begin
+      record_free <= record_taken;
+      if (!head_valid) begin
+        head_valid <= record_valid;
+      end else if (record_taken) begin
+        head_valid <= buffered != '0 || record_valid;
+      end
+      buffered <= buffered + (INDEX + 1)'(buffer_push) - (INDEX + 1)'(buffer_pop);
+      if (buffer_push) begin
+        write_index <= (write_index == INDEX'(BUFFERED - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (buffer_pop) begin
+        read_index <= (read_index == INDEX'(BUFFERED - 1)) ? '0 : read_index + 1'b1;
+      end
     end
   end
 
-  for (genvar i = 0; i < RECORD_QUEUE; i++) begin : g_records
-    logic    load;
-    record_t next_value;
-
-    always_comb begin
-      load = 1'b0;
-      next_value = incoming;
-      if (record_taken) begin
-        load = 1'b1;
-        if (i + 1 < RECORD_QUEUE && !(record_valid && 32'(i) + 1 == 32'(record_count))) begin
-          next_value = records[(i + 1) % RECORD_QUEUE];
-        end
-      end else if (record_valid && 32'(i) == 32'(record_count)) begin
-        load = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!head_valid) begin
+      head <= incoming;
+    end else if (record_taken) begin
+      head <= (buffered != '0) ? buffer_head : incoming;
     end
+  end
 
+  for (genvar i = 0; i < BUFFERED; i++) begin : g_buffer
     always_ff @(posedge clk) begin
-      if (load) begin
-        records[i] <= next_value;
+      if (buffer_write && write_index == INDEX'(i)) begin
+        buffer[i] <= incoming;
       end
     end
   end
 
-  // pending restarts, one slot prefetched ahead of its use
+  // Pending restarts, prefetched in two stages: the slot's fields are selected
+  // first, and its entry cost and beam test computed in the next cycle.
   logic [12:0] restart_limit;
   logic        scan_valid;
   logic [5:0]  scan_slot;
+  logic        fetch_valid;
+  logic [5:0]  fetch_slot;
+  logic [11:0] fetch_cost;
+  logic [8:0]  fetch_ptr;
   logic        restart_valid;
   logic [5:0]  restart_slot;
   logic        restart_ok;
@@ -183,12 +258,12 @@ module vse_expander #(
   logic        restarts_done;
   logic        restart_taken;
   logic        refill;
+  logic        fetch;
   logic [SLOTS-1:0] later_slots;
   logic        first_found;
   logic [5:0]  first_slot;
   logic        later_found;
   logic [5:0]  later_slot;
-  logic [11:0] scan_cost;
 
   always_comb begin
     first_found = 1'b0;
@@ -208,9 +283,9 @@ module vse_expander #(
     end
   end
 
-  assign scan_cost = pend_cost[12 * scan_slot +: 12];
-  assign restarts_done = !scan_valid && !restart_valid;
-  assign refill = scan_valid && (!restart_valid || restart_taken);
+  assign restarts_done = !scan_valid && !fetch_valid && !restart_valid;
+  assign refill = fetch_valid && (!restart_valid || restart_taken);
+  assign fetch = scan_valid && (!fetch_valid || refill);
 
   // A saturated restart cost stays INF, so it passes only the widest beam.
   logic [12:0] restart_sum;
@@ -233,26 +308,40 @@ module vse_expander #(
     if (!rst_n) begin
       scan_valid <= 1'b0;
       scan_slot <= 6'd0;
+      fetch_valid <= 1'b0;
       restart_valid <= 1'b0;
     end else if (start) begin
       scan_valid <= first_found;
       scan_slot <= first_slot;
+      fetch_valid <= 1'b0;
       restart_valid <= 1'b0;
-    end else if (refill) begin
-      scan_valid <= later_found;
-      scan_slot <= later_slot;
-      restart_valid <= 1'b1;
-    end else if (restart_taken) begin
-      restart_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        scan_valid <= later_found;
+        scan_slot <= later_slot;
+        fetch_valid <= 1'b1;
+      end else if (refill) begin
+        fetch_valid <= 1'b0;
+      end
+      if (refill) begin
+        restart_valid <= 1'b1;
+      end else if (restart_taken) begin
+        restart_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (fetch) begin
+      fetch_slot <= scan_slot;
+      fetch_cost <= pend_cost[12 * scan_slot +: 12];
+      fetch_ptr <= pend_ptr[9 * scan_slot +: 9];
+    end
     if (refill) begin
-      restart_slot <= scan_slot;
-      restart_ok <= {1'b0, scan_cost} <= restart_limit;
-      restart_entry <= (scan_cost == INF) ? INF : scan_cost - base_prev;
-      restart_ptr <= pend_ptr[9 * scan_slot +: 9];
+      restart_slot <= fetch_slot;
+      restart_ok <= {1'b0, fetch_cost} <= restart_limit;
+      restart_entry <= (fetch_cost == INF) ? INF : fetch_cost - base_prev;
+      restart_ptr <= fetch_ptr;
     end
   end
 
@@ -262,10 +351,17 @@ module vse_expander #(
   logic        root_children;
   logic [9:0]  root_second;
 
-  // stack of open parents: the top in registers, the rest saved below it
+  // Stack of open parents by position, the bottom level at position 0. The top
+  // two levels and the saved level under them (third) are registers, so that no
+  // choice or pop reads the saved array in the cycle it is made. The depth is
+  // kept one-hot as well, for the selects in the choice loop and the selector
+  // of the fourth level.
   logic [4:0]  depth;
+  logic [LEVELS:0] depth_select;
   logic [5:0]  stack_slot;
   level_t      top;
+  level_t      below;
+  level_t      third;
   level_t      saved [SAVED];
 
   // tree reads in flight
@@ -276,72 +372,158 @@ module vse_expander #(
   logic [11:0] slack2;
   logic [11:0] child_entry1;
   logic [11:0] child_slack2;
+  logic        sibling_to_top;
+  logic        sibling_to_below;
+  logic        sibling_to_third;
+  logic        child_to_top;
+  logic        child_to_below;
+  logic        child_to_third;
 
+  // links of the read that arrives now
   logic [63:0] node_data;
   logic [9:0]  sibling_link;
   logic [9:0]  child_link;
   logic        sibling_arrives;
   logic        child_arrives;
-  logic        sibling_to_top;
-  logic        sibling_to_below;
-  logic        child_to_top;
   logic        children_fail;
-  logic [4:0]  below_index;
-  level_t      top_now;
-  level_t      below;
-  level_t      below_now;
+
+  // The bank select has two more copies, one for the link values and one for
+  // the link tests, each with an enable of its own so that synthesis keeps
+  // them apart. The tests run on both banks and the bank picks the result.
+  logic        link_bank;
+  logic        test_bank;
+  logic        sibling_none;
+  logic        child_none;
 
   assign node_data = tag2.node[0] ? tree1_rdata : tree0_rdata;
-  assign sibling_link = node_data[46:37];
-  assign child_link = node_data[56:47];
+  assign sibling_link = link_bank ? tree1_rdata[46:37] : tree0_rdata[46:37];
+  assign child_link = link_bank ? tree1_rdata[56:47] : tree0_rdata[56:47];
+  assign sibling_none = test_bank ? tree1_rdata[46:37] == 10'd0 : tree0_rdata[46:37] == 10'd0;
+  assign child_none = test_bank ? tree1_rdata[56:47] == 10'd0 : tree0_rdata[56:47] == 10'd0;
   assign sibling_arrives = tag2_valid && tag2.sibling_valid;
   assign child_arrives = tag2_valid && tag2.child_valid;
-  assign below_index = depth - 5'd2;
-  assign below = saved[below_index];
+  assign children_fail = !widest_beam && (test_bank ? {4'd0, tree1_rdata[36:29]} > child_slack2
+                                                   : {4'd0, tree0_rdata[36:29]} > child_slack2);
 
-  // A parent whose own look-ahead fails the test has no child that passes it,
-  // so its level closes as soon as its record's node arrives.
-  assign children_fail = !widest_beam && {4'd0, node_data[36:29]} > child_slack2;
+  level_t      top_now;
+  level_t      below_now;
+  level_t      third_now;
+  level_t      fourth;
+  level_t      fourth_now;
 
-  // The link targets are matched against the stack one cycle ahead, which keeps
-  // the depth arithmetic off the path from the tree data to the next tree address.
-  // The level below the top only matters when the top closes. A second-child link
-  // never reaches it then, because the top above it was pushed a cycle later and
-  // still waits for its own second child.
+  assign top_now = fill(top, sibling_to_top || child_to_top,
+                        sibling_to_top ? sibling_link : child_link,
+                        sibling_to_top ? sibling_none : child_none,
+                        child_to_top && children_fail);
+  assign below_now = fill(below, sibling_to_below || child_to_below,
+                          sibling_to_below ? sibling_link : child_link,
+                          sibling_to_below ? sibling_none : child_none,
+                          child_to_below && children_fail);
+  assign third_now = fill(third, sibling_to_third || child_to_third,
+                          sibling_to_third ? sibling_link : child_link,
+                          sibling_to_third ? sibling_none : child_none,
+                          child_to_third && children_fail);
+
+  // the saved level under the third, which replaces it on a pop
+  logic sibling_to_fourth;
+  logic child_to_fourth;
+
   always_comb begin
-    top_now = top;
-    if (tag2_valid && sibling_to_top) begin
-      top_now = fill(top_now, sibling_link);
-    end
-    if (tag2_valid && child_to_top) begin
-      top_now = fill(top_now, child_link);
-      if (children_fail) begin
-        top_now.next_state = NONE;
+    fourth = '0;
+    for (int i = 0; i + 4 <= LEVELS; i++) begin
+      if (depth_select[i + 4]) begin
+        fourth = saved[i];
       end
     end
-    below_now = below;
-    if (tag2_valid && sibling_to_below) begin
-      below_now = fill(below_now, sibling_link);
-    end
   end
+
+  assign sibling_to_fourth = sibling_arrives && tag2.sibling_level == depth - 5'd4;
+  assign child_to_fourth = child_arrives && tag2.child_level == depth - 5'd4;
+  assign fourth_now = fill(fourth, sibling_to_fourth || child_to_fourth,
+                           sibling_to_fourth ? sibling_link : child_link,
+                           sibling_to_fourth ? sibling_none : child_none,
+                           child_to_fourth && children_fail);
+
+  // A level spilled out of the below register is written to the array one cycle
+  // late, with the link of that cycle merged in. Until then only the third
+  // register is read for it.
+  logic        spill;
+  logic        spill_late;
+  logic [4:0]  spill_level;
+  level_t      spill_value;
 
   // A closed top is dropped in the same cycle, and the read of this cycle is
   // chosen from the level below it.
   logic        top_closed;
   logic [4:0]  open_depth;
+  logic        open_empty;
   level_t      open_top;
+  level_t      open_below;
 
-  assign top_closed = depth != 5'd0 && top_now.next_state == NONE;
+  assign top_closed = !depth_select[0] && (top_now.next_state == NONE || top_now.dead);
   assign open_depth = depth - {4'd0, top_closed};
+  assign open_empty = depth_select[0] || (depth_select[1] && top_closed);
   assign open_top = top_closed ? below_now : top_now;
+  assign open_below = top_closed ? third_now : below_now;
+
+  // Key compares against each place the next candidate can come from, run side
+  // by side and selected at the end, so only the close decision of the top
+  // follows the read data in series.
+  logic        top_from_link;
+  logic        below_from_link;
+  logic        head_same;
+  logic        before_top;
+  logic        before_below;
+  logic        before_sibling;
+  logic        before_child;
+  logic        at_top;
+  logic        at_below;
+  logic        at_sibling;
+  logic        at_child;
+  logic        top_before;
+  logic        below_before;
+  logic        top_at;
+  logic        below_at;
+  logic        head_before;
+  logic        head_at;
+
+  assign top_from_link = (sibling_to_top || child_to_top) && top.next_state == PENDING;
+  assign below_from_link = (sibling_to_below || child_to_below) && below.next_state == PENDING;
+  assign head_same = head_valid && head.slot == stack_slot;
+  assign before_top = head.node < top.next;
+  assign before_below = head.node < below.next;
+  assign before_sibling = test_bank ? head.node < tree1_rdata[46:37] : head.node < tree0_rdata[46:37];
+  assign before_child = test_bank ? head.node < tree1_rdata[56:47] : head.node < tree0_rdata[56:47];
+  assign at_top = head.node == top.next;
+  assign at_below = head.node == below.next;
+  assign at_sibling = test_bank ? head.node == tree1_rdata[46:37] : head.node == tree0_rdata[46:37];
+  assign at_child = test_bank ? head.node == tree1_rdata[56:47] : head.node == tree0_rdata[56:47];
+
+  always_comb begin
+    top_before = before_top;
+    top_at = at_top;
+    if (top_from_link) begin
+      top_before = sibling_to_top ? before_sibling : before_child;
+      top_at = sibling_to_top ? at_sibling : at_child;
+    end
+    below_before = before_below;
+    below_at = at_below;
+    if (below_from_link) begin
+      below_before = sibling_to_below ? before_sibling : before_child;
+      below_at = sibling_to_below ? at_sibling : at_child;
+    end
+    head_before = head_same && (top_closed ? below_before : top_before);
+    head_at = head_same && (top_closed ? below_at : top_at);
+  end
 
   // choice of this cycle's read
   level_t      root_level;
-  level_t      candidate_level;
+  level_t      used;
   level_t      advanced;
   level_t      new_level;
-  logic [5:0]  candidate_slot;
-  logic [9:0]  candidate_node;
+  logic        restart_first;
+  logic        root_at;
+  logic        candidate_known;
   logic        read_root;
   logic        take_record;
   logic        take_candidate;
@@ -350,13 +532,31 @@ module vse_expander #(
   logic        combined;
   logic        push;
   logic        exhausted;
-  logic [4:0]  level_depth;
+  logic        grow;
   logic        issue;
+  logic [5:0]  candidate_slot;
+  logic [9:0]  candidate_node;
   logic [9:0]  issue_node;
 
-  assign go = active && !capped && lane0_count <= 3'(ITEM_QUEUE - 2) && lane1_count <= 3'(ITEM_QUEUE - 2);
+  // Items each lane holds, counted here from the items sent and the lane's take
+  // pulses, so that no count crosses from the lanes into the choice.
+  logic [2:0]  lane0_items;
+  logic [2:0]  lane1_items;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane0_items <= 3'd0;
+      lane1_items <= 3'd0;
+    end else begin
+      lane0_items <= lane0_items + {2'd0, item0_valid} - {2'd0, lane0_taken};
+      lane1_items <= lane1_items + {2'd0, item1_valid} - {2'd0, lane1_taken};
+    end
+  end
+
+  assign go = active && !capped && lane0_items <= 3'(ITEM_QUEUE - 2) && lane1_items <= 3'(ITEM_QUEUE - 2);
 
   always_comb begin
+    root_level.dead = 1'b0;
     root_level.entry = restart_entry;
     root_level.ptr = restart_ptr;
     root_level.next = 10'd1;
@@ -364,6 +564,10 @@ module vse_expander #(
     root_level.later = root_second;
     root_level.later_state = (root_second == 10'd0) ? NONE : KNOWN;
   end
+
+  assign restart_first = restart_valid && (head_valid ? restart_slot <= head.slot : records_done);
+  assign root_at = head_valid && head.slot == restart_slot && head.node == 10'd1;
+  assign candidate_known = open_top.next_state == KNOWN && !open_top.dead;
 
   always_comb begin
     read_root = 1'b0;
@@ -374,36 +578,37 @@ module vse_expander #(
     if (go) begin
       if (root_wait) begin
         read_root = 1'b1;
-      end else if (open_depth == 5'd0) begin
-        if (restart_valid && (have_record ? restart_slot <= head.slot : records_done)) begin
+      end else if (open_empty) begin
+        if (restart_first) begin
           if (root_ready && restart_ok && root_children) begin
             use_root = 1'b1;
             take_candidate = 1'b1;
           end else if (root_ready) begin
             skip_restart = 1'b1;
           end
-        end else if (have_record && (restart_valid || restarts_done)) begin
+        end else if (head_valid && (restart_valid || restarts_done)) begin
           take_record = 1'b1;
         end
-      end else if (open_top.next_state != NONE) begin
-        if (have_record && head.slot == stack_slot && head.node < open_top.next) begin
+      end else if (candidate_known) begin
+        if (head_before) begin
           take_record = 1'b1;
-        end else if (have_record || records_done) begin
+        end else if (head_valid || records_done) begin
           take_candidate = 1'b1;
         end
       end
     end
   end
 
-  assign candidate_level = use_root ? root_level : open_top;
+  assign used = use_root ? root_level : open_top;
+  assign advanced = advance(used);
+  assign exhausted = used.later_state == NONE;
   assign candidate_slot = use_root ? restart_slot : stack_slot;
-  assign candidate_node = candidate_level.next;
-  assign combined = take_candidate && have_record && head.slot == candidate_slot && head.node == candidate_node;
+  assign candidate_node = use_root ? 10'd1 : open_top.next;
+  assign combined = take_candidate && (use_root ? root_at : head_at);
   assign record_taken = take_record || combined;
   assign push = record_taken && head.parent;
+  assign grow = push && !(take_candidate && exhausted);
   assign restart_taken = use_root || skip_restart;
-  assign exhausted = candidate_level.later_state == NONE;
-  assign level_depth = use_root ? 5'd1 : open_depth;
   assign issue = read_root || take_record || take_candidate;
 
   always_comb begin
@@ -422,10 +627,7 @@ module vse_expander #(
   assign tree1_addr = issue_node[9:1];
 
   always_comb begin
-    advanced = candidate_level;
-    advanced.next = candidate_level.later;
-    advanced.next_state = candidate_level.later_state;
-    advanced.later_state = PENDING;
+    new_level.dead = 1'b0;
     new_level.entry = head.exit_cost;
     new_level.ptr = head.ptr;
     new_level.next = head.node + 10'd1;
@@ -437,117 +639,136 @@ module vse_expander #(
   // stack update
   logic [4:0]  next_depth;
   level_t      next_top;
-  logic        save;
-  logic [4:0]  save_index;
-  level_t      save_value;
+  level_t      next_below;
+
+  assign next_depth = open_depth + {4'd0, use_root} + {4'd0, grow};
+
+  // The depth moves by -1 to +2 in a cycle. Positions are compared against each
+  // outcome ahead, and the step only selects, to keep the depth arithmetic off
+  // the end of the choice.
+  logic step_down;
+  logic step_up;
+  logic step_two;
+
+  always_comb begin
+    step_down = 1'b0;
+    step_up = 1'b0;
+    step_two = 1'b0;
+    case ({top_closed, use_root, grow})
+      3'b100:  step_down = 1'b1;
+      3'b010:  step_up = 1'b1;
+      3'b001:  step_up = 1'b1;
+      3'b111:  step_up = 1'b1;
+      3'b011:  step_two = 1'b1;
+      default: ;
+    endcase
+  end
+
+  assign spill = grow && !top_closed && !depth_select[0] && !depth_select[1];
 
   // A level left without candidates stays on top for a cycle and closes then,
   // except when a record pushed over it takes its place at once.
   always_comb begin
-    next_depth = open_depth;
-    next_top = open_top;
-    save = 1'b0;
-    save_index = open_depth - 5'd1;
-    save_value = open_top;
-    if (take_candidate) begin
-      if (push && exhausted) begin
-        next_top = new_level;
-        next_depth = level_depth;
-      end else if (push) begin
-        save = 1'b1;
-        save_index = level_depth - 5'd1;
-        save_value = advanced;
-        next_top = new_level;
-        next_depth = level_depth + 5'd1;
-      end else begin
-        next_top = advanced;
-        next_depth = level_depth;
-      end
-    end else if (push) begin
-      save = open_depth != 5'd0;
+    if (push) begin
       next_top = new_level;
-      next_depth = open_depth + 5'd1;
+    end else if (take_candidate) begin
+      next_top = advanced;
+    end else begin
+      next_top = open_top;
+    end
+    if (!grow) begin
+      next_below = open_below;
+    end else if (take_candidate) begin
+      next_below = advanced;
+    end else begin
+      next_below = open_top;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       depth <= 5'd0;
+      depth_select <= (LEVELS + 1)'(1);
     end else if (start) begin
       depth <= 5'd0;
+      depth_select <= (LEVELS + 1)'(1);
     end else begin
       depth <= next_depth;
+      if (step_down) begin
+        depth_select <= depth_select >> 1;
+      end else if (step_up) begin
+        depth_select <= depth_select << 1;
+      end else if (step_two) begin
+        depth_select <= depth_select << 2;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (use_root) begin
       stack_slot <= restart_slot;
-    end else if (push && open_depth == 5'd0) begin
+    end else if (push && open_empty) begin
       stack_slot <= head.slot;
     end
-    if (issue || top_closed || sibling_arrives || child_arrives) begin
+    if (issue || top_closed || sibling_to_top || child_to_top) begin
       top <= next_top;
+    end
+    if (grow || top_closed || sibling_to_below || child_to_below) begin
+      below <= next_below;
+    end
+    if (spill) begin
+      third <= below_now;
+    end else if (top_closed && !grow) begin
+      third <= fourth_now;
+    end else if (sibling_to_third || child_to_third) begin
+      third <= third_now;
     end
   end
 
-  // The save is written one cycle late, off the path of this cycle's choice.
-  // Nothing reads the saved level in that cycle, since the level pushed over it
-  // still has a known next candidate, and links arriving meanwhile are merged.
-  logic        save_late;
-  logic [4:0]  save_late_index;
-  level_t      save_late_value;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      save_late <= 1'b0;
+      spill_late <= 1'b0;
     end else begin
-      save_late <= save;
+      spill_late <= spill;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (save) begin
-      save_late_index <= save_index;
-      save_late_value <= save_value;
+    if (spill) begin
+      spill_level <= depth - 5'd2;
+      spill_value <= below_now;
     end
   end
 
+  // Every saved entry takes the links of its position, even one that stands
+  // for a register level. A spill overwrites it before it is read.
   for (genvar i = 0; i < SAVED; i++) begin : g_saved
+    logic   late;
+    logic   sibling_here;
+    logic   child_here;
     level_t current;
     level_t updated;
-    logic   write;
-    logic   late;
 
-    assign late = save_late && save_late_index == 5'(i);
-    assign current = late ? save_late_value : saved[i];
-
-    always_comb begin
-      updated = current;
-      write = late;
-      if (sibling_arrives && tag2.sibling_level == 5'(i)) begin
-        updated = fill(updated, sibling_link);
-        write = 1'b1;
-      end
-      if (child_arrives && tag2.child_level == 5'(i)) begin
-        updated = fill(updated, child_link);
-        if (children_fail) begin
-          updated.next_state = NONE;
-        end
-        write = 1'b1;
-      end
-    end
+    assign late = spill_late && spill_level == 5'(i);
+    assign sibling_here = sibling_arrives && tag2.sibling_level == 5'(i);
+    assign child_here = child_arrives && tag2.child_level == 5'(i);
+    assign current = late ? spill_value : saved[i];
+    assign updated = fill(current, sibling_here || child_here,
+                          sibling_here ? sibling_link : child_link,
+                          sibling_here ? sibling_none : child_none,
+                          child_here && children_fail);
 
     always_ff @(posedge clk) begin
-      if (write) begin
+      if (late || sibling_here || child_here) begin
         saved[i] <= updated;
       end
     end
   end
 
-  // tags of the reads in flight; a level that closes drops the link still owed to it
+  // tags of the reads in flight; a level that closes drops the links still owed to it
   tag_t issued;
   logic sibling_kept;
+  logic child_kept;
 
   always_comb begin
     issued.root = read_root;
@@ -557,23 +778,44 @@ module vse_expander #(
     issued.slot = take_candidate ? candidate_slot : head.slot;
     issued.ptr = head.ptr;
     issued.costs = head.costs;
-    issued.entry = candidate_level.entry;
-    issued.entry_ptr = candidate_level.ptr;
+    issued.entry = used.entry;
+    issued.entry_ptr = used.ptr;
     issued.sibling_valid = take_candidate && !exhausted;
-    issued.sibling_level = level_depth - 5'd1;
+    issued.sibling_level = use_root ? 5'd0 : (top_closed ? depth - 5'd2 : depth - 5'd1);
     issued.child_valid = push;
-    issued.child_level = next_depth - 5'd1;
+    if (step_down) begin
+      issued.child_level = depth - 5'd2;
+    end else if (step_up) begin
+      issued.child_level = depth;
+    end else if (step_two) begin
+      issued.child_level = depth + 5'd1;
+    end else begin
+      issued.child_level = depth - 5'd1;
+    end
   end
 
-  assign sibling_kept = tag1.sibling_valid && !(top_closed && tag1.sibling_level == depth - 5'd1);
+  assign sibling_kept = tag1_valid && tag1.sibling_valid && !(top_closed && tag1.sibling_level == depth - 5'd1);
+  assign child_kept = tag1_valid && tag1.child_valid && !(top_closed && tag1.child_level == depth - 5'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
+      sibling_to_top <= 1'b0;
+      sibling_to_below <= 1'b0;
+      sibling_to_third <= 1'b0;
+      child_to_top <= 1'b0;
+      child_to_below <= 1'b0;
+      child_to_third <= 1'b0;
     end else begin
       tag1_valid <= issue;
       tag2_valid <= tag1_valid;
+      sibling_to_top <= sibling_kept && at_step(tag1.sibling_level, depth - 5'd1, step_down, step_up, step_two);
+      sibling_to_below <= sibling_kept && at_step(tag1.sibling_level, depth - 5'd2, step_down, step_up, step_two);
+      sibling_to_third <= sibling_kept && at_step(tag1.sibling_level, depth - 5'd3, step_down, step_up, step_two);
+      child_to_top <= child_kept && at_step(tag1.child_level, depth - 5'd1, step_down, step_up, step_two);
+      child_to_below <= child_kept && at_step(tag1.child_level, depth - 5'd2, step_down, step_up, step_two);
+      child_to_third <= child_kept && at_step(tag1.child_level, depth - 5'd3, step_down, step_up, step_two);
     end
   end
 
@@ -582,14 +824,18 @@ module vse_expander #(
       tag1 <= issued;
       child_entry1 <= head.exit_cost;
     end
+    if (tag1_valid && (tag1.sibling_valid || tag1.child_valid)) begin
+      link_bank <= tag1.node[0];
+    end
+    if (tag1_valid && !tag1.root) begin
+      test_bank <= tag1.node[0];
+    end
     if (tag1_valid) begin
       tag2 <= tag1;
       tag2.sibling_valid <= sibling_kept;
+      tag2.child_valid <= child_kept;
       slack2 <= beam - tag1.entry;
       child_slack2 <= beam - child_entry1;
-      sibling_to_top <= sibling_kept && tag1.sibling_level == next_depth - 5'd1;
-      sibling_to_below <= sibling_kept && tag1.sibling_level == next_depth - 5'd2;
-      child_to_top <= tag1.child_valid && tag1.child_level == next_depth - 5'd1;
     end
   end
 
@@ -618,29 +864,46 @@ module vse_expander #(
     end
   end
 
-  // items, at most 1,024 a frame
+  // items, at most 1,024 a frame, registered on their way to the lanes
   logic [10:0] item_count;
   logic        passes;
   logic        makes_item;
   logic        item_write;
   logic        over_limit;
+  logic        item_valid;
+  logic        item_lane;
 
   assign passes = widest_beam || {4'd0, node_data[36:29]} <= slack2;
   assign makes_item = tag2_valid && !capped && (tag2.record || (tag2.candidate && passes));
   assign over_limit = item_count == ITEM_LIMIT;
   assign item_write = makes_item && !over_limit;
-  assign item0_valid = item_write && !item_count[0];
-  assign item1_valid = item_write && item_count[0];
-  assign item_slot = tag2.slot;
-  assign item_node = tag2.node;
-  assign item_triphone = node_data[8:0];
-  assign item_word = node_data[16:9];
-  assign item_word_end = node_data[17];
-  assign item_children = node_data[18];
-  assign item_costs = tag2.record ? tag2.costs : {3{INF}};
-  assign item_entry = (tag2.candidate && passes) ? tag2.entry : INF;
-  assign item_entry_ptr = tag2.entry_ptr;
-  assign item_ptr = tag2.record ? tag2.ptr : tag2.entry_ptr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+    end else begin
+      item_valid <= item_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_write) begin
+      item_lane <= item_count[0];
+      item_slot <= tag2.slot;
+      item_node <= tag2.node;
+      item_triphone <= node_data[8:0];
+      item_word <= node_data[16:9];
+      item_word_end <= node_data[17];
+      item_children <= node_data[18];
+      item_costs <= tag2.record ? tag2.costs : {3{INF}};
+      item_entry <= (tag2.candidate && passes) ? tag2.entry : INF;
+      item_entry_ptr <= tag2.entry_ptr;
+      item_ptr <= tag2.record ? tag2.ptr : tag2.entry_ptr;
+    end
+  end
+
+  assign item0_valid = item_valid && !item_lane;
+  assign item1_valid = item_valid && item_lane;
   assign items_total = item_count;
 
   // frame progress

@@ -22,7 +22,7 @@ module vse_lane #(
   input  logic [11:0] item_entry,
   input  logic [8:0]  item_entry_ptr,
   input  logic [8:0]  item_ptr,
-  output logic [2:0]  item_count,
+  output logic        item_taken,
 
   output logic        model_en,
   output logic [8:0]  model_addr,
@@ -84,10 +84,13 @@ module vse_lane #(
   endfunction
 
   // item queue, head at entry 0
-  item_t queue [ITEM_QUEUE];
-  item_t head;
-  item_t incoming;
-  logic  queue_pop;
+  item_t      queue [ITEM_QUEUE];
+  item_t      head;
+  item_t      incoming;
+  logic       queue_pop;
+  logic [2:0] item_count;
+  logic [1:0] phase;
+  logic       stage0_valid;
 
   assign head = queue[0];
 
@@ -107,8 +110,14 @@ module vse_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_count <= 3'd0;
-    end else if (item_valid || queue_pop) begin
-      item_count <= item_count + {2'd0, item_valid} - {2'd0, queue_pop};
+      item_taken <= 1'b0;
+    end else begin
+      // A period always runs on from phase 1, so the pop is known a cycle
+      // ahead and the registered pulse lines up with it.
+      item_taken <= phase == 2'd1 && stage0_valid;
+      if (item_valid || queue_pop) begin
+        item_count <= item_count + {2'd0, item_valid} - {2'd0, queue_pop};
+      end
     end
   end
 
@@ -137,8 +146,6 @@ module vse_lane #(
   end
 
   // period sequencing
-  logic [1:0] phase;
-  logic       stage0_valid;
   logic       stage1_valid;
   logic       stage2_valid;
   logic [1:0] result_count;

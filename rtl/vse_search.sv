@@ -72,9 +72,11 @@ module vse_search #(
   input  logic [31:0]         score1_rdata
 );
 
-  // Both queues are sized for two items every three cycles: smaller ones
-  // stall the expander behind its own reads in flight.
-  localparam int RECORD_QUEUE = 4;
+  // The record queue covers a credit's round trip of six cycles, from the
+  // list read to the expander's registered free pulse. The item queues hold
+  // the lanes' two items every three cycles: smaller ones stall the expander
+  // behind its own reads in flight.
+  localparam int RECORD_QUEUE = 6;
   localparam int ITEM_QUEUE = 4;
 
   // current stream, manager to expander
@@ -86,11 +88,11 @@ module vse_search #(
   logic        record_parent;
   logic [11:0] record_exit;
   logic        record_end;
-  logic [2:0]  record_count;
+  logic        record_free;
 
   // items, expander to lanes
-  logic [2:0]  lane0_count;
-  logic [2:0]  lane1_count;
+  logic        lane0_taken;
+  logic        lane1_taken;
   logic        item0_valid;
   logic        item1_valid;
   logic [5:0]  item_slot;
@@ -153,15 +155,15 @@ module vse_search #(
     .record_parent  (record_parent),
     .record_exit    (record_exit),
     .record_end     (record_end),
-    .record_count   (record_count),
+    .record_free    (record_free),
     .tree0_en       (tree0_en),
     .tree0_addr     (tree0_addr),
     .tree0_rdata    (tree0_rdata),
     .tree1_en       (tree1_en),
     .tree1_addr     (tree1_addr),
     .tree1_rdata    (tree1_rdata),
-    .lane0_count    (lane0_count),
-    .lane1_count    (lane1_count),
+    .lane0_taken    (lane0_taken),
+    .lane1_taken    (lane1_taken),
     .item0_valid    (item0_valid),
     .item1_valid    (item1_valid),
     .item_slot      (item_slot),
@@ -197,7 +199,7 @@ module vse_search #(
     .item_entry      (item_entry),
     .item_entry_ptr  (item_entry_ptr),
     .item_ptr        (item_ptr),
-    .item_count      (lane0_count),
+    .item_taken      (lane0_taken),
     .model_en        (model0_en),
     .model_addr      (model0_addr),
     .model_rdata     (model0_rdata),
@@ -236,7 +238,7 @@ module vse_search #(
     .item_entry      (item_entry),
     .item_entry_ptr  (item_entry_ptr),
     .item_ptr        (item_ptr),
-    .item_count      (lane1_count),
+    .item_taken      (lane1_taken),
     .model_en        (model1_en),
     .model_addr      (model1_addr),
     .model_rdata     (model1_rdata),
@@ -277,7 +279,7 @@ module vse_search #(
     .record_parent    (record_parent),
     .record_exit      (record_exit),
     .record_end       (record_end),
-    .record_count     (record_count),
+    .record_free      (record_free),
     .items_done       (items_done),
     .items_total      (items_total),
     .result0_valid    (result0_valid),

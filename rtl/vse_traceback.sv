@@ -1,8 +1,11 @@
 // Traceback unit. Word-end records live in u_trace and are handed out lowest number first
 // from a free map. During each frame a mark pass follows the predecessor chains from the
 // roots caught in the frame before, and reclaim frees every record that it did not reach.
-// At the end of an utterance we walk the best chain back, reversing its pointers in place,
-// then walk it forward again to send the words oldest first.
+// Both the pass and allocation take their next record from one pipelined search over
+// groups of 32: the first non-empty group is registered, its bits a cycle later, and the
+// first record among them a cycle after that. At the end of an utterance we walk the best
+// chain back, reversing its pointers in place, then walk it forward again to send the
+// words oldest first.
 module vse_traceback (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,12 +37,29 @@ module vse_traceback (
   input  logic [63:0] trace_rdata
 );
 
-  localparam logic [8:0]   NULL_PTR = 9'd511;
-  localparam logic [511:0] USABLE = {1'b0, {511{1'b1}}};
+  localparam logic [8:0] NULL_PTR = 9'd511;
+
+  function automatic logic [15:0] lowest_group(input logic [15:0] vector);
+    logic [15:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < 16; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
+  endfunction
+
+  // Bits with a set bit below them
+  function automatic logic [31:0] above_first(input logic [31:0] vector);
+    logic [31:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & below;
+  endfunction
 
   typedef enum logic [3:0] {
     IDLE,
-    PASS_START,
     PASS_PICK,
     PASS_WAIT,
     PASS_DATA,
@@ -55,7 +75,7 @@ module vse_traceback (
 
   state_t state;
 
-  // Record maps, 16 groups of 32. Record 511 is the null pointer and is never set.
+  // Record maps, 16 groups of 32. Record 511 is the null pointer and is never free.
   // visit_map holds the roots of the running pass, mark_map what the pass has reached,
   // and root_map collects the roots of the next pass. Once the pass has finished, the
   // live records are exactly those marked or caught as roots since, so a record is free
@@ -63,73 +83,144 @@ module vse_traceback (
   logic [15:0][31:0] visit_map;
   logic [15:0][31:0] mark_map;
   logic [15:0][31:0] root_map;
+  logic [15:0][31:0] visit_bits;
+  logic [15:0][31:0] free_bits;
 
-  logic       pass_mode;
-  logic       reclaimed;
-  logic       stale;
-  logic       cand_found;
-  logic [8:0] cand;
-  logic       accept;
-  logic       place;
-  logic       mark;
-  logic [8:0] addr_q;
-  logic [8:0] pass_addr;
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      visit_bits[g] = visit_map[g] & ~mark_map[g];
+      free_bits[g] = ~root_map[g] & ~mark_map[g];
+    end
+    free_bits[15][31] = 1'b0;
+  end
+
+  // Search control
+  logic        pass_mode;
+  logic [1:0]  settle;
+  logic        settled;
+  logic        reclaimed;
+  logic        cand_found;
+  logic        cand_current;
+  logic        changed;
+  logic        changed_before;
+  logic        changed_earlier;
+  logic        cand_more;
+  logic [8:0]  cand;
+  logic [15:0] cand_visit_group;
+  logic [15:0] cand_free_group;
+  logic [31:0] cand_bit;
+  logic        cand_usable;
+  logic [15:0] first_visit;
+  logic [15:0] first_free;
+  logic        none_free;
+  logic        accept;
+  logic        place;
+  logic        mark;
+  logic        pass_end;
+  logic        follow;
+  logic [8:0]  pred_q;
+  logic [8:0]  addr_q;
   logic [8:0]  newer;
   logic [11:0] newer_frame;
   logic        truncated;
 
-  assign pass_mode = (state == PASS_START) | (state == PASS_PICK) | (state == PASS_WAIT)
-                   | (state == PASS_DATA);
-  assign accept = (state == IDLE) & reclaimed & alloc_req & ~stale;
-  assign place = accept & cand_found;
+  // A candidate is used only when the search has run on the maps as they are now. Marks
+  // and new roots only remove candidates, so a group chosen from an older summary still
+  // holds the lowest one if it holds any, and a summary that shows nothing is right.
+  // Loading or clearing the maps adds candidates, and the search then settles for three
+  // cycles. The request seen in the cycle of an acknowledge is the one just answered.
+  assign settled = (settle == 2'd0);
+  assign cand_current = ~changed & ~changed_earlier;
+  assign cand_usable = cand_found & cand_current & settled;
+  assign none_free = settled & ~(|first_free);
+  assign accept = (state == IDLE) & ~pass_mode & reclaimed & alloc_req & ~alloc_ack
+                & (cand_usable | none_free);
+  assign place = accept & cand_usable;
+  assign mark = (state == PASS_PICK) & (follow | cand_usable);
+  assign pass_end = (state == PASS_PICK) & ~mark & settled & ~(|first_visit);
 
-  // Memory port
+  // Record being marked, as group and bit
+  logic [15:0] mark_group;
+  logic [31:0] mark_bit;
+  logic [8:0]  pass_addr;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      mark_group[g] = follow ? chain_group[g] : cand_visit_group[g];
+    end
+    for (int b = 0; b < 32; b++) begin
+      mark_bit[b] = follow ? (pred_q[4:0] == 5'(b)) : cand_bit[b];
+    end
+  end
+
+  assign pass_addr = follow ? pred_q : cand;
+
+  // Memory port. Records are placed only in IDLE and marked only in PASS_PICK, so the
+  // address and data follow the state and not the late place and mark.
   logic writing_back;
 
   assign writing_back = (state == BACK_WRITE);
   assign trace_en = mark | place | writing_back | (state == BACK_READ) | (state == SEND_READ);
   assign trace_we = place | writing_back;
-  assign trace_addr = place ? cand : (mark ? pass_addr : addr_q);
-  assign trace_wdata = place ? {23'b0, alloc_cost, alloc_pred, alloc_frame, alloc_word}
-                             : {trace_rdata[63:29], newer, trace_rdata[19:0]};
+  assign trace_addr = (state == IDLE) ? cand : ((state == PASS_PICK) ? pass_addr : addr_q);
+  assign trace_wdata = writing_back ? {trace_rdata[63:29], newer, trace_rdata[19:0]}
+                                    : {23'b0, alloc_cost, alloc_pred, alloc_frame, alloc_word};
 
-  // Map decoders. A new record and a record pointer from the search never meet, because
-  // records are only allocated after the search of the frame has finished.
-  logic       root_set;
-  logic [8:0] root_addr;
-  logic [15:0] mark_group;
-  logic [31:0] mark_bit;
-  logic [15:0] root_group;
-  logic [31:0] root_bit;
+  // Frame and utterance starts reach the maps a cycle late, from local registers, and so
+  // do the record pointers of the search. A root caught in the frame_start cycle then
+  // lands in the new set, as it should.
+  logic        load_roots;
+  logic        clear_maps;
+  logic        search_root;
+  logic [8:0]  search_ptr;
+  logic [15:0] search_group;
+  logic [31:0] search_bit;
+  logic        root_set;
 
-  assign root_set = place | (rec_valid & (rec_ptr != NULL_PTR));
-  assign root_addr = place ? cand : rec_ptr;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_roots <= 1'b0;
+      clear_maps <= 1'b0;
+      search_root <= 1'b0;
+    end else begin
+      load_roots <= frame_start & ~utt_start;
+      clear_maps <= utt_start;
+      search_root <= rec_valid & (rec_ptr != NULL_PTR);
+    end
+  end
 
-  logic [3:0] mark_high;
-  logic [4:0] mark_low;
-  logic [3:0] root_high;
-  logic [4:0] root_low;
-
-  assign mark_high = pass_addr[8:5];
-  assign mark_low = pass_addr[4:0];
-  assign root_high = root_addr[8:5];
-  assign root_low = root_addr[4:0];
+  always_ff @(posedge clk) begin
+    search_ptr <= rec_ptr;
+  end
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      mark_group[g] = mark & (mark_high == 4'(g));
-      root_group[g] = root_set & (root_high == 4'(g));
+      search_group[g] = (search_ptr[8:5] == 4'(g));
     end
     for (int b = 0; b < 32; b++) begin
-      mark_bit[b] = (mark_low == 5'(b));
-      root_bit[b] = (root_low == 5'(b));
+      search_bit[b] = (search_ptr[4:0] == 5'(b));
+    end
+  end
+
+  // New roots: the record placed now, or a pointer of the search. The two never meet,
+  // because records are only allocated after the search of the frame has finished, so
+  // the new bit is chosen by search_root and the late place only enables its group.
+  logic [15:0] root_add;
+  logic [31:0] root_bit;
+
+  assign root_set = place | search_root;
+  assign root_bit = search_root ? search_bit : cand_bit;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      root_add[g] = (place & cand_free_group[g]) | (search_root & search_group[g]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit_map <= '0;
-    end else if (frame_start) begin
+    end else if (load_roots) begin
       visit_map <= root_map;
     end
   end
@@ -139,73 +230,158 @@ module vse_traceback (
       mark_map <= '0;
     end else begin
       for (int g = 0; g < 16; g++) begin
-        if (utt_start | frame_start) begin
+        if (clear_maps | load_roots) begin
           mark_map[g] <= '0;
-        end else if (mark_group[g]) begin
+        end else if (mark & mark_group[g]) begin
           mark_map[g] <= mark_map[g] | mark_bit;
         end
       end
     end
   end
 
-  // A root caught in the frame_start cycle already belongs to the new set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       root_map <= '0;
     end else begin
       for (int g = 0; g < 16; g++) begin
-        if (utt_start) begin
+        if (clear_maps) begin
           root_map[g] <= '0;
-        end else if (frame_start) begin
-          root_map[g] <= root_group[g] ? root_bit : '0;
-        end else if (root_group[g]) begin
+        end else if (load_roots) begin
+          root_map[g] <= (search_root & search_group[g]) ? search_bit : '0;
+        end else if (root_add[g]) begin
           root_map[g] <= root_map[g] | root_bit;
         end
       end
     end
   end
 
-  // One search serves both uses: roots still to visit during a pass, free records otherwise.
-  // The candidate is registered, so it is one cycle stale after a map change, and a record
-  // request waits for that cycle to pass.
-  logic [511:0] visit_bits;
-  logic [511:0] mark_bits;
-  logic [511:0] root_bits;
-  logic [511:0] search;
-  logic [9:0]   search_result;
+  // Search, first stage: the first non-empty group of the map in use. A candidate marked
+  // or placed in this cycle is always in the lowest non-empty group, so when it was the
+  // last one there the next group is the second lowest. Both come from the maps, and the
+  // late mark or place only chooses between them. Chain marks are not taken out. One that
+  // empties the lowest group costs the pass a cycle, which happens once a group at most.
+  logic [15:0] visit_any;
+  logic [15:0] free_any;
+  logic [15:0] visit_lowest;
+  logic [15:0] visit_second;
+  logic [15:0] free_lowest;
+  logic [15:0] free_second;
+  logic        visit_emptied;
+  logic        free_emptied;
 
-  assign visit_bits = visit_map;
-  assign mark_bits = mark_map;
-  assign root_bits = root_map;
-  assign search = USABLE & ~mark_bits & (pass_mode ? visit_bits : ~root_bits);
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      visit_any[g] = |visit_bits[g];
+      free_any[g] = |free_bits[g];
+    end
+    visit_lowest = lowest_group(visit_any);
+    visit_second = lowest_group(visit_any & ~visit_lowest);
+    free_lowest = lowest_group(free_any);
+    free_second = lowest_group(free_any & ~free_lowest);
+  end
 
-  // Lowest set bit by a binary tree, level l holding 512 >> l nodes with l index bits
-  for (genvar level = 1; level <= 9; level++) begin : g_level
-    localparam int NODES = 512 >> level;
-    logic [NODES-1:0]            found;
-    logic [NODES-1:0][level-1:0] index;
-    for (genvar node = 0; node < NODES; node++) begin : g_node
-      if (level == 1) begin : g_leaf
-        assign found[node] = search[2*node] | search[2*node+1];
-        assign index[node] = ~search[2*node];
-      end else begin : g_inner
-        assign found[node] = g_level[level-1].found[2*node] | g_level[level-1].found[2*node+1];
-        assign index[node] = g_level[level-1].found[2*node] ? {1'b0, g_level[level-1].index[2*node]}
-                                                           : {1'b1, g_level[level-1].index[2*node+1]};
+  assign visit_emptied = mark & ~follow & ~cand_more;
+  assign free_emptied = place & ~cand_more;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_visit <= '0;
+      first_free <= '0;
+    end else begin
+      first_visit <= ~pass_mode ? '0 : (visit_emptied ? visit_second : visit_lowest);
+      first_free <= pass_mode ? '0 : (free_emptied ? free_second : free_lowest);
+    end
+  end
+
+  // Second stage: the bits of that group as they are now
+  logic [3:0]  first_index;
+  logic [31:0] group_bits;
+  logic [15:0] chosen_visit;
+  logic [15:0] chosen_free;
+  logic [3:0]  chosen_index;
+  logic [31:0] chosen;
+  logic        placed_here;
+  logic [31:0] placed_bit;
+
+  always_comb begin
+    first_index = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (first_visit[g] | first_free[g]) begin
+        first_index = first_index | 4'(g);
+      end
+    end
+    for (int b = 0; b < 32; b++) begin
+      group_bits[b] = 1'b0;
+      for (int g = 0; g < 16; g++) begin
+        group_bits[b] = group_bits[b] | (first_visit[g] & visit_bits[g][b]) | (first_free[g] & free_bits[g][b]);
       end
     end
   end
 
-  assign search_result = {g_level[9].found[0], g_level[9].index[0]};
+  // A record placed in this cycle is still free in the bits taken now, so it is masked
+  // out a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_visit <= '0;
+      chosen_free <= '0;
+      chosen_index <= '0;
+      chosen <= '0;
+      placed_here <= 1'b0;
+    end else begin
+      chosen_visit <= first_visit;
+      chosen_free <= first_free;
+      chosen_index <= first_index;
+      chosen <= group_bits;
+      placed_here <= place & |(cand_free_group & first_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed_bit <= cand_bit;
+  end
+
+  // Third stage: first record in that group
+  logic [31:0] remaining;
+  logic [31:0] later_bits;
+  logic [31:0] first_bit;
+  logic [4:0]  bit_index;
+
+  always_comb begin
+    remaining = chosen & ~(placed_here ? placed_bit : '0);
+    later_bits = above_first(remaining);
+    first_bit = remaining & ~later_bits;
+    bit_index = '0;
+    for (int b = 0; b < 32; b++) begin
+      if (first_bit[b]) begin
+        bit_index = bit_index | 5'(b);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_found <= 1'b0;
-      stale <= 1'b1;
+      changed <= 1'b1;
+      changed_before <= 1'b1;
+      changed_earlier <= 1'b1;
+      settle <= 2'd3;
+      pass_mode <= 1'b0;
       reclaimed <= 1'b0;
     end else begin
-      cand_found <= search_result[9];
-      stale <= (state != IDLE) | utt_start | frame_start | root_set;
+      cand_found <= |remaining;
+      changed <= pass_mode ? mark : root_set;
+      changed_before <= pass_mode ? mark : search_root;
+      changed_earlier <= changed_before;
+      if (utt_start | frame_start | clear_maps | load_roots | pass_end) begin
+        settle <= 2'd3;
+      end else if (!settled) begin
+        settle <= settle - 2'd1;
+      end
+      if (utt_start | pass_end) begin
+        pass_mode <= 1'b0;
+      end else if (frame_start & (state == IDLE)) begin
+        pass_mode <= 1'b1;
+      end
       if (utt_start | reclaim) begin
         reclaimed <= 1'b1;
       end else if (frame_start) begin
@@ -215,10 +391,15 @@ module vse_traceback (
   end
 
   always_ff @(posedge clk) begin
-    cand <= search_result[8:0];
+    cand <= {chosen_index, bit_index};
+    cand_more <= |later_bits;
+    cand_visit_group <= chosen_visit;
+    cand_free_group <= chosen_free;
+    cand_bit <= first_bit;
   end
 
-  // Record allocation
+  // Record allocation. With no candidate and a summary that shows no free record, the
+  // request is answered with none.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_ack <= 1'b0;
@@ -226,7 +407,7 @@ module vse_traceback (
     end else begin
       alloc_ack <= accept & ~utt_start;
       if (accept) begin
-        alloc_ok <= cand_found;
+        alloc_ok <= cand_usable;
       end
     end
   end
@@ -238,54 +419,48 @@ module vse_traceback (
   end
 
   // Chain step of the mark pass. The predecessor is looked up in the mark map as it
-  // arrives and registered, and the next cycle issues its read, so a step takes three
-  // cycles. No mark is made between the two cycles.
+  // arrives, one bit for each group, and the next cycle picks the group and issues its
+  // read, so a step takes three cycles. No mark is made between the two cycles, and the
+  // next root is ready by then.
   logic [8:0]  chain_pred;
-  logic [8:0]  pred_q;
-  logic        follow;
-  logic [3:0]  pred_high;
-  logic [4:0]  pred_low;
-  logic [15:0] pred_group;
-  logic [31:0] pred_bit;
-  logic [15:0] group_marked;
-  logic        pred_marked;
+  logic        chain_live;
+  logic [15:0] chain_group;
+  logic [15:0] chain_marked;
 
   assign chain_pred = trace_rdata[28:20];
-  assign pred_high = chain_pred[8:5];
-  assign pred_low = chain_pred[4:0];
 
-  // Mark lookup as decoded AND-OR, which keeps the fanout of the late address bits low
+  // Mark lookup as decoded AND-OR, which keeps the fanout of the late address bits low.
+  // The decoded lines are kept as nets, because synthesis otherwise folds the decode into
+  // the AND-OR and loads each bit of the memory's capture register with hundreds of gates.
+  (* keep *) logic [31:0] pred_bit;
+
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      pred_group[g] = (pred_high == 4'(g));
-    end
     for (int b = 0; b < 32; b++) begin
-      pred_bit[b] = (pred_low == 5'(b));
-    end
-    for (int g = 0; g < 16; g++) begin
-      group_marked[g] = |(mark_map[g] & pred_bit);
+      pred_bit[b] = (chain_pred[4:0] == 5'(b));
     end
   end
 
-  assign pred_marked = |(group_marked & pred_group);
-  assign pass_addr = follow ? pred_q : cand;
-  assign mark = (state == PASS_PICK) & (follow | cand_found);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      follow <= 1'b0;
+      chain_live <= 1'b0;
     end else if (state == PASS_DATA) begin
-      follow <= (chain_pred != NULL_PTR) & ~pred_marked;
+      chain_live <= (chain_pred != NULL_PTR);
     end else if (frame_start) begin
-      follow <= 1'b0;
+      chain_live <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == PASS_DATA) begin
       pred_q <= chain_pred;
+      for (int g = 0; g < 16; g++) begin
+        chain_group[g] <= (chain_pred[8:5] == 4'(g));
+        chain_marked[g] <= |(mark_map[g] & pred_bit);
+      end
     end
   end
+
+  assign follow = chain_live & ~(|(chain_marked & chain_group));
 
   // Result walk fields
   logic [11:0] record_frame;
@@ -298,6 +473,7 @@ module vse_traceback (
   assign out_of_order = (newer != NULL_PTR) & (record_frame >= newer_frame);
   assign last_word = (chain_pred == NULL_PTR);
 
+  // The pass waits in PASS_PICK while the search settles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -314,7 +490,7 @@ module vse_traceback (
       case (state)
         IDLE: begin
           if (frame_start) begin
-            state <= PASS_START;
+            state <= PASS_PICK;
             mark_done <= 1'b0;
           end else if (walk_start) begin
             if (no_result) begin
@@ -325,13 +501,10 @@ module vse_traceback (
             end
           end
         end
-        PASS_START: begin
-          state <= PASS_PICK;
-        end
         PASS_PICK: begin
           if (mark) begin
             state <= PASS_WAIT;
-          end else begin
+          end else if (pass_end) begin
             state <= IDLE;
             mark_done <= 1'b1;
           end

@@ -1,8 +1,9 @@
 // Word-end unit. Each word end takes its language-model score from the word index and from
 // the bigram bucket of its source slot, is matched against the slot predecessors and merged
-// into the next restart of its target slot, one word end a cycle. At frame end we visit the
-// slots that hold a next restart in increasing order, ask vse_traceback for a record for
-// each, and then retire the whole table in one cycle.
+// into the next restart of its target slot, one word end a cycle. The target slot and its
+// compare are settled a stage ahead of the write, so the merge stage only writes. At frame
+// end we visit the slots that hold a next restart in increasing order, ask vse_traceback
+// for a record for each, and then retire the whole table in one cycle.
 module vse_word_end #(
   parameter int SLOTS = 32
 ) (
@@ -77,6 +78,18 @@ module vse_word_end #(
   assign pend_cost = pend_cost_q;
   assign pend_ptr = pend_ptr_q;
 
+  // Utterance start, registered. It reaches this unit late, from frame control, so the
+  // slot table and the frame-end walk are cleared a cycle later from this flop.
+  logic opening;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opening <= 1'b0;
+    end else begin
+      opening <= utt_start;
+    end
+  end
+
   // Frame-end control, declared early for the stage enables
   logic             fe_pending;
   logic             walking;
@@ -85,6 +98,7 @@ module vse_word_end #(
   logic             check;
   logic             finish;
   logic [SLOTS-1:0] todo;
+  logic             todo_left;
   logic [SLOTS-1:0] lowest_todo;
 
   assign we_ready = ~(fe_pending | walking);
@@ -227,17 +241,17 @@ module vse_word_end #(
     end
   end
 
-  // Merge-stage registers, used by the bypasses below
-  logic             m_valid;
-  logic             m_alloc;
-  logic             m_drop;
-  logic [SLOTS-1:0] m_target;
-  logic [7:0]       m_word;
-  logic [23:0]      m_entry;
-  logic [11:0]      m_cost;
-  logic [8:0]       m_ptr;
+  // Claim-stage registers, used by the bypasses below
+  logic             s5_valid;
+  logic             s5_alloc;
+  logic             s5_drop;
+  logic [SLOTS-1:0] s5_target;
+  logic [7:0]       s5_word;
+  logic [23:0]      s5_entry;
+  logic [11:0]      s5_cost;
+  logic [8:0]       s5_ptr;
 
-  // Slot match, one stage ahead of its use. The slot that the merge stage allocates in
+  // Slot match, one stage ahead of its use. The slot that the claim stage allocates in
   // this cycle is not yet in the table, so a word end of the same word takes it here.
   logic [SLOTS-1:0] early_match;
 
@@ -245,8 +259,8 @@ module vse_word_end #(
     for (int i = 0; i < SLOTS; i++) begin
       early_match[i] = in_use[i] & (pred_word[i] == s3_word) & ~(start_mark & (i == 0));
     end
-    if (m_valid & m_alloc & (m_word == s3_word)) begin
-      early_match = early_match | m_target;
+    if (s5_valid & s5_alloc & (s5_word == s3_word)) begin
+      early_match = early_match | s5_target;
     end
   end
 
@@ -284,94 +298,156 @@ module vse_word_end #(
   assign lm_term = 11'((13'(s4_lm) * 13'(lm_scale)) >> 2);
   assign total = {1'b0, s4_cost} + {2'b00, lm_term};
 
+  // The two lowest free slots are kept in registers. When the claim stage allocates, it
+  // takes the first, so this word end would get the second.
+  logic [SLOTS-1:0] first_free;
+  logic [SLOTS-1:0] second_free;
+  logic             claiming;
+  logic             same_word;
   logic [SLOTS-1:0] match;
-  logic [SLOTS-1:0] allocating;
-  logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] target;
   logic             any_match;
   logic             any_free;
 
-  // Bypass of the merge stage again, one cycle later: its new slot is taken out of the
-  // free set, and a word end of the same word follows it into that slot.
+  assign claiming = s5_valid & s5_alloc;
+  assign same_word = claiming & (s5_word == s4_word);
+
   always_comb begin
-    allocating = (m_valid & m_alloc) ? m_target : '0;
     match = s4_match;
-    if (m_valid & m_alloc & (m_word == s4_word)) begin
-      match = match | m_target;
+    if (same_word) begin
+      match = match | first_free;
     end
-    free = ~in_use & ~allocating;
     any_match = |match;
-    any_free = |free;
-    target = any_match ? match : lowest_one(free);
+    any_free = claiming ? |second_free : |first_free;
+    if (any_match) begin
+      target = match;
+    end else if (claiming) begin
+      target = second_free;
+    end else begin
+      target = first_free;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_valid <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
-      m_valid <= s4_valid & ~utt_start;
-    end
-  end
-
-  // During the frame-end walk the target register holds the slot being visited
-  always_ff @(posedge clk) begin
-    if (walk_start) begin
-      m_target <= '0;
-    end else if (advance) begin
-      m_target <= lowest_todo;
-    end else if (s4_valid) begin
-      m_target <= target;
+      s5_valid <= s4_valid & ~utt_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      m_alloc <= ~any_match & any_free;
-      m_drop <= ~any_match & ~any_free;
-      m_word <= s4_word;
-      m_entry <= s4_entry;
-      m_cost <= total[12] ? INF : total[11:0];
-      m_ptr <= s4_ptr;
+      s5_target <= target;
+      s5_alloc <= ~any_match & any_free;
+      s5_drop <= ~any_match & ~any_free;
+      s5_word <= s4_word;
+      s5_entry <= s4_entry;
+      s5_cost <= total[12] ? INF : total[11:0];
+      s5_ptr <= s4_ptr;
     end
   end
 
-  assign slot_drop = m_valid & m_drop;
+  assign slot_drop = s5_valid & s5_drop;
 
-  // Merge loop: select the target's next restart, compare, write
-  logic [11:0]      held_cost;
-  logic             held_valid;
-  logic             replace;
-  logic [SLOTS-1:0] write;
-
-  for (genvar b = 0; b < 12; b++) begin : g_held_bit
-    logic [SLOTS-1:0] column;
-    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-      assign column[i] = next_cost[i][b] & m_target[i];
-    end
-    assign held_cost[b] = |column;
-  end
-
-  assign held_valid = |(next_valid & m_target);
-  assign replace = ~held_valid | (held_cost > m_cost);
-  assign write = (m_valid & replace) ? m_target : '0;
-
-  // Slot fields of the visited slot, for the record request
-  logic [7:0] visit_word;
-  logic [8:0] visit_ptr;
+  // Stage 5: claim a new slot, and compare the cost against the next restart of every
+  // slot at once, so that each write enable needs only its own compare and target bit.
+  // A write to the same slot in the merge stage is not yet in the table.
+  logic [SLOTS-1:0] m_write;
+  logic [11:0]      m_cost;
+  logic [8:0]       m_ptr;
+  logic [SLOTS-1:0] below;
+  logic             same_slot;
+  logic             below_merge;
 
   always_comb begin
-    visit_word = '0;
-    visit_ptr = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (m_target[i]) begin
-        visit_word = visit_word | pred_word[i];
-        visit_ptr = visit_ptr | next_ptr[i];
+      below[i] = ~next_valid[i] | (next_cost[i] > s5_cost);
+    end
+  end
+
+  assign same_slot = |(m_write & s5_target);
+  assign below_merge = m_cost > s5_cost;
+
+  // Stage 6: merge. The write enables are registered, so this stage only writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_write <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        m_write[i] <= s5_valid & s5_target[i] & (same_slot ? below_merge : below[i]);
       end
     end
   end
 
-  // Frame-end walk
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      m_cost <= s5_cost;
+      m_ptr <= s5_ptr;
+    end
+  end
+
+  // Frame-end walk, in two stages: the next slot to visit is picked from the slots left,
+  // and its fields are registered as it moves on to the visit stage
+  logic [SLOTS-1:0] pick_slot;
+  logic             picked;
+  logic [SLOTS-1:0] visit_slot;
   logic             visiting;
+  logic [11:0]      held_cost;
+  logic [7:0]       visit_word;
+  logic [8:0]       visit_ptr;
+  logic [11:0]      pick_cost;
+  logic [7:0]       pick_word;
+  logic [8:0]       pick_ptr;
+  logic             pick;
+
+  assign pick = walking & (~picked | advance);
+
+  always_comb begin
+    pick_cost = '0;
+    pick_word = '0;
+    pick_ptr = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (pick_slot[i]) begin
+        pick_cost = pick_cost | next_cost[i];
+        pick_word = pick_word | pred_word[i];
+        pick_ptr = pick_ptr | next_ptr[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picked <= 1'b0;
+      visiting <= 1'b0;
+    end else if (walk_start) begin
+      picked <= 1'b0;
+      visiting <= 1'b0;
+    end else begin
+      if (pick) begin
+        picked <= todo_left;
+      end
+      if (advance) begin
+        visiting <= picked;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      pick_slot <= lowest_todo;
+    end
+    if (walk_start) begin
+      visit_slot <= '0;
+    end else if (advance) begin
+      visit_slot <= pick_slot;
+      held_cost <= pick_cost;
+      visit_word <= pick_word;
+      visit_ptr <= pick_ptr;
+    end
+  end
+
+  // Record requests and the restart filter
   logic [12:0]      limit;
   logic [11:0]      relative;
   logic             keep;
@@ -383,14 +459,13 @@ module vse_word_end #(
 
   // A word-end cost is never below the frame's best, so w - best <= beam is tested as
   // w <= best + beam, which keeps the subtraction off the enable path.
-  assign visiting = |m_target;
   assign limit = {1'b0, best} + {1'b0, beam};
   assign relative = held_cost - best;
   assign keep = {1'b0, held_cost} <= limit;
-  assign walk_start = fe_pending & ~(s1_valid | s2_valid | s3_valid | s4_valid | m_valid);
+  assign walk_start = fe_pending & ~(s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | (|m_write));
   assign check = walking & visiting & (~req_q | alloc_ack);
   assign advance = walking & (~visiting | check);
-  assign finish = walking & ~visiting & ~(|todo) & ~req_q;
+  assign finish = walking & ~visiting & ~picked & ~todo_left & ~req_q;
   assign lowest_todo = lowest_one(todo);
   assign granted = req_q & alloc_ack & alloc_ok;
   assign restart_drop = req_q & alloc_ack & ~alloc_ok;
@@ -403,12 +478,14 @@ module vse_word_end #(
       walking <= 1'b0;
       req_q <= 1'b0;
       todo <= '0;
+      todo_left <= 1'b0;
       frame_end_done <= 1'b0;
-    end else if (utt_start) begin
+    end else if (opening) begin
       fe_pending <= 1'b0;
       walking <= 1'b0;
       req_q <= 1'b0;
       todo <= '0;
+      todo_left <= 1'b0;
       frame_end_done <= 1'b0;
     end else begin
       frame_end_done <= finish;
@@ -424,8 +501,10 @@ module vse_word_end #(
       end
       if (walk_start) begin
         todo <= next_valid;
-      end else if (advance) begin
+        todo_left <= |next_valid;
+      end else if (pick) begin
         todo <= todo & ~lowest_todo;
+        todo_left <= |(todo & ~lowest_todo);
       end
       if (check & keep) begin
         req_q <= 1'b1;
@@ -441,7 +520,7 @@ module vse_word_end #(
       alloc_pred <= visit_ptr;
       alloc_cost <= relative;
       alloc_w <= held_cost;
-      alloc_slot <= m_target;
+      alloc_slot <= visit_slot;
     end
   end
 
@@ -449,7 +528,7 @@ module vse_word_end #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-    end else if (utt_start) begin
+    end else if (opening) begin
       best_valid <= 1'b1;
     end else if (walk_start) begin
       best_valid <= 1'b0;
@@ -459,7 +538,7 @@ module vse_word_end #(
   end
 
   always_ff @(posedge clk) begin
-    if (utt_start) begin
+    if (opening) begin
       best_cost <= '0;
       best_ptr <= NULL_PTR;
     end else if (granted & (~best_valid | (alloc_w < best_cost))) begin
@@ -475,9 +554,27 @@ module vse_word_end #(
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      claim[i] = m_valid & m_alloc & m_target[i];
+      claim[i] = s5_valid & s5_alloc & s5_target[i];
       recorded[i] = rec_valid & (rec_slot == 6'(i));
       restart[i] = granted & alloc_slot[i];
+    end
+  end
+
+  // The pending restarts take utt_start at once, because the search reads them in the
+  // next cycle, at start. The rest of the table is only used once word ends arrive.
+  logic [SLOTS-1:0] retained;
+
+  assign retained = pend_valid | has_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid <= '0;
+    end else if (utt_start) begin
+      pend_valid <= SLOTS'(1);
+    end else if (walk_start) begin
+      pend_valid <= '0;
+    end else begin
+      pend_valid <= pend_valid | restart;
     end
   end
 
@@ -486,27 +583,30 @@ module vse_word_end #(
       in_use <= '0;
       has_record <= '0;
       next_valid <= '0;
-      pend_valid <= '0;
       start_mark <= 1'b0;
-    end else if (utt_start) begin
+      first_free <= SLOTS'(1);
+      second_free <= SLOTS'(2);
+    end else if (opening) begin
       in_use <= SLOTS'(1);
-      has_record <= '0;
+      has_record <= recorded;
       next_valid <= '0;
-      pend_valid <= SLOTS'(1);
       start_mark <= 1'b1;
+      first_free <= SLOTS'(2);
+      second_free <= SLOTS'(4);
     end else if (finish) begin
-      in_use <= pend_valid | has_record;
+      in_use <= retained;
       has_record <= '0;
       next_valid <= '0;
-      start_mark <= start_mark & (pend_valid[0] | has_record[0]);
+      start_mark <= start_mark & retained[0];
+      first_free <= lowest_one(~retained);
+      second_free <= lowest_one(~retained & ~lowest_one(~retained));
     end else begin
       in_use <= in_use | claim;
       has_record <= has_record | recorded;
-      next_valid <= next_valid | write;
-      if (walk_start) begin
-        pend_valid <= '0;
-      end else begin
-        pend_valid <= pend_valid | restart;
+      next_valid <= next_valid | m_write;
+      if (claiming) begin
+        first_free <= second_free;
+        second_free <= lowest_one(~in_use & ~first_free & ~second_free);
       end
     end
   end
@@ -515,12 +615,12 @@ module vse_word_end #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (claim[i]) begin
-        pred_word[i] <= m_word;
-        bigram_base[i] <= m_entry[8:0];
-        bucket_mask[i] <= m_entry[15:9];
-        backoff[i] <= m_entry[23:16];
+        pred_word[i] <= s5_word;
+        bigram_base[i] <= s5_entry[8:0];
+        bucket_mask[i] <= s5_entry[15:9];
+        backoff[i] <= s5_entry[23:16];
       end
-      if (write[i]) begin
+      if (m_write[i]) begin
         next_cost[i] <= m_cost;
         next_ptr[i] <= m_ptr;
       end
