@@ -21,10 +21,13 @@ exactly when the design makes it.
 
 Each run loads one case (``counts.hex`` first, then the tables, configuration, frames,
 expected words and status lines), checks that the files agree with each other, and works
-out which frames open, close or fall outside an utterance. The resets start released and
-are then asserted together, so that every reset synchronizer sees a falling edge whatever
-the flops held at time zero. They are released in the order ``cfg_rst_n``, ``am_rst_n``,
-``rst_n``.
+out which frames open, close or fall outside an utterance. The first line of
+``config.hex`` is the ring value that the run writes before it loads the tables. Every
+further line is a configuration update written in the middle of an utterance, with the
+position of its frame in the case in bits 63:48 and the ring value below. The resets start
+released and are then asserted together, so that every reset synchronizer sees a falling
+edge whatever the flops held at time zero. They are released in the order ``cfg_rst_n``,
+``am_rst_n``, ``rst_n``.
 
 Small processes do the port work, one for each interface. The score sender plays a queue
 of frames (whole frames from the case, or short, long and unflagged frames made by the
@@ -37,6 +40,15 @@ checked as they are accepted. Exact words come from ``expected.hex``, and the st
 ``list_overflow``, ``utterance_open``, ``slots_dropped``, ``restarts_dropped`` and
 ``frame_count`` come from ``status.hex``. The next utterance's frames are only sent once
 that status has been read, because opening an utterance clears those fields.
+
+A configuration update is played as follows. The frames before the update's frame are
+sent, the update is shifted into the ring, and the search gets 6,000 ``clk`` cycles, more
+than two frames' searches, to finish those frames. The update's frame is then sent alone,
+and 100 cycles after its last beat, while that frame is being searched, ``cfg_update``
+copies the ring to the shadow registers. The core takes the new values at the start of the
+next frame, and the model applies them from the next frame as well. Only ``utterances``,
+``limits`` and ``long`` play the utterances one by one, so the other runs refuse a case
+that has updates.
 
 Some checks hold in every run:
 
@@ -73,7 +85,7 @@ Runs
      - R2, R15, R16
    * - ``partial_load``
      - ``partial_load``
-     - Silence frames started every 17,900 ns, the full-load interval, so that the two
+     - Silence frames started every 13,400 ns, the full-load interval, so that the two
        power figures differ in work per frame and not in frame rate. Words and status.
      - R10
    * - ``idle``
@@ -89,7 +101,8 @@ Runs
        are held after two words while the next utterance's frames arrive. Exactly two
        frames (512 beats) are then accepted, ``am_tready`` stays low for 2,000 cycles, a
        word waits unchanged, and the status read during the walk matches the model apart
-       from ``utterance_open``. No word is lost or changed after release.
+       from ``utterance_open``. No word is lost or changed after release. The words of
+       the language-model checks and the tie check (below) come out as the model says.
      - R1, R4, R5, R14, R17
    * - ``reset_core``
      - ``utterances``
@@ -149,8 +162,9 @@ Runs
      - R7
    * - ``limits``
      - ``limits``
-     - Words and status of utterances with a list overflow and more word ends than slots,
-       including ``list_overflow`` and ``slots_dropped``.
+     - Words and status of the 23 utterances listed below, with a list overflow, more
+       distinct word ends than the 24 slots, two configuration updates in one utterance,
+       the late-slot and high-slot utterances, and the searches down the deep names.
      - R2, R5
    * - ``long``
      - ``long``
@@ -161,6 +175,167 @@ Runs
      -
      - The words of every utterance against the model, in every run that plays them.
      - R14
+
+Cases
+-----
+
+``model/gen_cases.py`` writes the five cases from one synthetic vocabulary of 256 words
+(a lexical tree of 809 nodes and 24 levels, 285 tied triphones) and runs the reference
+model on them for the expected words and status. Running it twice gives identical files.
+Every case must still show what it was built for, and the generator stops with an error
+naming what was lost otherwise. These purpose checks are listed in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - case
+     - contents
+     - purpose checks
+   * - ``full_load``
+     - One utterance of 40 frames. Flat scores with a share of the senones raised, so that
+       the next frame's scored stream holds 1,000 to 1,024 items, odd-node senones first.
+       Of the first three noise draws that reach 1,000 items, the one with the most even
+       nodes is kept.
+     - At least 20 frames of 1,000 to 1,024 items without a dropped item, one of them with
+       540 or more items of one parity, 8 or more restarts in each, no list overflow.
+   * - ``partial_load``
+     - One utterance of 40 silence frames, in which only the first state of each root
+       child scores well.
+     - Under 64 items and one tree copy in every frame, no word end.
+   * - ``utterances``
+     - 14 utterances on the reset configuration: four spoken commands, a one-frame
+       utterance, an utterance that stops inside a word, the six language-model checks and
+       the tie check.
+     - The commands, the one-frame and no-hypothesis utterances, a word ending in
+       consecutive frames, two restarts four frames apart meeting in one HMM, two new
+       words in consecutive items, the words of every check, and the margin check's word
+       ends from slot 5.
+   * - ``limits``
+     - 23 utterances with beam 116 and scale 1, described below.
+     - See below.
+   * - ``long``
+     - One utterance of 257 frames. In the first 96 the first state of each root child
+       scores well once every 24 frames, each child on its own frame, so every root-child
+       HMM holds a pointer of its own and the 23 tree copies with a predecessor run out of
+       the 511 records. The command "set timer for ten minutes please" follows.
+     - Over 200 frames, ``restarts_dropped`` above 0 without a list overflow, more than
+       511 records reclaimed, the command's words.
+
+The language-model checks are word pairs of one length and transition pattern, scored
+alike, after a predecessor whose bigram look-up alone decides between them. Each exercises
+one part of the look-up: a miss that backs off ("call anna", not "emma"), an empty pair
+("for fifty"), the lowest-numbered matching pair in a bucket ("play song"), a bucket range
+that wraps past bucket 511 ("two hour"), and a predecessor with 64 buckets, so that every
+bit of the bucket mask is used ("the note"). In the margin check ("play music in office",
+not "inside") the winner backs off and the rival's bigram costs 32 more, so a back-off
+weight that is 64 too high makes the rival win. Its frames leave the predecessor "in" in
+slot 5. In the tie check two opening words ("skip" and "stop") are scored alike with
+equal language-model costs, and the earlier word end must stay ("skip song"). Without the
+word after them, the walk starts from two slots of equal cost and the lower-numbered one
+gives "skip".
+
+The ``limits`` utterances are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - utterance
+     - frames and what they exercise
+   * - 0
+     - 16 flat frames. The stream reaches 1,024 records and the scored stream overflows.
+       From the ninth frame on, 38 to 127 distinct words end in each frame, more than the
+       24 slots can hold, so word ends are dropped and ``slots_dropped`` saturates at 255.
+   * - 1
+     - 12 slightly noisy frames. A configuration update (beam 116, scale 12, penalty 10)
+       is written during the search of its sixth frame, and a second one, back to the case
+       configuration, during its last frame. ``slots_dropped`` ends at 68, below
+       saturation.
+   * - 2
+     - The late-slot utterance. 10 flat frames give every slot a predecessor and a
+       restart. In the next 4 frames only the last state of "air", the predecessor in slot
+       15, scores well and every other score lies between 140 and 220, so slot 15 alone
+       has a pending restart and every other slot keeps the restart of the last flat frame
+       in its registers. The word "unmute" follows.
+   * - 3
+     - The high-slot check. The same flood leaves "for" in slot 23, which then has the only
+       pending restart, and "move" and "nine" follow, scored alike. Only the bigram of
+       "for" makes "move" win, and its word ends come from slot 23.
+   * - 4
+     - The same flood with slot 23, followed by "unmute".
+   * - 5 to 21
+     - The searches down the long name "zyxwvutsrqponmlkjihgfedc" (24 units). Each keeps
+       every node of the long name active and then ends in one name that branches off it
+       ("zyz" to "zyxwvutsrqponmlkjz"), so the expander's stack of open parents fills to
+       every depth from 2 to 17. The last of them ends in "zyxwvutsrqpy", a middle branch
+       that puts the last branch of its level behind the sibling-after-next link.
+   * - 22
+     - "turn off the light", with all status fields clear.
+
+Slot 15 (binary 01111) is the highest slot with bit 3 set and slot 23 (10111) the highest
+with bit 4 set, so utterances 2 to 4 set every bit of the slot at which the expander
+starts its scan of pending restarts. A start slot that loses bit 3 or bit 4 begins at slot
+7, whose stale restart from the flood is then injected, and the words of utterance 2 or 4
+begin with slot 7's word "no". A slot number that loses bit 4 on its way to the word-end
+unit makes the word ends of utterance 3 look up the predecessor of slot 7 instead of
+"for", and "nine" wins. The generator checks that each of utterances 2 to 4 has a frame
+whose only pending restart is in slot 15 or 23, that the two slots together set every bit
+of a slot number, the words after each slot's word, the high-slot check's word ends from
+slot 23, a list overflow, 1,024 records written, ``slots_dropped`` between 1 and 254 in
+one utterance, the two updates inside utterance 1, a tree of 24 levels, the deep names,
+and a clean last utterance.
+
+The generator's figures for the cases in ``tests/cases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+     - items a frame, max and mean
+     - frames of 1,000 to 1,024 items
+     - slots in use, max
+     - ``slots_dropped`` by utterance
+     - ``restarts_dropped``
+   * - ``full_load``
+     - 40
+     - 1,024 and 831.8 (busiest 568 even, 456 odd)
+     - 29
+     - 24
+     - 255
+     - 0
+   * - ``partial_load``
+     - 40
+     - 50 and 28.7
+     - 0
+     - 1
+     - 0
+     - 0
+   * - ``utterances``
+     - 602
+     - 264 and 61.5
+     - 0
+     - 6
+     - 0
+     - 0
+   * - ``limits``
+     - 975
+     - 1,024 and 42.7
+     - 14
+     - 24
+     - 255, 68, 45, 45, 45, then 0
+     - 0
+   * - ``long``
+     - 257
+     - 930 and 239.9
+     - 0
+     - 24
+     - 255
+     - 106
+
+Figures
+-------
 
 The bench prints ``FIGURE worst_frame_cycles``, ``FIGURE mean_frame_interval_ns`` in
 ``full_load`` and ``partial_load``, and ``FIGURE window_start_ns`` and
@@ -183,9 +358,10 @@ frame, and each later frame of the aborted utterance adds one to ``frames_ignore
 ``rst_n`` clears ``frames_ignored`` and ``worst_frame_cycles``, and ``am_rst_n`` clears
 ``frames_bad``.
 
-The partial-load interval of 17,900 ns is the full-load interval measured on the RTL. It
-is a constant of the bench, and ``full_load`` fails when its own measurement moves more
-than 5% from it, so the constant must follow any change of the search's throughput.
+The partial-load interval of 13,400 ns is the full-load interval measured on the RTL
+(13,369 ns with 24 slots). It is a constant of the bench, and ``full_load`` fails when its
+own measurement moves more than 5% from it, so the constant must follow any change of the
+search's throughput or of the ``full_load`` case.
 
 What the bench leaves open
 --------------------------

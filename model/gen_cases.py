@@ -127,16 +127,18 @@ HIGH_SLOT_CHECK = ("for", "move", "nine", "high")
 TIE_CHECK = ("skip", "stop", "song")
 
 # The limits case: a configuration written during the search of one noisy frame, the slot whose
-# word alone ends after the second flood and the word spoken after it, the slot of the high-slot
-# check, and the names that end the searches down the long name. A slot that is the lowest with
-# a pending restart is where the expander starts its scan. Slot 15 (binary 01111) is the highest
-# with bit 3 set and slot 23 (10111) the highest with bit 4 set, so that the two together put
-# every bit of that start slot to 1, and a bit lost there moves the scan to a slot below.
+# word alone ends after the second flood, the slot of the high-slot check, the word spoken after
+# the word of either slot, and the names that end the searches down the long name. The lowest
+# slot with a pending restart is where the expander starts its scan. Slot 15 (binary 01111) is
+# the highest with bit 3 set and slot 23 (10111) the highest with bit 4 set, so that the two
+# together set every bit of that start slot. A bit lost there moves the scan to a slot below,
+# which then injects a stale restart, and the word after is one whose result changes when that
+# happens.
 UPDATE_AT = 5
 UPDATED_CONFIG = Config(beam=116, lm_scale=12, word_penalty=10)
 LATE_SLOT = 15
-LATE_THEN = "up"
 HIGH_SLOT = 23
+LATE_THEN = "unmute"
 DEEP_TARGETS = [branch_name(depth) for depth in range(2, NAME_BRANCHES + 1)] + [middle_name(MIDDLE_DEPTH)]
 
 # Left-context letter pairs tie to triphones, and the transition class follows the centre letter
@@ -662,7 +664,8 @@ def deep_name(vocab, rng, name):
 def late_slot(vocab, tables, config, rng, slot, flood=10, dwell=4):
     """Flat frames give every slot a predecessor and a restart. Then only the last state of the
     word held by the given slot scores well, so that for a few frames that slot alone has a
-    pending restart."""
+    pending restart. The other scores are high enough that no other word end passes the beam,
+    so the restart registers of every other slot still hold the last flat frame's restart."""
     search = Search(tables)
     for index in range(flood):
         search.frame([0] * 1024, index == 0, False, config)
@@ -670,7 +673,7 @@ def late_slot(vocab, tables, config, rng, slot, flood=10, dwell=4):
     last = vocab.senones[vocab.node_triphone[vocab.path(word)[-1]]][2]
     frames = [[0] * 1024 for _ in range(flood)]
     for _ in range(dwell):
-        scores = [rng.randint(60, 140) for _ in range(1024)]
+        scores = [rng.randint(140, 220) for _ in range(1024)]
         scores[last] = rng.randint(0, 10)
         frames.append(scores)
     return frames
@@ -685,18 +688,20 @@ def limits(vocab, tables):
     The noisy utterance takes a configuration update in the middle of one frame's search and
     another in its last frame. After a second flood, restarts are pending in LATE_SLOT and in no
     other, and a word follows. A third flood leaves the predecessor of the high-slot check in
-    HIGH_SLOT, which is then the only slot with restarts. The searches down the long name then
-    fill the expander's stack to the depth of each name in DEEP_TARGETS."""
+    HIGH_SLOT, which is then the only slot with restarts, and a fourth does the same with a
+    spoken word after it. The searches down the long name then fill the expander's stack to the
+    depth of each name in DEEP_TARGETS."""
     config = Config(beam=116, lm_scale=1, word_penalty=0)
     rng = random.Random(404)
     flat = [[0] * 1024 for _ in range(16)]
     noisy = [[rng.randint(0, 20) for _ in range(1024)] for _ in range(12)]
     late = late_slot(vocab, tables, config, rng, LATE_SLOT) + spoken(vocab, rng, LATE_THEN)
     high = late_slot(vocab, tables, config, rng, HIGH_SLOT) + tied(vocab, rng, "", *HIGH_SLOT_CHECK[1:3])
+    high_then = late_slot(vocab, tables, config, rng, HIGH_SLOT) + spoken(vocab, rng, LATE_THEN)
     deep = [deep_name(vocab, rng, name) for name in DEEP_TARGETS]
     updates = {len(flat) + UPDATE_AT: UPDATED_CONFIG, len(flat) + len(noisy) - 1: config}
-    return Case("limits", config, [flat, noisy, late, high] + deep + [spoken(vocab, rng, "turn off the light")],
-                updates)
+    return Case("limits", config, [flat, noisy, late, high, high_then] + deep
+                + [spoken(vocab, rng, "turn off the light")], updates)
 
 
 def long_utterance(vocab, tables, rotation=96):
@@ -854,15 +859,18 @@ def check_purpose(vocab, case, reports, results, statuses):
                    for index in case.updates), "updates in the noisy utterance")
         expect(any(r.restart_slots == [LATE_SLOT] for r in by_utterance[2]),
                f"a frame whose restarts are all in slot {LATE_SLOT}")
-        expect(any(r.restart_slots == [HIGH_SLOT] for r in by_utterance[3]),
-               f"a frame whose restarts are all in slot {HIGH_SLOT}")
+        for index in (3, 4):
+            expect(any(r.restart_slots == [HIGH_SLOT] for r in by_utterance[index]),
+                   f"a frame of utterance {index} whose restarts are all in slot {HIGH_SLOT}")
+        expect(sentences[2].split()[1:] == [LATE_THEN], "the word after the late slot's word")
+        expect(sentences[4] == f"{HIGH_SLOT_CHECK[0]} {LATE_THEN}", "the word after the high slot's word")
         expect(LATE_SLOT & 8 and HIGH_SLOT & 16 and (LATE_SLOT | HIGH_SLOT) == (1 << (SLOTS - 1).bit_length()) - 1,
                "lone restart slots with bits 3 and 4 that set every bit of a slot number between them")
         expect(sentences[3] == " ".join(HIGH_SLOT_CHECK[:2]), "the high-slot check")
         ends = [end for end in by_utterance[3][-1].word_ends if vocab.words[end.word] in HIGH_SLOT_CHECK[1:3]]
         expect(ends and all(end.slot == HIGH_SLOT for end in ends), f"the high-slot check's last word ends from slot {HIGH_SLOT}")
         expect(vocab.depth == 24, "a tree of 24 levels")
-        expect(sentences[4:4 + len(DEEP_TARGETS)] == DEEP_TARGETS, "the deep names")
+        expect(sentences[5:5 + len(DEEP_TARGETS)] == DEEP_TARGETS, "the deep names")
     elif case.name == "long":
         expect(len(reports) > 200, "over 200 frames")
         expect(fields[0][2] > 0 and fields[0][0] == 0, "restarts dropped without list overflow")

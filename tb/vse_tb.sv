@@ -13,7 +13,7 @@ module vse_tb;
 
   // Mean frame interval of full_load. partial_load starts its frames at this interval,
   // and full_load fails when its own measurement is more than 5% away from it.
-  localparam real FULL_LOAD_INTERVAL_NS = 13900.0;
+  localparam real FULL_LOAD_INTERVAL_NS = 13400.0;
 
   localparam logic [63:0] RESET_CONFIG = 64'h0000_0000_0000_4190;
   localparam logic [63:0] BIST_RUN = 64'h0000_0000_0100_0000;
