@@ -6,3 +6,4 @@ place-1d,2026-12-20,uncommitted,3_5 detailed placement,-12.233,-5999.5,-0.572,30
 place-2,2026-12-20,uncommitted,3_5 detailed placement,-6.704,-4044.0,-0.564,30.8% of tiles (placer estimate),,2725003,59,52167
 place-3,2026-12-20,uncommitted,3_5 detailed placement,-6.685,-878.0,-0.585,30.2% of tiles (placer estimate),,2758167,58,54189
 place-4,2026-12-20,uncommitted,3_5 detailed placement,-7.281,-1163.5,-0.619,29.8% of tiles (placer estimate),,2808584,57,57967
+place-5,2026-12-20,bf5872d,3_5 detailed placement (CI),-7.839,-1434.5,-0.606,30.2% of tiles (placer estimate),,2759162,58,55680
