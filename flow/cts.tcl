@@ -1,28 +1,37 @@
-# After the tree: the trunk's rule, then the constraints again now that
-# at_mean_arrival can see the tree, then setup and hold repair.
-
-# Trunk: clock nets that drive only buffers and gates take the double rule
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] &&
-        ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
-      set trunk 0
-      break
-    }
-  }
-  if {$trunk} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-
+# After the trees: the constraints again, now that at_mean_arrival sees the
+# propagated clocks, then repair of the nets that the tree script loaded and
+# hold repair at both corners. Setup repair is left to the later stages
+# while the RTL still misses the period.
 set ::clock_tree_built 1
 read_sdc $::env(VSE_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
+
+# The gate copies add loads to the enable nets and to test_mode. Repair
+# leaves a net under case analysis alone, so test_mode, which is constant
+# in every timed mode, is freed for the repair.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold, twice: legalizing the first round's buffers moves wires enough to
+# reopen a few endpoints by some tens of picoseconds
 estimate_parasitics -placement
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
+foreach round {1 2} {
+  repair_timing_helper -hold
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Slack after repair, beside the flow's own report, which is written
+# before this hook
+set file [open $::env(REPORTS_DIR)/4_vse_timing.rpt w]
+puts $file [format "setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.1f ns (%.3f ns before repair)" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+  [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] $hold_before]
+close $file
+report_checks -path_delay min -fields {slew cap} -digits 3 >> $::env(REPORTS_DIR)/4_vse_timing.rpt
+puts [exec head -1 $::env(REPORTS_DIR)/4_vse_timing.rpt]

@@ -68,6 +68,25 @@ proc successor {inst members} {
   return [$load getInst]
 }
 
+# A flop with an asynchronous reset: its reset pin is driven by logic or a
+# port, where a flop without one has it tied off
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+
 # Order by location: a snake over 100 um bands from south to north, then cut
 # into chains of equal length at strand boundaries
 proc snake_key {inst} {
@@ -187,6 +206,24 @@ foreach {clock numbers} $chains {
       lappend piece [lindex $ordered $stop]
       incr stop
     }
+
+    # The chain ends on the strand nearest its end whose last flop has an
+    # asynchronous reset, moved there whole. In functional mode scan_out is
+    # that flop's output, which is otherwise unknown after reset.
+    set last [llength $piece]
+    while {[incr last -1] >= 0} {
+      set inst [lindex $piece $last]
+      if {![dict exists $next [$inst getName]] && [has_reset $inst]} break
+    }
+    if {$last < 0} {
+      utl::error FLW 933 "Chain $chain has no flop with an asynchronous reset to end on"
+    }
+    set first $last
+    while {[dict exists $has_predecessor [[lindex $piece $first] getName]]} {
+      incr first -1
+    }
+    set piece [concat [lrange $piece 0 [expr {$first - 1}]] [lrange $piece [expr {$last + 1}] end] \
+      [lrange $piece $first $last]]
     stitch $chain $piece
     lappend chain_order {*}$piece
     puts [format "Scan: chain %d on %s, %d flops, %s to %s" $chain $clock [llength $piece] \
@@ -208,7 +245,7 @@ while {[llength $loads] > 8} {
   set inputs {}
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
-    set buffer [odb::dbInst_create $block $master "scan_enable_${level}_[expr {$first / 8}]"]
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_[expr {$first / 8}]"]
     set net [odb::dbNet_create $block "scan_enable_${level}_[expr {$first / 8}]"]
     set x 0
     set y 0

@@ -28,8 +28,8 @@ from placement, or on the SRAMs' typical-only power data.
 | cells | about 31,000 (estimate) | 37,905 logic cells, 9,971 buffers, 9,958 flops at `SLOTS` = 24 | CI synthesis; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
 | starting utilization, outline | 53%, 3:2 | 51.2% (57.6% placed), 2,639.5 x 1,814.4 um | `scripts/utilization.tcl` in CI |
-| clock insertion delay from the corner pin | at most 3.0 ns | not built; a stock tree on place-3 gave 6.14 ns | `scripts/clock_insertion.tcl` (estimate) |
-| clock skew | at most 0.6 ns | not built; the stock tree gave 0.85 ns | as above |
+| clock insertion delay from the corner pin | at most 3.0 ns | 2.81 ns with the block's own tree on a placement of the place-2 RTL (stock tree: 6.03 ns) | cts-1c, `scripts/clock_insertion.tcl` (estimate: placement parasitics) |
+| clock skew | at most 0.6 ns | 0.29 ns (stock tree: 1.22 ns) | as above |
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
 | idle power, share of full load | at most 15% | 3.7% (estimate, placed netlist of place-3, no clock tree) | `scripts/power_ratios.py` |
 | partial-load power, share of full load | at most 35% | 9.2% (estimate, as above) | `scripts/power_ratios.py` |
@@ -43,14 +43,14 @@ from placement, or on the SRAMs' typical-only power data.
 - Setup timing after placement misses 8.5 ns in the expander's bank and level selects
   (`runs/place-5.rst`). The flow repairs timing only after the clock tree, and no flow
   run has reached that stage yet.
-- The clock tree with the root gates at the corner, routing, GDS, hand-off views and the
-  full `signoff run` in the `func`, `shift` and `bist` modes have not been run. Crossings,
+- Routing, GDS, hand-off views and the full `signoff run` in the `func`, `shift` and `bist` modes have not been run. Crossings,
   equivalence, gate-level simulation, coverage, IR drop, DRC and LVS are therefore open.
 - The mutants check misses its bar (23 of 30); `signoff/pending` lists the survivors and
   which of them no input can expose.
-- The project's four-state reset check fails: Icarus does not compile the traceback unit
-  as committed, and on the placed netlist `scan_out` is unknown after reset because six
-  chains end on flops without a reset (`signoff/pending`).
+- The project's four-state reset check fails on the RTL, because Icarus does not compile
+  the traceback unit as committed (`signoff/pending`).
+- The block's own clock tree (`flow/clock_tree.tcl`, `runs/cts-1.rst`) meets insertion and
+  skew on an earlier placement, but has not been run on the current RTL or routed.
 - The outline (2,639.5 x 1,814.4 um) follows the netlist and moves when the RTL grows, so
   the supply feed points in `signoff/vse.toml` are rewritten with
   `scripts/power_sources.tcl` until the outline is frozen.
