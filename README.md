@@ -28,7 +28,7 @@ from placement, or on the SRAMs' typical-only power data.
 | cells | about 31,000 (estimate) | 37,905 logic cells, 9,971 buffers, 9,958 flops at `SLOTS` = 24 | CI synthesis; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
 | starting utilization, outline | 53%, 3:2 | 51.2% (57.6% placed), 2,639.5 x 1,814.4 um | `scripts/utilization.tcl` in CI |
-| clock insertion delay from the corner pin | at most 3.0 ns | 2.81 ns with the block's own tree on a placement of the place-2 RTL (stock tree: 6.03 ns) | cts-1c, `scripts/clock_insertion.tcl` (estimate: placement parasitics) |
+| clock insertion delay from the corner pin | at most 3.0 ns | 2.81 ns with the block's own tree on an earlier placement, not the current RTL's (stock tree: 6.03 ns) | cts-1c, `scripts/clock_insertion.tcl` (estimate: placement parasitics) |
 | clock skew | at most 0.6 ns | 0.29 ns (stock tree: 1.22 ns) | as above |
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
 | idle power, share of full load | at most 15% | 3.7% (estimate, placed netlist of place-3, no clock tree) | `scripts/power_ratios.py` |
