@@ -100,10 +100,6 @@ module vse_traceback (
   logic        settled;
   logic        reclaimed;
   logic        cand_found;
-  logic        cand_current;
-  logic        changed;
-  logic        changed_before;
-  logic        changed_earlier;
   logic        cand_more;
   logic [8:0]  cand;
   logic [15:0] cand_visit_group;
@@ -119,22 +115,25 @@ module vse_traceback (
   logic        pass_end;
   logic        follow;
   logic [8:0]  pred_q;
+  logic        chain_live;
+  logic [15:0] chain_group;
+  logic [15:0] chain_marked;
   logic [8:0]  addr_q;
   logic [8:0]  newer;
   logic [11:0] newer_frame;
   logic        truncated;
 
-  // A candidate is used only when the search has run on the maps as they are now. Marks
-  // and new roots only remove candidates, so a group chosen from an older summary still
-  // holds the lowest one if it holds any, and a summary that shows nothing is right.
-  // Loading or clearing the maps adds candidates, and the search then settles for three
-  // cycles. The request seen in the cycle of an acknowledge is the one just answered.
+  // The candidate is taken from the maps of two cycles before, with a record placed or
+  // marked in between masked out. A pass step takes three cycles, a request is not taken
+  // again in the cycle of its acknowledge, and the search's record pointers stop before
+  // records are allocated, so nothing else changes the maps in that time. Marks and new
+  // roots only remove candidates, so a group chosen from an older summary still holds the
+  // lowest one if it holds any, and a summary that shows nothing is right. Loading or
+  // clearing the maps adds candidates, and the search then settles for three cycles.
   assign settled = (settle == 2'd0);
-  assign cand_current = ~changed & ~changed_earlier;
-  assign cand_usable = cand_found & cand_current & settled;
+  assign cand_usable = cand_found & settled;
   assign none_free = settled & ~(|first_free);
-  assign accept = (state == IDLE) & ~pass_mode & reclaimed & alloc_req & ~alloc_ack
-                & (cand_usable | none_free);
+  assign accept = (state == IDLE) & reclaimed & alloc_req & ~alloc_ack & (cand_usable | none_free);
   assign place = accept & cand_usable;
   assign mark = (state == PASS_PICK) & (follow | cand_usable);
   assign pass_end = (state == PASS_PICK) & ~mark & settled & ~(|first_visit);
@@ -142,18 +141,42 @@ module vse_traceback (
   // Record being marked, as group and bit
   logic [15:0] mark_group;
   logic [31:0] mark_bit;
+  logic [4:0]  pred_low;
   logic [8:0]  pass_addr;
+
+  assign pred_low = pred_q[4:0];
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       mark_group[g] = follow ? chain_group[g] : cand_visit_group[g];
     end
     for (int b = 0; b < 32; b++) begin
-      mark_bit[b] = follow ? (pred_q[4:0] == 5'(b)) : cand_bit[b];
+      mark_bit[b] = follow ? (pred_low == 5'(b)) : cand_bit[b];
     end
   end
 
   assign pass_addr = follow ? pred_q : cand;
+
+  // Marks reach the map a cycle after the pick, from registers, so the late mark does not
+  // drive the whole map. The chain lookup comes two cycles after the pick and sees it.
+  logic        mark_q;
+  logic [15:0] mark_group_q;
+  logic [31:0] mark_bit_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_q <= 1'b0;
+    end else begin
+      mark_q <= mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark) begin
+      mark_group_q <= mark_group;
+      mark_bit_q <= mark_bit;
+    end
+  end
 
   // Memory port. Records are placed only in IDLE and marked only in PASS_PICK, so the
   // address and data follow the state and not the late place and mark.
@@ -172,10 +195,10 @@ module vse_traceback (
   logic        load_roots;
   logic        clear_maps;
   logic        search_root;
-  logic [8:0]  search_ptr;
+  logic [3:0]  search_high;
+  logic [4:0]  search_low;
   logic [15:0] search_group;
   logic [31:0] search_bit;
-  logic        root_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,15 +213,16 @@ module vse_traceback (
   end
 
   always_ff @(posedge clk) begin
-    search_ptr <= rec_ptr;
+    search_high <= rec_ptr[8:5];
+    search_low <= rec_ptr[4:0];
   end
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      search_group[g] = (search_ptr[8:5] == 4'(g));
+      search_group[g] = (search_high == 4'(g));
     end
     for (int b = 0; b < 32; b++) begin
-      search_bit[b] = (search_ptr[4:0] == 5'(b));
+      search_bit[b] = (search_low == 5'(b));
     end
   end
 
@@ -208,12 +232,28 @@ module vse_traceback (
   logic [15:0] root_add;
   logic [31:0] root_bit;
 
-  assign root_set = place | search_root;
   assign root_bit = search_root ? search_bit : cand_bit;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      root_add[g] = (place & cand_free_group[g]) | (search_root & search_group[g]);
+      root_add[g] = ((place & cand_free_group[g]) | (search_root & search_group[g])) & ~clear_maps;
+    end
+  end
+
+  // Map clears, one register a group and set only where the group holds a bit, so each
+  // drives its own 32 flops and not the whole map
+  logic [15:0] wipe_marks;
+  logic [15:0] wipe_roots;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wipe_marks <= '0;
+      wipe_roots <= '0;
+    end else begin
+      for (int g = 0; g < 16; g++) begin
+        wipe_marks[g] <= (utt_start | frame_start) & ((|mark_map[g]) | (mark_q & mark_group_q[g]));
+        wipe_roots[g] <= (utt_start | frame_start) & ((|root_map[g]) | root_add[g]);
+      end
     end
   end
 
@@ -230,10 +270,10 @@ module vse_traceback (
       mark_map <= '0;
     end else begin
       for (int g = 0; g < 16; g++) begin
-        if (clear_maps | load_roots) begin
+        if (wipe_marks[g]) begin
           mark_map[g] <= '0;
-        end else if (mark & mark_group[g]) begin
-          mark_map[g] <= mark_map[g] | mark_bit;
+        end else if (mark_q & mark_group_q[g]) begin
+          mark_map[g] <= mark_map[g] | mark_bit_q;
         end
       end
     end
@@ -244,12 +284,8 @@ module vse_traceback (
       root_map <= '0;
     end else begin
       for (int g = 0; g < 16; g++) begin
-        if (clear_maps) begin
-          root_map[g] <= '0;
-        end else if (load_roots) begin
-          root_map[g] <= (search_root & search_group[g]) ? search_bit : '0;
-        end else if (root_add[g]) begin
-          root_map[g] <= root_map[g] | root_bit;
+        if (wipe_roots[g] | root_add[g]) begin
+          root_map[g] <= (wipe_roots[g] ? '0 : root_map[g]) | (root_add[g] ? root_bit : '0);
         end
       end
     end
@@ -259,7 +295,7 @@ module vse_traceback (
   // or placed in this cycle is always in the lowest non-empty group, so when it was the
   // last one there the next group is the second lowest. Both come from the maps, and the
   // late mark or place only chooses between them. Chain marks are not taken out. One that
-  // empties the lowest group costs the pass a cycle, which happens once a group at most.
+  // empties the lowest group costs the pass two cycles, which happens once a group at most.
   logic [15:0] visit_any;
   logic [15:0] free_any;
   logic [15:0] visit_lowest;
@@ -302,6 +338,7 @@ module vse_traceback (
   logic [31:0] chosen;
   logic        placed_here;
   logic [31:0] placed_bit;
+  logic        marked_here;
 
   always_comb begin
     first_index = '0;
@@ -310,16 +347,14 @@ module vse_traceback (
         first_index = first_index | 4'(g);
       end
     end
-    for (int b = 0; b < 32; b++) begin
-      group_bits[b] = 1'b0;
-      for (int g = 0; g < 16; g++) begin
-        group_bits[b] = group_bits[b] | (first_visit[g] & visit_bits[g][b]) | (first_free[g] & free_bits[g][b]);
-      end
+    group_bits = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_bits = group_bits | ({32{first_visit[g]}} & visit_bits[g]) | ({32{first_free[g]}} & free_bits[g]);
     end
   end
 
-  // A record placed in this cycle is still free in the bits taken now, so it is masked
-  // out a cycle later
+  // A record placed in this cycle, or marked in the cycle before, is still a candidate in
+  // the bits taken now, so it is masked out a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chosen_visit <= '0;
@@ -327,12 +362,14 @@ module vse_traceback (
       chosen_index <= '0;
       chosen <= '0;
       placed_here <= 1'b0;
+      marked_here <= 1'b0;
     end else begin
       chosen_visit <= first_visit;
       chosen_free <= first_free;
       chosen_index <= first_index;
       chosen <= group_bits;
       placed_here <= place & |(cand_free_group & first_free);
+      marked_here <= mark_q & |(mark_group_q & first_visit);
     end
   end
 
@@ -347,7 +384,7 @@ module vse_traceback (
   logic [4:0]  bit_index;
 
   always_comb begin
-    remaining = chosen & ~(placed_here ? placed_bit : '0);
+    remaining = chosen & ~(placed_here ? placed_bit : '0) & ~(marked_here ? mark_bit_q : '0);
     later_bits = above_first(remaining);
     first_bit = remaining & ~later_bits;
     bit_index = '0;
@@ -361,17 +398,11 @@ module vse_traceback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_found <= 1'b0;
-      changed <= 1'b1;
-      changed_before <= 1'b1;
-      changed_earlier <= 1'b1;
       settle <= 2'd3;
       pass_mode <= 1'b0;
       reclaimed <= 1'b0;
     end else begin
       cand_found <= |remaining;
-      changed <= pass_mode ? mark : root_set;
-      changed_before <= pass_mode ? mark : search_root;
-      changed_earlier <= changed_before;
       if (utt_start | frame_start | clear_maps | load_roots | pass_end) begin
         settle <= 2'd3;
       end else if (!settled) begin
@@ -423,11 +454,10 @@ module vse_traceback (
   // read, so a step takes three cycles. No mark is made between the two cycles, and the
   // next root is ready by then.
   logic [8:0]  chain_pred;
-  logic        chain_live;
-  logic [15:0] chain_group;
-  logic [15:0] chain_marked;
+  logic [4:0]  chain_low;
 
   assign chain_pred = trace_rdata[28:20];
+  assign chain_low = trace_rdata[24:20];
 
   // Mark lookup as decoded AND-OR, which keeps the fanout of the late address bits low.
   // The decoded lines are kept as nets, because synthesis otherwise folds the decode into
@@ -436,7 +466,7 @@ module vse_traceback (
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      pred_bit[b] = (chain_pred[4:0] == 5'(b));
+      pred_bit[b] = (chain_low == 5'(b));
     end
   end
 

@@ -47,8 +47,6 @@ from placement, or on the SRAMs' typical-only power data.
   equivalence, gate-level simulation, coverage, IR drop, DRC and LVS are therefore open.
 - The mutants check misses its bar (23 of 30); `signoff/pending` lists the survivors and
   which of them no input can expose.
-- The project's four-state reset check fails on the RTL, because Icarus does not compile
-  the traceback unit as committed (`signoff/pending`).
 - The block's own clock tree (`flow/clock_tree.tcl`, `runs/cts-1.rst`) meets insertion and
   skew on an earlier placement, but has not been run on the current RTL or routed.
 - The outline (2,639.5 x 1,814.4 um) follows the netlist and moves when the RTL grows, so
