@@ -10,3 +10,4 @@ place-5,2026-12-20,bf5872d,3_5 detailed placement (CI),-7.839,-1434.5,-0.606,30.
 cts-1a,2026-12-20,uncommitted,4_1 clock tree (stock tree builder; not repaired),-7.40,-4794.3,,,,2913906,63,56720
 cts-1b,2026-12-20,uncommitted,4_1 clock tree by script with hold repair,-6.868,-4611.7,0.050,,,2818884,61,57448
 cts-1c,2026-12-20,uncommitted,4_1 clock tree by script with hold repair (placement with the stitch fixes),-7.002,-4664.5,0.051,30.8% of tiles (placer estimate),,2818614,61,57419
+place-6,2026-12-20,5581ac8,3_5 detailed placement (CI),-7.221,-1072.8,-0.605,,,,,
