@@ -248,7 +248,7 @@ verdict grid_layers [expr {$supply_layers eq {Metal1 Metal5 TopMetal1}}] "supply
 # Scan chains: traced from each scan_in to its scan_out
 proc clock_of {inst} {
   set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
