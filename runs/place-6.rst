@@ -13,6 +13,6 @@ after placement, before timing repair::
     setup WNS -7.221 ns TNS -1072.8 ns, hold WNS -0.605 ns
       -7.221    40  tree0_rdata[43]$_DFF_P_/Q -> u_search.u_expander.third[43]$_DFF_P_/D
 
-The traceback no longer appears among the worst paths; the expander's path from the tree
-capture register into its third stack level sets the figure. Not run: timing repair,
+The worst paths listed first run from the tree capture register into the expander's
+third stack level; the rest of the list was not read for this record. Not run: timing repair,
 the clock tree on this placement, global routing.
