@@ -20,12 +20,13 @@ SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
 FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
   flow/core_size.tcl flow/floorplan.tcl flow/clock_root.tcl flow/tracks.tcl flow/layers.tcl \
   flow/rows.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl
-PLACE_INPUTS := flow/config.mk flow/stitch.tcl flow/check_place.tcl
-CTS_INPUTS := flow/config.mk flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
-ROUTE_INPUTS := flow/config.mk
-FINAL_INPUTS := flow/config.mk
+PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
+CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
+GRT_INPUTS := flow/route.mk flow/route_layers.tcl
+ROUTE_INPUTS := flow/route.mk
+FINAL_INPUTS := flow/route.mk
 
-.PHONY: all synth floorplan place cts route final views early clean FORCE
+.PHONY: all synth floorplan place cts grt route final views early clean FORCE
 all: place
 
 # Input hash of a stage: $(1) stage, $(2) input files, $(3) previous stage
@@ -40,7 +41,8 @@ $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),synth))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),floorplan))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),place))
-$(eval $(call stage_hash,route,$(ROUTE_INPUTS),cts))
+$(eval $(call stage_hash,grt,$(GRT_INPUTS),cts))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),grt))
 $(eval $(call stage_hash,final,$(FINAL_INPUTS),route))
 
 # Synthesis
@@ -80,11 +82,18 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Routing
-route: $(STAMPS)/route.done
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+# Global routing with timing and antenna repair, judged before detailed routing
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	rm -f $(RESULTS)/5_*
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed routing and fill
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, GDS and reports
@@ -92,6 +101,7 @@ final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-final
+	$(ORFS) do-gds
 	touch $@
 
 # Hand-off views from the final database

@@ -58,33 +58,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 
-# Placement. Timing-driven placement is off, as the scan chains are stitched
-# into the placed design (IHP). Chains are stitched after global placement.
-export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 100
-
-# Clock tree. flow/clock_tree.tcl builds the tree of clk in the hook before
-# the tree builder, which makes only those of am_clk and cfg_clk. The kit's
-# fanout limit of 8 binds every clock net, and leaf buffers stand between
-# the clock gates and the registers, which the gate alone would drive over
-# the clock pin slew limit.
-export VSE_CLOCK_FANOUT = 8
-export VSE_CLOCK_LEAF_DIAMETER = 200
-export VSE_CLOCK_GATE_FANOUT = 8
-export VSE_CLOCK_GATE_DIAMETER = 300
-export VSE_CLOCK_TREE_LEVELS = 2
-export VSE_CLOCK_REPEATER_DISTANCE = 800
-export VSE_CLOCK_TOLERANCE = 0.12
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export CTS_BUF_LIST = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_rules.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Settings of the later stages, one file a stage, so that a change reruns
+# only its own stage and those after it
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

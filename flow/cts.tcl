@@ -1,7 +1,6 @@
 # After the trees: the constraints again, now that at_mean_arrival sees the
 # propagated clocks, then repair of the nets that the tree script loaded and
-# hold repair at both corners. Setup repair is left to the later stages
-# while the RTL still misses the period.
+# setup and hold repair at both corners.
 set ::clock_tree_built 1
 read_sdc $::env(VSE_SDC)
 set_propagated_clock [all_clocks]
@@ -16,6 +15,15 @@ unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
 
+# Setup with the real clock arrivals, keeping a little margin for the
+# routed wires
+estimate_parasitics -placement
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+source [file join [file dirname $::env(POST_CTS_TCL)] repair.tcl]
+repair_timing_helper -setup -setup_margin $::env(VSE_CTS_SETUP_MARGIN)
+remove_rebuffer_chains
+detailed_placement
+
 # Hold, twice: legalizing the first round's buffers moves wires enough to
 # reopen a few endpoints by some tens of picoseconds
 estimate_parasitics -placement
@@ -29,9 +37,10 @@ foreach round {1 2} {
 # Slack after repair, beside the flow's own report, which is written
 # before this hook
 set file [open $::env(REPORTS_DIR)/4_vse_timing.rpt w]
-puts $file [format "setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.1f ns (%.3f ns before repair)" \
-  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+puts $file [format "setup WNS %.3f ns TNS %.1f ns (%.3f ns before repair), hold WNS %.3f ns TNS %.1f ns (%.3f ns before repair)" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] $setup_before \
   [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] $hold_before]
 close $file
+report_checks -path_delay max -fields {slew cap} -digits 3 >> $::env(REPORTS_DIR)/4_vse_timing.rpt
 report_checks -path_delay min -fields {slew cap} -digits 3 >> $::env(REPORTS_DIR)/4_vse_timing.rpt
 puts [exec head -1 $::env(REPORTS_DIR)/4_vse_timing.rpt]

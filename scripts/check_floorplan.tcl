@@ -4,7 +4,7 @@
 # with RESULTS set to the flow's results folder. Prints one line a check and
 # exits non-zero when any fails.
 set results $::env(RESULTS)
-set settings [read [open flow/config.mk]]
+set settings [join [lmap file [lsort [glob flow/*.mk]] {read [open $file]}] \n]
 set failed 0
 set passed 0
 proc verdict {name ok detail} {
@@ -20,7 +20,7 @@ proc verdict {name ok detail} {
 proc setting {name} {
   global settings
   if {![regexp -line "^export $name \\??= *(.*)$" $settings -> value]} {
-    error "flow/config.mk does not set $name"
+    error "flow/*.mk do not set $name"
   }
   return [string trim $value]
 }

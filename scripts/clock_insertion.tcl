@@ -38,7 +38,7 @@ proc tree_buffers {} {
 # flow's settings, for an estimate. Nothing is written back.
 set built_here 0
 if {$quick && [tree_buffers] == 0} {
-  set settings [read [open flow/config.mk]]
+  set settings [join [lmap file [lsort [glob flow/*.mk]] {read [open $file]}] \n]
   set arguments {-sink_clustering_enable -repair_clock_nets}
   foreach {name flag} {CTS_BUF_DISTANCE -distance_between_buffers CTS_CLUSTER_SIZE -sink_clustering_size
                        CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter CTS_BUF_LIST -buf_list} {

@@ -1,0 +1,14 @@
+# Placement. Timing-driven placement is off, as the scan chains are stitched
+# into the placed design (IHP). Chains are stitched after global placement.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
+# Setup repair before legalization, with some margin for the clock tree's
+# skew, which the tree script holds to 0.3 ns or so
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export VSE_PLACE_SETUP_MARGIN = 0.2
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_legal.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
