@@ -52,11 +52,15 @@ if {$pocket < 4 * $halo} {
 
 # Spine: tree banks west, traceback and bigram east, two rows back to back.
 # The upper row faces the lane 0 channel and the lower row the lane 1 channel.
+# The macros block Metal1 to Metal4, so the spine is a wall for vertical
+# wires. Some 420 nets join the two lanes' halves across it, and a channel
+# between its two columns takes them.
 set channel [expr {($height - 4 * $row_height) / 2}]
 set spine_y [expr {$row_height + $channel}]
 set spine_east [expr {$width - 2 * $halo}]
+set spine_gap $::env(VSE_SPINE_CHANNEL)
 set trace_x [expr {$spine_east - $list_width}]
-set tree_x [expr {$trace_x - 2 * $halo - $list_width}]
+set tree_x [expr {$trace_x - $spine_gap - $list_width}]
 set hub_width [expr {$tree_x - $score_short - 2 * $halo}]
 puts [format "Floorplan: channels %.1f um, hub %.1f um wide" $channel $hub_width]
 if {$channel < $words_long + 2 * $halo} {
@@ -91,7 +95,12 @@ foreach {unit x y orient} $placements {
 
 # Keep-outs: rows.tcl cuts the rows within a halo of every macro, which the
 # placer and the grid both respect. Hard placement blockages are not used:
-# the placer counts them against the slot-table fence and diverges.
+# the placer counts them against the slot-table fence and diverges. The spine
+# channel gets a soft blockage, so that only repair buffers stand in it.
+set channel_blockage [odb::dbBlockage_create $block \
+  [expr {round(($x0 + $tree_x + $list_width) * $dbu)}] [expr {round(($y0 + $spine_y) * $dbu)}] \
+  [expr {round(($x0 + $trace_x) * $dbu)}] [expr {round(($y0 + $spine_y + 2 * $row_height) * $dbu)}]]
+$channel_blockage setSoft
 
 # Slot-table fence in the hub's south-west corner, next to the clock root.
 # Its registers, counted at the size of their scan flops, fill half of it,

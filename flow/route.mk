@@ -1,7 +1,9 @@
 # Global routing. The flow repairs timing again on global-route parasitics
-# and then antennas, five rounds at most after each routing step.
+# and then antennas, five rounds at most after each routing step. Vertical
+# demand binds (the spine and the list rows block Metal1 to Metal4), so
+# Metal2 keeps more of its tracks than Metal3.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export VSE_GRT_ADJUST_METAL2 = 0.65
+export VSE_GRT_ADJUST_METAL2 = 0.35
 export VSE_GRT_ADJUST_METAL3 = 0.5
 export VSE_GRT_ADJUST_UPPER = 0.15
 

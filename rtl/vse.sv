@@ -360,8 +360,10 @@ module vse #(
     .load_active         (load_active)
   );
 
-  // The loader's clock runs while a packet can start or is under way
-  assign load_enable = (ml_allow & ml_tvalid) | load_busy;
+  // The loader's clock runs while a packet may start or is under way. Its gate
+  // sits at the clock root, which ml_tvalid cannot reach within the cycle after
+  // its input budget, so the enable uses only registered terms.
+  assign load_enable = ml_allow | load_busy;
 
   vse_model_loader u_model_loader (
     .clk       (clk_load),

@@ -11,3 +11,4 @@ cts-1a,2026-12-20,uncommitted,4_1 clock tree (stock tree builder; not repaired),
 cts-1b,2026-12-20,uncommitted,4_1 clock tree by script with hold repair,-6.868,-4611.7,0.050,,,2818884,61,57448
 cts-1c,2026-12-20,uncommitted,4_1 clock tree by script with hold repair (placement with the stitch fixes),-7.002,-4664.5,0.051,30.8% of tiles (placer estimate),,2818614,61,57419
 place-6,2026-12-20,5581ac8,3_5 detailed placement (CI),-7.221,-1072.8,-0.605,,,,,
+place-7,2026-12-20,d335028,3_5 detailed placement with setup repair,0.189,0.0,-0.619,,,2773397,57,
