@@ -162,9 +162,10 @@ Runs
      - R7
    * - ``limits``
      - ``limits``
-     - Words and status of the 23 utterances listed below, with a list overflow, more
+     - Words and status of the 24 utterances listed below, with a list overflow, more
        distinct word ends than the 24 slots, two configuration updates in one utterance,
-       the late-slot and high-slot utterances, and the searches down the deep names.
+       the late-slot and high-slot utterances, the searches down the deep names, and the
+       saved-level search.
      - R2, R5
    * - ``long``
      - ``long``
@@ -212,7 +213,7 @@ naming what was lost otherwise. These purpose checks are listed in the last colu
        words in consecutive items, the words of every check, and the margin check's word
        ends from slot 5.
    * - ``limits``
-     - 23 utterances with beam 116 and scale 1, described below.
+     - 24 utterances with beam 116 and scale 1, described below.
      - See below.
    * - ``long``
      - One utterance of 257 frames. In the first 96 the first state of each root child
@@ -271,6 +272,10 @@ The ``limits`` utterances are:
        every depth from 2 to 17. The last of them ends in "zyxwvutsrqpy", a middle branch
        that puts the last branch of its level behind the sibling-after-next link.
    * - 22
+     - The saved-level search (below). The same frames as the search for
+       "zyxwvutsrqpz", with the first state of the root child "y" held as well, and each
+       state of the name's last unit scored well in one frame only.
+   * - 23
      - "turn off the light", with all status fields clear.
 
 Slot 15 (binary 01111) is the highest slot with bit 3 set and slot 23 (10111) the highest
@@ -284,7 +289,26 @@ whose only pending restart is in slot 15 or 23, that the two slots together set 
 of a slot number, the words after each slot's word, the high-slot check's word ends from
 slot 23, a list overflow, 1,024 records written, ``slots_dropped`` between 1 and 254 in
 one utterance, the two updates inside utterance 1, a tree of 24 levels, the deep names,
-and a clean last utterance.
+the saved-level name and the stream that its search rests on, and a clean last utterance.
+
+The saved-level search checks the copy of a stack level that the expander keeps in its
+saved array. Only the top three levels of the stack are registers. A level that sinks below
+them lives in the saved array, and a link that arrives for it must be written there. The
+node "zyxwvutsrqp" has three children, and the link to the third one, "zyxwvutsrqpz", comes
+back with the read of the first child as its sibling after next. In the opening slot the
+long name's nodes from "z" to its 14th unit are all parents, so the level of that node sits
+at stack position 10. A frame's search issues 12 items back to back before the lanes hold
+the expander, and the held "y" record is the one item that makes the pause fall just before
+the first child. That child and its own first child are then read in consecutive cycles, so
+the link arrives as level 10 moves from the registers into the saved array, and the stack
+grows to 14 levels before the level is read back. A link lost there drops the entry into
+"zyxwvutsrqpz" in the frame where its first state scores well. Every state of its last unit
+scores well in one frame only, so the utterance then ends without a hypothesis. The
+generator stops when the scored stream of that frame loses this shape: the opening slot
+alone, 12 items before the first child, the node at stack position 10 and parents on the
+three levels above it. The pause after 12 items comes from the RTL's queue sizes (four items
+a lane), not from the model, so that figure must follow any change of them. The test shows a
+lost link only while the expander keeps this cadence.
 
 The generator's figures for the cases in ``tests/cases``:
 
@@ -320,8 +344,8 @@ The generator's figures for the cases in ``tests/cases``:
      - 0
      - 0
    * - ``limits``
-     - 975
-     - 1,024 and 42.7
+     - 1,025
+     - 1,024 and 41.3
      - 14
      - 24
      - 255, 68, 45, 45, 45, then 0

@@ -11,7 +11,7 @@ import time
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from vse_model import (LIST_LIMIT, SLOTS, TABLE_BIGRAM, TABLE_MODEL, TABLE_TRANS, TABLE_TREE,
-                       TABLE_WORDS, Config, Search, Tables)
+                       TABLE_WORDS, Config, Search, Tables, add)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -140,6 +140,16 @@ LATE_SLOT = 15
 HIGH_SLOT = 23
 LATE_THEN = "unmute"
 DEEP_TARGETS = [branch_name(depth) for depth in range(2, NAME_BRANCHES + 1)] + [middle_name(MIDDLE_DEPTH)]
+
+# The saved-level search ends in the third child of the long name's node at MIDDLE_DEPTH, whose
+# level sits at stack position SAVED_LEVEL in the opening slot. The held first state of the root
+# child LEAD puts LEAD_ITEMS items before that node's first child, the number after which the
+# lanes first hold the expander in a frame, so the first child and its own first child are read
+# back to back after the pause.
+SAVED_LEVEL = 10
+LEAD = "y"
+LEAD_ITEMS = 12
+SAVED_TARGET = branch_name(MIDDLE_DEPTH)
 
 # Left-context letter pairs tie to triphones, and the transition class follows the centre letter
 VOWELS = set("aeiouy")
@@ -640,12 +650,15 @@ def utterances(vocab, tables):
       + [tied(vocab, rng, "", *TIE_CHECK), tied(vocab, rng, "", *TIE_CHECK[:2])])
 
 
-def deep_name(vocab, rng, name):
+def deep_name(vocab, rng, name, lead=None, dwell=2):
     """Frames that keep every node of the long name active and then end in the given name,
     which branches off it. The branch is a later candidate of a parent whose level sits as
     deep on the expander's stack as the branch is in the tree, since every level above it has
-    a later sibling too."""
+    a later sibling too. The first state of the root child lead is held as well, and each state
+    of the name's last unit scores well for dwell frames."""
     held = {senone for node in vocab.path(LONG_NAME) for senone in vocab.senones[vocab.node_triphone[node]]}
+    if lead is not None:
+        held.add(vocab.senones[vocab.node_triphone[vocab.node_of[(lead,)]]][0])
 
     def frame(senone=None):
         scores = [rng.randint(220, 250) for _ in range(1024)]
@@ -657,7 +670,39 @@ def deep_name(vocab, rng, name):
 
     frames = [frame() for _ in range(3 * (len(name) + 2))]
     for senone in vocab.senones[vocab.node_triphone[vocab.path(name)[-1]]]:
-        frames += [frame(senone), frame(senone)]
+        frames += [frame(senone) for _ in range(dwell)]
+    return frames
+
+
+def saved_level(vocab, tables, config, rng):
+    """The deep search whose name is the third child of a level that the expander keeps in its
+    saved array. Each state of the name's last unit scores well in one frame only, so the name
+    is lost when its entry is missed in the first of them. That frame's stream must still have
+    the shape that the timing rests on."""
+    frames = deep_name(vocab, rng, SAVED_TARGET, lead=LEAD, dwell=1)
+    decisive = len(frames) - 3
+    search = Search(tables)
+    for index, scores in enumerate(frames[:decisive]):
+        search.frame(scores, index == 0, False, config)
+    kept, _, keys = search.scored_stream(config)
+
+    def parent(node):
+        record = kept.get(node)
+        return (record is not None and record.has_children
+                and add(record.costs[2], tables.next_cost(record.klass)) <= config.beam)
+
+    path = vocab.path(LONG_NAME)
+    children = vocab.children[path[MIDDLE_DEPTH - 1]]
+    shape = {
+        "three children, the name last": len(children) == 3 and children[2] == vocab.path(SAVED_TARGET)[-1],
+        "the opening slot alone": all(key >> 10 == 0 for key in keys),
+        f"the level at stack position {SAVED_LEVEL}": sum(parent(n) for n in path[:MIDDLE_DEPTH - 1]) == SAVED_LEVEL,
+        "three parent levels above it": all(parent(n) for n in path[MIDDLE_DEPTH - 1:MIDDLE_DEPTH + 3]),
+        f"{LEAD_ITEMS} items before its first child": sum(1 for key in keys if key < children[0]) == LEAD_ITEMS,
+    }
+    lost = [text for text, held in shape.items() if not held]
+    if lost:
+        raise SystemExit("limits: the saved-level search lost " + ", ".join(lost))
     return frames
 
 
@@ -690,7 +735,7 @@ def limits(vocab, tables):
     other, and a word follows. A third flood leaves the predecessor of the high-slot check in
     HIGH_SLOT, which is then the only slot with restarts, and a fourth does the same with a
     spoken word after it. The searches down the long name then fill the expander's stack to the
-    depth of each name in DEEP_TARGETS."""
+    depth of each name in DEEP_TARGETS, and the saved-level search follows."""
     config = Config(beam=116, lm_scale=1, word_penalty=0)
     rng = random.Random(404)
     flat = [[0] * 1024 for _ in range(16)]
@@ -699,9 +744,10 @@ def limits(vocab, tables):
     high = late_slot(vocab, tables, config, rng, HIGH_SLOT) + tied(vocab, rng, "", *HIGH_SLOT_CHECK[1:3])
     high_then = late_slot(vocab, tables, config, rng, HIGH_SLOT) + spoken(vocab, rng, LATE_THEN)
     deep = [deep_name(vocab, rng, name) for name in DEEP_TARGETS]
+    saved = saved_level(vocab, tables, config, rng)
     updates = {len(flat) + UPDATE_AT: UPDATED_CONFIG, len(flat) + len(noisy) - 1: config}
     return Case("limits", config, [flat, noisy, late, high, high_then] + deep
-                + [spoken(vocab, rng, "turn off the light")], updates)
+                + [saved, spoken(vocab, rng, "turn off the light")], updates)
 
 
 def long_utterance(vocab, tables, rotation=96):
@@ -871,6 +917,7 @@ def check_purpose(vocab, case, reports, results, statuses):
         expect(ends and all(end.slot == HIGH_SLOT for end in ends), f"the high-slot check's last word ends from slot {HIGH_SLOT}")
         expect(vocab.depth == 24, "a tree of 24 levels")
         expect(sentences[5:5 + len(DEEP_TARGETS)] == DEEP_TARGETS, "the deep names")
+        expect(sentences[5 + len(DEEP_TARGETS)] == SAVED_TARGET, "the saved-level name")
     elif case.name == "long":
         expect(len(reports) > 200, "over 200 frames")
         expect(fields[0][2] > 0 and fields[0][0] == 0, "restarts dropped without list overflow")

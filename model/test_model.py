@@ -531,6 +531,21 @@ class GeneratedTree(unittest.TestCase):
         self.assertLessEqual(count, 1024)
         self.assertEqual(sum(tables.node(n).word_end for n in range(1024)), 256)
 
+    def test_saved_level_shape(self):
+        # The saved-level search rests on the stream of one frame. Without the held root
+        # child, one item fewer comes before the first child, and the generator must stop.
+        import random
+        from unittest import mock
+        import gen_cases
+        vocab = gen_cases.Vocabulary()
+        tables = Tables.from_stream(gen_cases.table_stream(vocab.images()))
+        config = Config(beam=116, lm_scale=1, word_penalty=0)
+        frames = gen_cases.saved_level(vocab, tables, config, random.Random(1))
+        self.assertEqual(len(frames), 3 * (len(gen_cases.SAVED_TARGET) + 2) + 3)
+        with mock.patch.object(gen_cases, "LEAD", None):
+            with self.assertRaisesRegex(SystemExit, "items before its first child"):
+                gen_cases.saved_level(vocab, tables, config, random.Random(1))
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -6,7 +6,7 @@ module vse_tb;
   // sizes of the bench's own copies of the case files
   localparam int MAX_TABLE_BEATS = 16384;
   localparam int MAX_PACKETS = 1024;
-  localparam int MAX_FRAMES = 1024;
+  localparam int MAX_FRAMES = 2048;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_UTTERANCES = 256;
   localparam int MAX_UPDATES = 16;
