@@ -6,7 +6,8 @@ reviewers who had no part in it. They worked concrete frames, limits, mode chang
 budgets through it, and each finding below is a case that fails under the plan as it
 stood. Rows R1 to R13
 come from that review. Rows R14 to R19 come from the same kind of review of the later
-changes, when the search rules and the microarchitecture were settled.
+changes, when the search rules and the microarchitecture were settled. Row R20 was found
+when the crossings were listed for the ``signoff`` crossings check.
 
 The last column names the testbench run (``+test=``) or flow run that covers each row.
 The last column says whether the test or run has passed, failed, or is still planned. Bench runs refer to the twelve runs of ``tb/vse_tb.sv`` on the RTL, which all pass.
@@ -90,7 +91,8 @@ The last column says whether the test or run has passed, failed, or is still pla
      - Each ``*_BIST_CLK`` shares its macro's functional clock net, with the unit's gate
        held open. Score buffers are written through port A and read through port B, and
        ``A_DOUT`` is left open.
-     - ``signoff`` timing in the ``bist`` mode and the crossings check, planned (needs a routed database)
+     - ``signoff`` timing in the ``bist`` mode, planned (needs a routed database); the
+       crossings check passes in ``bist`` on the placed netlist
    * - R9
      - In scan shift, a 0 shifted into the second stage of the ``rst_n`` synchronizer
        resets every ``clk`` flop mid-shift, so the chains cannot be flushed.
@@ -172,7 +174,8 @@ The last column says whether the test or run has passed, failed, or is still pla
      - high
      - Each synchronized toggle lags its sender's in-reset level by one receiver cycle,
        and ``clk``'s in-reset level also crosses into ``cfg_clk``.
-     - ``reset_am``, ``reset_core`` pass; the crossings check is planned
+     - ``reset_am``, ``reset_core`` pass; the crossings check passes on the placed
+       netlist, final netlist planned
    * - R19
      - After a reset in mid-frame, the rest of the interrupted frame, up to its
        ``am_tlast``, was counted as a new frame and searched with its ``am_tuser`` flags.
@@ -180,6 +183,18 @@ The last column says whether the test or run has passed, failed, or is still pla
      - A frame is good only when ``am_tlast`` is on its 256th beat. Any other frame is
        discarded up to its ``am_tlast`` and counted in ``frames_bad``.
      - ``reset_am``, ``reset_core``, pass
+   * - R20
+     - Two updates on consecutive ``cfg_clk`` edges, the first taking ``bist_run`` from 0
+       to 1. ``shadow_bist_start`` is then high for one 40 ns period, while the core takes
+       it on the fourth ``clk`` edge after the update toggle reaches its synchronizer. With
+       the 8.5 ns bound on the crossing's delay that is up to 42.5 ns after the update
+       edge, and 51 ns with a metastable first stage. The core can read the 0 of the
+       second update, and the BIST never starts.
+     - low
+     - None in the RTL. The interface forbids updates on consecutive edges. Turning the
+       BIST start into a toggle of its own would remove the rule.
+     - the crossings check (structure only) passes on the placed netlist; no bench run
+       gives consecutive updates
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

@@ -286,12 +286,20 @@ high, the ring shifts toward bit 63, ``cfg_din`` enters bit 0, and ``cfg_dout`` 
 new bit 63. A configuration value is therefore shifted in with its bit 63 first.
 
 * ``cfg_update`` high with ``cfg_shift`` low copies the ring to the shadow registers. The
-  core takes the shadow values at the start of the next frame that it searches.
+  core takes the shadow values at the start of the next frame that it searches. Two
+  updates must not be given on consecutive edges, because the second one can clear the
+  BIST start flag before the core has taken it.
 * ``cfg_update`` high with ``cfg_shift`` high asks for a status capture. No shift takes
   place on that edge. The ring is loaded with the status word within 12 ``cfg_clk``
   cycles, and it must not be shifted in between. Capture is answered only while
   ``rst_n`` is high.
 * Both low: the ring holds.
+
+The ring, the shadow registers and the capture logic are released by the ``cfg_clk``
+reset synchronizer, which holds them in reset for the first two rising edges of
+``cfg_clk`` after ``cfg_rst_n`` goes high. A shift, update or capture request on either
+of those edges is lost without a trace. The ring must therefore be driven from the
+third edge on.
 
 .. list-table:: Configuration fields (ring bits after an update)
    :header-rows: 1
@@ -355,14 +363,21 @@ new bit 63. A configuration value is therefore shifted in with its bit 63 first.
      - most core cycles any frame's search took since ``rst_n``, saturating at 4,095
    * - 59:56
      - ``frames_bad``
-     - bad score frames since ``am_rst_n``, saturating at 15, as of the last good frame
-       handed to the core (the count travels with the frame)
+     - bad score frames since ``am_rst_n``, saturating at 15, and 0 while the score side
+       is in reset
    * - 63:60
      - ``frames_ignored``
      - frames dropped outside an utterance since ``rst_n``, saturating at 15
 
 Fields 14 to 43 are cleared when an utterance opens. The reference model computes every
 field except ``worst_frame_cycles``.
+
+The bad-frame count is kept on ``am_clk`` and crosses to the core as a Gray code, so a
+capture sees a new count three ``clk`` edges after the ``am_clk`` edge that made it.
+While the score side is in reset (from ``am_rst_n`` until the score loader has restarted
+after release), ``frames_bad`` reads 0. Buffered frames
+that the core drops without searching them, because of ``am_rst_n`` or a memory BIST,
+count in neither ``frames_bad`` nor ``frames_ignored``.
 
 Resets
 ------
@@ -396,11 +411,16 @@ them learn when ``clk`` is.
        default beam, scale and penalty at the start of the next frame. A status capture in
        progress is abandoned.
 
-After any reset, the first beat or handshake in the first cycle after release is
-handled normally. No toggle crossing reports an event because of a reset at either end:
-while a sender is in reset its receiver follows the synchronized toggle without acting on
-it, and the toggle is delayed one receiver cycle more than the sender's in-reset level, so
-that the level is always seen first.
+After ``rst_n`` or ``am_rst_n``, a beat or handshake offered in the first cycle after
+release is handled normally, because the ready signals stay low until the logic behind
+them has left reset. The configuration ring has no handshake, and it loses what is
+applied on the first two ``cfg_clk`` edges after ``cfg_rst_n`` is released (see
+`Configuration ring`_).
+
+No toggle crossing reports an event because of a reset at either end. While a sender is
+in reset its receiver follows the synchronized toggle without acting on it, and the
+toggle is delayed one receiver cycle more than the sender's in-reset level, so that the
+level is always seen first.
 
 Memory BIST
 -----------
@@ -410,6 +430,8 @@ The request waits until no frame search, result walk or model-load packet is run
 It then aborts an open utterance without a result, asks the score loader to stop, and
 the loader finishes or drops the frame it is receiving (the rest of a dropped frame is
 discarded up to ``am_tlast`` after the test), holds ``am_tready`` low and acknowledges.
+A frame dropped part-way counts once in ``frames_bad``, and its discarded rest adds
+nothing.
 Only then are the macros switched to their BIST ports. The test takes about 5,200 core
 cycles. The score buffers are written through port A and read through port B.
 

@@ -362,8 +362,11 @@ domain alone does at the ports is given in :doc:`interface`.
      - ``cfg_clk``
      - ring and shadow registers, back to the default beam, scale and penalty
 
-Every crossing uses a two-flop ``vse_sync``. Multi-bit values cross only as held data,
-sampled after a synchronized toggle.
+Every crossing uses a two-flop ``vse_sync``. Multi-bit values cross as held data, sampled
+after a synchronized toggle. The one exception is the bad-frame count, which crosses in
+Gray code with a synchronizer on each bit. It steps at most once an ``am_clk`` period
+(10 ns), and the crossing's delay is bounded by 8.5 ns, so a ``clk`` edge never sees two
+of its bits changing.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +381,9 @@ sampled after a synchronized toggle.
    * - half-free toggle
      - ``clk`` to ``am_clk``
      - synchronizer
+   * - bad-frame count (``frames_bad``)
+     - ``am_clk`` to ``clk``
+     - synchronizer on each bit, Gray code
    * - in-reset level of ``am_clk`` and of ``cfg_clk``
      - into ``clk``
      - synchronizer

@@ -2,9 +2,13 @@
 include = "signoff/vse.limits.toml"
 design = "design.json"
 
+# Stage whose database is judged, for a run on an earlier one (-D stage=3_place)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/vse.v"
-odb = "build/flow/results/ihp-sg13g2/vse/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/vse/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/vse/base/6_final.gds"
 
 # Modes, each with its own constraints
@@ -44,5 +48,51 @@ reason = "scan flops and chains are inserted by the physical flow; scan_out is t
 # Supply feed points: the chip's TopMetal2 taps the TopMetal1 straps at five
 # points a rail on the north edge and five on the south edge
 [power]
-sources.VDD = [["TopMetal1", 300.36, 1828.74], ["TopMetal1", 780.36, 1828.74], ["TopMetal1", 1320.36, 1828.74], ["TopMetal1", 1860.36, 1828.74], ["TopMetal1", 2400.36, 1828.74], ["TopMetal1", 300.36, 15.90], ["TopMetal1", 780.36, 15.90], ["TopMetal1", 1320.36, 15.90], ["TopMetal1", 1860.36, 15.90], ["TopMetal1", 2400.36, 15.90]]
-sources.VSS = [["TopMetal1", 270.36, 1829.15], ["TopMetal1", 810.36, 1828.74], ["TopMetal1", 1350.36, 1828.74], ["TopMetal1", 1890.36, 1828.74], ["TopMetal1", 2370.36, 1828.74], ["TopMetal1", 270.36, 15.49], ["TopMetal1", 810.36, 15.90], ["TopMetal1", 1350.36, 15.90], ["TopMetal1", 1890.36, 15.90], ["TopMetal1", 2370.36, 15.90]]
+sources.VDD = [["TopMetal1", 300.36, 1828.74], ["TopMetal1", 840.36, 1828.74], ["TopMetal1", 1380.36, 1828.74], ["TopMetal1", 1920.36, 1828.74], ["TopMetal1", 2460.36, 1828.74], ["TopMetal1", 300.36, 15.90], ["TopMetal1", 840.36, 15.90], ["TopMetal1", 1380.36, 15.90], ["TopMetal1", 1920.36, 15.90], ["TopMetal1", 2460.36, 15.90]]
+sources.VSS = [["TopMetal1", 270.36, 1829.15], ["TopMetal1", 810.36, 1828.74], ["TopMetal1", 1350.36, 1828.74], ["TopMetal1", 1890.36, 1829.15], ["TopMetal1", 2430.36, 1828.74], ["TopMetal1", 270.36, 15.49], ["TopMetal1", 810.36, 15.90], ["TopMetal1", 1350.36, 15.90], ["TopMetal1", 1890.36, 15.49], ["TopMetal1", 2430.36, 15.90]]
+
+# Crossings between clk, am_clk and cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["frame_toggle", "free_toggle", "u_cfg_ring.update_toggle", "capture_toggle", "capture_done_toggle"]
+reason = "frame-ready, half-free, update, capture and status answer toggles, each through a two-flop vse_sync (specification, Resets and crossings)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["score_in_reset", "cfg_in_reset", "core_in_reset", "core_link", "link_req"]
+reason = "in-reset levels of the three domains, and the core's score link level and the loader's link request, which carry the BIST request and acknowledge, each through a two-flop vse_sync (specification, Resets and crossings)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["frames_bad_gray"]
+reason = "bad-frame count in Gray code, one vse_sync a bit, steps at most once an am_clk period and read one stage after the score side's in-reset level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "am_rst_n", "cfg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through vse_reset_sync in its own domain (specification, Resets and crossings)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "am_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test_mode each reset bypasses its synchronizer and comes from its pin, held high by the tester while shifting, so a shifted value never resets a chain (specification, Resets and crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["frame_half", "frame_first", "frame_last"]
+to = ["u_frame_ctrl.queue_half", "u_frame_ctrl.queue_first", "u_frame_ctrl.queue_last"]
+reason = "half and flags are held from the frame's last beat and taken only on the synchronized frame-ready toggle (specification, Resets and crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["shadow_beam", "shadow_lm_scale", "shadow_word_penalty", "shadow_bist_start"]
+to = ["u_frame_ctrl.beam_cfg", "u_frame_ctrl.lm_scale_cfg", "u_frame_ctrl.word_penalty_cfg", "u_frame_ctrl.bist_pending"]
+reason = "shadow registers change only on an update, at least two cfg_clk edges after the last one (interface, Configuration ring), and the core takes them only on the synchronized update toggle (specification, Resets and crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_held"]
+to = ["u_cfg_ring.ring", "cfg_dout"]
+reason = "status word is held from the capture and loaded into the ring only on the synchronized status answer toggle (specification, Resets and crossings)"
