@@ -103,8 +103,9 @@ set channel_blockage [odb::dbBlockage_create $block \
 $channel_blockage setSoft
 
 # Slot-table fence in the hub's south-west corner, next to the clock root.
-# Its registers, counted at the size of their scan flops, fill half of it,
-# which leaves room for sizing; the rest of the hub stays open.
+# Its registers, counted at the size of their scan flops, fill VSE_SLOT_FENCE_FILL
+# of it. Every slot register's nets leave the fence, so its edges carry most
+# of the hub's vertical wiring, and a low fill leaves the tracks for it.
 set slot_insts {}
 set slot_area 0.0
 foreach inst [$block getInsts] {
@@ -125,7 +126,7 @@ if {![llength $slot_insts]} {
 set fence_x [expr {$score_short + 2 * $halo}]
 set fence_y [expr {$row_height + 2 * $halo}]
 set fence_width [expr {$hub_width - 2 * $halo}]
-set fence_height [expr {$slot_area / 0.5 / $fence_width}]
+set fence_height [expr {$slot_area / $::env(VSE_SLOT_FENCE_FILL) / $fence_width}]
 puts [format "Floorplan: slot-table fence %.1f x %.1f um for %d registers of %.0f um2" \
   $fence_width $fence_height [llength $slot_insts] $slot_area]
 

@@ -1,6 +1,9 @@
 # Placement. Timing-driven placement is off, as the scan chains are stitched
 # into the placed design (IHP). Chains are stitched after global placement.
-export PLACE_DENSITY = 0.62
+# Cells fill about a third of the core's free area. A low target density
+# spreads the hub, whose tightly packed edges of the slot-table fence
+# overflowed in global routing at 0.62 (grt-2).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl

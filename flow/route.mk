@@ -3,8 +3,8 @@
 # demand binds (the spine and the list rows block Metal1 to Metal4), so
 # Metal2 keeps more of its tracks than Metal3.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export VSE_GRT_ADJUST_METAL2 = 0.35
-export VSE_GRT_ADJUST_METAL3 = 0.5
+export VSE_GRT_ADJUST_METAL2 = 0.3
+export VSE_GRT_ADJUST_METAL3 = 0.4
 export VSE_GRT_ADJUST_UPPER = 0.15
 
 # Fill: plain fillers only, as the decap cells break the Metal1 spacing rule

@@ -12,3 +12,6 @@ cts-1b,2026-12-20,uncommitted,4_1 clock tree by script with hold repair,-6.868,-
 cts-1c,2026-12-20,uncommitted,4_1 clock tree by script with hold repair (placement with the stitch fixes),-7.002,-4664.5,0.051,30.8% of tiles (placer estimate),,2818614,61,57419
 place-6,2026-12-20,5581ac8,3_5 detailed placement (CI),-7.221,-1072.8,-0.605,,,,,
 place-7,2026-12-20,d335028,3_5 detailed placement with setup repair,0.189,0.0,-0.619,,,2773397,57,
+cts-2,2026-12-20,d335028,4_1 clock tree by script with setup and hold repair,-0.864,-0.9,0.050,,,,,
+grt-1,2026-12-20,d335028,5_1 global route (stopped after 15 extra rounds),,,,43076 tracks (4980 gcells),,,,
+grt-2,2026-12-20,13e3010,5_1 global route (stopped after 22 extra rounds),-0.276,-2.0,0.050,1732 tracks (1085 gcells),,2777841,57,
