@@ -142,10 +142,10 @@ check-gating: synth
 	python3 scripts/clock_gating_share.py $(BUILD)/synth/vse.v
 
 check-clock:
-	ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/clock_insertion.tcl
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/clock_insertion.tcl
 
 check-power:
-	python3 scripts/power_ratios.py --odb $(RESULTS)/6_final.odb
+	python3 scripts/power_ratios.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef
 
 check-utilization: place
 	ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/utilization.tcl

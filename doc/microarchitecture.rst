@@ -283,7 +283,8 @@ Clock gating
 Root gates sit in ``vse`` near the clock pin, one for each group: the search group
 (enabled from ``start`` to ``done``), the word group (from ``utt_start`` or ``start`` to ``frame_end_done``, and through the
 walk),
-the model loader (while a packet can be accepted), and BIST (while it runs). Frame
+the model loader (while a packet may start or is under way, from ``ml_allow`` and the
+loader's busy flag, both registered), and BIST (while it runs). Frame
 control, the synchronizers and the wake logic run on the free clock, and so does the
 capture register of each wrapper, behind its own leaf gate. Registers with enables get
 leaf gates from synthesis.

@@ -448,7 +448,10 @@ Clock gating and insertion delay
 
 The core clock enters at the south-west corner. Root gates for the four groups (search,
 word, model load and BIST) sit within 200 µm of the pin, so that in idle only the root,
-frame control, the synchronizers and the wake logic toggle. Leaf gates, inferred by
+frame control, the synchronizers, the wake logic and the model loader toggle. A root gate
+takes only registered enables, because a port's input budget counts from the registers'
+mean clock arrival, 2.8 ns after the root. The model loader is therefore clocked whenever
+a load may start, not from ``ml_tvalid`` (``runs/cts-2.rst``). Leaf gates, inferred by
 synthesis from register enables, put at least 90% of the flops behind a gate. Each
 wrapper's capture register has its own leaf gate, opened by the read of the cycle before.
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_mode``.
@@ -636,11 +639,16 @@ faces the logic that uses it.
      - east end of the lane 1 channel, turned a quarter, near ``u_bigram``'s pins
      - west
 
-The spine is two macros long (1,569 µm). Against the east edge, it leaves the hub between
-the score column and the spine's west end about 730 by 383 µm, or 0.28 mm² before halos.
-The hub holds the slot table (0.12 to 0.15 mm² of flops at 32 to 40 slots, in a fence of
-its own), the word-end merge, the active-list manager and frame control, close to the
-clock root. Every path from a capture register to its consumer has a full cycle and up to
+The spine is two macros long (1,569 µm), and its columns stand 150 µm apart. The SRAMs
+block Metal1 to Metal4, so the spine is a wall for vertical wires, and some 420 nets join
+the two lanes' halves across it. Without the gap, global routing overflowed along the
+spine's west end and the slot between its columns (``runs/cts-2.rst``). The gap carries a
+soft placement blockage, so that only repair buffers stand in it. Against the east edge,
+the spine leaves the hub between the score column and its west end about 720 µm wide.
+The hub holds the slot table (about 0.085 mm² of scan flops at 24 slots, in a fence of its
+own that they fill to 40%), the word-end merge, the active-list manager and frame control,
+close to the clock root. Every net of the slot registers leaves the fence, so its edges
+carry most of the hub's vertical wiring (``runs/grt-2.rst``). Every path from a capture register to its consumer has a full cycle and up to
 2.5 mm of wire. Macro and pin placement are done by script, finding macros and pins by
 query.
 
