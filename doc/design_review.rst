@@ -195,6 +195,23 @@ The last column says whether the test or run has passed, failed, or is still pla
        BIST start into a toggle of its own would remove the rule.
      - the crossings check (structure only) passes on the placed netlist; no bench run
        gives consecutive updates
+   * - R21
+     - The model loader's root gate was enabled by ``ml_allow & ml_tvalid``. The gate sits
+       at the clock root, 2.8 ns ahead of the registers, while ``ml_tvalid``'s budget
+       counts from their mean arrival, so the enable missed setup by 0.86 ns after the
+       tree, whatever the placement.
+     - medium
+     - The gate is enabled by ``ml_allow | load_busy``, both registered. The loader is
+       clocked while a load may start.
+     - ``runs/cts-2.rst`` (the miss), ``model_load`` and ``utterances`` pass; slack after
+       the tree in the later runs
+   * - R22
+     - The spine of four SRAMs blocks Metal1 to Metal4 over 1,590 µm, and the slot-table
+       fence's edges were packed. Global routing did not converge.
+     - high
+     - 150 µm between the spine's columns with a soft blockage, a placement density of
+       0.50 and a slot fence filled to 40%.
+     - ``runs/cts-2.rst``, ``runs/grt-2.rst``; global routing in the later runs
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40
