@@ -2,7 +2,6 @@
 # buffers now stand
 estimate_parasitics -placement
 repair_timing_helper -setup -setup_margin $::env(VSE_PLACE_SETUP_MARGIN)
-remove_rebuffer_chains
 detailed_placement
 estimate_parasitics -placement
 
