@@ -18,3 +18,4 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_rules.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export VSE_CTS_SETUP_MARGIN = 0.1
+export VSE_REBUFFER_RUN = 8

@@ -19,7 +19,9 @@ set_case_analysis 0 [get_ports test_mode]
 # routed wires
 estimate_parasitics -placement
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+source [file join [file dirname $::env(POST_CTS_TCL)] repair.tcl]
 repair_timing_helper -setup -setup_margin $::env(VSE_CTS_SETUP_MARGIN)
+remove_rebuffer_runs
 detailed_placement
 
 # Hold, twice: legalizing the first round's buffers moves wires enough to

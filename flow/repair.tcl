@@ -1,10 +1,14 @@
 # Setup repair sometimes strings dozens of rebuffer cells one behind the
 # other on a side branch of a deep path, and then gives up on that path
-# (place-7: 64 buf_1 in a row ahead of a BIST compare, 182 chained cells
-# in all). After the first setup repair at placement every rebuffer cell
-# that another rebuffer cell drives is removed, and the later rounds
-# buffer again where needed. Removing them after a later round cost
-# 0.7 ns (grt-3), as some are then repeaters on long wires.
+# (place-7: 64 buf_1 in a row ahead of a BIST compare; cts-3: 23 ahead of
+# u_search.record_free). Such a run only adds delay.
+#
+# After the first setup repair at placement every rebuffer cell that another
+# rebuffer cell drives is removed, and the second round buffers again where
+# needed. After a later round only long runs go, VSE_REBUFFER_RUN cells or
+# more that each drive nothing but the next: removing every chained cell
+# after the second placement round cost 0.7 ns (grt-3), as some short runs
+# are repeaters on long wires.
 proc remove_rebuffer_chains {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -18,11 +22,50 @@ proc remove_rebuffer_chains {} {
       }
     }
   }
+  remove_named_buffers $names "chained rebuffer cells"
+}
 
+proc remove_rebuffer_runs {} {
+  set next {}
+  set has_previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set sinks {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend sinks [$load getInst]
+        }
+      }
+      if {[llength $sinks] == 1 && [llength [$net getBTerms]] == 0 &&
+          [string match rebuffer* [[lindex $sinks 0] getName]]} {
+        dict set next [$inst getName] [[lindex $sinks 0] getName]
+        dict set has_previous [[lindex $sinks 0] getName] 1
+      }
+    }
+  }
+
+  set names {}
+  foreach head [dict keys $next] {
+    if {[dict exists $has_previous $head]} continue
+    set run [list $head]
+    while {[dict exists $next [lindex $run end]] && [llength $run] <= [dict size $next]} {
+      lappend run [dict get $next [lindex $run end]]
+    }
+    if {[llength $run] >= $::env(VSE_REBUFFER_RUN)} {
+      lappend names {*}$run
+    }
+  }
+  remove_named_buffers $names "rebuffer cells in runs of $::env(VSE_REBUFFER_RUN) or more"
+}
+
+proc remove_named_buffers {names what} {
   # remove_buffers with no names strips every buffer, the clock tree too
   if {[llength $names] > 0} {
     remove_buffers {*}$names
   }
-  utl::info FLW 950 "Removed [llength $names] chained rebuffer cells."
+  utl::info FLW 950 "Removed [llength $names] $what."
   return [llength $names]
 }
