@@ -18,3 +18,4 @@ grt-2,2026-12-20,13e3010,5_1 global route (stopped after 22 extra rounds),-0.276
 grt-3,2026-12-20,886676e,3_5 detailed placement (density 0.50; stopped in the clock tree),-0.780,-17.1,-0.493,,,,,
 place-8,2026-12-20,410bc23,3_5 detailed placement (density 0.50),-0.099,-0.3,-0.493,,,2785263,57,
 cts-3,2026-12-20,410bc23,4_1 clock tree by script with setup and hold repair (set aside),-1.095,-62.7,0.050,,,,,
+grt-4,2026-12-20,08203bd,5_1 global route (stopped in the third rule-relaxing round),-0.841,-64.2,0.050,37 edges (round 25),,,,
