@@ -7,51 +7,66 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Placed layout, run place-5](runs/place-5.png)
+![Placed layout, run place-8](runs/place-8.png)
 
-**Status: not signed off.** The RTL, the reference model, the testbench and the flow
-through placement are in place, and every bench run passes. Placement misses the clock
-by several nanoseconds in the RTL's deepest paths, and the clock tree, routing, GDS and
-the full sign-off run have not been done yet. The table gives the state of each target.
+**Status: not signed off.** The RTL, the reference model, the testbench, and the flow
+through placement, clock tree and global routing are in place, and every bench run passes.
+Placement meets the placed-timing target once repaired. After the clock tree the tree
+banks' capture registers into the expander miss 8.5 ns by up to 0.84 ns, and detailed
+routing, the GDS and the full sign-off run have not been completed yet. The table gives
+the state of each target.
 
-Figures come from commit `bf5872d` (CI run, recorded as `runs/place-5.rst`) unless the
-row names another run. An estimate rests on the typical corner, on parasitics estimated
-from placement, or on the SRAMs' typical-only power data.
+Figures come from commit `410bc23` (CI run in a clean clone, and the place-8 run) unless
+the row names another run. An estimate rests on the typical corner, on parasitics
+estimated from placement, or on the SRAMs' typical-only power data.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack, core clock, slow corner, 5% OCV | >= 0 ns at 8.5 ns | -7.84 ns after placement, before timing repair | place-5 |
-| hold slack, fast corner | >= 0 ns | -0.61 ns after placement, before repair | place-5 |
+| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | -0.099 ns, TNS -0.3 ns | place-8 (`runs/place-8.rst`) |
+| setup slack after the clock tree | >= 0 ns | -0.841 ns, TNS -64.2 ns (estimate: placement parasitics) | cts-3 with long rebuffer runs removed (`runs/grt-4.rst`) |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | as above |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load` in CI |
 | bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` in CI |
-| mutants caught | 26 of 30, and 14 of 20 in control | 23 of 30, and 19 of 20 | `signoff run --only mutants` in CI (open, `signoff/pending`) |
-| cells | about 31,000 (estimate) | 37,905 logic cells, 9,971 buffers, 9,958 flops at `SLOTS` = 24 | CI synthesis; `runs/synthesis-slots.rst` |
+| bench on the synthesized and placed netlists | all pass | 24 of 24 | `signoff run -D stage=3_place --only gatesim` on `13e3010` |
+| line and branch coverage | 90% | 98.6% of lines, 97.5% of branches | `signoff run --only coverage` in CI |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants` in CI (open, `signoff/pending`) |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the placed netlist | `signoff run -D stage=3_place --only crossings` on `13e3010` |
+| cells | about 31,000 (estimate) | 39,164 logic cells, 9,871 buffers, 10,037 flops at `SLOTS` = 24 | CI synthesis; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
-| starting utilization, outline | 53%, 3:2 | 51.2% (57.6% placed), 2,639.5 x 1,814.4 um | `scripts/utilization.tcl` in CI |
-| clock insertion delay from the corner pin | at most 3.0 ns | 2.81 ns with the block's own tree on an earlier placement, not the current RTL's (stock tree: 6.03 ns) | cts-1c, `scripts/clock_insertion.tcl` (estimate: placement parasitics) |
-| clock skew | at most 0.6 ns | 0.29 ns (stock tree: 1.22 ns) | as above |
+| starting utilization, outline | 53%, 3:2 | 50.3% (56.9% placed), core 2,699.5 x 1,814.4 um | `scripts/utilization.tcl` in CI |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.044 ns (estimate: placement parasitics, on the grt-2 tree) | `scripts/clock_insertion.tcl`, `runs/grt-2.rst` |
+| clock skew | at most 0.6 ns | 0.265 ns (estimate, as above) | as above |
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
 | idle power, share of full load | at most 15% | 3.7% (estimate, placed netlist of place-3, no clock tree) | `scripts/power_ratios.py` |
 | partial-load power, share of full load | at most 35% | 9.2% (estimate, as above) | `scripts/power_ratios.py` |
 | static IR drop at full load | at most 1.6% | not run | |
-| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL (`test=bist`); netlist not run | bench in CI |
+| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the placed netlist | bench, gatesim |
 | scan chains | 8, shifting through | 8 chains shift exactly their length on the placed netlist | `scripts/scan_shift_check.sh` in CI |
 | DRC, LVS, antennas | clean | not run (no GDS yet) | |
 
 ## What is open
 
-- Setup timing after placement misses 8.5 ns in the expander's bank and level selects
-  (`runs/place-5.rst`). The flow repairs timing only after the clock tree, and no flow
-  run has reached that stage yet.
-- Routing, GDS, hand-off views and the full `signoff run` in the `func`, `shift` and `bist` modes have not been run. Crossings,
-  equivalence, gate-level simulation, coverage, IR drop, DRC and LVS are therefore open.
-- The mutants check misses its bar (23 of 30); `signoff/pending` lists the survivors and
-  which of them no input can expose.
-- The block's own clock tree (`flow/clock_tree.tcl`, `runs/cts-1.rst`) meets insertion and
-  skew on an earlier placement, but has not been run on the current RTL or routed.
-- The outline (2,639.5 x 1,814.4 um) follows the netlist and moves when the RTL grows, so
-  the supply feed points in `signoff/vse.toml` are rewritten with
-  `scripts/power_sources.tcl` until the outline is frozen.
+- Setup after the clock tree misses by up to 0.84 ns on 164 endpoints, 150 of them from
+  the tree banks' capture registers into the expander's stack (`runs/grt-4.rst`). The
+  capture registers are clocked with their macros, about 0.4 ns after the expander, and the
+  leaf gates of the stack registers see their clock 0.9 ns early. Computing the stack
+  update for both outcomes of the level-close decision, or leaving those registers
+  ungated, is the next change.
+- Detailed routing, the GDS, hand-off views and the full `signoff run` in the `func`,
+  `shift` and `bist` modes have not completed. Equivalence, gate-level simulation of the
+  final netlist, IR drop, DRC and LVS are therefore open, as are the project's checks on
+  the final netlist (power with extracted parasitics, insertion delay and skew, SRAM
+  enables, scan shift, four-state reset).
+- The clock tree's insertion delay is estimated at 3.04 ns against 3.0 ns with the
+  platform's clock-wire model, which is about four times as resistive as the Metal4 and
+  Metal5 trunk. The routed figure has not been measured.
+- The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
+  and why no input exposes them.
+- Configuration updates on consecutive `cfg_clk` edges can lose a BIST request; the
+  interface forbids them (review R20).
+- RTL freeze has not been declared. The outline (core 2,699.5 x 1,814.4 um, die
+  2,730.2 x 1,844.6 um) follows the netlist until then, and the supply feed points in
+  `signoff/vse.toml` are rewritten with `scripts/power_sources.tcl` when it moves.
 
 ## Layout of the repository
 
@@ -78,11 +93,11 @@ the Debian packages it uses.
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`bash .ci/run`): signoff's lock, design, bench and mutants checks, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | what CI runs (`bash .ci/run`): signoff's lock, design, bench, mutants and coverage checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the project's checks |
 | `make bench` | the twelve bench runs under the signoff command |
 | `make model`, `make cases` | the model's self-check; regenerate the test cases |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, redone when the content of its inputs changes |
-| `make cts`, `make route`, `make final`, `make views` | later stages and the hand-off views |
+| `make cts`, `make grt`, `make route`, `make final`, `make views` | later stages, the GDS and the hand-off views |
 | `make signoff` | every stage to GDS, the signoff command and the project's checks |
 | `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, utilization) |
 
