@@ -45,6 +45,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the physical flow; scan_out is tied low in the RTL"
 
+# Result word bits 31:23 are reserved and read 0 (interface, Word results)
+[[allow]]
+what = "constant_output"
+names = ["word_data[23]", "word_data[24]", "word_data[25]", "word_data[26]", "word_data[27]",
+         "word_data[28]", "word_data[29]", "word_data[30]", "word_data[31]"]
+reason = "bits 31:23 of the result word are reserved and tied to 0 (interface, Word results)"
+
 # Supply feed points: the chip's TopMetal2 taps the TopMetal1 straps at five
 # points a rail on the north edge and five on the south edge
 [power]
