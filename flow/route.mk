@@ -11,6 +11,8 @@ export VSE_GRT_ADJUST_UPPER = 0.15
 # net. The adjustments above leave about 10% more tracks, and what
 # overflow is left goes to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # Fill: plain fillers only, as the decap cells break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
