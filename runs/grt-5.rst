@@ -1,7 +1,7 @@
 Global route with more tracks on Metal2 and Metal3
 ==================================================
 
-Run on commit ``ce4bee9`` (8 threads), from the grt-4 clock tree. Metal2 and
+Run on commit ``6412c2c`` (8 threads), from the grt-4 clock tree. Metal2 and
 Metal3 kept 80% and 70% of their tracks, the upper layers 85%. The overflow was gone
 within the first 30 rounds, and no trunk net lost its rule::
 

@@ -19,4 +19,4 @@ grt-3,2026-12-20,886676e,3_5 detailed placement (density 0.50; stopped in the cl
 place-8,2026-12-20,410bc23,3_5 detailed placement (density 0.50),-0.099,-0.3,-0.493,,,2785263,57,
 cts-3,2026-12-20,410bc23,4_1 clock tree by script with setup and hold repair (set aside),-1.095,-62.7,0.050,,,,,
 grt-4,2026-12-20,08203bd,5_1 global route (stopped in the third rule-relaxing round),-0.841,-64.2,0.050,37 edges (round 25),,,,
-grt-5,2026-12-20,ce4bee9,5_1 global route (no overflow; timing repair stopped after 834 rounds),-0.917,-184.1,,0,,,,
+grt-5,2026-12-20,6412c2c,5_1 global route (no overflow; timing repair stopped after 834 rounds),-0.917,-184.1,,0,,,,
