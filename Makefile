@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
   flow/rows.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl
 PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
 CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
-GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
+GRT_INPUTS := flow/route.mk flow/route_layers.tcl
 ROUTE_INPUTS := flow/route.mk
 FINAL_INPUTS := flow/route.mk
 
