@@ -11,10 +11,11 @@ block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macro
 
 **Status: not signed off.** The RTL, the reference model, the testbench, and the flow
 through placement, clock tree and global routing are in place, and every bench run passes.
-Placement meets the placed-timing target once repaired. After the clock tree the tree
-banks' capture registers into the expander miss 8.5 ns by up to 0.84 ns, and detailed
-routing, the GDS and the full sign-off run have not been completed yet. The table gives
-the state of each target.
+Placement meets the placed-timing target once repaired, and global routing ends with no
+overflow (`runs/grt-6.rst`). After the clock tree the tree banks' capture registers into
+the expander miss 8.5 ns by up to 0.84 ns (2.8 ns on global-route parasitics), detailed
+routing has not finished, and the GDS and the full sign-off run have not been made yet.
+The table gives the state of each target.
 
 Figures come from commit `410bc23` (CI run in a clean clone, and the place-8 run) unless
 the row names another run. An estimate rests on the typical corner, on parasitics
@@ -25,6 +26,8 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | -0.099 ns, TNS -0.3 ns | place-8 (`runs/place-8.rst`) |
 | setup slack after the clock tree | >= 0 ns | -0.841 ns, TNS -64.2 ns (estimate: placement parasitics) | cts-3 with long rebuffer runs removed (`runs/grt-4.rst`) |
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | as above |
+| setup and hold after global route | >= 0 ns | -2.79 ns and -0.42 ns, 735 slew misses (estimate: global-route parasitics, no repair) | grt-6 |
+| global-route overflow | none | 0 edges | grt-5, grt-6 |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load` in CI |
 | bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` in CI |
 | bench on the synthesized and placed netlists | all pass | 24 of 24 | `signoff run -D stage=3_place --only gatesim` on `13e3010` |
@@ -52,8 +55,12 @@ estimated from placement, or on the SRAMs' typical-only power data.
   leaf gates of the stack registers see their clock 0.9 ns early. Computing the stack
   update for both outcomes of the level-close decision, or leaving those registers
   ungated, is the next change.
+- Global routing repairs nothing (`runs/grt-6.rst`), so the routed database carries the
+  setup, hold and slew misses of global-route parasitics until an ECO stage on it repairs
+  them. That stage has not been written.
 - Detailed routing, the GDS, hand-off views and the full `signoff run` in the `func`,
-  `shift` and `bist` modes have not completed. Equivalence, gate-level simulation of the
+  `shift` and `bist` modes have not completed. The first detailed-routing pass left 47,009
+  violations for the later passes. Equivalence, gate-level simulation of the
   final netlist, IR drop, DRC and LVS are therefore open, as are the project's checks on
   the final netlist (power with extracted parasitics, insertion delay and skew, SRAM
   enables, scan shift, four-state reset).
