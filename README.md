@@ -33,6 +33,8 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | bench on the synthesized and placed netlists | all pass | 24 of 24 | `signoff run -D stage=3_place --only gatesim` on `13e3010` |
 | line and branch coverage | 90% | 98.6% of lines, 97.5% of branches | `signoff run --only coverage` in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants` in CI (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the clock-tree netlist (6 of 6 items, 34 s) | `signoff run -D stage=4_cts --only equiv` on `ce4bee9` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items on the clock-tree netlist | `signoff run -D stage=4_cts --only structure` on `ce4bee9` |
 | clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the placed netlist | `signoff run -D stage=3_place --only crossings` on `13e3010` |
 | cells | about 31,000 (estimate) | 39,164 logic cells, 9,871 buffers, 10,037 flops at `SLOTS` = 24 | CI synthesis; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
