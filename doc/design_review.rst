@@ -212,6 +212,19 @@ The last column says whether the test or run has passed, failed, or is still pla
      - 150 µm between the spine's columns with a soft blockage, a placement density of
        0.50 and a slot fence filled to 40%.
      - ``runs/cts-2.rst``, ``runs/grt-2.rst``; global routing in the later runs
+   * - R23
+     - The expander's stack update ran about 40 cells from the tree banks' capture
+       registers, which are clocked with their macros 0.4 ns after the expander, into the
+       stack registers and into leaf-gate enables that see their clock 0.9 ns early. It
+       missed by up to 0.84 ns after the tree.
+     - high
+     - The stack update is computed for both outcomes of the level-close decision into
+       register pairs without enables, selected by the registered decision, and
+       ``depth_select`` is decoded from ``depth``.
+     - ``runs/grt-4.rst`` (the miss); the bench passes with unchanged figures, and a Yosys
+       induction proof shows the expander's outputs equal to the earlier design's from
+       reset, for stacks within 24 levels and one reset; the physical flow has not been
+       run on it
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

@@ -277,6 +277,61 @@ Costs are 12 bits, slots 6 bits, pointers 9 bits and words 8 bits. Every pulse i
      - control
      - pulse: the last result word has been accepted
 
+Expander stack
+--------------
+
+The expander keeps its open parents on a stack of at most 24 levels, with the bottom
+level at position 0. The top level, the level below it and the third level are
+registers (``top``, ``below`` and ``third``), and the levels under them sit in a saved
+array of 22 entries. The one-hot ``depth_select`` that picks the fourth level out of
+the array is decoded from ``depth``.
+
+The links of a tree read issued in cycle ``c`` arrive in cycle ``c+2``, and in that cycle
+they can close the top level. For example, when the link that fills the top level's next
+candidate is 0, the level has no candidate left and is dropped, and the read of that
+cycle must come from the level below. The choice of the read and the whole stack update
+depend on this decision. To keep it off the end of the cycle, the expander works out the
+choice and the update twice, once for a top that stays open and once for a top that
+closes, and ``top_closed`` only selects between finished results:
+
+* The tree read, the record queue, ``stack_slot`` and the spill into the saved array take
+  the selected choice in the same cycle.
+* The stack levels, the depth, the tag of the read in flight and the link routes load
+  both results into register pairs. ``closed_q`` holds the decision for one cycle and
+  picks one register of each pair.
+
+.. list-table:: Register pairs of the expander
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - pair
+     - selected value
+     - contents
+   * - ``top_pair``
+     - ``top``
+     - top level
+   * - ``below_pair``
+     - ``below``
+     - level below the top
+   * - ``third_pair``
+     - ``third``
+     - third level
+   * - ``depth_pair``
+     - ``depth``
+     - number of open levels, reset to 0
+   * - ``tag1_pair``
+     - ``tag1``
+     - tag of the read issued in the cycle before
+   * - ``route_pair``
+     - ``sibling_to_*``, ``child_to_*``
+     - the level register that each link of the next cycle fills, reset to 0
+
+Element 0 of a pair holds the value for a top that stayed open and element 1 the value
+for a top that closed. ``closed_q`` is reset to 0. The level registers and ``tag1_pair``
+have no reset, because ``depth`` and the valid bit of each tag tell which contents are
+live. The pairs load on every cycle, so synthesis gives them no leaf gate, and they are
+clocked through the search group's root gate only.
+
 Clock gating
 ------------
 

@@ -106,6 +106,29 @@ module vse_expander #(
     logic [4:0]  child_level;
   } tag_t;
 
+  // the choice of a read, worked out for each outcome of the close decision
+  typedef struct packed {
+    logic        read_root;
+    logic        take_record;
+    logic        take_candidate;
+    logic        use_root;
+    logic        skip_restart;
+    logic        record_taken;
+    logic        push;
+    logic        grow;
+    logic        spill;
+  } choice_t;
+
+  // stack register that each link of the reads in flight goes to
+  typedef struct packed {
+    logic        sibling_to_top;
+    logic        sibling_to_below;
+    logic        sibling_to_third;
+    logic        child_to_top;
+    logic        child_to_below;
+    logic        child_to_third;
+  } route_t;
+
   // A link fills the first candidate still waiting for one. A parent whose own
   // look-ahead fails the test has no child that passes it, so its level dies
   // when its second-child link arrives.
@@ -353,9 +376,9 @@ module vse_expander #(
 
   // Stack of open parents by position, the bottom level at position 0. The top
   // two levels and the saved level under them (third) are registers, so that no
-  // choice or pop reads the saved array in the cycle it is made. The depth is
-  // kept one-hot as well, for the selects in the choice loop and the selector
-  // of the fourth level.
+  // choice or pop reads the saved array in the cycle it is made. The one-hot
+  // depth for the selects is decoded from the depth, which is exact because the
+  // stack never holds more than 24 levels.
   logic [4:0]  depth;
   logic [LEVELS:0] depth_select;
   logic [5:0]  stack_slot;
@@ -453,24 +476,31 @@ module vse_expander #(
   level_t      spill_value;
 
   // A closed top is dropped in the same cycle, and the read of this cycle is
-  // chosen from the level below it.
+  // chosen from the level below it. The decision is taken from the top register
+  // and the tests of the arriving link rather than from the filled level.
+  logic        top_link;
+  logic        top_from_link;
+  logic        top_to_later;
+  logic        top_none;
+  logic        top_fail;
   logic        top_closed;
-  logic [4:0]  open_depth;
   logic        open_empty;
-  level_t      open_top;
-  level_t      open_below;
 
-  assign top_closed = !depth_select[0] && (top_now.next_state == NONE || top_now.dead);
-  assign open_depth = depth - {4'd0, top_closed};
+  assign top_link = sibling_to_top || child_to_top;
+  assign top_from_link = top_link && top.next_state == PENDING;
+  assign top_to_later = top_link && top.next_state != PENDING && top.later_state == PENDING;
+  assign top_none = sibling_to_top ? sibling_none : child_none;
+  assign top_fail = child_to_top && children_fail;
+  assign top_closed = !depth_select[0] && (top.dead || top.next_state == NONE || top_fail || (top_from_link && top_none));
   assign open_empty = depth_select[0] || (depth_select[1] && top_closed);
-  assign open_top = top_closed ? below_now : top_now;
-  assign open_below = top_closed ? third_now : below_now;
 
   // Key compares against each place the next candidate can come from, run side
   // by side and selected at the end, so only the close decision of the top
   // follows the read data in series.
-  logic        top_from_link;
+  logic        below_link;
   logic        below_from_link;
+  logic        below_to_later;
+  logic        below_none;
   logic        head_same;
   logic        before_top;
   logic        before_below;
@@ -484,11 +514,11 @@ module vse_expander #(
   logic        below_before;
   logic        top_at;
   logic        below_at;
-  logic        head_before;
-  logic        head_at;
 
-  assign top_from_link = (sibling_to_top || child_to_top) && top.next_state == PENDING;
-  assign below_from_link = (sibling_to_below || child_to_below) && below.next_state == PENDING;
+  assign below_link = sibling_to_below || child_to_below;
+  assign below_from_link = below_link && below.next_state == PENDING;
+  assign below_to_later = below_link && below.next_state != PENDING && below.later_state == PENDING;
+  assign below_none = sibling_to_below ? sibling_none : child_none;
   assign head_same = head_valid && head.slot == stack_slot;
   assign before_top = head.node < top.next;
   assign before_below = head.node < below.next;
@@ -512,30 +542,18 @@ module vse_expander #(
       below_before = sibling_to_below ? before_sibling : before_child;
       below_at = sibling_to_below ? at_sibling : at_child;
     end
-    head_before = head_same && (top_closed ? below_before : top_before);
-    head_at = head_same && (top_closed ? below_at : top_at);
   end
 
   // choice of this cycle's read
   level_t      root_level;
-  level_t      used;
-  level_t      advanced;
   level_t      new_level;
   logic        restart_first;
   logic        root_at;
-  logic        candidate_known;
   logic        read_root;
-  logic        take_record;
-  logic        take_candidate;
   logic        use_root;
   logic        skip_restart;
-  logic        combined;
   logic        push;
-  logic        exhausted;
-  logic        grow;
   logic        issue;
-  logic [5:0]  candidate_slot;
-  logic [9:0]  candidate_node;
   logic [9:0]  issue_node;
 
   // Items each lane holds, counted here from the items sent and the lane's take
@@ -565,67 +583,6 @@ module vse_expander #(
     root_level.later_state = (root_second == 10'd0) ? NONE : KNOWN;
   end
 
-  assign restart_first = restart_valid && (head_valid ? restart_slot <= head.slot : records_done);
-  assign root_at = head_valid && head.slot == restart_slot && head.node == 10'd1;
-  assign candidate_known = open_top.next_state == KNOWN && !open_top.dead;
-
-  always_comb begin
-    read_root = 1'b0;
-    take_record = 1'b0;
-    take_candidate = 1'b0;
-    use_root = 1'b0;
-    skip_restart = 1'b0;
-    if (go) begin
-      if (root_wait) begin
-        read_root = 1'b1;
-      end else if (open_empty) begin
-        if (restart_first) begin
-          if (root_ready && restart_ok && root_children) begin
-            use_root = 1'b1;
-            take_candidate = 1'b1;
-          end else if (root_ready) begin
-            skip_restart = 1'b1;
-          end
-        end else if (head_valid && (restart_valid || restarts_done)) begin
-          take_record = 1'b1;
-        end
-      end else if (candidate_known) begin
-        if (head_before) begin
-          take_record = 1'b1;
-        end else if (head_valid || records_done) begin
-          take_candidate = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign used = use_root ? root_level : open_top;
-  assign advanced = advance(used);
-  assign exhausted = used.later_state == NONE;
-  assign candidate_slot = use_root ? restart_slot : stack_slot;
-  assign candidate_node = use_root ? 10'd1 : open_top.next;
-  assign combined = take_candidate && (use_root ? root_at : head_at);
-  assign record_taken = take_record || combined;
-  assign push = record_taken && head.parent;
-  assign grow = push && !(take_candidate && exhausted);
-  assign restart_taken = use_root || skip_restart;
-  assign issue = read_root || take_record || take_candidate;
-
-  always_comb begin
-    if (read_root) begin
-      issue_node = 10'd0;
-    end else if (take_candidate) begin
-      issue_node = candidate_node;
-    end else begin
-      issue_node = head.node;
-    end
-  end
-
-  assign tree0_en = issue && !issue_node[0];
-  assign tree1_en = issue && issue_node[0];
-  assign tree0_addr = issue_node[9:1];
-  assign tree1_addr = issue_node[9:1];
-
   always_comb begin
     new_level.dead = 1'b0;
     new_level.entry = head.exit_cost;
@@ -636,92 +593,262 @@ module vse_expander #(
     new_level.later_state = PENDING;
   end
 
-  // stack update
-  logic [4:0]  next_depth;
-  level_t      next_top;
-  level_t      next_below;
+  assign restart_first = restart_valid && (head_valid ? restart_slot <= head.slot : records_done);
+  assign root_at = head_valid && head.slot == restart_slot && head.node == 10'd1;
 
-  assign next_depth = open_depth + {4'd0, use_root} + {4'd0, grow};
+  // The choice, the stack update and the tag of the read are worked out for
+  // both outcomes of the close decision: the top stays open (0) or closes (1).
+  // The decision then only selects finished results. The read and the record
+  // queue take the selected choice at once, while the stack registers, the
+  // depth, tag1 and the link routes keep both results for the next cycle.
+  choice_t     choice [2];
+  logic [9:0]  issue_nodes [2];
+  level_t      top_next [2];
+  level_t      below_next [2];
+  level_t      third_next [2];
+  logic [4:0]  depth_next [2];
+  tag_t        tag1_next [2];
+  route_t      route_next [2];
 
-  // The depth moves by -1 to +2 in a cycle. Positions are compared against each
-  // outcome ahead, and the step only selects, to keep the depth arithmetic off
-  // the end of the choice.
-  logic step_down;
-  logic step_up;
-  logic step_two;
+  for (genvar closes = 0; closes < 2; closes++) begin : g_outcome
+    logic    empty;
+    logic    known;
+    logic    head_before;
+    logic    head_at;
+    logic    last;
+    level_t  open_top;
+    level_t  open_below;
+    choice_t pick;
+    level_t  used;
+    level_t  advanced;
+    logic    exhausted;
+    logic    step_down;
+    logic    step_up;
+    logic    step_two;
+    level_t  next_top;
+    level_t  next_below;
+    logic    sibling_owed;
+    logic    child_owed;
+    tag_t    tag;
+    route_t  route;
 
-  always_comb begin
-    step_down = 1'b0;
-    step_up = 1'b0;
-    step_two = 1'b0;
-    case ({top_closed, use_root, grow})
-      3'b100:  step_down = 1'b1;
-      3'b010:  step_up = 1'b1;
-      3'b001:  step_up = 1'b1;
-      3'b111:  step_up = 1'b1;
-      3'b011:  step_two = 1'b1;
-      default: ;
-    endcase
+    // The tests of the open level are taken from its register and the link
+    // tests. With the top open, a link that fills its next candidate cannot be
+    // a none, so the known test needs no link data.
+    if (closes == 0) begin : g_stays
+      assign empty = depth_select[0];
+      assign known = top.next_state == KNOWN || top_from_link;
+      assign head_before = head_same && top_before;
+      assign head_at = head_same && top_at;
+      assign last = top_to_later ? top_none : top.later_state == NONE;
+      assign open_top = top_now;
+      assign open_below = below_now;
+    end else begin : g_closes
+      assign empty = depth_select[1];
+      assign known = below_now.next_state == KNOWN && !below_now.dead;
+      assign head_before = head_same && below_before;
+      assign head_at = head_same && below_at;
+      assign last = below_to_later ? below_none : below.later_state == NONE;
+      assign open_top = below_now;
+      assign open_below = third_now;
+    end
+
+    always_comb begin
+      pick = '0;
+      if (go) begin
+        if (root_wait) begin
+          pick.read_root = 1'b1;
+        end else if (empty) begin
+          if (restart_first) begin
+            if (root_ready && restart_ok && root_children) begin
+              pick.use_root = 1'b1;
+              pick.take_candidate = 1'b1;
+            end else if (root_ready) begin
+              pick.skip_restart = 1'b1;
+            end
+          end else if (head_valid && (restart_valid || restarts_done)) begin
+            pick.take_record = 1'b1;
+          end
+        end else if (known) begin
+          if (head_before) begin
+            pick.take_record = 1'b1;
+          end else if (head_valid || records_done) begin
+            pick.take_candidate = 1'b1;
+          end
+        end
+      end
+
+      used = pick.use_root ? root_level : open_top;
+      exhausted = pick.use_root ? root_second == 10'd0 : last;
+      pick.record_taken = pick.take_record || (pick.take_candidate && (pick.use_root ? root_at : head_at));
+      pick.push = pick.record_taken && head.parent;
+      pick.grow = pick.push && !(pick.take_candidate && exhausted);
+      pick.spill = closes == 0 && pick.grow && !depth_select[0] && !depth_select[1];
+    end
+
+    assign advanced = advance(used);
+
+    // The depth moves by -1 to +2 in a cycle. Positions are compared against
+    // each step ahead, and the step only selects.
+    always_comb begin
+      step_down = 1'b0;
+      step_up = 1'b0;
+      step_two = 1'b0;
+      case ({1'(closes), pick.use_root, pick.grow})
+        3'b100:  step_down = 1'b1;
+        3'b010:  step_up = 1'b1;
+        3'b001:  step_up = 1'b1;
+        3'b111:  step_up = 1'b1;
+        3'b011:  step_two = 1'b1;
+        default: ;
+      endcase
+    end
+
+    // A level left without candidates stays on top for a cycle and closes then,
+    // except when a record pushed over it takes its place at once.
+    always_comb begin
+      if (pick.push) begin
+        next_top = new_level;
+      end else if (pick.take_candidate) begin
+        next_top = advanced;
+      end else begin
+        next_top = open_top;
+      end
+      if (!pick.grow) begin
+        next_below = open_below;
+      end else if (pick.take_candidate) begin
+        next_below = advanced;
+      end else begin
+        next_below = open_top;
+      end
+    end
+
+    assign top_next[closes] = next_top;
+    assign below_next[closes] = next_below;
+    assign third_next[closes] = (closes == 1 && !pick.grow) ? fourth_now : pick.spill ? below_now : third_now;
+    assign depth_next[closes] = depth - 5'(closes) + {4'd0, pick.use_root} + {4'd0, pick.grow};
+
+    // tag of this outcome's read
+    always_comb begin
+      tag.root = pick.read_root;
+      tag.record = pick.record_taken;
+      tag.candidate = pick.take_candidate;
+      if (pick.read_root) begin
+        tag.node = 10'd0;
+      end else if (pick.take_candidate) begin
+        tag.node = pick.use_root ? 10'd1 : open_top.next;
+      end else begin
+        tag.node = head.node;
+      end
+      tag.slot = pick.take_candidate ? (pick.use_root ? restart_slot : stack_slot) : head.slot;
+      tag.ptr = head.ptr;
+      tag.costs = head.costs;
+      tag.entry = used.entry;
+      tag.entry_ptr = used.ptr;
+      tag.sibling_valid = pick.take_candidate && !exhausted;
+      tag.sibling_level = pick.use_root ? 5'd0 : depth - 5'd1 - 5'(closes);
+      tag.child_valid = pick.push;
+      if (step_down) begin
+        tag.child_level = depth - 5'd2;
+      end else if (step_up) begin
+        tag.child_level = depth;
+      end else if (step_two) begin
+        tag.child_level = depth + 5'd1;
+      end else begin
+        tag.child_level = depth - 5'd1;
+      end
+    end
+
+    assign tag1_next[closes] = (pick.read_root || pick.take_record || pick.take_candidate) ? tag : tag1;
+
+    // A level that closes drops the links still owed to it.
+    assign sibling_owed = tag1_valid && tag1.sibling_valid && !(closes == 1 && tag1.sibling_level == depth - 5'd1);
+    assign child_owed = tag1_valid && tag1.child_valid && !(closes == 1 && tag1.child_level == depth - 5'd1);
+
+    always_comb begin
+      route.sibling_to_top = sibling_owed && at_step(tag1.sibling_level, depth - 5'd1, step_down, step_up, step_two);
+      route.sibling_to_below = sibling_owed && at_step(tag1.sibling_level, depth - 5'd2, step_down, step_up, step_two);
+      route.sibling_to_third = sibling_owed && at_step(tag1.sibling_level, depth - 5'd3, step_down, step_up, step_two);
+      route.child_to_top = child_owed && at_step(tag1.child_level, depth - 5'd1, step_down, step_up, step_two);
+      route.child_to_below = child_owed && at_step(tag1.child_level, depth - 5'd2, step_down, step_up, step_two);
+      route.child_to_third = child_owed && at_step(tag1.child_level, depth - 5'd3, step_down, step_up, step_two);
+    end
+
+    assign choice[closes] = pick;
+    assign issue_nodes[closes] = tag.node;
+    assign route_next[closes] = route;
   end
 
-  assign spill = grow && !top_closed && !depth_select[0] && !depth_select[1];
+  // selected choice
+  choice_t     chosen;
 
-  // A level left without candidates stays on top for a cycle and closes then,
-  // except when a record pushed over it takes its place at once.
-  always_comb begin
-    if (push) begin
-      next_top = new_level;
-    end else if (take_candidate) begin
-      next_top = advanced;
-    end else begin
-      next_top = open_top;
-    end
-    if (!grow) begin
-      next_below = open_below;
-    end else if (take_candidate) begin
-      next_below = advanced;
-    end else begin
-      next_below = open_top;
-    end
-  end
+  assign chosen = top_closed ? choice[1] : choice[0];
+  assign read_root = chosen.read_root;
+  assign use_root = chosen.use_root;
+  assign skip_restart = chosen.skip_restart;
+  assign record_taken = chosen.record_taken;
+  assign push = chosen.push;
+  assign spill = chosen.spill;
+  assign restart_taken = use_root || skip_restart;
+  assign issue = read_root || chosen.take_record || chosen.take_candidate;
+  assign issue_node = top_closed ? issue_nodes[1] : issue_nodes[0];
+
+  assign tree0_en = issue && !issue_node[0];
+  assign tree1_en = issue && issue_node[0];
+  assign tree0_addr = issue_node[9:1];
+  assign tree1_addr = issue_node[9:1];
+
+  // Both results of the stack update are registered, and the registered close
+  // decision picks one of them. These registers load on every cycle, so they
+  // get no clock gate of their own.
+  logic        closed_q;
+  level_t      top_pair [2];
+  level_t      below_pair [2];
+  level_t      third_pair [2];
+  logic [4:0]  depth_pair [2];
+  tag_t        tag1_pair [2];
+  route_t      route_pair [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      depth <= 5'd0;
-      depth_select <= (LEVELS + 1)'(1);
-    end else if (start) begin
-      depth <= 5'd0;
-      depth_select <= (LEVELS + 1)'(1);
+      closed_q <= 1'b0;
     end else begin
-      depth <= next_depth;
-      if (step_down) begin
-        depth_select <= depth_select >> 1;
-      end else if (step_up) begin
-        depth_select <= depth_select << 1;
-      end else if (step_two) begin
-        depth_select <= depth_select << 2;
-      end
+      closed_q <= top_closed;
     end
   end
+
+  for (genvar closes = 0; closes < 2; closes++) begin : g_pair
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        depth_pair[closes] <= 5'd0;
+        route_pair[closes] <= '0;
+      end else begin
+        depth_pair[closes] <= start ? 5'd0 : depth_next[closes];
+        route_pair[closes] <= route_next[closes];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      top_pair[closes] <= top_next[closes];
+      below_pair[closes] <= below_next[closes];
+      third_pair[closes] <= third_next[closes];
+      tag1_pair[closes] <= tag1_next[closes];
+    end
+  end
+
+  assign top = closed_q ? top_pair[1] : top_pair[0];
+  assign below = closed_q ? below_pair[1] : below_pair[0];
+  assign third = closed_q ? third_pair[1] : third_pair[0];
+  assign depth = closed_q ? depth_pair[1] : depth_pair[0];
+  assign tag1 = closed_q ? tag1_pair[1] : tag1_pair[0];
+  assign {sibling_to_top, sibling_to_below, sibling_to_third, child_to_top, child_to_below, child_to_third} = closed_q ? route_pair[1] : route_pair[0];
+  assign depth_select = (LEVELS + 1)'(1) << depth;
 
   always_ff @(posedge clk) begin
     if (use_root) begin
       stack_slot <= restart_slot;
     end else if (push && open_empty) begin
       stack_slot <= head.slot;
-    end
-    if (issue || top_closed || sibling_to_top || child_to_top) begin
-      top <= next_top;
-    end
-    if (grow || top_closed || sibling_to_below || child_to_below) begin
-      below <= next_below;
-    end
-    if (spill) begin
-      third <= below_now;
-    end else if (top_closed && !grow) begin
-      third <= fourth_now;
-    end else if (sibling_to_third || child_to_third) begin
-      third <= third_now;
     end
   end
 
@@ -766,33 +893,8 @@ module vse_expander #(
   end
 
   // tags of the reads in flight; a level that closes drops the links still owed to it
-  tag_t issued;
   logic sibling_kept;
   logic child_kept;
-
-  always_comb begin
-    issued.root = read_root;
-    issued.record = record_taken;
-    issued.candidate = take_candidate;
-    issued.node = issue_node;
-    issued.slot = take_candidate ? candidate_slot : head.slot;
-    issued.ptr = head.ptr;
-    issued.costs = head.costs;
-    issued.entry = used.entry;
-    issued.entry_ptr = used.ptr;
-    issued.sibling_valid = take_candidate && !exhausted;
-    issued.sibling_level = use_root ? 5'd0 : (top_closed ? depth - 5'd2 : depth - 5'd1);
-    issued.child_valid = push;
-    if (step_down) begin
-      issued.child_level = depth - 5'd2;
-    end else if (step_up) begin
-      issued.child_level = depth;
-    end else if (step_two) begin
-      issued.child_level = depth + 5'd1;
-    end else begin
-      issued.child_level = depth - 5'd1;
-    end
-  end
 
   assign sibling_kept = tag1_valid && tag1.sibling_valid && !(top_closed && tag1.sibling_level == depth - 5'd1);
   assign child_kept = tag1_valid && tag1.child_valid && !(top_closed && tag1.child_level == depth - 5'd1);
@@ -801,27 +903,14 @@ module vse_expander #(
     if (!rst_n) begin
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
-      sibling_to_top <= 1'b0;
-      sibling_to_below <= 1'b0;
-      sibling_to_third <= 1'b0;
-      child_to_top <= 1'b0;
-      child_to_below <= 1'b0;
-      child_to_third <= 1'b0;
     end else begin
       tag1_valid <= issue;
       tag2_valid <= tag1_valid;
-      sibling_to_top <= sibling_kept && at_step(tag1.sibling_level, depth - 5'd1, step_down, step_up, step_two);
-      sibling_to_below <= sibling_kept && at_step(tag1.sibling_level, depth - 5'd2, step_down, step_up, step_two);
-      sibling_to_third <= sibling_kept && at_step(tag1.sibling_level, depth - 5'd3, step_down, step_up, step_two);
-      child_to_top <= child_kept && at_step(tag1.child_level, depth - 5'd1, step_down, step_up, step_two);
-      child_to_below <= child_kept && at_step(tag1.child_level, depth - 5'd2, step_down, step_up, step_two);
-      child_to_third <= child_kept && at_step(tag1.child_level, depth - 5'd3, step_down, step_up, step_two);
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      tag1 <= issued;
       child_entry1 <= head.exit_cost;
     end
     if (tag1_valid && (tag1.sibling_valid || tag1.child_valid)) begin
