@@ -51,12 +51,12 @@ estimated from placement, or on the SRAMs' typical-only power data.
 
 ## What is open
 
-- Setup after the clock tree misses by up to 0.84 ns on 164 endpoints, 150 of them from
-  the tree banks' capture registers into the expander's stack (`runs/grt-4.rst`). The
-  capture registers are clocked with their macros, about 0.4 ns after the expander, and the
-  leaf gates of the stack registers see their clock 0.9 ns early. Computing the stack
-  update for both outcomes of the level-close decision, or leaving those registers
-  ungated, is the next change.
+- Setup after the clock tree missed by up to 0.84 ns on 164 endpoints, 150 of them from
+  the tree banks' capture registers into the expander's stack (`runs/grt-4.rst`). Commit
+  `339d933` computes the stack update for both outcomes of the level-close decision, so
+  that those registers need no gate and a shallower path (review R23). The bench, coverage
+  and mutants pass on it as before, but the physical flow has not been run on it: every
+  layout figure above comes from the RTL before that commit.
 - Global routing repairs nothing (`runs/grt-6.rst`), so the routed database carries the
   setup, hold and slew misses of global-route parasitics until an ECO stage on it repairs
   them. That stage has not been written.
