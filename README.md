@@ -13,8 +13,9 @@ block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macro
 through placement, clock tree and global routing are in place, and every bench run passes.
 Placement meets the placed-timing target once repaired, and global routing ends with no
 overflow (`runs/grt-6.rst`). After the clock tree the tree banks' capture registers into
-the expander miss 8.5 ns by up to 0.84 ns (2.8 ns on global-route parasitics), detailed
-routing has not finished, and the GDS and the full sign-off run have not been made yet.
+the expander miss 8.5 ns by up to 0.84 ns (2.8 ns on global-route parasitics). Detailed
+routing ended with no violation after ten rounds (`runs/route-1.rst`), but its antenna
+rounds, fill, the GDS and the full sign-off run have not been completed.
 The table gives the state of each target.
 
 Figures come from commit `410bc23` (CI run in a clean clone, and the place-8 run) unless
@@ -28,6 +29,7 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | as above |
 | setup and hold after global route | >= 0 ns | -2.79 ns and -0.42 ns, 735 slew misses (estimate: global-route parasitics, no repair) | grt-6 |
 | global-route overflow | none | 0 edges | grt-5, grt-6 |
+| detailed-routing violations | none | 0 after ten rounds in 4,375 s; 180 antenna violations then, repair not finished | route-1 |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load` in CI |
 | bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` in CI |
 | bench on the synthesized and placed netlists | all pass | 24 of 24 | `signoff run -D stage=3_place --only gatesim` on `13e3010` |
@@ -61,8 +63,9 @@ estimated from placement, or on the SRAMs' typical-only power data.
   setup, hold and slew misses of global-route parasitics until an ECO stage on it repairs
   them. That stage has not been written.
 - Detailed routing, the GDS, hand-off views and the full `signoff run` in the `func`,
-  `shift` and `bist` modes have not completed. The first detailed-routing pass left 47,009
-  violations for the later passes. Equivalence, gate-level simulation of the
+  `shift` and `bist` modes have not completed. Detailed routing itself converged
+  (`runs/route-1.rst`); the 180 antenna violations on the routed wires each cost a reroute
+  round. Equivalence, gate-level simulation of the
   final netlist, IR drop, DRC and LVS are therefore open, as are the project's checks on
   the final netlist (power with extracted parasitics, insertion delay and skew, SRAM
   enables, scan shift, four-state reset).
