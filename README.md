@@ -19,12 +19,12 @@ rounds, fill, the GDS and the full sign-off run have not been completed.
 The table gives the state of each target.
 
 Figures come from commit `410bc23` (CI run in a clean clone, and the place-8 run) unless
-the row names another run. An estimate rests on the typical corner, on parasitics
+the row names another run or commit. An estimate rests on the typical corner, on parasitics
 estimated from placement, or on the SRAMs' typical-only power data.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | -0.099 ns, TNS -0.3 ns | place-8 (`runs/place-8.rst`) |
+| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.087 ns, TNS 0 ns with the expander change (worst path now `u_search.u_expander.head` into `third_pair`); -0.099 ns before it | CI run on `339d933`; place-8 (`runs/place-8.rst`) on `410bc23` |
 | setup slack after the clock tree | >= 0 ns | -0.841 ns, TNS -64.2 ns (estimate: placement parasitics) | cts-3 with long rebuffer runs removed (`runs/grt-4.rst`) |
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | as above |
 | setup and hold after global route | >= 0 ns | -2.79 ns and -0.42 ns, 735 slew misses (estimate: global-route parasitics, no repair) | grt-6 |
@@ -38,9 +38,9 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | equivalence with the synthesized netlist | proved | proved on the clock-tree netlist (6 of 6 items, 34 s) | `signoff run -D stage=4_cts --only equiv` on `ce4bee9` |
 | netlist structure | no latch, loop or unlisted constant | 7 of 7 items on the clock-tree netlist | `signoff run -D stage=4_cts --only structure` on `ce4bee9` |
 | clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the placed netlist | `signoff run -D stage=3_place --only crossings` on `13e3010` |
-| cells | about 31,000 (estimate) | 39,164 logic cells, 9,871 buffers, 10,037 flops at `SLOTS` = 24 | CI synthesis; `runs/synthesis-slots.rst` |
+| cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
-| starting utilization, outline | 53%, 3:2 | 50.3% (56.9% placed), core 2,699.5 x 1,814.4 um | `scripts/utilization.tcl` in CI |
+| starting utilization, outline | 53%, 3:2 | 50.6% (57.4% placed), core 2,699.5 x 1,814.4 um | `scripts/utilization.tcl` in CI on `339d933` |
 | clock insertion delay from the corner pin | at most 3.0 ns | 3.044 ns (estimate: placement parasitics, on the grt-2 tree) | `scripts/clock_insertion.tcl`, `runs/grt-2.rst` |
 | clock skew | at most 0.6 ns | 0.265 ns (estimate, as above) | as above |
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
