@@ -14,10 +14,10 @@ The router reached no violation after ten rounds, in 4,375 s::
     [INFO GRT-0012] Found 180 antenna violations.
 
 Global routing had left 11 antenna violations after its own five repair rounds; the
-routed wires had 180. The first antenna round's reroute started again at 7,451 violations
-in its first pass. The session ended before the antenna rounds, fill, the final report and
-the GDS, so no routed database was kept, and the sign-off run on a final database, the
-project's checks on the final netlist, DRC and LVS have not been made.
+routed wires had 180. Each antenna round inserts diodes and routes again: the first
+reroute started at 7,451 violations and ended clean, leaving 17 antenna violations, and
+the second left one. The sign-off run on a final database, the project's checks on the
+final netlist, DRC and LVS have not been made in this run.
 
 What the next pass changes: the expander RTL of ``339d933``, an ECO stage on the routed
 database for setup, hold and slew (global routing repairs nothing, ``runs/grt-6.rst``),
