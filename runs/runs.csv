@@ -22,3 +22,4 @@ grt-4,2026-12-20,08203bd,5_1 global route (stopped in the third rule-relaxing ro
 grt-5,2026-12-20,6412c2c,5_1 global route (no overflow; timing repair stopped after 834 rounds),-0.917,-184.1,,0,,,,
 grt-6,2026-12-20,a5168e7,5_1 global route without repair (global-route parasitics),-2.790,-409.6,-0.422,0,,2900995,59,
 route-1,2026-12-20,a5168e7,5_2 detailed route (0 violations after 10 rounds; 180 antenna violations then 17 then 1),,,,0,0,,,
+signoff-1,2026-12-20,a5168e7,6 final (signoff subset: layout checks pass; electrical and slack fail),-5.288,-711.2,-0.077,0,,2900995,59,
