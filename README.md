@@ -14,8 +14,11 @@ through placement, clock tree and global routing are in place, and every bench r
 Placement meets the placed-timing target once repaired, and global routing ends with no
 overflow (`runs/grt-6.rst`). After the clock tree the tree banks' capture registers into
 the expander miss 8.5 ns by up to 0.84 ns (2.8 ns on global-route parasitics). Detailed
-routing ended with no violation after ten rounds (`runs/route-1.rst`), but its antenna
-rounds, fill, the GDS and the full sign-off run have not been completed.
+routing ended with no violation after ten rounds and no antenna violation after three
+antenna rounds (`runs/route-1.rst`). On that routed database the layout checks of the
+signoff command pass, and setup, hold and the slew limits fail, because nothing repaired
+the design after the clock tree (`runs/signoff-1.rst`). The full sign-off run has not
+been made.
 The table gives the state of each target.
 
 Figures come from commit `410bc23` (CI run in a clean clone, and the place-8 run) unless
@@ -41,15 +44,18 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
 | starting utilization, outline | 53%, 3:2 | 50.6% (57.4% placed), core 2,699.5 x 1,814.4 um | `scripts/utilization.tcl` in CI on `339d933` |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.044 ns (estimate: placement parasitics, on the grt-2 tree) | `scripts/clock_insertion.tcl`, `runs/grt-2.rst` |
-| clock skew | at most 0.6 ns | 0.265 ns (estimate, as above) | as above |
+| clock insertion delay from the corner pin | at most 3.0 ns | 2.986 ns on the routed database with extracted parasitics (3.044 ns estimated on placement parasitics in grt-2) | `scripts/clock_insertion.tcl`, `runs/signoff-1.rst` |
+| clock skew | at most 0.6 ns | 0.519 ns, as above | as above |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16); no repair after the tree | `runs/signoff-1.rst` on `a5168e7` |
+| slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner | as above |
+| placement, antennas, grid, macros, parasitics, corners | pass | pass | as above |
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
 | idle power, share of full load | at most 15% | 3.7% (estimate, placed netlist of place-3, no clock tree) | `scripts/power_ratios.py` |
 | partial-load power, share of full load | at most 35% | 9.2% (estimate, as above) | `scripts/power_ratios.py` |
 | static IR drop at full load | at most 1.6% | not run | |
 | memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the placed netlist | bench, gatesim |
 | scan chains | 8, shifting through | 8 chains shift exactly their length on the placed netlist | `scripts/scan_shift_check.sh` in CI |
-| DRC, LVS, antennas | clean | not run (no GDS yet) | |
+| DRC, LVS | clean | not run (a GDS was written from route-1, but the decks were not run) | |
 
 ## What is open
 
@@ -59,19 +65,19 @@ estimated from placement, or on the SRAMs' typical-only power data.
   that those registers need no gate and a shallower path (review R23). The bench, coverage
   and mutants pass on it as before, but the physical flow has not been run on it: every
   layout figure above comes from the RTL before that commit.
-- Global routing repairs nothing (`runs/grt-6.rst`), so the routed database carries the
-  setup, hold and slew misses of global-route parasitics until an ECO stage on it repairs
+- Global routing repairs nothing (`runs/grt-6.rst`), so the routed database carries
+  setup, hold and slew misses (`runs/signoff-1.rst`) until an ECO stage on it repairs
   them. That stage has not been written.
-- Detailed routing, the GDS, hand-off views and the full `signoff run` in the `func`,
-  `shift` and `bist` modes have not completed. Detailed routing itself converged
-  (`runs/route-1.rst`); the 180 antenna violations on the routed wires each cost a reroute
-  round. Equivalence, gate-level simulation of the
+- The hand-off views and the full `signoff run` in the `func`, `shift` and `bist` modes
+  have not been made, so function checks on the final netlist, power, IR drop, DRC and LVS
+  are open, as are the project's checks on the final netlist apart from the insertion
+  check. The 180 antenna violations on the routed wires cost three reroute rounds
+  (`runs/route-1.rst`). Equivalence, gate-level simulation of the
   final netlist, IR drop, DRC and LVS are therefore open, as are the project's checks on
   the final netlist (power with extracted parasitics, insertion delay and skew, SRAM
   enables, scan shift, four-state reset).
-- The clock tree's insertion delay is estimated at 3.04 ns against 3.0 ns with the
-  platform's clock-wire model, which is about four times as resistive as the Metal4 and
-  Metal5 trunk. The routed figure has not been measured.
+- The clock tree's insertion delay is 2.986 ns against the 3.0 ns cap on the routed
+  database, with little margin.
 - The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
   and why no input exposes them.
 - Configuration updates on consecutive `cfg_clk` edges can lose a BIST request; the
