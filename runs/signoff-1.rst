@@ -15,6 +15,11 @@ and ``--record`` was not given, so ``runs/signoff.csv`` was not written.
     PASS  macros       19 of 19 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  corners      15 of 15 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  sdc          31 of 31 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  routing      6 of 6 items passed
     FAIL  electrical   9 of 28 items passed
             slew/func/slow_1p08V_125C: 2160 pins over; worst _60547_/A 4.974 ns (at most 1)
             capacitance/func/slow_1p08V_125C: 83 pins over; worst u_score1.read_q$_DFF_PN0_/Q 465.3 fF (at most 300)
@@ -30,10 +35,10 @@ The project's insertion check on the same database with the flow's extracted par
     earliest 2.466 ns at u_words.u_mem/A_CLK
     PASS insertion 2.986 ns (at most 3.0), spread 0.519 ns (at most 0.6)
 
-The layout checks pass. Timing and the electrical limits fail because nothing repaired
+The layout, routing, clock and constraint checks pass. Timing and the electrical limits fail because nothing repaired
 the design after the clock tree (global routing repairs nothing since grt-6): the worst
 setup path is driven through pins with 5 ns slews, and the 2,160 slew misses at the slow
 corner set most of the 720 setup misses. The next pass needs the ECO stage on the routed
 database (``repair_design`` and ``repair_timing`` on extracted parasitics, then an incremental
-route), on the RTL of ``339d933``. The checks routing, clocks, sdc, constrained and exceptions
-had not reported when this record was written.
+route), on the RTL of ``339d933``. The run took 616 s and ended ``SIGNOFF FAIL``: 11 passed,
+slack and electrical failed.

@@ -48,7 +48,7 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | clock skew | at most 0.6 ns | 0.519 ns, as above | as above |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16); no repair after the tree | `runs/signoff-1.rst` on `a5168e7` |
 | slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner | as above |
-| placement, antennas, grid, macros, parasitics, corners | pass | pass | as above |
+| routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks) | as above |
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
 | idle power, share of full load | at most 15% | 3.7% (estimate, placed netlist of place-3, no clock tree) | `scripts/power_ratios.py` |
 | partial-load power, share of full load | at most 35% | 9.2% (estimate, as above) | `scripts/power_ratios.py` |
