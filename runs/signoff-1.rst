@@ -42,3 +42,14 @@ corner set most of the 720 setup misses. The next pass needs the ECO stage on th
 database (``repair_design`` and ``repair_timing`` on extracted parasitics, then an incremental
 route), on the RTL of ``339d933``. The run took 616 s and ended ``SIGNOFF FAIL``: 11 passed,
 slack and electrical failed.
+
+A second run, ``--only ir,drc,lvs -j 10`` on the same database, gave the static drop at
+the workload's power (full load, final netlist) before the session ended; DRC and LVS had
+not reported::
+
+    PASS  ir           2 of 2 items passed, 1282 s
+            note: static, with ideal supplies: VSS at the 10 points of power.sources; VDD at the 10 points of power.sources
+    VDD  Worstcase IR drop: 9.52e-03 V   Percentage drop  : 0.79 %
+    VSS  Worstcase IR drop: 9.23e-03 V   Percentage drop  : 0.77 %
+
+The limit is 1.6%. The IR map has not been drawn.

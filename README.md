@@ -52,7 +52,7 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
 | idle power, share of full load | at most 15% | 3.7% (estimate, placed netlist of place-3, no clock tree) | `scripts/power_ratios.py` |
 | partial-load power, share of full load | at most 35% | 9.2% (estimate, as above) | `scripts/power_ratios.py` |
-| static IR drop at full load | at most 1.6% | not run | |
+| static IR drop at full load | at most 1.6% | 0.79% on VDD, 0.77% on VSS, fed at the ten points (routed database, RTL before `339d933`) | `signoff run --only ir`, `runs/signoff-1.rst` |
 | memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the placed netlist | bench, gatesim |
 | scan chains | 8, shifting through | 8 chains shift exactly their length on the placed netlist | `scripts/scan_shift_check.sh` in CI |
 | DRC, LVS | clean | not run (a GDS was written from route-1, but the decks were not run) | |
@@ -69,8 +69,8 @@ estimated from placement, or on the SRAMs' typical-only power data.
   setup, hold and slew misses (`runs/signoff-1.rst`) until an ECO stage on it repairs
   them. That stage has not been written.
 - The hand-off views and the full `signoff run` in the `func`, `shift` and `bist` modes
-  have not been made, so function checks on the final netlist, power, IR drop, DRC and LVS
-  are open, as are the project's checks on the final netlist apart from the insertion
+  have not been made, so function checks on the final netlist, the power ratios, DRC and
+  LVS are open (IR drop passes, 0.79%), as are the project's checks on the final netlist apart from the insertion
   check. The 180 antenna violations on the routed wires cost three reroute rounds
   (`runs/route-1.rst`). Equivalence, gate-level simulation of the
   final netlist, IR drop, DRC and LVS are therefore open, as are the project's checks on
