@@ -1,5 +1,5 @@
-# Global routing. The flow repairs timing again on global-route parasitics
-# and then antennas, five rounds at most after each routing step. Vertical
+# Global routing. Antennas are repaired, five rounds at most after each
+# routing step; nothing else is repaired here (see below). Vertical
 # demand binds (the spine and the list rows block Metal1 to Metal4), so
 # Metal2 keeps more of its tracks than Metal3.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
