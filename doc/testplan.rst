@@ -101,8 +101,11 @@ Runs
        are held after two words while the next utterance's frames arrive. Exactly two
        frames (512 beats) are then accepted, ``am_tready`` stays low for 2,000 cycles, a
        word waits unchanged, and the status read during the walk matches the model apart
-       from ``utterance_open``. No word is lost or changed after release. The words of
-       the language-model checks and the tie check (below) come out as the model says.
+       from ``utterance_open``. No word is lost or changed after release. The utterance
+       after the held one has exactly two frames, so the two frames waiting in the core's
+       frame queue differ in score half and in both flags. A last flag written to the
+       wrong queue entry then leaves that utterance open without a result. The words of the
+       language-model checks and the tie check (below) come out as the model says.
      - R1, R4, R5, R14, R17
    * - ``reset_core``
      - ``utterances``
@@ -205,10 +208,11 @@ naming what was lost otherwise. These purpose checks are listed in the last colu
        child scores well.
      - Under 64 items and one tree copy in every frame, no word end.
    * - ``utterances``
-     - 14 utterances on the reset configuration: four spoken commands, a one-frame
-       utterance, an utterance that stops inside a word, the six language-model checks and
-       the tie check.
-     - The commands, the one-frame and no-hypothesis utterances, a word ending in
+     - 15 utterances on the reset configuration: four spoken commands, a one-frame
+       utterance, a two-frame utterance of noise after "set timer for ten minutes", an
+       utterance that stops inside a word, the six language-model checks and the tie check.
+     - The commands, the one-frame and no-hypothesis utterances, two frames in the
+       utterance after the one whose results the bench holds, a word ending in
        consecutive frames, two restarts four frames apart meeting in one HMM, two new
        words in consecutive items, the words of every check, and the margin check's word
        ends from slot 5.
@@ -337,8 +341,8 @@ The generator's figures for the cases in ``tests/cases``:
      - 0
      - 0
    * - ``utterances``
-     - 602
-     - 264 and 61.5
+     - 604
+     - 264 and 61.4
      - 0
      - 6
      - 0

@@ -126,6 +126,12 @@ HIGH_SLOT_CHECK = ("for", "move", "nine", "high")
 # Without the word after them, the walk starts from two slots of equal cost.
 TIE_CHECK = ("skip", "stop", "song")
 
+# The bench holds the results of the utterance with the most words while the next utterance's
+# frames arrive, so two of them wait in the core's frame queue. That next utterance has exactly
+# two frames, which then differ in score half and in both flags. Its noise comes from a seed of
+# its own, so the other utterances keep their frames.
+PAIR_SEED = 7
+
 # The limits case: a configuration written during the search of one noisy frame, the slot whose
 # word alone ends after the second flood, the slot of the high-slot check, the word spoken after
 # the word of either slot, and the names that end the searches down the long name. The lowest
@@ -638,10 +644,12 @@ def utterances(vocab, tables):
     rng = random.Random(303)
     noise = {"high": (40, 120)}
     quick = dict(noise, durations=(1, 1, 2))
+    pair_rng = random.Random(PAIR_SEED)
     return Case("utterances", config, [
         spoken(vocab, rng, "turn on the kitchen lights", **quick),
         [spoken_frame(rng, None, **noise)],
         spoken(vocab, rng, "set timer for ten minutes", **quick),
+        [spoken_frame(pair_rng, None, **noise) for _ in range(2)],
         unfinished_word(vocab, rng, "dishwasher", 5, **noise),
         spoken(vocab, rng, "call mom please", **quick),
         spoken(vocab, rng, "lights off please", **quick),
@@ -888,12 +896,15 @@ def check_purpose(vocab, case, reports, results, statuses):
         expect(events["same_word_consecutive"] > 0, "one word ending in consecutive frames")
         expect(events["restarts_4_apart"] > 0, "restarts four frames apart meeting in one HMM")
         expect(events["new_words_back_to_back"] > 0, "two new words in consecutive items")
-        expect(sentences[:6] == ["turn on the kitchen lights", "", "set timer for ten minutes", "",
+        word_counts = [len(words) for words in split_results(results)]
+        held = max((i for i in range(len(lengths) - 1) if lengths[i + 1] > 1), key=lambda i: (word_counts[i], -i))
+        expect(lengths[held + 1] == 2, "two frames queued behind the held results")
+        expect(sentences[:7] == ["turn on the kitchen lights", "", "set timer for ten minutes", "", "",
                                  "call mom please", "lights off please"], "the spoken commands")
         winners = [f"{before} {expected}" for before, expected, _, _ in LANGUAGE_CHECKS]
-        expect(sentences[6:] == winners + [" ".join(TIE_CHECK[::2]), TIE_CHECK[0]], "the language checks")
+        expect(sentences[7:] == winners + [" ".join(TIE_CHECK[::2]), TIE_CHECK[0]], "the language checks")
         margin = next(i for i, check in enumerate(LANGUAGE_CHECKS) if check[3] == "margin")
-        ends = [end for r in by_utterance[6 + margin] for end in r.word_ends
+        ends = [end for r in by_utterance[7 + margin] for end in r.word_ends
                 if vocab.words[end.word] in LANGUAGE_CHECKS[margin][1:3]]
         expect(ends and all(end.slot == MARGIN_SLOT for end in ends), "the margin check's word ends from slot 5")
     elif case.name == "limits":
