@@ -15,6 +15,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD)/flow
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/vse/base
+include flow/eco.mk
 
 SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
 FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
@@ -22,11 +23,12 @@ FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
   flow/rows.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl
 PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
 CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
-GRT_INPUTS := flow/route.mk flow/route_layers.tcl
+GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl
 ROUTE_INPUTS := flow/route.mk
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl
 FINAL_INPUTS := flow/route.mk
 
-.PHONY: all synth floorplan place cts grt route final views early clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views early clean FORCE
 all: place
 
 # Input hash of a stage: $(1) stage, $(2) input files, $(3) previous stage
@@ -43,7 +45,8 @@ $(eval $(call stage_hash,place,$(PLACE_INPUTS),floorplan))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),place))
 $(eval $(call stage_hash,grt,$(GRT_INPUTS),cts))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),grt))
-$(eval $(call stage_hash,final,$(FINAL_INPUTS),route))
+$(eval $(call stage_hash,eco,$(ECO_INPUTS),route))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),eco))
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -82,11 +85,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global routing with timing and antenna repair, judged before detailed routing
+# Global routing with timing and antenna repair, judged before detailed
+# routing: the block's own step (flow/grt.tcl) in place of the flow's
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
-	rm -f $(RESULTS)/5_*
-	$(ORFS) do-5_1_grt
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(RESULTS)/5_1_grt.odb && test -f $(RESULTS)/5_1_grt.sdc
 	touch $@
 
 # Detailed routing and fill
@@ -96,9 +101,23 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# ECO round on the routed database: the signoff command's extraction of
+# the routed, filled database, then repair and an incremental route
+# (flow/eco.tcl). Its result takes the place of 5_route.odb; 5_3_fillcell.odb
+# stays the routing stage's own result, so a new round starts from it.
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_4_*
+	signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-parasitics -D stage=5_3_fillcell
+	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/eco-parasitics/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cat $(RESULTS)/5_4_eco.rpt
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
 # Final database, GDS and reports
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-final
 	$(ORFS) do-gds
@@ -117,7 +136,7 @@ clean:
 
 # The project's own checks, for what the signoff command does not measure
 .PHONY: test bench model cases check-reset check-sram check-scan check-gating check-clock \
-  check-power check-utilization signoff
+  check-power check-utilization ir-map signoff
 model:
 	python3 -m unittest model.test_model
 
@@ -150,10 +169,16 @@ check-power:
 check-utilization: place
 	ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/utilization.tcl
 
+# Static IR-drop map from the signoff run's drop results
+ir-map:
+	python3 scripts/ir_map.py $(BUILD)/signoff/vse/ir --out $(BUILD)/signoff/vse/ir_map.png
+
 # Every level from a clean checkout to GDS, the signoff command and our checks
 signoff: final
-	signoff run signoff/vse.toml
-	$(MAKE) check-reset check-sram check-scan check-gating check-clock check-power check-utilization
+	verdict=0; signoff run signoff/vse.toml || verdict=$$?; \
+	checks=0; $(MAKE) -k check-reset check-sram check-scan check-gating check-clock check-power \
+	  check-utilization ir-map || checks=$$?; \
+	test $$verdict = 0 && test $$checks = 0
 
 # The command that CI runs
 test:

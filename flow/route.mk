@@ -1,21 +1,30 @@
 # Global routing. Antennas are repaired, five rounds at most after each
-# routing step; nothing else is repaired here (see below). Vertical
+# routing step; slew, capacitance, setup and hold are repaired before that
+# at global route (see below). Vertical
 # demand binds (the spine and the list rows block Metal1 to Metal4), so
 # Metal2 keeps more of its tracks than Metal3.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export VSE_GRT_ADJUST_METAL2 = 0.2
-export VSE_GRT_ADJUST_METAL3 = 0.3
-export VSE_GRT_ADJUST_UPPER = 0.15
+export VSE_GRT_ADJUST_METAL2 = 0.1
+export VSE_GRT_ADJUST_METAL3 = 0.2
+export VSE_GRT_ADJUST_UPPER = 0.1
 # In grt-4 some 37 edges still overflowed after 25 rounds, and each
 # failed round of 30 only took the double-width rule off one more trunk
 # net. The adjustments above leave about 10% more tracks, and what
-# overflow is left goes to the detailed router.
+# overflow is left goes to the detailed router. On the RTL with the
+# expander's paired stack registers some 400 edges still overflowed after
+# 20 rounds at 0.2, 0.3 and 0.15 (grt-7), between the south-west clock root,
+# the slot fence and the two south-west macros, so each layer keeps a
+# further 10% or so.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The flow's repair at this step ran 834 rounds in 17 minutes for 0.12 ns
-# on the expander's paths (grt-5). repair_design alone in a hook after the
-# antenna repair stopped with EST-0104 (grt-6), so the step repairs nothing,
-# and setup, slew and capacitance are left to the ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing is the block's own step (flow/grt.tcl): route, repair
+# slew and capacitance, setup bounded to VSE_GRT_SETUP_ITERATIONS rounds and
+# hold on global-route parasitics, legalize, route the whole block again and
+# repair antennas. Without repair here the routed block kept 2,160 slew
+# misses (signoff-1); the flow's own step does not finish on a route with
+# overflow left (grt-8, grt-9).
+export VSE_GRT_SETUP_MARGIN = 0.0
+export VSE_GRT_SETUP_ITERATIONS = 600
+export VSE_GRT_ANTENNA_ITERATIONS = 5
 
 # Fill: plain fillers only, as the decap cells break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
