@@ -1,0 +1,11 @@
+# ECO round on the routed database (flow/eco.tcl), run by 'make eco' after
+# detailed routing and fill, on the parasitics that the signoff command
+# extracts from that database. Included by the top Makefile only, so that
+# a change here reruns the ECO and the final stage, not the routing.
+#
+# Setup is repaired with a little margin, as the new buffers' wires are
+# estimated until the next extraction; hold with the flow's margin (the
+# flow's fast-corner parasitics are the signoff command's, min RC).
+export VSE_ECO_SETUP_MARGIN = 0.05
+export VSE_ECO_SETUP_ITERATIONS = 1000
+export VSE_ECO_HOLD_MARGIN = 0.05
