@@ -23,3 +23,9 @@ grt-5,2026-12-20,6412c2c,5_1 global route (no overflow; timing repair stopped af
 grt-6,2026-12-20,a5168e7,5_1 global route without repair (global-route parasitics),-2.790,-409.6,-0.422,0,,2900995,59,
 route-1,2026-12-20,a5168e7,5_2 detailed route (0 violations after 10 rounds; 180 antenna violations then 17 then 1),,,,0,0,,,
 signoff-1,2026-12-20,a5168e7,6 final (signoff subset: layout checks pass; electrical and slack fail),-5.288,-711.2,-0.077,0,,2900995,59,
+place-9,2026-12-20,23db7c6,3_5 detailed placement (paired-stack RTL),0.087,0.0,-0.610,,,2810440,57,58373
+cts-4,2026-12-20,23db7c6,4_1 clock tree by script with setup and hold repair,-0.557,-21.4,0.050,,,2906157,59,
+grt-7,2026-12-20,23db7c6,5_1 global route at 0.2/0.3/0.15 (stopped in the second cycle),,,,404 edges (round 20),,,,
+grt-8,2026-12-20,23db7c6 with uncommitted route.mk,5_1 global route at 0.1/0.2/0.1 then the flow's repair (stopped in the incremental reroute),,,,192 (7 H / 5 V max),,,,
+grt-9,2026-12-20,23db7c6 with uncommitted route.mk,5_1 global route with repair in the flow's last hook (stopped by GRT-0116),,,,192 (7 H / 5 V max),,,,
+grt-10,2026-12-20,36ed380,5_1 global route as the block's step (repair then a second route),-2.778,-61.0,-0.338,1059 (613 on Metal5),,,,
