@@ -54,8 +54,10 @@ if {$pocket < 4 * $halo} {
 # The upper row faces the lane 0 channel and the lower row the lane 1 channel.
 # The macros block Metal1 to Metal4, so the spine is a wall for vertical
 # wires. Some 420 nets join the two lanes' halves across it, and a channel
-# between its two columns takes them.
-set channel [expr {($height - 4 * $row_height) / 2}]
+# between its two columns takes them. The two rows stand VSE_SPINE_ROW_GAP
+# apart: abutted, the macros' wells and Metal4 edges break NW.b1 and M4.b.
+set row_gap $::env(VSE_SPINE_ROW_GAP)
+set channel [expr {($height - 4 * $row_height - $row_gap) / 2}]
 set spine_y [expr {$row_height + $channel}]
 set spine_east [expr {$width - 2 * $halo}]
 set spine_gap $::env(VSE_SPINE_CHANNEL)
@@ -78,8 +80,8 @@ set placements [list \
   u_model1 $model_x 0 MX \
   u_list1a $list_a_x 0 MX \
   u_list1b $list_b_x 0 MX \
-  u_tree0 $tree_x [expr {$spine_y + $row_height}] MX \
-  u_trace $trace_x [expr {$spine_y + $row_height}] MX \
+  u_tree0 $tree_x [expr {$spine_y + $row_height + $row_gap}] MX \
+  u_trace $trace_x [expr {$spine_y + $row_height + $row_gap}] MX \
   u_tree1 $tree_x $spine_y R0 \
   u_bigram $trace_x $spine_y R0 \
   u_words [expr {$width - $words_short}] [expr {$row_height + ($channel - $words_long) / 2}] R270]
@@ -99,7 +101,7 @@ foreach {unit x y orient} $placements {
 # channel gets a soft blockage, so that only repair buffers stand in it.
 set channel_blockage [odb::dbBlockage_create $block \
   [expr {round(($x0 + $tree_x + $list_width) * $dbu)}] [expr {round(($y0 + $spine_y) * $dbu)}] \
-  [expr {round(($x0 + $trace_x) * $dbu)}] [expr {round(($y0 + $spine_y + 2 * $row_height) * $dbu)}]]
+  [expr {round(($x0 + $trace_x) * $dbu)}] [expr {round(($y0 + $spine_y + 2 * $row_height + $row_gap) * $dbu)}]]
 $channel_blockage setSoft
 
 # Slot-table fence in the hub's south-west corner, next to the clock root.

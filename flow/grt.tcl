@@ -3,8 +3,7 @@
 # reroutes changed nets incrementally, and with some overflow left that
 # either ran for over 20 minutes without an end or stopped with GRT-0116
 # (grt-8, grt-9). Here the nets are repaired on global-route parasitics,
-# the cells legalized, and the whole block routed again. Antennas are
-# repaired on the final global routes.
+# the cells legalized, and the whole block routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] route_layers.tcl]
@@ -52,8 +51,15 @@ check_placement -verbose
 route_block congestion_post_repair.rpt
 figures "after repair"
 
-repair_antennas -iterations $::env(VSE_GRT_ANTENNA_ITERATIONS)
-check_placement -verbose
+# Antennas: repair_antennas reroutes its nets incrementally, which on a route
+# with overflow left ran for over 15 minutes (grt-10), so with
+# VSE_GRT_ANTENNA_ITERATIONS at 0 they are left to the rounds after
+# detailed routing
+write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+if {$::env(VSE_GRT_ANTENNA_ITERATIONS) > 0} {
+  repair_antennas -iterations $::env(VSE_GRT_ANTENNA_ITERATIONS)
+  check_placement -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,6 +1,6 @@
-# Global routing. Antennas are repaired, five rounds at most after each
-# routing step; slew, capacitance, setup and hold are repaired before that
-# at global route (see below). Vertical
+# Global routing. Slew, capacitance, setup and hold are repaired at global
+# route (see below), and antennas in up to five rounds after detailed
+# routing. Vertical
 # demand binds (the spine and the list rows block Metal1 to Metal4), so
 # Metal2 keeps more of its tracks than Metal3.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
@@ -18,13 +18,12 @@ export VSE_GRT_ADJUST_UPPER = 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Global routing is the block's own step (flow/grt.tcl): route, repair
 # slew and capacitance, setup bounded to VSE_GRT_SETUP_ITERATIONS rounds and
-# hold on global-route parasitics, legalize, route the whole block again and
-# repair antennas. Without repair here the routed block kept 2,160 slew
+# hold on global-route parasitics, legalize and route the whole block again. Without repair here the routed block kept 2,160 slew
 # misses (signoff-1); the flow's own step does not finish on a route with
 # overflow left (grt-8, grt-9).
 export VSE_GRT_SETUP_MARGIN = 0.0
 export VSE_GRT_SETUP_ITERATIONS = 600
-export VSE_GRT_ANTENNA_ITERATIONS = 5
+export VSE_GRT_ANTENNA_ITERATIONS = 0
 
 # Fill: plain fillers only, as the decap cells break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
