@@ -150,6 +150,26 @@ foreach inst [$block getInsts] {
 }
 verdict keep_outs [expr {$intruders == 0}] "$intruders rows or cells within $halo um of a macro"
 
+# Macro spacing: abutted macros break the kit's well and Metal4 spacing rules
+# (NW.b1 asks 1.8 um of PWell between wells on different nets)
+set closest ""
+foreach a [dict values $macro] {
+  foreach b [dict values $macro] {
+    if {[$a getName] >= [$b getName]} continue
+    lassign [box $a] ax0 ay0 ax1 ay1
+    lassign [box $b] bx0 by0 bx1 by1
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0.0)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0.0)}]
+    set gap [expr {hypot($dx, $dy)}]
+    if {$closest eq "" || $gap < [lindex $closest 0]} {
+      set closest [list $gap [$a getName] [$b getName]]
+    }
+  }
+}
+lassign $closest gap first second
+verdict macro_spacing [expr {$gap >= 1.8}] \
+  [format "closest macros %s and %s, %.2f um apart, at least 1.8 um" $first $second $gap]
+
 # Pins: each interface on its edge and in its gap
 proc pin_box {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
