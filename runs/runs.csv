@@ -29,3 +29,5 @@ grt-7,2026-12-20,23db7c6,5_1 global route at 0.2/0.3/0.15 (stopped in the second
 grt-8,2026-12-20,23db7c6 with uncommitted route.mk,5_1 global route at 0.1/0.2/0.1 then the flow's repair (stopped in the incremental reroute),,,,192 (7 H / 5 V max),,,,
 grt-9,2026-12-20,23db7c6 with uncommitted route.mk,5_1 global route with repair in the flow's last hook (stopped by GRT-0116),,,,192 (7 H / 5 V max),,,,
 grt-10,2026-12-20,36ed380,5_1 global route as the block's step (repair then a second route),-2.778,-61.0,-0.338,1059 (613 on Metal5),,,,
+eco-1,2026-12-20,9d58d6a,ECO round on the route-1 database (detailed route stopped at 575 violations in round 12),-1.642,-177.3,0.050,,575,,,
+signoff-2,2026-12-20,a5168e7,6 final (LVS pass; DRC 548 M4.b and 2960 NW.b1 at the spine seam; project checks pass),,,,,3508,,,
