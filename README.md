@@ -9,30 +9,33 @@ block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macro
 
 ![Placed layout, run place-8](runs/place-8.png)
 
-**Status: not signed off.** The RTL, the reference model, the testbench, and the flow
-through placement, clock tree and global routing are in place, and every bench run passes.
-Placement meets the placed-timing target once repaired, and global routing ends with no
-overflow (`runs/grt-6.rst`). After the clock tree the tree banks' capture registers into
-the expander miss 8.5 ns by up to 0.84 ns (2.8 ns on global-route parasitics). Detailed
-routing ended with no violation after ten rounds and no antenna violation after three
-antenna rounds (`runs/route-1.rst`). On that routed database the layout checks of the
-signoff command pass, and setup, hold and the slew limits fail, because nothing repaired
-the design after the clock tree (`runs/signoff-1.rst`). The full sign-off run has not
-been made.
-The table gives the state of each target.
+**Status: not signed off.** The RTL, the reference model, the testbench and the flow to
+GDS are in place, and every bench run passes. One full pass to GDS was made on the RTL
+before `339d933` (route-1 and signoff-1). The pass on the frozen RTL has reached global
+routing (grt-10); its detailed route, the ECO round and the full `signoff run` in the
+`func`, `shift` and `bist` modes have not been made, so every figure of the routed block
+below still comes from the earlier pass. The DRC decks on that pass's GDS found the
+spine's two macro rows abutted (548 M4.b and 2,960 NW.b1 errors), which commit `f436a44`
+mends in the floorplan. LVS of that GDS passes.
 
-Figures come from commit `410bc23` (CI run in a clean clone, and the place-8 run) unless
-the row names another run or commit. An estimate rests on the typical corner, on parasitics
-estimated from placement, or on the SRAMs' typical-only power data.
+Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
+rests on the typical corner, on parasitics estimated from placement or global routes, or
+on the SRAMs' typical-only power data.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.087 ns, TNS 0 ns with the expander change (worst path now `u_search.u_expander.head` into `third_pair`); -0.099 ns before it | CI run on `339d933`; place-8 (`runs/place-8.rst`) on `410bc23` |
-| setup slack after the clock tree | >= 0 ns | -0.841 ns, TNS -64.2 ns (estimate: placement parasitics) | cts-3 with long rebuffer runs removed (`runs/grt-4.rst`) |
-| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | as above |
-| setup and hold after global route | >= 0 ns | -2.79 ns and -0.42 ns, 735 slew misses (estimate: global-route parasitics, no repair) | grt-6 |
-| global-route overflow | none | 0 edges | grt-5, grt-6 |
-| detailed-routing violations | none | 0 after ten rounds in 4,375 s; 180 antenna violations then, repair not finished | route-1 |
+| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.087 ns, TNS 0 ns | place-9 on `23db7c6` (frozen RTL) |
+| setup slack after the clock tree | >= 0 ns | -0.557 ns, TNS -21.4 ns, 68 endpoints, all from the expander's `head` registers (estimate: placement parasitics) | cts-4 (`runs/grt-7.rst`) |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-4 |
+| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -3.36 ns, -0.46 ns, 949 slew misses; after repair -0.22 ns (6 endpoints) on the same routes, -2.78 ns, -0.34 ns, 291 slew misses once routed again (estimate: global-route parasitics) | grt-10 (`runs/grt-10.rst`) |
+| global-route overflow | none | 192 after the first route, 1,059 after the second, left to the detailed router | grt-10 |
+| detailed-routing violations | none | 0 after ten rounds in 4,375 s, antennas clean after three rounds (RTL before `339d933`) | route-1 |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16), with no repair after the tree (RTL before `339d933`) | signoff-1 |
+| slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner, as above | signoff-1 |
+| routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
+| LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
+| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abut; no error in the other decks that reported | signoff-2 |
+| ECO round on the routed database | converges | setup -5.29 to -1.64 ns, hold -0.077 to +0.050 ns, slew misses 2,165 to 327 before rerouting; the reroute stopped at 575 violations after 12 rounds | eco-1 (`runs/eco-1.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load` in CI |
 | bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` in CI |
 | bench on the synthesized and placed netlists | all pass | 24 of 24 | `signoff run -D stage=3_place --only gatesim` on `13e3010` |
@@ -44,47 +47,44 @@ estimated from placement, or on the SRAMs' typical-only power data.
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
 | starting utilization, outline | 53%, 3:2 | 50.6% (57.4% placed), core 2,699.5 x 1,814.4 um | `scripts/utilization.tcl` in CI on `339d933` |
-| clock insertion delay from the corner pin | at most 3.0 ns | 2.986 ns on the routed database with extracted parasitics (3.044 ns estimated on placement parasitics in grt-2) | `scripts/clock_insertion.tcl`, `runs/signoff-1.rst` |
+| clock insertion delay from the corner pin | at most 3.0 ns | 2.986 ns on the routed database with extracted parasitics | `scripts/clock_insertion.tcl`, signoff-1 |
 | clock skew | at most 0.6 ns | 0.519 ns, as above | as above |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16); no repair after the tree | `runs/signoff-1.rst` on `a5168e7` |
-| slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner | as above |
-| routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks) | as above |
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
-| idle power, share of full load | at most 15% | 3.7% (estimate, placed netlist of place-3, no clock tree) | `scripts/power_ratios.py` |
-| partial-load power, share of full load | at most 35% | 9.2% (estimate, as above) | `scripts/power_ratios.py` |
-| static IR drop at full load | at most 1.6% | 0.79% on VDD, 0.77% on VSS, fed at the ten points (routed database, RTL before `339d933`) | `signoff run --only ir`, `runs/signoff-1.rst` |
+| idle power, share of full load | at most 15% | 7.6% (estimate, route-1 final netlist and SPEF, typical corner) | `scripts/power_ratios.py` (`runs/signoff-2.rst`) |
+| partial-load power, share of full load | at most 35% | 10.8% (estimate, as above) | as above |
+| static IR drop at full load | at most 1.6% | 0.79% on VDD, 0.77% on VSS, fed at the ten points (RTL before `339d933`) | `signoff run --only ir`, signoff-1; map in `runs/signoff-2.rst` |
 | memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the placed netlist | bench, gatesim |
-| scan chains | 8, shifting through | 8 chains shift exactly their length on the placed netlist | `scripts/scan_shift_check.sh` in CI |
-| DRC, LVS | clean | not run (a GDS was written from route-1, but the decks were not run) | |
+| scan chains | 8, shifting through | 8 chains shift exactly their length on the route-1 final netlist | `scripts/scan_shift_check.sh`, signoff-2 |
+| control outputs after reset, four-state | never unknown | none unknown over 899 samples, route-1 final netlist | `scripts/reset_x_check.sh`, signoff-2 |
+
+## RTL freeze
+
+The RTL is frozen as of commit `339d933` (the files in `rtl/` have not changed since). The
+die outline that 53% starting utilization gives is 2,730.24 x 1,844.64 um (5.036 mm2),
+with a core of 2,699.52 x 1,814.40 um. From here an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- Setup after the clock tree missed by up to 0.84 ns on 164 endpoints, 150 of them from
-  the tree banks' capture registers into the expander's stack (`runs/grt-4.rst`). Commit
-  `339d933` computes the stack update for both outcomes of the level-close decision, so
-  that those registers need no gate and a shallower path (review R23). The bench, coverage
-  and mutants pass on it as before, but the physical flow has not been run on it: every
-  layout figure above comes from the RTL before that commit.
-- Global routing repairs nothing (`runs/grt-6.rst`), so the routed database carries
-  setup, hold and slew misses (`runs/signoff-1.rst`) until an ECO stage on it repairs
-  them. That stage has not been written.
-- The hand-off views and the full `signoff run` in the `func`, `shift` and `bist` modes
-  have not been made, so function checks on the final netlist, the power ratios, DRC and
-  LVS are open (IR drop passes, 0.79%), as are the project's checks on the final netlist apart from the insertion
-  check. The 180 antenna violations on the routed wires cost three reroute rounds
-  (`runs/route-1.rst`). Equivalence, gate-level simulation of the
-  final netlist, IR drop, DRC and LVS are therefore open, as are the project's checks on
-  the final netlist (power with extracted parasitics, insertion delay and skew, SRAM
-  enables, scan shift, four-state reset).
-- The clock tree's insertion delay is 2.986 ns against the 3.0 ns cap on the routed
-  database, with little margin.
+- The pass on the frozen RTL stops after global routing. Its clock tree misses setup by
+  0.56 ns on the expander's paths from `head` (placement parasitics), and its global
+  route ends with 1,059 overflow, most of it on Metal5 over `u_model1` and along the
+  south edge (`runs/grt-10.rst`). Detailed routing, the ECO round, the final database and
+  the full sign-off run on it follow.
+- The ECO stage (`make eco`, `flow/eco.tcl`) repairs on the signoff command's extraction,
+  but its one trial route did not converge (`runs/eco-1.rst`).
+- The spine's macro rows stood 0.18 um apart, which the DRC decks reject; commit `f436a44`
+  puts 5.04 um between them and the floorplan check now measures the gap. The two
+  longest DRC decks on the earlier GDS had not reported when this was written.
+- The full `signoff run` in the `func`, `shift` and `bist` modes has not been made on a
+  final database of the frozen RTL, so `runs/signoff.csv` is not written, and gate-level
+  simulation with BIST on the final netlist is open.
 - The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
   and why no input exposes them.
+- The clock tree's insertion delay is 2.986 ns against the 3.0 ns cap, with little
+  margin.
 - Configuration updates on consecutive `cfg_clk` edges can lose a BIST request; the
   interface forbids them (review R20).
-- RTL freeze has not been declared. The outline (core 2,699.5 x 1,814.4 um, die
-  2,730.2 x 1,844.6 um) follows the netlist until then, and the supply feed points in
-  `signoff/vse.toml` are rewritten with `scripts/power_sources.tcl` when it moves.
 
 ## Layout of the repository
 
@@ -115,8 +115,9 @@ the Debian packages it uses.
 | `make bench` | the twelve bench runs under the signoff command |
 | `make model`, `make cases` | the model's self-check; regenerate the test cases |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, redone when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make final`, `make views` | later stages, the GDS and the hand-off views |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO round on the routed database, the GDS and the hand-off views |
 | `make signoff` | every stage to GDS, the signoff command and the project's checks |
 | `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, utilization) |
+| `make ir-map` | the static IR-drop map from the signoff run's drop results |
 
 `build/` holds every result and is never committed.
