@@ -1,0 +1,47 @@
+Placement and clock tree with the spine rows apart
+==================================================
+
+Runs on commit ``f436a44`` (8 threads): the floorplan with 5.04 um between the spine's
+macro rows, on the frozen RTL. The lane channels are 2.5 um lower each; the outline and
+the other macros are unchanged. The placed layout (macros grey, cells green, grid red):
+
+.. image:: place-10.png
+
+Placement (place-10), slow corner, ideal clocks::
+
+    [INFO FLW-0950] Removed 28 chained rebuffer cells.
+    setup WNS -13.232 ns TNS -4627.1 ns before repair, -4.515 ns TNS -77.1 ns after (margin 0.2 ns)
+    setup WNS 0.140 ns TNS 0.0 ns, hold WNS -0.602 ns
+
+Clock tree (cts-5), propagated clocks, placement parasitics::
+
+    [INFO RSZ-0094] Found 96 endpoints with setup violations.
+    setup WNS 0.035 ns TNS 0.0 ns (-1.163 ns before repair), hold WNS 0.050 ns TNS 0.0 ns (-0.909 ns before repair)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-9, cts-4 (rows abutted)
+     - place-10, cts-5 (rows 5.04 um apart)
+   * - placed setup WNS
+     - +0.087 ns
+     - +0.140 ns
+   * - setup WNS after the tree and its repair
+     - -0.557 ns (68 endpoints)
+     - +0.035 ns (0)
+   * - hold WNS after the tree
+     - +0.050 ns
+     - +0.050 ns
+   * - standard cells after placement
+     - 58,373
+     - 58,008
+   * - design area after the tree
+     - 2,906,157 um2 (59%)
+     - 2,894,109 um2 (59%)
+
+The tree's setup repair met timing this time where cts-4 stalled at -0.557 ns on the
+expander's ``head`` paths. The floorplan change moves only the spine's upper row and the
+lane channels, so most of the difference is the placer's: the same netlist placed a little
+differently put the expander's cone closer together. Hence the margin is thin, and the
+global route's parasitics will decide more than this figure does.

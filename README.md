@@ -7,16 +7,17 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Placed layout, run place-8](runs/place-8.png)
+![Placed layout, run place-10](runs/place-10.png)
 
 **Status: not signed off.** The RTL, the reference model, the testbench and the flow to
 GDS are in place, and every bench run passes. One full pass to GDS was made on the RTL
-before `339d933` (route-1 and signoff-1). The pass on the frozen RTL has reached global
-routing (grt-10); its detailed route, the ECO round and the full `signoff run` in the
-`func`, `shift` and `bist` modes have not been made, so every figure of the routed block
-below still comes from the earlier pass. The DRC decks on that pass's GDS found the
+before `339d933` (route-1 and signoff-1). The DRC decks on that pass's GDS found the
 spine's two macro rows abutted (548 M4.b and 2,960 NW.b1 errors), which commit `f436a44`
-mends in the floorplan. LVS of that GDS passes.
+mends in the floorplan; LVS of that GDS passes. The pass on the frozen RTL and the mended
+floorplan meets setup and hold after the clock tree (cts-5) and is being routed. Its
+detailed route, the ECO round and the full `signoff run` in the `func`, `shift` and
+`bist` modes have not been made, so every figure of the routed block below still comes
+from the earlier pass.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
@@ -24,10 +25,10 @@ on the SRAMs' typical-only power data.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.087 ns, TNS 0 ns | place-9 on `23db7c6` (frozen RTL) |
-| setup slack after the clock tree | >= 0 ns | -0.557 ns, TNS -21.4 ns, 68 endpoints, all from the expander's `head` registers (estimate: placement parasitics) | cts-4 (`runs/grt-7.rst`) |
-| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-4 |
-| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -3.36 ns, -0.46 ns, 949 slew misses; after repair -0.22 ns (6 endpoints) on the same routes, -2.78 ns, -0.34 ns, 291 slew misses once routed again (estimate: global-route parasitics) | grt-10 (`runs/grt-10.rst`) |
+| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.140 ns, TNS 0 ns | place-10 on `f436a44` (`runs/cts-5.rst`) |
+| setup slack after the clock tree | >= 0 ns | +0.035 ns, TNS 0 ns (estimate: placement parasitics); -0.557 ns on 68 endpoints in cts-4, with the rows abutted | cts-5 on `f436a44` |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 |
+| setup, hold and slew at global route | >= 0 ns, Liberty limits | from cts-4: before repair -3.36 ns, -0.46 ns, 949 slew misses; after repair -0.22 ns (6 endpoints) on the same routes, -2.78 ns, -0.34 ns, 291 slew misses once routed again (estimate: global-route parasitics) | grt-10 on `36ed380` (`runs/grt-10.rst`) |
 | global-route overflow | none | 192 after the first route, 1,059 after the second, left to the detailed router | grt-10 |
 | detailed-routing violations | none | 0 after ten rounds in 4,375 s, antennas clean after three rounds (RTL before `339d933`) | route-1 |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16), with no repair after the tree (RTL before `339d933`) | signoff-1 |
@@ -66,11 +67,11 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- The pass on the frozen RTL stops after global routing. Its clock tree misses setup by
-  0.56 ns on the expander's paths from `head` (placement parasitics), and its global
-  route ends with 1,059 overflow, most of it on Metal5 over `u_model1` and along the
-  south edge (`runs/grt-10.rst`). Detailed routing, the ECO round, the final database and
-  the full sign-off run on it follow.
+- The pass on the frozen RTL with the mended floorplan is in global routing. The run
+  before it (cts-4, grt-10) ended global routing with 1,059 overflow, most of it on
+  Metal5 over `u_model1` and along the south edge, and -2.78 ns of setup on global-route
+  parasitics after its repair (`runs/grt-10.rst`). Detailed routing, the ECO round, the
+  final database and the full sign-off run on it follow.
 - The ECO stage (`make eco`, `flow/eco.tcl`) repairs on the signoff command's extraction,
   but its one trial route did not converge (`runs/eco-1.rst`).
 - The spine's macro rows stood 0.18 um apart, which the DRC decks reject; commit `f436a44`
