@@ -141,7 +141,9 @@ utl::info FLW 962 $line
 log_cmd global_route -end_incremental
 
 # Detailed routing of the changed nets, as the flow routes (detail_route.tcl)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# A report every five rounds, so that a route that does not converge shows
+# where its violations lie (eco-1 stopped at 575 with no report)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
