@@ -223,8 +223,18 @@ The last column says whether the test or run has passed, failed, or is still pla
        ``depth_select`` is decoded from ``depth``.
      - ``runs/grt-4.rst`` (the miss); the bench passes with unchanged figures, and a Yosys
        induction proof shows the expander's outputs equal to the earlier design's from
-       reset, for stacks within 24 levels and one reset; the physical flow has not been
-       run on it
+       reset, for stacks within 24 levels and one reset; setup and hold met after the
+       tree on it (``runs/cts-5.rst``)
+   * - R24
+     - The spine's two macro rows abutted, 0.18 µm apart. The SRAMs' wells and Metal4
+       shapes at their edges then break the kit's NW.b1 (1.8 µm of PWell between wells
+       on different nets) and M4.b rules, 3,508 errors along the seam.
+     - high
+     - The rows stand 5.04 µm apart (``VSE_SPINE_ROW_GAP``), taken from the lane
+       channels, and the floorplan check holds every pair of macros at least 1.8 µm
+       apart.
+     - ``runs/signoff-2.rst`` (the DRC errors on the route-1 GDS); the floorplan check in
+       CI, seen to fail on the route-1 database; DRC on the next GDS
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40
