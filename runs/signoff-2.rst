@@ -44,8 +44,16 @@ The floorplan now puts 5.04 um between the two rows (``VSE_SPINE_ROW_GAP``, comm
 ``f436a44``), which the lane channels give up; the outline is unchanged. The floorplan
 check gained a macro-spacing line, which fails on the route-1 database ("closest macros
 u_bigram.u_mem and u_trace.u_mem, 0.18 um apart") and passes on the new floorplan
-(5.22 um). The last two maximal-set parts were still running after 2.5 hours, so the DRC
-check had given no verdict.
+(5.22 um).
+
+The check itself ended in an error, so it gave no verdict on the errors above::
+
+    ERROR drc          2 of 3 items passed, 11806 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+
+The part that timed out holds the latch-up rules LU.c and LU.c1 of the maximal set, run
+flat on one thread; one other maximal-set part was still running with it. The GDS and
+database agree (``gds/wires`` and ``gds/cells`` pass).
 
 The project's checks
 --------------------

@@ -35,7 +35,7 @@ on the SRAMs' typical-only power data.
 | slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner, as above | signoff-1 |
 | routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
 | LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
-| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abut; no error in the other decks that reported | signoff-2 |
+| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abut, no error in the other parts that reported; the check ended in an error, as the latch-up part had not finished after 180 minutes | signoff-2 |
 | ECO round on the routed database | converges | setup -5.29 to -1.64 ns, hold -0.077 to +0.050 ns, slew misses 2,165 to 327 before rerouting; the reroute stopped at 575 violations after 12 rounds | eco-1 (`runs/eco-1.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load` in CI |
 | bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` in CI |
@@ -75,8 +75,9 @@ report, a review or a failing test, named in its commit.
 - The ECO stage (`make eco`, `flow/eco.tcl`) repairs on the signoff command's extraction,
   but its one trial route did not converge (`runs/eco-1.rst`).
 - The spine's macro rows stood 0.18 um apart, which the DRC decks reject; commit `f436a44`
-  puts 5.04 um between them and the floorplan check now measures the gap. The two
-  longest DRC decks on the earlier GDS had not reported when this was written.
+  puts 5.04 um between them and the floorplan check now measures the gap. The DRC check
+  itself did not finish on that GDS: its latch-up part runs flat on one thread and had
+  not ended after 180 minutes, so the check reports an error rather than a verdict.
 - The full `signoff run` in the `func`, `shift` and `bist` modes has not been made on a
   final database of the frozen RTL, so `runs/signoff.csv` is not written, and gate-level
   simulation with BIST on the final netlist is open.
