@@ -45,3 +45,29 @@ expander's ``head`` paths. The floorplan change moves only the spine's upper row
 lane channels, so most of the difference is the placer's: the same netlist placed a little
 differently put the expander's cone closer together. Hence the margin is thin, and the
 global route's parasitics will decide more than this figure does.
+
+Sign-off checks on the clock-tree database
+------------------------------------------
+
+``signoff run signoff/vse.toml -D stage=4_cts --only size,equiv,rtl,structure,crossings,
+gatesim,sdc,constrained,exceptions -j 3 --out build/signoff/cts-5``::
+
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  crossings    12 of 12 items passed, 70 s
+    PASS  gatesim      24 of 24 items passed, 1371 s
+    FAIL  rtl          4 of 6 items passed, 527 s
+            fail registers: 7443 of 9030 registers' next states differ from the RTL: alloc_cost[0], ...
+            fail macros: 20 of 3362 macro inputs differ from the RTL: u_tree1.u_mem/A_ADDR[0], ...
+            note: 1237 registers of the RTL have no partner: u_word_end.opening, u_word_end.second_free[1], ...
+            note: 1236 registers of the final netlist have no partner: u_search.u_active_mgr.we_entry[0][35], ...
+    ERROR sdc, constrained, exceptions: extraction found no routed net
+
+Gate-level simulation passes every bench run, BIST among them, on the synthesized netlist
+and on the clock-tree netlist, and the clock-tree netlist is proved equal to the
+synthesized one. The ``rtl`` check, run here for the first time, fails: it pairs the
+netlist's registers with the RTL's by name and leaves 1,237 on each side without a
+partner, and a register fed by an unpaired one cannot be proved. Whether any of the 7,443
+is a real difference is not settled; the bench passing on both netlists points to the
+pairing. The timing checks need a routed database and only report that.
