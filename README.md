@@ -39,12 +39,13 @@ on the SRAMs' typical-only power data.
 | ECO round on the routed database | converges | setup -5.29 to -1.64 ns, hold -0.077 to +0.050 ns, slew misses 2,165 to 327 before rerouting; the reroute stopped at 575 violations after 12 rounds | eco-1 (`runs/eco-1.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load` in CI |
 | bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` in CI |
-| bench on the synthesized and placed netlists | all pass | 24 of 24 | `signoff run -D stage=3_place --only gatesim` on `13e3010` |
+| bench on the synthesized and clock-tree netlists | all pass | 24 of 24, BIST among them (1,371 s) | `signoff run -D stage=4_cts --only gatesim`, cts-5 on `f436a44` |
 | line and branch coverage | 90% | 98.6% of lines, 97.5% of branches | `signoff run --only coverage` in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants` in CI (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the clock-tree netlist (6 of 6 items, 34 s) | `signoff run -D stage=4_cts --only equiv` on `ce4bee9` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items on the clock-tree netlist | `signoff run -D stage=4_cts --only structure` on `ce4bee9` |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the placed netlist | `signoff run -D stage=3_place --only crossings` on `13e3010` |
+| equivalence with the synthesized netlist | proved | proved on the clock-tree netlist (6 of 6 items, 64 s) | cts-5 on `f436a44` |
+| netlist against the RTL | proved | fails: 7,443 of 9,030 registers differ, 1,237 RTL registers without a partner (open, `signoff/pending`) | cts-5 |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items on the clock-tree netlist | cts-5 |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the clock-tree netlist | cts-5 |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
 | starting utilization, outline | 53%, 3:2 | 50.6% (57.4% placed), core 2,699.5 x 1,814.4 um | `scripts/utilization.tcl` in CI on `339d933` |
@@ -54,7 +55,7 @@ on the SRAMs' typical-only power data.
 | idle power, share of full load | at most 15% | 7.6% (estimate, route-1 final netlist and SPEF, typical corner) | `scripts/power_ratios.py` (`runs/signoff-2.rst`) |
 | partial-load power, share of full load | at most 35% | 10.8% (estimate, as above) | as above |
 | static IR drop at full load | at most 1.6% | 0.79% on VDD, 0.77% on VSS, fed at the ten points (RTL before `339d933`) | `signoff run --only ir`, signoff-1; map in `runs/signoff-2.rst` |
-| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the placed netlist | bench, gatesim |
+| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the clock-tree netlist | bench, cts-5 |
 | scan chains | 8, shifting through | 8 chains shift exactly their length on the route-1 final netlist | `scripts/scan_shift_check.sh`, signoff-2 |
 | control outputs after reset, four-state | never unknown | none unknown over 899 samples, route-1 final netlist | `scripts/reset_x_check.sh`, signoff-2 |
 
@@ -81,6 +82,10 @@ report, a review or a failing test, named in its commit.
 - The full `signoff run` in the `func`, `shift` and `bist` modes has not been made on a
   final database of the frozen RTL, so `runs/signoff.csv` is not written, and gate-level
   simulation with BIST on the final netlist is open.
+- The `rtl` check fails on the clock-tree netlist (`runs/cts-5.rst`): it leaves 1,237
+  registers on each side without a partner, and reports most of the rest as different,
+  while equivalence with the synthesized netlist and gate-level simulation pass. Its
+  cause is not settled.
 - The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
   and why no input exposes them.
 - The clock tree's insertion delay is 2.986 ns against the 3.0 ns cap, with little
