@@ -71,3 +71,38 @@ netlist's registers with the RTL's by name and leaves 1,237 on each side without
 partner, and a register fed by an unpaired one cannot be proved. Whether any of the 7,443
 is a real difference is not settled; the bench passing on both netlists points to the
 pairing. The timing checks need a routed database and only report that.
+
+Why ``rtl`` failed, and the entry that settles it
+-------------------------------------------------
+
+The differences are real, but only with ``test_mode`` at 1. Synthesis puts leaf clock gates
+(``sg13g2_slgcp_1``) on register enables and ties each gate's test enable to ``test_mode``,
+as the specification asks (Clock gating and insertion delay), so that a scan shift clocks
+every flop. The RTL has no such gates, and the check held only ``scan_en`` at 0. For
+example ``alloc_cost`` (``rtl/vse_word_end.sv``, ``if (check & keep) alloc_cost <=
+relative``) is a flop whose D is ``relative`` with no hold path, clocked through a gate
+with ``SCE`` on ``test_mode``: with ``test_mode`` at 1 it loads on every clock, while the
+RTL's register keeps its value. Of the 7,044 differing points on the synthesized netlist,
+7,041 are flops behind these gates.
+
+The registers without a partner follow from names, not function. Yosys widened nine small
+arrays into one word each (``OPT_MEM_WIDEN``: RTL ``we_entry[1][0]`` is netlist
+``we_entry[0][35]``; likewise the expander's ``below_pair``, ``top_pair``, ``third_pair`` and
+``tag1_pair``, both lanes' ``results``, ``saved`` and ``buffer``), and merged
+``u_word_end.opening`` into ``u_traceback.clear_maps`` (both ``<= utt_start`` on the same
+clock and reset). Once the proof holds, the check pairs them by itself.
+
+``signoff/vse.toml`` now lists the synthesized gates under ``[[inserted]]`` with
+``test_mode`` held at 0, as the signoff command provides for test logic that the RTL lacks.
+Rerun on the same database (``--only rtl,equiv -j 2 --out build/signoff/cts-5-rtl``)::
+
+    PASS  equiv        6 of 6 items passed, 35 s
+            note: compared only with scan_en = 0
+    PASS  rtl          6 of 6 items passed, 165 s
+            note: compared only with scan_en = 0, test_mode = 0
+
+What this leaves out: ``rtl`` no longer compares the RTL's own ``test_mode`` logic (the
+reset synchronizers' bypass and the root gates' test enables) against the netlist.
+``equiv`` still compares the final netlist with the synthesized one in both values of
+``test_mode``, and the scan shift simulation exercises the gates' test enables, but
+nothing proves the synthesized netlist equal to the RTL with ``test_mode`` at 1.

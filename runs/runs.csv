@@ -32,5 +32,5 @@ grt-10,2026-12-20,36ed380,5_1 global route as the block's step (repair then a se
 eco-1,2026-12-20,9d58d6a,ECO round on the route-1 database (detailed route stopped at 575 violations in round 12),-1.642,-177.3,0.050,,575,,,
 signoff-2,2026-12-20,a5168e7,6 final (LVS pass; DRC 548 M4.b and 2960 NW.b1 at the spine seam; project checks pass),,,,,3508,,,
 place-10,2026-12-21,f436a44,3_5 detailed placement (spine rows 5.04 um apart),0.140,0.0,-0.602,,,,,58008
-cts-5,2026-12-21,f436a44,4_1 clock tree by script with setup and hold repair (gatesim 24/24; rtl check fails),0.035,0.0,0.050,,,2894109,59,
+cts-5,2026-12-21,f436a44,4_1 clock tree by script with setup and hold repair (gatesim 24/24; rtl passes with test_mode held at 0),0.035,0.0,0.050,,,2894109,59,
 grt-11,2026-12-21,f436a44,5_1 global route as the block's step on the mended floorplan,-1.148,-101.4,-0.802,128,,,,

@@ -45,6 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the physical flow; scan_out is tied low in the RTL"
 
+# Leaf clock gates: synthesis inserts them and ties their test enable to test_mode
+[[inserted]]
+hold = { test_mode = 0 }
+stage = "synthesis"
+reason = "synthesis inserts the leaf clock gates with their test enable on test_mode (specification, Clock gating and insertion delay), so in test_mode every flop behind one loads on each clock, while the RTL's register keeps its enable"
+
 # Result word bits 31:23 are reserved and read 0 (interface, Word results)
 [[allow]]
 what = "constant_output"

@@ -43,7 +43,7 @@ on the SRAMs' typical-only power data.
 | line and branch coverage | 90% | 98.6% of lines, 97.5% of branches | `signoff run --only coverage` in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants` in CI (open, `signoff/pending`) |
 | equivalence with the synthesized netlist | proved | proved on the clock-tree netlist (6 of 6 items, 64 s) | cts-5 on `f436a44` |
-| netlist against the RTL | proved | fails: 7,443 of 9,030 registers differ, 1,237 RTL registers without a partner (open, `signoff/pending`) | cts-5 |
+| netlist against the RTL | proved | proved on the clock-tree netlist with `test_mode` held at 0 (6 of 6 items, 165 s); with it free the synthesized leaf gates' test enable differs from the RTL by design | cts-5 (`runs/cts-5.rst`) |
 | netlist structure | no latch, loop or unlisted constant | 7 of 7 items on the clock-tree netlist | cts-5 |
 | clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the clock-tree netlist | cts-5 |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
@@ -82,10 +82,10 @@ report, a review or a failing test, named in its commit.
 - The full `signoff run` in the `func`, `shift` and `bist` modes has not been made on a
   final database of the frozen RTL, so `runs/signoff.csv` is not written, and gate-level
   simulation with BIST on the final netlist is open.
-- The `rtl` check fails on the clock-tree netlist (`runs/cts-5.rst`): it leaves 1,237
-  registers on each side without a partner, and reports most of the rest as different,
-  while equivalence with the synthesized netlist and gate-level simulation pass. Its
-  cause is not settled.
+- The `rtl` check compares the netlist with `test_mode` held at 0, since synthesis ties
+  the leaf gates' test enable to it (`runs/cts-5.rst`). Nothing proves the synthesized
+  netlist equal to the RTL with `test_mode` at 1; the scan shift simulation and `equiv`
+  (final against synthesized netlist, both values) cover part of it.
 - The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
   and why no input exposes them.
 - The clock tree's insertion delay is 2.986 ns against the 3.0 ns cap, with little
