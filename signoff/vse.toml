@@ -2,6 +2,11 @@
 include = "signoff/vse.limits.toml"
 design = "design.json"
 
+# The DRC decks run flat on one thread each; on this 5 mm2 block the latch-up
+# part had not finished after 180 minutes (signoff-2), so every time-out is
+# doubled from the default of 3
+patience = 6
+
 # Stage whose database is judged, for a run on an earlier one (-D stage=3_place)
 [vars]
 stage = "6_final"
