@@ -14,7 +14,8 @@ GDS are in place, and every bench run passes. One full pass to GDS was made on t
 before `339d933` (route-1 and signoff-1). The DRC decks on that pass's GDS found the
 spine's two macro rows abutted (548 M4.b and 2,960 NW.b1 errors), which commit `f436a44`
 mends in the floorplan; LVS of that GDS passes. The pass on the frozen RTL and the mended
-floorplan meets setup and hold after the clock tree (cts-5) and is being routed. Its
+floorplan meets setup and hold after the clock tree (cts-5), passes gate-level
+simulation and the `rtl` and `equiv` proofs on that netlist, and is in detailed routing. Its
 detailed route, the ECO round and the full `signoff run` in the `func`, `shift` and
 `bist` modes have not been made, so every figure of the routed block below still comes
 from the earlier pass.
@@ -68,11 +69,12 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- The pass on the frozen RTL with the mended floorplan is in global routing. The run
-  before it (cts-4, grt-10) ended global routing with 1,059 overflow, most of it on
-  Metal5 over `u_model1` and along the south edge, and -2.78 ns of setup on global-route
-  parasitics after its repair (`runs/grt-10.rst`). Detailed routing, the ECO round, the
-  final database and the full sign-off run on it follow.
+- The pass on the frozen RTL with the mended floorplan is in detailed routing. Its
+  global route (grt-11, `runs/grt-11.rst`) left 128 overflow, and on global-route
+  parasitics setup -1.15 ns, hold -0.80 ns and 261 slew misses: the second route of the
+  whole block moves the clock arrivals that hold repair had balanced. A hold repair after
+  that route belongs in `flow/grt.tcl`; until then the ECO round has to take it. The ECO
+  round, the final database and the full sign-off run on it follow.
 - The ECO stage (`make eco`, `flow/eco.tcl`) repairs on the signoff command's extraction,
   but its one trial route did not converge (`runs/eco-1.rst`).
 - The spine's macro rows stood 0.18 um apart, which the DRC decks reject; commit `f436a44`
