@@ -34,3 +34,4 @@ signoff-2,2026-12-20,a5168e7,6 final (LVS pass; DRC 548 M4.b and 2960 NW.b1 at t
 place-10,2026-12-21,f436a44,3_5 detailed placement (spine rows 5.04 um apart),0.140,0.0,-0.602,,,,,58008
 cts-5,2026-12-21,f436a44,4_1 clock tree by script with setup and hold repair (gatesim 24/24; rtl passes with test_mode held at 0),0.035,0.0,0.050,,,2894109,59,
 grt-11,2026-12-21,f436a44,5_1 global route as the block's step on the mended floorplan,-1.148,-101.4,-0.802,128,,,,
+route-2,2026-12-21,f436a44,5_2 detailed route of grt-11 (843 violations after 9 rounds; still running at the stop),,,,,843,,,

@@ -15,7 +15,8 @@ before `339d933` (route-1 and signoff-1). The DRC decks on that pass's GDS found
 spine's two macro rows abutted (548 M4.b and 2,960 NW.b1 errors), which commit `f436a44`
 mends in the floorplan; LVS of that GDS passes. The pass on the frozen RTL and the mended
 floorplan meets setup and hold after the clock tree (cts-5), passes gate-level
-simulation and the `rtl` and `equiv` proofs on that netlist, and is in detailed routing. Its
+simulation and the `rtl` and `equiv` proofs on that netlist; its detailed route did not
+converge at the north-west corner of `u_model1` (route-2). Its
 detailed route, the ECO round and the full `signoff run` in the `func`, `shift` and
 `bist` modes have not been made, so every figure of the routed block below still comes
 from the earlier pass.
@@ -31,7 +32,7 @@ on the SRAMs' typical-only power data.
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 |
 | setup, hold and slew at global route | >= 0 ns, Liberty limits | from cts-4: before repair -3.36 ns, -0.46 ns, 949 slew misses; after repair -0.22 ns (6 endpoints) on the same routes, -2.78 ns, -0.34 ns, 291 slew misses once routed again (estimate: global-route parasitics) | grt-10 on `36ed380` (`runs/grt-10.rst`) |
 | global-route overflow | none | 192 after the first route, 1,059 after the second, left to the detailed router | grt-10 |
-| detailed-routing violations | none | 0 after ten rounds in 4,375 s, antennas clean after three rounds (RTL before `339d933`) | route-1 |
+| detailed-routing violations | none | 843 after nine rounds, all at the north-west corner of `u_model1` (frozen RTL, mended floorplan, still running at the stop); 0 after ten rounds in route-1 (RTL before `339d933`) | route-2 on `f436a44`, route-1 |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16), with no repair after the tree (RTL before `339d933`) | signoff-1 |
 | slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner, as above | signoff-1 |
 | routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
@@ -69,7 +70,11 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- The pass on the frozen RTL with the mended floorplan is in detailed routing. Its
+- The pass on the frozen RTL with the mended floorplan stops in detailed routing, with
+  843 violations left after nine rounds, all of them at the north-west corner of
+  `u_model1` below the slot-table fence, where global routing has overflowed in every run
+  since grt-7 (`runs/route-2.rst`). The fence or the pocket beside it has to change in the
+  floorplan before the route is tried again. Its
   global route (grt-11, `runs/grt-11.rst`) left 128 overflow, and on global-route
   parasitics setup -1.15 ns, hold -0.80 ns and 261 slew misses: the second route of the
   whole block moves the clock arrivals that hold repair had balanced. A hold repair after
