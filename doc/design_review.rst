@@ -235,6 +235,17 @@ The last column says whether the test or run has passed, failed, or is still pla
        apart.
      - ``runs/signoff-2.rst`` (the DRC errors on the route-1 GDS); the floorplan check in
        CI, seen to fail on the route-1 database; DRC on the next GDS
+   * - R25
+     - The slot-table fence's south edge stands about 11 µm above ``u_model1``'s halo,
+       and the fence's nets to the south-west pocket, the clock root and ``u_score1``
+       pass between them and round the macro's north-west corner. Global routing
+       overflowed there in every run since grt-7, and detailed routing kept 843 shorts
+       there after nine rounds.
+     - high
+     - Open: lift the fence clear of ``u_model1`` or narrow it at that corner, and give the
+       pocket a lower placement density.
+     - ``runs/grt-7.rst`` to ``runs/grt-11.rst``, ``runs/route-2.rst``; global and detailed
+       routing of the next pass
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40
