@@ -16,10 +16,10 @@ spine's two macro rows abutted (548 M4.b and 2,960 NW.b1 errors), which commit `
 mends in the floorplan; LVS of that GDS passes. The pass on the frozen RTL and the mended
 floorplan meets setup and hold after the clock tree (cts-5), passes gate-level
 simulation and the `rtl` and `equiv` proofs on that netlist; its detailed route did not
-converge at the north-west corner of `u_model1` (route-2). Its
-detailed route, the ECO round and the full `signoff run` in the `func`, `shift` and
-`bist` modes have not been made, so every figure of the routed block below still comes
-from the earlier pass.
+converge at the north-west corner of `u_model1` (route-2). The ECO round and the full
+`signoff run` in the `func`, `shift` and `bist` modes have not been made on it, so every
+figure of the routed block below still comes from the earlier pass. The figures come
+from the commits and runs named in each row; the latest layout run is on `f436a44`.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
