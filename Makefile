@@ -85,8 +85,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global routing with timing and antenna repair, judged before detailed
-# routing: the block's own step (flow/grt.tcl) in place of the flow's
+# Global routing with slew, capacitance and timing repair, judged before
+# detailed routing: the block's own step (flow/grt.tcl) in place of the flow's
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide

@@ -32,12 +32,7 @@ foreach {corner file} [list slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
 
 set report [open $::env(RESULTS_DIR)/5_4_eco.rpt w]
 proc eco_figures {label} {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  set line [format "%-7s setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.2f ns; slew %d, capacitance %d misses" \
-    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
-    $slew $cap]
+  set line [repair_figures $label]
   puts $::report $line
   flush $::report
   utl::info FLW 961 $line

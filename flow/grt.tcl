@@ -15,10 +15,7 @@ proc route_block {report} {
 }
 
 proc figures {label} {
-  utl::info FLW 951 [format "Global route, %s: setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.2f ns; slew %d, capacitance %d misses" \
-    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  utl::info FLW 951 [repair_figures "Global route, $label"]
 }
 
 log_cmd pin_access

@@ -69,3 +69,11 @@ proc remove_named_buffers {names what} {
   utl::info FLW 950 "Removed [llength $names] $what."
   return [llength $names]
 }
+
+# One line of slack and electrical figures, for the repair steps' logs
+proc repair_figures {label} {
+  return [format "%s: setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.2f ns; slew %d, capacitance %d misses" \
+    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}

@@ -18,9 +18,10 @@ export VSE_GRT_ADJUST_UPPER = 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Global routing is the block's own step (flow/grt.tcl): route, repair
 # slew and capacitance, setup bounded to VSE_GRT_SETUP_ITERATIONS rounds and
-# hold on global-route parasitics, legalize and route the whole block again. Without repair here the routed block kept 2,160 slew
-# misses (signoff-1); the flow's own step does not finish on a route with
-# overflow left (grt-8, grt-9).
+# hold on global-route parasitics, legalize and route the whole block again.
+# Without repair here the routed block kept 2,160 slew misses (signoff-1);
+# the flow's own step does not finish on a route with overflow left (grt-8,
+# grt-9).
 export VSE_GRT_SETUP_MARGIN = 0.0
 export VSE_GRT_SETUP_ITERATIONS = 600
 export VSE_GRT_ANTENNA_ITERATIONS = 0
