@@ -39,21 +39,21 @@ on the SRAMs' typical-only power data.
 | LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
 | DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abut, no error in the other parts that reported; the check ended in an error, as the latch-up part had not finished after 180 minutes | signoff-2 |
 | ECO round on the routed database | converges | setup -5.29 to -1.64 ns, hold -0.077 to +0.050 ns, slew misses 2,165 to 327 before rerouting; the reroute stopped at 575 violations after 12 rounds | eco-1 (`runs/eco-1.rst`) |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load` in CI |
-| bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` in CI |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
+| bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | `signoff run --only bench`, CI on `4d45952` |
 | bench on the synthesized and clock-tree netlists | all pass | 24 of 24, BIST among them (1,371 s) | `signoff run -D stage=4_cts --only gatesim`, cts-5 on `f436a44` |
-| line and branch coverage | 90% | 98.6% of lines, 97.5% of branches | `signoff run --only coverage` in CI |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants` in CI (open, `signoff/pending`) |
+| line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | `signoff run --only coverage`, CI on `4d45952`; percentages from CI on `339d933` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants`, CI on `4d45952` (open, `signoff/pending`) |
 | equivalence with the synthesized netlist | proved | proved on the clock-tree netlist (6 of 6 items, 64 s) | cts-5 on `f436a44` |
 | netlist against the RTL | proved | proved on the clock-tree netlist with `test_mode` held at 0 (6 of 6 items, 165 s); with it free the synthesized leaf gates' test enable differs from the RTL by design | cts-5 (`runs/cts-5.rst`) |
 | netlist structure | no latch, loop or unlisted constant | 7 of 7 items on the clock-tree netlist | cts-5 |
 | clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the clock-tree netlist | cts-5 |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
-| flops behind clock gates | at least 90% | 99.0% | `scripts/clock_gating_share.py` in CI |
-| starting utilization, outline | 53%, 3:2 | 50.6% (57.4% placed), core 2,699.5 x 1,814.4 um | `scripts/utilization.tcl` in CI on `339d933` |
+| flops behind clock gates | at least 90% | 99.1% (10,162 flops) | `scripts/clock_gating_share.py`, CI on `4d45952` |
+| starting utilization, outline | 53%, 3:2 | 50.6% (57.2% placed), core 2,699.5 x 1,814.4 um, 1.488:1 | floorplan check, CI on `4d45952` |
 | clock insertion delay from the corner pin | at most 3.0 ns | 2.986 ns on the routed database with extracted parasitics | `scripts/clock_insertion.tcl`, signoff-1 |
 | clock skew | at most 0.6 ns | 0.519 ns, as above | as above |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL | `scripts/sram_enable_check.py` in CI |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL; 0 on the route-1 final netlist | `scripts/sram_enable_check.py`, CI on `4d45952`; signoff-2 |
 | idle power, share of full load | at most 15% | 7.6% (estimate, route-1 final netlist and SPEF, typical corner) | `scripts/power_ratios.py` (`runs/signoff-2.rst`) |
 | partial-load power, share of full load | at most 35% | 10.8% (estimate, as above) | as above |
 | static IR drop at full load | at most 1.6% | 0.79% on VDD, 0.77% on VSS, fed at the ten points (RTL before `339d933`) | `signoff run --only ir`, signoff-1; map in `runs/signoff-2.rst` |
