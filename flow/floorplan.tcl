@@ -125,8 +125,14 @@ foreach inst [$block getInsts] {
 if {![llength $slot_insts]} {
   utl::error FLW 904 "No slot-table register matches $::env(VSE_SLOT_REGISTERS)"
 }
+# The fence's south edge stands VSE_SLOT_FENCE_LIFT above u_model1's halo.
+# u_model1's pins face north, under the fence, and with the fence on its halo
+# (11 um between them) the logic at those pins and every net from the fence
+# to the pocket, the clock root and u_score1 squeezed past the macro's
+# north-west corner: global routing overflowed there in every run since
+# grt-7, and detailed routing stalled there (route-2, design review R25).
 set fence_x [expr {$score_short + 2 * $halo}]
-set fence_y [expr {$row_height + 2 * $halo}]
+set fence_y [expr {$row_height + 2 * $halo + $::env(VSE_SLOT_FENCE_LIFT)}]
 set fence_width [expr {$hub_width - 2 * $halo}]
 set fence_height [expr {$slot_area / $::env(VSE_SLOT_FENCE_FILL) / $fence_width}]
 puts [format "Floorplan: slot-table fence %.1f x %.1f um for %d registers of %.0f um2" \

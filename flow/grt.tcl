@@ -48,6 +48,18 @@ check_placement -verbose
 route_block congestion_post_repair.rpt
 figures "after repair"
 
+# Hold once more on the second route's parasitics. That route lays every
+# net afresh, the clock nets too, and moves the arrivals that the first
+# hold repair balanced (grt-11: hold -0.24 ns before it, -0.80 ns and a TNS
+# of -529 ns after it). The round is bounded, the new cells legalized and
+# the block routed a third time, so that every net has a guide.
+log_cmd repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_iterations $::env(VSE_GRT_HOLD_ITERATIONS)
+log_cmd detailed_placement
+check_placement -verbose
+route_block congestion_final.rpt
+figures "after the second hold repair"
+
 # Antennas: repair_antennas reroutes its nets incrementally, which on a route
 # with overflow left ran for over 15 minutes (grt-10), so with
 # VSE_GRT_ANTENNA_ITERATIONS at 0 they are left to the rounds after

@@ -24,6 +24,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # grt-9).
 export VSE_GRT_SETUP_MARGIN = 0.0
 export VSE_GRT_SETUP_ITERATIONS = 600
+# The hold round after the second route is bounded: the first round spent
+# 800 of its 870 iterations on one endpoint that it could not mend (grt-11)
+export VSE_GRT_HOLD_ITERATIONS = 300
 export VSE_GRT_ANTENNA_ITERATIONS = 0
 
 # Fill: plain fillers only, as the decap cells break the Metal1 spacing rule
