@@ -123,9 +123,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) do-gds
 	touch $@
 
-# Hand-off views from the final database
+# Hand-off views from the final database, one session a corner: with both
+# corners loaded, the fast view gets the slow corner's clock-to-output,
+# which hides hold misses at the chip level
 views: final
-	$(ORFS) do-generate_abstract
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	test -f $(RESULTS)/vse_slow.lib && test -f $(RESULTS)/vse_fast.lib && test -f $(RESULTS)/vse.lef
 
 # The signoff command's early checks on the placed database
 early: place
