@@ -242,10 +242,11 @@ The last column says whether the test or run has passed, failed, or is still pla
        overflowed there in every run since grt-7, and detailed routing kept 843 shorts
        there after nine rounds.
      - high
-     - Open: lift the fence clear of ``u_model1`` or narrow it at that corner, and give the
-       pocket a lower placement density.
-     - ``runs/grt-7.rst`` to ``runs/grt-11.rst``, ``runs/route-2.rst``; global and detailed
-       routing of the next pass
+     - Fixed: the fence's south edge stands 60 µm above the macro's halo
+       (``VSE_SLOT_FENCE_LIFT``). Global routing then left no overflowed edge (grt-12, 89
+       edges in grt-11). The pocket's density was not changed.
+     - ``runs/grt-7.rst`` to ``runs/grt-12.rst``, ``runs/route-2.rst``; detailed routing
+       of the next pass
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40
