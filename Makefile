@@ -15,6 +15,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD)/flow
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/vse/base
+include flow/drt.mk
 include flow/eco.mk
 
 SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
@@ -24,7 +25,7 @@ FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
 PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
 CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
 GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl
-ROUTE_INPUTS := flow/route.mk
+ROUTE_INPUTS := flow/route.mk flow/drt.mk flow/drt_antennas.tcl
 ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl
 FINAL_INPUTS := flow/route.mk
 
