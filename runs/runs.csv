@@ -36,3 +36,4 @@ cts-5,2026-12-21,f436a44,4_1 clock tree by script with setup and hold repair (ga
 grt-11,2026-12-21,f436a44,5_1 global route as the block's step on the mended floorplan,-1.148,-101.4,-0.802,128,,,,
 route-2,2026-12-21,f436a44,5_2 detailed route of grt-11 (843 violations after 9 rounds; still running at the stop),,,,,843,,,
 grt-12,2026-12-21,4cbf39f,5_1 global route with the slot fence 60 um above u_model1 and a second hold round,-0.254,-5.8,0.004,0,,2945905,60,66078
+route-3,2026-12-21,219990c,5_2 detailed route of grt-12 (0 violations after 7 rounds; antenna round stopped at 97),,,,,97,,,
