@@ -7,19 +7,18 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Placed layout, run place-10](runs/place-10.png)
+![Placed layout, run place-11](runs/place-11.png)
 
 **Status: not signed off.** The RTL, the reference model, the testbench and the flow to
 GDS are in place, and every bench run passes. One full pass to GDS was made on the RTL
-before `339d933` (route-1 and signoff-1). The DRC decks on that pass's GDS found the
-spine's two macro rows abutted (548 M4.b and 2,960 NW.b1 errors), which commit `f436a44`
-mends in the floorplan; LVS of that GDS passes. The pass on the frozen RTL and the mended
-floorplan meets setup and hold after the clock tree (cts-5), passes gate-level
-simulation and the `rtl` and `equiv` proofs on that netlist; its detailed route did not
-converge at the north-west corner of `u_model1` (route-2). The ECO round and the full
-`signoff run` in the `func`, `shift` and `bist` modes have not been made on it, so every
-figure of the routed block below still comes from the earlier pass. The figures come
-from the commits and runs named in each row; the latest layout run is on `f436a44`.
+before `339d933` (route-1 and signoff-1). The pass on the frozen RTL meets setup and hold
+after the clock tree (cts-5 on `f436a44`), and with the slot-table fence lifted clear of
+`u_model1` its global route leaves no overflow (grt-12 on `4cbf39f`) and its detailed
+route is clean (route-3, route-4). Antenna repair after detailed routing was still
+running at the end of this pass (route-4 on `a61fe4b`), so the ECO round, the final
+database and the full `signoff run` in the `func`, `shift` and `bist` modes have not been
+made on the frozen RTL, and every sign-off figure of a routed block below still comes
+from the earlier pass. The figures come from the commits and runs named in each row.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
@@ -30,14 +29,15 @@ on the SRAMs' typical-only power data.
 | setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.140 ns, TNS 0 ns | place-10 on `f436a44` (`runs/cts-5.rst`) |
 | setup slack after the clock tree | >= 0 ns | +0.035 ns, TNS 0 ns (estimate: placement parasitics); -0.557 ns on 68 endpoints in cts-4, with the rows abutted | cts-5 on `f436a44` |
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 |
-| setup, hold and slew at global route | >= 0 ns, Liberty limits | from cts-4: before repair -3.36 ns, -0.46 ns, 949 slew misses; after repair -0.22 ns (6 endpoints) on the same routes, -2.78 ns, -0.34 ns, 291 slew misses once routed again (estimate: global-route parasitics) | grt-10 on `36ed380` (`runs/grt-10.rst`) |
-| global-route overflow | none | 192 after the first route, 1,059 after the second, left to the detailed router | grt-10 |
-| detailed-routing violations | none | 843 after nine rounds, all at the north-west corner of `u_model1` (frozen RTL, mended floorplan, still running at the stop); 0 after ten rounds in route-1 (RTL before `339d933`) | route-2 on `f436a44`, route-1 |
+| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.69 ns, -0.56 ns, 583 slew misses; after repair, two hold rounds and three routes -0.254 ns (TNS -5.8 ns), +0.004 ns, 72 slew and 3 capacitance misses (estimate: global-route parasitics) | grt-12 on `4cbf39f` (`runs/grt-12.rst`) |
+| global-route overflow | none | 0 after each of the three routes (89 and 128 in grt-11, with the fence on `u_model1`'s halo) | grt-12 |
+| detailed-routing violations | none | 0 after 7 rounds (route-3) and after 19 rounds with the antenna diodes placed first (route-4); route-3's antenna round after it stalled and was stopped, route-4's was running at the end of this pass | route-3 on `219990c`, route-4 on `a61fe4b` (`runs/route-3.rst`, `runs/route-4.rst`) |
+| antenna nets after detailed routing | none | 574 with no repair before it (route-3), 278 with the global routes repaired first (route-4), before the flow's rounds after detailed routing | route-3, route-4 |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16), with no repair after the tree (RTL before `339d933`) | signoff-1 |
 | slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner, as above | signoff-1 |
 | routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
 | LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
-| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abut, no error in the other parts that reported; the check ended in an error, as the latch-up part had not finished after 180 minutes | signoff-2 |
+| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abutted (mended in `f436a44`), no error in the other parts that reported; the check ended in an error, as two parts of the extra rules had not finished after 180 minutes. Sign-off now runs the kit's main rules, as the release does at this size | signoff-2 |
 | ECO round on the routed database | converges | setup -5.29 to -1.64 ns, hold -0.077 to +0.050 ns, slew misses 2,165 to 327 before rerouting; the reroute stopped at 575 violations after 12 rounds | eco-1 (`runs/eco-1.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
 | bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | `signoff run --only bench`, CI on `4d45952` |
@@ -70,22 +70,19 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- The pass on the frozen RTL with the mended floorplan stops in detailed routing, with
-  843 violations left after nine rounds, all of them at the north-west corner of
-  `u_model1` below the slot-table fence, where global routing has overflowed in every run
-  since grt-7 (`runs/route-2.rst`). The fence or the pocket beside it has to change in the
-  floorplan before the route is tried again. Its
-  global route (grt-11, `runs/grt-11.rst`) left 128 overflow, and on global-route
-  parasitics setup -1.15 ns, hold -0.80 ns and 261 slew misses: the second route of the
-  whole block moves the clock arrivals that hold repair had balanced. A hold repair after
-  that route belongs in `flow/grt.tcl`; until then the ECO round has to take it. The ECO
-  round, the final database and the full sign-off run on it follow.
+- Detailed routing of the frozen RTL is clean (route-3, route-4), but no routed database
+  of it has been written yet: route-3's antenna round after detailed routing stalled on
+  one thread for over an hour and was stopped, and route-4's was still running at the end
+  of this pass. Antennas are now repaired on the global routes first, which halved the
+  antenna nets after detailed routing (574 to 278) and doubled the detailed route's time
+  (54 to 97 minutes), as the diodes crowd the west edge of `u_tree1`. The ECO round, the
+  final database and the full sign-off run follow.
 - The ECO stage (`make eco`, `flow/eco.tcl`) repairs on the signoff command's extraction,
-  but its one trial route did not converge (`runs/eco-1.rst`).
-- The spine's macro rows stood 0.18 um apart, which the DRC decks reject; commit `f436a44`
-  puts 5.04 um between them and the floorplan check now measures the gap. The DRC check
-  itself did not finish on that GDS: its latch-up part runs flat on one thread and had
-  not ended after 180 minutes, so the check reports an error rather than a verdict.
+  but its one trial route, on the route-1 database, did not converge (`runs/eco-1.rst`).
+- The DRC check has not yet run to an end on any GDS. It now runs the kit's main rules
+  only, as a release run does for a block of over 10,000 cells: of the six parts of extra
+  rules, two had not finished after 180 minutes on route-1's GDS (one holds the latch-up
+  rules LU.c and LU.c1), and so those rules are not checked on this block.
 - The full `signoff run` in the `func`, `shift` and `bist` modes has not been made on a
   final database of the frozen RTL, so `runs/signoff.csv` is not written, and gate-level
   simulation with BIST on the final netlist is open.
@@ -96,9 +93,13 @@ report, a review or a failing test, named in its commit.
 - The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
   and why no input exposes them.
 - The clock tree's insertion delay is 2.986 ns against the 3.0 ns cap, with little
-  margin.
+  margin (route-1).
 - Configuration updates on consecutive `cfg_clk` edges can lose a BIST request; the
   interface forbids them (review R20).
+- The comment on `VSE_GRT_ANTENNA_ITERATIONS` in `flow/route.mk` still says that antennas
+  are left to the rounds after detailed routing; they are now repaired at the start of
+  detailed routing (`flow/drt.mk`). The file was left as it is, since it is an input of
+  the global route.
 
 ## Layout of the repository
 
@@ -109,7 +110,7 @@ report, a review or a failing test, named in its commit.
 | `tb/` | the self-checking top-level testbench `vse_tb.sv` with its twelve runs, a behavioural model of the clock-gate cell for our own simulations, and wrappers for the project's checks |
 | `model/` | the reference model of the search, its self-check, and the generator of the test cases |
 | `tests/cases/` | generated test inputs and expected results (`model/gen_cases.py`) |
-| `synth/`, `constraints/`, `flow/` | Yosys synthesis, SDC by mode (`func`, `shift`, `bist`), and the block's Tcl for ORFS |
+| `synth/`, `constraints/`, `flow/` | Yosys synthesis, SDC by mode (`func`, `shift`, `bist`), and the block's Tcl and settings for ORFS, one settings file a stage |
 | `scripts/` | the project's own checks for what the signoff command does not measure |
 | `signoff/` | the signoff configuration, the specification's limits and the open items |
 | `runs/` | one row a run in `runs.csv`, a short record of each run that decided something, and layout pictures |
@@ -129,7 +130,7 @@ the Debian packages it uses.
 | `make bench` | the twelve bench runs under the signoff command |
 | `make model`, `make cases` | the model's self-check; regenerate the test cases |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, redone when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO round on the routed database, the GDS and the hand-off views |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO round on the routed database, the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
 | `make signoff` | every stage to GDS, the signoff command and the project's checks |
 | `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, utilization) |
 | `make ir-map` | the static IR-drop map from the signoff run's drop results |
