@@ -1,13 +1,11 @@
 # Detailed routing settings, included by the top Makefile only, so that a
 # change here reruns detailed routing and not the global route before it.
 #
-# Antennas are repaired on the stored global routes only, with a wide
-# margin on the ratio, as the detailed router's layers differ from the
-# global router's. A repair round after detailed routing reroutes much of
-# the block, and on these routes such rounds stalled on one thread in a
-# guide-tiles worker for over an hour twice (route-3 with 574 antenna nets,
-# route-4 with 278 after a repair at a margin of 20%).
+# Antennas are repaired with diodes on the stored global routes only. A
+# repair round after detailed routing reroutes much of the block, and on
+# these routes such rounds stalled on one thread in a guide-tiles worker for
+# over an hour twice (route-3 with 574 antenna nets, route-4 with 278).
 export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/drt_antennas.tcl
 export VSE_DRT_ANTENNA_ITERATIONS = 5
-export VSE_DRT_ANTENNA_MARGIN = 60
+export VSE_DRT_ANTENNA_MARGIN = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
