@@ -247,6 +247,17 @@ The last column says whether the test or run has passed, failed, or is still pla
        edges in grt-11). The pocket's density was not changed.
      - ``runs/grt-7.rst`` to ``runs/grt-12.rst``, ``runs/route-2.rst``; detailed routing
        of the next pass
+   * - R26
+     - Nets between the lanes that pass the spine's west end, such as one from a
+       slew-repair buffer at (1236, 643) to a repeater at (1274, 1353), hug ``u_tree1``'s
+       south-west corner (975.8, 728.3). With the antenna diodes placed, route-4 kept
+       265 violations within 25 µm of that corner after round 5, and its antenna round
+       kept one Metal5 short at (972.8, 726.5) for over eight rounds.
+     - medium
+     - Open: a keep-out for repair buffers and diodes at the corner, or a wider halo at
+       the spine's west end, to be judged at global route and in the first rounds of
+       detailed routing.
+     - ``runs/route-4.rst``; detailed routing of the next pass
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

@@ -23,6 +23,16 @@ Metal2 to Metal5, at x = 955 to 980 um, y = 710 to 730 um, along the west edge o
 south-west corner. The later rounds cleared them one tile at a time on one thread.
 
 Repairing on the global routes halved the antenna nets after detailed routing (574 in
-route-3, 278 here) but did not remove them: the detailed router's layer choices differ
-from the global router's. The flow's first repair round after detailed routing was
-running when this was written.
+route-3, 278 here) but did not remove them. That repair had used 776 jumpers on 451 nets
+before any diode, and a jumper only moves a global route up a layer, which the detailed
+router need not follow. The flow's first round after detailed routing put in 448 diodes
+and routed again::
+
+    round      0     1     2    3   4   5   6   7  8  9 10 11 12
+    left   12110  2281  1877  106  49  49  14  14  2  2  2  1  1
+
+Round 5 (a guide-tiles round) again ran on one thread, for about 27 minutes, and from
+round 11 one violation stayed while each round took several minutes. The round was still
+running when the session's time ran out, so no database was written. The route stage
+now places diodes only on the global routes and runs no round after detailed routing
+(``f3e06e0``, route-5).

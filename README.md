@@ -14,9 +14,9 @@ GDS are in place, and every bench run passes. One full pass to GDS was made on t
 before `339d933` (route-1 and signoff-1). The pass on the frozen RTL meets setup and hold
 after the clock tree (cts-5 on `f436a44`), and with the slot-table fence lifted clear of
 `u_model1` its global route leaves no overflow (grt-12 on `4cbf39f`) and its detailed
-route is clean (route-3, route-4). Antenna repair after detailed routing stalled twice,
-and a route with the antenna diodes placed on the global routes alone (route-5 on
-`f3e06e0`) was running at the end of this pass, so the ECO round, the final database and the full `signoff run` in the `func`, `shift` and `bist` modes have not been
+route is clean (route-3, route-4). The flow's antenna rounds after detailed routing
+take an hour or more each on this block, and route-4's second round was still running at
+the end of this pass, so the ECO round, the final database and the full `signoff run` in the `func`, `shift` and `bist` modes have not been
 made on the frozen RTL, and every sign-off figure of a routed block below still comes
 from the earlier pass. The figures come from the commits and runs named in each row.
 
@@ -71,14 +71,19 @@ report, a review or a failing test, named in its commit.
 ## What is open
 
 - Detailed routing of the frozen RTL is clean (route-3, route-4), but no routed database
-  of it has been written yet. The flow's antenna rounds after detailed routing stalled
-  on one thread in one guide-tiles worker, for over an hour in route-3 and for over 40
-  minutes in route-4 (still running at the end of this pass). Repairing on the global
-  routes first with jumpers and diodes halved the antenna nets after detailed routing
-  (574 to 278) and made the route take 97 minutes instead of 54. The route stage now puts
-  diodes only (1,818) on the global routes and runs no round after detailed routing
-  (route-5, running at the end of this pass). The ECO round, the final database and the
-  full sign-off run follow.
+  of it has been written yet. Each antenna round after detailed routing routes much of
+  the block again, and its guide-tiles rounds run on one thread: route-3's first round
+  was stopped after an hour, and route-4's first round (278 nets, 448 diodes) took 90
+  minutes to reach 0 violations and left 25 antenna nets, for a second round that was
+  running at the end of this pass. Repairing on the global routes first with jumpers and
+  diodes halved the antenna nets after detailed routing (574 to 278) and made the route
+  take 97 minutes instead of 54. The committed route stage (`f3e06e0`) puts diodes only
+  on the global routes (1,818) and runs no round after detailed routing; its one trial
+  (route-5) was stopped in round 2 with slightly more violations than route-4 at the same
+  round, so whether it leaves fewer antenna nets is not known. The ECO round, the final
+  database and the full sign-off run follow.
+- Route-4's violations gathered at `u_tree1`'s south-west corner, where nets between the
+  lanes pass the spine's west end (review R26, open).
 - The ECO stage (`make eco`, `flow/eco.tcl`) repairs on the signoff command's extraction,
   but its one trial route, on the route-1 database, did not converge (`runs/eco-1.rst`).
 - The DRC check has not yet run to an end on any GDS. It now runs the kit's main rules
