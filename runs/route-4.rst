@@ -28,11 +28,16 @@ before any diode, and a jumper only moves a global route up a layer, which the d
 router need not follow. The flow's first round after detailed routing put in 448 diodes
 and routed again::
 
-    round      0     1     2    3   4   5   6   7  8  9 10 11 12
-    left   12110  2281  1877  106  49  49  14  14  2  2  2  1  1
+    round      0     1     2    3   4   5   6   7  8  9 10 11-18  19
+    left   12110  2281  1877  106  49  49  14  14  2  2  2     1   0
+
+    [INFO ANT-0002] Found 25 net violations.
+    [INFO GRT-0015] Inserted 32 diodes.
 
 Round 5 (a guide-tiles round) again ran on one thread, for about 27 minutes, and from
-round 11 one violation stayed while each round took several minutes. The round was still
-running when the session's time ran out, so no database was written. The route stage
-now places diodes only on the global routes and runs no round after detailed routing
-(``f3e06e0``, route-5).
+round 11 one Metal5 short at (972.8, 726.5), at ``u_tree1``'s south-west corner, stayed
+for eight rounds of a few minutes each (design review R26). The first antenna round took
+about 90 minutes and left 25 antenna nets, and the second (32 diodes) was running at the
+end of the session, so no database was written. The committed route stage places diodes
+only on the global routes and runs no round after detailed routing (``f3e06e0``,
+route-5).

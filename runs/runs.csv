@@ -37,5 +37,5 @@ grt-11,2026-12-21,f436a44,5_1 global route as the block's step on the mended flo
 route-2,2026-12-21,f436a44,5_2 detailed route of grt-11 (843 violations after 9 rounds; still running at the stop),,,,,843,,,
 grt-12,2026-12-21,4cbf39f,5_1 global route with the slot fence 60 um above u_model1 and a second hold round,-0.254,-5.8,0.004,0,,2945905,60,66078
 route-3,2026-12-21,219990c,5_2 detailed route of grt-12 (0 violations after 7 rounds; antenna round stopped at 97),,,,,97,,,
-route-4,2026-12-21,a61fe4b,5_2 detailed route of grt-12 with antennas repaired on the global routes first (0 violations after 19 rounds; 278 antenna nets; the antenna round after it at 1 violation in round 12 when the session ended),,,,,0,,,
+route-4,2026-12-21,a61fe4b,5_2 detailed route of grt-12 with antennas repaired on the global routes first (0 violations after 19 rounds; 278 antenna nets; first antenna round clean after 19 rounds with 25 antenna nets left; second round running at the end of the session),,,,,0,,,
 route-5,2026-12-21,f3e06e0,5_2 detailed route of grt-12 with 1818 diodes placed on the global routes (stopped in round 2),,,,,36302 (round 1),,,
