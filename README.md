@@ -75,8 +75,8 @@ report, a review or a failing test, named in its commit.
   the block again, and its guide-tiles rounds run on one thread: route-3's first round
   was stopped after an hour, and route-4's first round (278 nets, 448 diodes) took 90
   minutes to reach 0 violations and left 25 antenna nets, and its second round sat in a
-  guide-tiles round on one thread for over 30 minutes at 68 violations at the end of this
-  pass. Repairing on the global routes first with jumpers and
+  guide-tiles round on one thread at 68 violations, for over 15 minutes when this was
+  written. Repairing on the global routes first with jumpers and
   diodes halved the antenna nets after detailed routing (574 to 278) and made the route
   take 97 minutes instead of 54. The committed route stage (`f3e06e0`) puts diodes only
   on the global routes (1,818) and runs no round after detailed routing; its one trial
