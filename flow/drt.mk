@@ -2,9 +2,9 @@
 # change here reruns detailed routing and not the global route before it.
 #
 # Antennas are repaired with diodes on the stored global routes only. A
-# repair round after detailed routing reroutes much of the block, and on
-# these routes such rounds stalled on one thread in a guide-tiles worker for
-# over an hour twice (route-3 with 574 antenna nets, route-4 with 278).
+# repair round after detailed routing reroutes much of the block, and its
+# guide-tiles rounds run on one thread: route-3's first round was stopped
+# after an hour, and route-4's took 90 minutes for 278 antenna nets.
 export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/drt_antennas.tcl
 export VSE_DRT_ANTENNA_ITERATIONS = 5
 export VSE_DRT_ANTENNA_MARGIN = 20
