@@ -31,13 +31,13 @@ on the SRAMs' typical-only power data.
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 |
 | setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.69 ns, -0.56 ns, 583 slew misses; after repair, two hold rounds and three routes -0.254 ns (TNS -5.8 ns), +0.004 ns, 72 slew and 3 capacitance misses (estimate: global-route parasitics) | grt-12 on `4cbf39f` (`runs/grt-12.rst`) |
 | global-route overflow | none | 0 after each of the three routes (89 and 128 in grt-11, with the fence on `u_model1`'s halo) | grt-12 |
-| detailed-routing violations | none | 0 after 7 rounds (route-3) and after 19 rounds with the antenna diodes placed first (route-4); route-3's antenna round after it stalled and was stopped, route-4's was running at the end of this pass | route-3 on `219990c`, route-4 on `a61fe4b` (`runs/route-3.rst`, `runs/route-4.rst`) |
-| antenna nets after detailed routing | none | 574 with no repair before it (route-3), 278 with the global routes repaired first (route-4), before the flow's rounds after detailed routing | route-3, route-4 |
+| detailed-routing violations | none | 0 after 7 rounds (route-3) and after 19 rounds with the antenna diodes placed first (route-4); route-3's antenna round after it was stopped after an hour; route-4's first ended clean with 25 antenna nets left, and its second stalled at 68 violations | route-3 on `219990c`, route-4 on `a61fe4b` (`runs/route-3.rst`, `runs/route-4.rst`) |
+| antenna nets after detailed routing | none | 574 with no repair before it (route-3), 278 with the global routes repaired first (route-4), before the flow's rounds after detailed routing | route-3 on `219990c`, route-4 on `a61fe4b` |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16), with no repair after the tree (RTL before `339d933`) | signoff-1 |
 | slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner, as above | signoff-1 |
 | routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
 | LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
-| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abutted (mended in `f436a44`), no error in the other parts that reported; the check ended in an error, as two parts of the extra rules had not finished after 180 minutes. Sign-off now runs the kit's main rules, as the release does at this size | signoff-2 |
+| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abutted (mended in `f436a44`), no error in the other parts that reported; the check ended in an error, as two parts of the extra rules had not finished after 180 minutes. Sign-off now runs the kit's main rules, as the release does at this size | signoff-2 on `a5168e7` |
 | ECO round on the routed database | converges | setup -5.29 to -1.64 ns, hold -0.077 to +0.050 ns, slew misses 2,165 to 327 before rerouting; the reroute stopped at 575 violations after 12 rounds | eco-1 (`runs/eco-1.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
 | bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | `signoff run --only bench`, CI on `4d45952` |
