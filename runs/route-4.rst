@@ -39,7 +39,8 @@ round 11 one Metal5 short at (972.8, 726.5), at ``u_tree1``'s south-west corner,
 for eight rounds of a few minutes each (design review R26). The first antenna round took
 about 90 minutes and left 25 antenna nets. The second (32 diodes) went 0 to 3 in a few
 minutes each, down to 68 violations, and then sat in round 4, a guide-tiles round, on one
-thread for over 15 minutes when this was written, so no database was written. Every
+thread for about 40 minutes, until the run was stopped to free the cores for CI, so no
+database was written. Every
 antenna round so far has slowed in its guide-tiles rounds in this way. The committed route stage places diodes
 only on the global routes and runs no round after detailed routing (``f3e06e0``,
 route-5).
