@@ -9,9 +9,11 @@
 export VSE_ECO_SETUP_MARGIN = 0.05
 export VSE_ECO_SETUP_ITERATIONS = 1000
 export VSE_ECO_HOLD_MARGIN = 0.05
-# One antenna round after the ECO's route at most. Each antenna round after
-# a detailed route has rerouted much of the block in guide-tiles rounds that
-# run on one thread (route-3, route-4: an hour or more a round); the flow's
-# default of five rounds could alone outlast a session. Antenna nets left
-# after it are judged by the signoff command's antenna check.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antenna diodes are put in before the ECO's route (VSE_ECO_ANTENNAS), so
+# that they cost no route of their own, and no antenna round follows it:
+# each antenna round after a detailed route rerouted much of the block in
+# guide-tiles rounds that ran on one thread (route-3, route-4: an hour or
+# more a round). Antenna nets left after the ECO's route are reported in
+# 5_4_eco_antennas.log and judged by the signoff command's antenna check.
+export VSE_ECO_ANTENNAS = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 0

@@ -90,6 +90,19 @@ log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Antenna diodes on the routed wires, before the route, so that the nets
+# that get one are routed again with the repaired ones in this stage's one
+# incremental route. A repair round after a detailed route costs most of a
+# new route of the block (route-3, route-4). The nets that the timing repair
+# changed are judged on their old wires, which they lose below.
+if {$::env(VSE_ECO_ANTENNAS)} {
+  set antenna_nets [check_antennas]
+  repair_antennas
+  set line "ECO: $antenna_nets antenna nets on the routed wires before the repair"
+  puts $report $line
+  utl::info FLW 964 $line
+}
 check_placement
 
 # Nets to route again: new nets, nets whose pins changed, and nets with a
