@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
 PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
 CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
 GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl
-ROUTE_INPUTS := flow/route.mk flow/drt.mk flow/drt_antennas.tcl
+ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl flow/drt.mk flow/drt_antennas.tcl
 ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl
 FINAL_INPUTS := flow/route.mk
 

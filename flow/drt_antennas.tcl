@@ -3,7 +3,24 @@
 # (route-3, route-4). Diodes only: a jumper moves a global route up a layer,
 # which the detailed router need not follow, and route-4, repaired with 820
 # jumpers and 391 diodes here, still had 278 antenna nets once routed.
-repair_antennas -diode_only -iterations $::env(VSE_DRT_ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(VSE_DRT_ANTENNA_MARGIN)
+#
+# Run at the start of the flow's detailed routing (PRE_DETAIL_ROUTE_TCL), on
+# the global routes stored with grt's database.
+#
+# repair_antennas routes the nets it changes again incrementally, and with
+# them some 600 neighbours that it rips up; those routes gathered at the
+# spine's west corners, where route-6 kept 550 of its 595 violations after
+# round 5 (design review R26), while route-3, with no repair, was clean
+# after seven rounds. So each repair is followed by a global route of the
+# whole block, with the capacities of the global-route stage, and the
+# detailed router gets the guides of a full route. Nets that the last full
+# route leaves over their ratio are left to the ECO stage.
+source [file join [file dirname [info script]] route_layers.tcl]
+for {set cycle 1} {$cycle <= $::env(VSE_DRT_ANTENNA_CYCLES)} {incr cycle} {
+  repair_antennas -diode_only -iterations $::env(VSE_DRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(VSE_DRT_ANTENNA_MARGIN)
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_drt.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  utl::info FLW 970 "Antenna violations on the global routes after repair and route $cycle: [check_antennas]"
+}
 check_placement -verbose
-utl::info FLW 970 "Antenna violations on the global routes before detailed routing: [check_antennas]"
