@@ -251,13 +251,16 @@ The last column says whether the test or run has passed, failed, or is still pla
      - Nets between the lanes that pass the spine's west end, such as one from a
        slew-repair buffer at (1236, 643) to a repeater at (1274, 1353), hug ``u_tree1``'s
        south-west corner (975.8, 728.3). With the antenna diodes placed, route-4 kept
-       265 violations within 25 µm of that corner after round 5, and its antenna round
-       kept one Metal5 short at (972.8, 726.5) for over eight rounds.
+       265 violations within 25 µm of that corner after round 5, and route-6 kept 547 of
+       668 within 40 µm of it and 58 at ``u_tree0``'s north-west corner. The antenna
+       repair on the global routes routes the nets it changes again incrementally, and
+       those routes gathered at the corners.
      - medium
-     - Open: a keep-out for repair buffers and diodes at the corner, or a wider halo at
-       the spine's west end, to be judged at global route and in the first rounds of
-       detailed routing.
-     - ``runs/route-4.rst``; detailed routing of the next pass
+     - Fixed in the route stage: after each antenna repair the whole block is routed
+       globally again (``VSE_DRT_ANTENNA_CYCLES``). Route-7 was then clean after eight
+       rounds in 80 minutes, as route-3 with no repair (seven rounds), where route-6 took
+       28 rounds and 4 h 23 min. The corners themselves were not changed.
+     - ``runs/route-4.rst``, ``runs/route-6.rst``, ``runs/route-7.rst``
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

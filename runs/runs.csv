@@ -39,3 +39,6 @@ grt-12,2026-12-21,4cbf39f,5_1 global route with the slot fence 60 um above u_mod
 route-3,2026-12-21,219990c,5_2 detailed route of grt-12 (0 violations after 7 rounds; antenna round stopped at 97),,,,,97,,,
 route-4,2026-12-21,a61fe4b,5_2 detailed route of grt-12 with antennas repaired on the global routes first (0 violations after 19 rounds; 278 antenna nets; first antenna round clean after 19 rounds with 25 antenna nets left; second round running at the end of the session),,,,,0,,,
 route-5,2026-12-21,f3e06e0,5_2 detailed route of grt-12 with 1818 diodes placed on the global routes (stopped in round 2),,,,,36302 (round 1),,,
+route-6,2026-12-21,40946ab,5_2 detailed route of grt-12 with 1818 diodes placed on the global routes (0 violations after 28 rounds in 4 h 23 min; 345 antenna nets),,,,,0,,,
+route-7,2026-12-21,34eb976,5_2 detailed route of grt-12 with a full global route after each of two antenna repairs (0 violations after 8 rounds in 80 min; 259 antenna nets),,,,,0,,,
+eco-2,2026-12-21,22810af,5_4 ECO on route-6 (stopped in repair; before: slow-corner figures on extracted parasitics),-1.076,-49.0,-0.254,,,,,

@@ -12,13 +12,14 @@ block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macro
 **Status: not signed off.** The RTL, the reference model, the testbench and the flow to
 GDS are in place, and every bench run passes. One full pass to GDS was made on the RTL
 before `339d933` (route-1 and signoff-1). The pass on the frozen RTL meets setup and hold
-after the clock tree (cts-5 on `f436a44`), and with the slot-table fence lifted clear of
-`u_model1` its global route leaves no overflow (grt-12 on `4cbf39f`) and its detailed
-route is clean (route-3, route-4). The flow's antenna rounds after detailed routing
-take an hour or more each on this block, and route-4's second round was still running at
-the end of this pass, so the ECO round, the final database and the full `signoff run` in the `func`, `shift` and `bist` modes have not been
-made on the frozen RTL, and every sign-off figure of a routed block below still comes
-from the earlier pass. The figures come from the commits and runs named in each row.
+after the clock tree (cts-5 on `f436a44`); its global route leaves no overflow (grt-12 on
+`4cbf39f`), and its detailed route, with antenna diodes placed on the global routes and
+the block routed globally again after each repair, is clean after eight rounds in 80
+minutes with 259 antenna nets left (route-7, route stage of `34eb976`). The ECO round on
+that routed database, the final database and the full `signoff run` in the `func`,
+`shift` and `bist` modes have not been made on the frozen RTL, so every sign-off figure of
+a routed block below still comes from the earlier pass. The figures come from the
+commits and runs named in each row.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
@@ -31,8 +32,8 @@ on the SRAMs' typical-only power data.
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 |
 | setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.69 ns, -0.56 ns, 583 slew misses; after repair, two hold rounds and three routes -0.254 ns (TNS -5.8 ns), +0.004 ns, 72 slew and 3 capacitance misses (estimate: global-route parasitics) | grt-12 on `4cbf39f` (`runs/grt-12.rst`) |
 | global-route overflow | none | 0 after each of the three routes (89 and 128 in grt-11, with the fence on `u_model1`'s halo) | grt-12 |
-| detailed-routing violations | none | 0 after 7 rounds (route-3) and after 19 rounds with the antenna diodes placed first (route-4); route-3's antenna round after it was stopped after an hour; route-4's first ended clean with 25 antenna nets left, and its second stalled at 68 violations | route-3 on `219990c`, route-4 on `a61fe4b` (`runs/route-3.rst`, `runs/route-4.rst`) |
-| antenna nets after detailed routing | none | 574 with no repair before it (route-3), 278 with the global routes repaired first (route-4), before the flow's rounds after detailed routing | route-3 on `219990c`, route-4 on `a61fe4b` |
+| detailed-routing violations | none | 0 after 8 rounds (80 minutes for the stage) with diodes placed on the global routes and the block routed globally again after each repair; 0 after 28 rounds (4 h 23 min) without the new global routes (route-6), 7 rounds with no repair (route-3) | route-7 with the route stage of `34eb976` (`runs/route-7.rst`), route-6 on `40946ab`, route-3 on `219990c` |
+| antenna nets after detailed routing | none | 259 (route-7), against 345 (route-6), 278 with jumpers and diodes (route-4) and 574 with no repair (route-3); the ECO stage repairs them on the routed wires | route-7; route-3, route-4, route-6 as named in their records |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16), with no repair after the tree (RTL before `339d933`) | signoff-1 |
 | slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner, as above | signoff-1 |
 | routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
@@ -70,21 +71,15 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- Detailed routing of the frozen RTL is clean (route-3, route-4), but no routed database
-  of it has been written yet. Each antenna round after detailed routing routes much of
-  the block again, and its guide-tiles rounds run on one thread: route-3's first round
-  was stopped after an hour, and route-4's first round (278 nets, 448 diodes) took 90
-  minutes to reach 0 violations and left 25 antenna nets, and its second round sat in a
-  guide-tiles round on one thread at 68 violations, for over 15 minutes when this was
-  written. Repairing on the global routes first with jumpers and
-  diodes halved the antenna nets after detailed routing (574 to 278) and made the route
-  take 97 minutes instead of 54. The committed route stage (`f3e06e0`) puts diodes only
-  on the global routes (1,818) and runs no round after detailed routing; its one trial
-  (route-5) was stopped in round 2 with slightly more violations than route-4 at the same
-  round, so whether it leaves fewer antenna nets is not known. The ECO round, the final
-  database and the full sign-off run follow.
-- Route-4's violations gathered at `u_tree1`'s south-west corner, where nets between the
-  lanes pass the spine's west end (review R26, open).
+- Detailed routing of the frozen RTL is clean (route-7), and its database is written, with
+  259 antenna nets. The ECO round on it (`make eco`) puts antenna diodes on the routed
+  wires in the same incremental route as the timing repair, since each antenna round
+  after a detailed route cost an hour or more on this block (route-3, route-4); it has
+  not yet ended on this database. On the signoff command's extraction of route-6 (the
+  same global route, before the new global routes) the ECO read setup -1.08 ns (TNS -49
+  ns), hold -0.25 ns, 2,266 slew and 34 capacitance misses before its repair, where
+  global-route parasitics had given 72 slew misses (eco-2, `runs/eco-2.rst`; grt-12).
+  The final database and the full sign-off run follow.
 - The ECO stage (`make eco`, `flow/eco.tcl`) repairs on the signoff command's extraction,
   but its one trial route, on the route-1 database, did not converge (`runs/eco-1.rst`).
 - The DRC check has not yet run to an end on any GDS. It now runs the kit's main rules
