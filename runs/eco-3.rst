@@ -13,8 +13,11 @@ ECO round on route-7
 The repair took 26 s for slew and capacitance (``repair_design``: 439 buffers in 545
 nets, 259 cells resized), 40 s for setup (146 cells sized up) and a few seconds for hold
 (42 buffers); the antenna repair on the routed wires put in 662 diodes. The "repaired"
-figures rest on estimated wires for the new and changed nets, so they are estimates
-until the next extraction. The 25 capacitance misses did not change.
+figures are wrong: with the extracted parasitics loaded the resizer warned
+``EST-0027 no estimated parasitics. Using wire load models`` and took the wires of the
+nets it made as free. The signoff run on the final database (signoff-3) found setup
+-4.24 ns at the slow corner on a path through ``fanout20015``, a ``sg13g2_buf_1`` from
+this repair driving 630 fF with a 3.95 ns slew. The 25 capacitance misses did not change.
 
 The incremental detailed route of the 2,135 nets converged (1,700 s)::
 

@@ -15,10 +15,11 @@ before `339d933` (route-1 and signoff-1). The pass on the frozen RTL meets setup
 after the clock tree (cts-5 on `f436a44`); its global route leaves no overflow (grt-12 on
 `4cbf39f`), and its detailed route, with antenna diodes placed on the global routes and
 the block routed globally again after each repair, is clean after eight rounds in 80
-minutes with 259 antenna nets left (route-7, route stage of `34eb976`), and the ECO round
-on it converged with 80 antenna nets left (eco-3). The final database and the full
-`signoff run` in the `func`, `shift` and `bist` modes have not been made on the frozen
-RTL, so every sign-off figure of a routed block below still comes from the earlier pass. The figures come from the
+minutes with 259 antenna nets left (route-7, route stage of `34eb976`). The ECO round on
+it routed clean (eco-3), but its repair took the new nets' wires as free, and the first
+`signoff run` on the final database of the frozen RTL (signoff-3) finds setup -4.24 ns at
+the slow corner, 1,371 slew misses and 80 antenna nets. Rows that name signoff-1 or
+signoff-2 below are still the earlier pass's. The figures come from the
 commits and runs named in each row.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
@@ -39,7 +40,7 @@ on the SRAMs' typical-only power data.
 | routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
 | LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
 | DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abutted (mended in `f436a44`), no error in the other parts that reported; the check ended in an error, as two parts of the extra rules had not finished after 180 minutes. Sign-off now runs the kit's main rules, as the release does at this size | signoff-2 on `a5168e7` |
-| ECO round on the routed database | converges | on route-7's extraction: setup -1.20 to +0.052 ns, hold -0.137 to +0.056 ns, slew misses 2,205 to 175 (after repair, estimate on the new wires); 2,135 nets rerouted clean after 6 rounds (28 min); 291 antenna nets to 80 | eco-3 on `34eb976` (`runs/eco-3.rst`); eco-1 on route-1 did not converge |
+| ECO round on the routed database | converges | routed clean: 2,135 nets after 6 rounds (28 min), 291 antenna nets to 80; its repair figures (setup -1.20 to +0.052 ns) took the new nets' wires as free, and signoff-3 on the result finds setup -4.24 ns | eco-3 on `34eb976` (`runs/eco-3.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
 | bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | `signoff run --only bench`, CI on `4d45952` |
 | bench on the synthesized and clock-tree netlists | all pass | 24 of 24, BIST among them (1,371 s) | `signoff run -D stage=4_cts --only gatesim`, cts-5 on `f436a44` |
@@ -71,14 +72,16 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- Detailed routing of the frozen RTL is clean (route-7), and the ECO round on it
-  converged (eco-3): after repair on the signoff command's extraction, setup +0.052 ns and
-  hold +0.056 ns on estimated wires for the new nets, and 175 slew and 25 capacitance
-  misses left; the 2,135 rerouted nets are clean. 80 antenna nets are left, as the ECO
-  puts its 662 diodes in before its one route and runs no antenna round after it (each
-  such round cost an hour or more on this block, route-3 and route-4). The final
-  database, the GDS and the full sign-off run on it follow; until then every sign-off
-  figure of a routed block in the table is route-1's.
+- Detailed routing of the frozen RTL is clean (route-7), and the ECO round on it routed
+  clean (eco-3), but its repair did not hold. With the extracted parasitics loaded, the
+  resizer has no estimate for the nets it creates (`EST-0027 no estimated parasitics`),
+  so it took the new buffers' wires as free: its own figures after repair (setup +0.052
+  ns, hold +0.056 ns) were wrong. The signoff run on the final database (signoff-3,
+  still running when this was written) found setup -4.24 ns at the slow corner with 800
+  of 23,072 endpoints missing, -0.49 ns at the typical corner, 1,371 slew and 56
+  capacitance misses at the slow corner (worst `fanout20015/X`, a `sg13g2_buf_1` that the
+  ECO put in, driving 630 fF), and 80 antenna nets. The ECO needs wire estimates for the
+  nets it changes before it can close on the extracted block.
 - The DRC check has not yet run to an end on any GDS. It now runs the kit's main rules
   only, as a release run does for a block of over 10,000 cells: of the six parts of extra
   rules, two had not finished after 180 minutes on route-1's GDS (one holds the latch-up
