@@ -42,4 +42,4 @@ route-5,2026-12-21,f3e06e0,5_2 detailed route of grt-12 with 1818 diodes placed 
 route-6,2026-12-21,40946ab,5_2 detailed route of grt-12 with 1818 diodes placed on the global routes (0 violations after 28 rounds in 4 h 23 min; 345 antenna nets),,,,,0,,,
 route-7,2026-12-21,34eb976,5_2 detailed route of grt-12 with a full global route after each of two antenna repairs (0 violations after 8 rounds in 80 min; 259 antenna nets),,,,,0,,,
 eco-2,2026-12-21,22810af,5_4 ECO on route-6 (stopped in repair; before: slow-corner figures on extracted parasitics),-1.076,-49.0,-0.254,,,,,
-eco-3,2026-12-21,34eb976,5_4 ECO on route-7 (repair on extracted parasitics; 2135 nets rerouted clean after 6 rounds; 80 antenna nets; slack after repair is an estimate),0.052,0.0,0.056,,0,,,
+eco-3,2026-12-21,34eb976,5_4 ECO on route-7 (2135 nets rerouted clean after 6 rounds; 80 antenna nets; its repair took new nets as wire-free and its own slack figures are void: see signoff-3),,,,,0,,,

@@ -7,7 +7,7 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Placed layout, run place-11](runs/place-11.png)
+![Final layout of the frozen RTL (macros grey, cells green), run signoff-3 on eco-3](runs/final-3.png)
 
 **Status: not signed off.** The RTL, the reference model, the testbench and the flow to
 GDS are in place, and every bench run passes. One full pass to GDS was made on the RTL
@@ -35,9 +35,10 @@ on the SRAMs' typical-only power data.
 | global-route overflow | none | 0 after each of the three routes (89 and 128 in grt-11, with the fence on `u_model1`'s halo) | grt-12 |
 | detailed-routing violations | none | 0 after 8 rounds (80 minutes for the stage) with diodes placed on the global routes and the block routed globally again after each repair; 0 after 28 rounds (4 h 23 min) without the new global routes (route-6), 7 rounds with no repair (route-3) | route-7 with the route stage of `34eb976` (`runs/route-7.rst`), route-6 on `40946ab`, route-3 on `219990c` |
 | antenna nets after detailed routing | none | 259 (route-7), against 345 (route-6), 278 with jumpers and diodes (route-4) and 574 with no repair (route-3); the ECO stage repairs them on the routed wires | route-7; route-3, route-4, route-6 as named in their records |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | -5.29 ns (720 endpoints), -0.08 ns (50), -0.20 ns (16), with no repair after the tree (RTL before `339d933`) | signoff-1 |
-| slew and capacitance | Liberty limits | 2,160 slew and 83 capacitance misses at the slow corner, as above | signoff-1 |
-| routing, antennas, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics | pass | pass (11 checks), as above | signoff-1 |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -4.24 ns at the slow corner (800 of 23,072 endpoints, TNS -990 ns) and -0.49 ns at the typical corner (5) in `func` and `bist`; hold, recovery and the `shift` mode pass at every corner | signoff-3 on the final database of eco-3 (`runs/signoff-3.rst`; open, `signoff/pending`) |
+| slew and capacitance | Liberty limits | 1,371 slew and 56 capacitance misses at the slow corner (worst 3.97 ns against 1 ns, behind a `sg13g2_buf_1` from the ECO driving 630 fF) | signoff-3 (open, `signoff/pending`) |
+| placement, grid, clocks, constraints, exceptions, corners, parasitics, power | pass | pass (placement 3, grid 7, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, parasitics 3, power 5 items) | signoff-3 |
+| antennas | none | 80 nets break a rule (fail) | signoff-3 (open, `signoff/pending`) |
 | LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
 | DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abutted (mended in `f436a44`), no error in the other parts that reported; the check ended in an error, as two parts of the extra rules had not finished after 180 minutes. Sign-off now runs the kit's main rules, as the release does at this size | signoff-2 on `a5168e7` |
 | ECO round on the routed database | converges | routed clean: 2,135 nets after 6 rounds (28 min), 291 antenna nets to 80; its repair figures (setup -1.20 to +0.052 ns) took the new nets' wires as free, and signoff-3 on the result finds setup -4.24 ns | eco-3 on `34eb976` (`runs/eco-3.rst`) |
@@ -46,22 +47,22 @@ on the SRAMs' typical-only power data.
 | bench on the synthesized and clock-tree netlists | all pass | 24 of 24, BIST among them (1,371 s) | `signoff run -D stage=4_cts --only gatesim`, cts-5 on `f436a44` |
 | line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | `signoff run --only coverage`, CI on `4d45952`; percentages from CI on `339d933` |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants`, CI on `4d45952` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the clock-tree netlist (6 of 6 items, 64 s) | cts-5 on `f436a44` |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items, 360 s; with `scan_en` = 0) | signoff-3 |
 | netlist against the RTL | proved | proved on the clock-tree netlist with `test_mode` held at 0 (6 of 6 items, 165 s); with it free the synthesized leaf gates' test enable differs from the RTL by design | cts-5 (`runs/cts-5.rst`) |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items on the clock-tree netlist | cts-5 |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items on the clock-tree netlist | cts-5 |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-3 |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-3 |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.1% (10,162 flops) | `scripts/clock_gating_share.py`, CI on `4d45952` |
 | starting utilization, outline | 53%, 3:2 | 50.6% (57.2% placed), core 2,699.5 x 1,814.4 um, 1.488:1 | floorplan check, CI on `4d45952` |
-| clock insertion delay from the corner pin | at most 3.0 ns | 2.986 ns on the routed database with extracted parasitics | `scripts/clock_insertion.tcl`, signoff-1 |
-| clock skew | at most 0.6 ns | 0.519 ns, as above | as above |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL; 0 on the route-1 final netlist | `scripts/sram_enable_check.py`, CI on `4d45952`; signoff-2 |
-| idle power, share of full load | at most 15% | 7.6% (estimate, route-1 final netlist and SPEF, typical corner) | `scripts/power_ratios.py` (`runs/signoff-2.rst`) |
-| partial-load power, share of full load | at most 35% | 10.8% (estimate, as above) | as above |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.222 ns on the final database with the flow's extraction (fails; 2.986 ns on route-1) | `scripts/clock_insertion.tcl` (`make check-clock`), signoff-3 |
+| clock skew | at most 0.6 ns | 0.744 ns, as above (fails; 0.519 ns on route-1) | as above |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `scripts/sram_enable_check.py`, signoff-3 |
+| idle power, share of full load | at most 15% | 8.4% (estimate: final netlist and the flow's SPEF, typical corner, macros left out) | `scripts/power_ratios.py`, signoff-3 |
+| partial-load power, share of full load | at most 35% | 10.6% (estimate, as above) | as above |
 | static IR drop at full load | at most 1.6% | 0.79% on VDD, 0.77% on VSS, fed at the ten points (RTL before `339d933`) | `signoff run --only ir`, signoff-1; map in `runs/signoff-2.rst` |
 | memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the clock-tree netlist | bench, cts-5 |
-| scan chains | 8, shifting through | 8 chains shift exactly their length on the route-1 final netlist | `scripts/scan_shift_check.sh`, signoff-2 |
-| control outputs after reset, four-state | never unknown | none unknown over 899 samples, route-1 final netlist | `scripts/reset_x_check.sh`, signoff-2 |
+| scan chains | 8, shifting through | 8 chains shift exactly their length (1,936 cycles) on the final netlist | `scripts/scan_shift_check.sh`, signoff-3 |
+| control outputs after reset, four-state | never unknown | none unknown over 899 samples, RTL and final netlist | `scripts/reset_x_check.sh`, signoff-3 |
 
 ## RTL freeze
 
@@ -95,8 +96,15 @@ report, a review or a failing test, named in its commit.
   (final against synthesized netlist, both values) cover part of it.
 - The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
   and why no input exposes them.
-- The clock tree's insertion delay is 2.986 ns against the 3.0 ns cap, with little
-  margin (route-1).
+- The clock tree's insertion delay (3.222 ns) and spread (0.744 ns) on the final
+  database break the 3.0 ns and 0.6 ns caps (signoff-3; 2.986 ns and 0.519 ns on
+  route-1). The tree's first stage after `clk` is a 0.67 ns delay cell that
+  `flow/clock_tree.tcl` puts in to balance the ungated branch against the branches
+  behind the root clock gates.
+- The flow times every corner with the kit's one nominal set of layer RC values
+  (`setRC.tcl`), while the signoff command extracts the slow corner at the rule deck's
+  capacitance times 1.12; the ECO read -1.20 ns on the extraction where the global-route
+  estimate had given -0.25 ns (eco-3, grt-12).
 - Configuration updates on consecutive `cfg_clk` edges can lose a BIST request; the
   interface forbids them (review R20).
 - The comment on `VSE_GRT_ANTENNA_ITERATIONS` in `flow/route.mk` still says that antennas
