@@ -25,6 +25,17 @@ and ``22810af``), started at 17:58. Verdicts as printed::
     PASS  exceptions   3 of 3 items passed, 1247 s
     PASS  sdc          31 of 31 items passed, 1305 s
     PASS  power        5 of 5 items passed, 1318 s
+    PASS  routing      6 of 6 items passed, 1701 s
+    PASS  macros       19 of 19 items passed, 1765 s
+    PASS  ir           2 of 2 items passed, 1842 s
+    OPEN  mutants      1 of 2 items passed, 2405 s
+    PASS  lvs          13 of 13 items passed, 2831 s
+
+LVS passes with the four SRAM masters as black boxes (the kit's). Mutants: 24 of 30
+caught, as in CI (``signoff/pending``).
+
+Static IR drop at full load, fed at the ten points of each rail: worst 9.82 mV (0.82%) on
+VDD and 9.53 mV (0.79%) on VSS.
 
 Slack: the four items that fail are setup in ``func`` and ``bist``::
 

@@ -37,9 +37,9 @@ on the SRAMs' typical-only power data.
 | antenna nets after detailed routing | none | 259 (route-7), against 345 (route-6), 278 with jumpers and diodes (route-4) and 574 with no repair (route-3); the ECO stage repairs them on the routed wires | route-7; route-3, route-4, route-6 as named in their records |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -4.24 ns at the slow corner (800 of 23,072 endpoints, TNS -990 ns) and -0.49 ns at the typical corner (5) in `func` and `bist`; hold, recovery and the `shift` mode pass at every corner | signoff-3 on the final database of eco-3 (`runs/signoff-3.rst`; open, `signoff/pending`) |
 | slew and capacitance | Liberty limits | 1,371 slew and 56 capacitance misses at the slow corner (worst 3.97 ns against 1 ns, behind a `sg13g2_buf_1` from the ECO driving 630 fF) | signoff-3 (open, `signoff/pending`) |
-| placement, grid, clocks, constraints, exceptions, corners, parasitics, power | pass | pass (placement 3, grid 7, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, parasitics 3, power 5 items) | signoff-3 |
+| routing, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics, power | pass | pass (routing 6, placement 3, grid 7, macros 19, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, parasitics 3, power 5 items) | signoff-3 |
 | antennas | none | 80 nets break a rule (fail) | signoff-3 (open, `signoff/pending`) |
-| LVS | clean | pass, 13 of 13 items (3,295 s; the SRAMs are black boxes), as above | signoff-2 (`runs/signoff-2.rst`) |
+| LVS | clean | pass, 13 of 13 items (the SRAMs are black boxes) | signoff-3 |
 | DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abutted (mended in `f436a44`), no error in the other parts that reported; the check ended in an error, as two parts of the extra rules had not finished after 180 minutes. Sign-off now runs the kit's main rules, as the release does at this size | signoff-2 on `a5168e7` |
 | ECO round on the routed database | converges | routed clean: 2,135 nets after 6 rounds (28 min), 291 antenna nets to 80; its repair figures (setup -1.20 to +0.052 ns) took the new nets' wires as free, and signoff-3 on the result finds setup -4.24 ns | eco-3 on `34eb976` (`runs/eco-3.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
@@ -59,7 +59,7 @@ on the SRAMs' typical-only power data.
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `scripts/sram_enable_check.py`, signoff-3 |
 | idle power, share of full load | at most 15% | 8.4% (estimate: final netlist and the flow's SPEF, typical corner, macros left out) | `scripts/power_ratios.py`, signoff-3 |
 | partial-load power, share of full load | at most 35% | 10.6% (estimate, as above) | as above |
-| static IR drop at full load | at most 1.6% | 0.79% on VDD, 0.77% on VSS, fed at the ten points (RTL before `339d933`) | `signoff run --only ir`, signoff-1; map in `runs/signoff-2.rst` |
+| static IR drop at full load | at most 1.6% | 0.82% on VDD, 0.79% on VSS, fed at the ten points (passes, 2 of 2 items) | `signoff run`, signoff-3 |
 | memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the clock-tree netlist | bench, cts-5 |
 | scan chains | 8, shifting through | 8 chains shift exactly their length (1,936 cycles) on the final netlist | `scripts/scan_shift_check.sh`, signoff-3 |
 | control outputs after reset, four-state | never unknown | none unknown over 899 samples, RTL and final netlist | `scripts/reset_x_check.sh`, signoff-3 |
