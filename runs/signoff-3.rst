@@ -30,6 +30,21 @@ and ``22810af``), started at 17:58. Verdicts as printed::
     PASS  ir           2 of 2 items passed, 1842 s
     OPEN  mutants      1 of 2 items passed, 2405 s
     PASS  lvs          13 of 13 items passed, 2831 s
+    PASS  gatesim      24 of 24 items passed, 1688 s
+    PASS  rtl          6 of 6 items passed, 2281 s
+    FAIL  drc          3 of 4 items passed, 3140 s
+            fail pending/*: nothing fails under the pending row vse:drc: remove the row
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    SIGNOFF FAIL vse (not signed off): 24 passed; failed: antenna, drc; open: mutants, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The kit's main DRC rules found no error on the GDS; the one failing item was the pending
+row ``vse:drc``, written before any DRC run had ended on this layout, and that row is now
+removed. The extra rules (among them the latch-up rules LU.c and LU.c1) and density were
+not checked. Gate-level simulation passes all 24 items, the bench runs with BIST among
+them, on the synthesized and final netlists; ``rtl`` proves the final netlist against the
+RTL with ``scan_en`` and ``test_mode`` at 0. The figures of the run are in
+``runs/signoff.csv`` (written by ``--record``).
 
 LVS passes with the four SRAM masters as black boxes (the kit's). Mutants: 24 of 30
 caught, as in CI (``signoff/pending``).

@@ -16,10 +16,11 @@ after the clock tree (cts-5 on `f436a44`); its global route leaves no overflow (
 `4cbf39f`), and its detailed route, with antenna diodes placed on the global routes and
 the block routed globally again after each repair, is clean after eight rounds in 80
 minutes with 259 antenna nets left (route-7, route stage of `34eb976`). The ECO round on
-it routed clean (eco-3), but its repair took the new nets' wires as free, and the first
-`signoff run` on the final database of the frozen RTL (signoff-3) finds setup -4.24 ns at
-the slow corner, 1,371 slew misses and 80 antenna nets. Rows that name signoff-1 or
-signoff-2 below are still the earlier pass's. The figures come from the
+it routed clean (eco-3), but its repair took the new nets' wires as free. The first
+`signoff run` on the final database of the frozen RTL (signoff-3) ends in SIGNOFF FAIL:
+setup -4.24 ns at the slow corner, 1,371 slew misses and 80 antenna nets; hold, LVS, the
+kit's main DRC rules, IR drop, gate-level simulation with BIST, equivalence and 24 checks
+in all pass. The figures come from the
 commits and runs named in each row.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
@@ -40,15 +41,15 @@ on the SRAMs' typical-only power data.
 | routing, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics, power | pass | pass (routing 6, placement 3, grid 7, macros 19, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, parasitics 3, power 5 items) | signoff-3 |
 | antennas | none | 80 nets break a rule (fail) | signoff-3 (open, `signoff/pending`) |
 | LVS | clean | pass, 13 of 13 items (the SRAMs are black boxes) | signoff-3 |
-| DRC | clean | 548 M4.b and 2,960 NW.b1 errors where the spine's macro rows abutted (mended in `f436a44`), no error in the other parts that reported; the check ended in an error, as two parts of the extra rules had not finished after 180 minutes. Sign-off now runs the kit's main rules, as the release does at this size | signoff-2 on `a5168e7` |
+| DRC | clean | the kit's main rules: no error (the one failing item was a stale pending row, since removed); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-3 |
 | ECO round on the routed database | converges | routed clean: 2,135 nets after 6 rounds (28 min), 291 antenna nets to 80; its repair figures (setup -1.20 to +0.052 ns) took the new nets' wires as free, and signoff-3 on the result finds setup -4.24 ns | eco-3 on `34eb976` (`runs/eco-3.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
 | bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | `signoff run --only bench`, CI on `4d45952` |
-| bench on the synthesized and clock-tree netlists | all pass | 24 of 24, BIST among them (1,371 s) | `signoff run -D stage=4_cts --only gatesim`, cts-5 on `f436a44` |
+| bench on the synthesized and final netlists | all pass | 24 of 24, BIST among them (1,688 s) | `signoff run` gatesim, signoff-3 |
 | line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | `signoff run --only coverage`, CI on `4d45952`; percentages from CI on `339d933` |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants`, CI on `4d45952` (open, `signoff/pending`) |
 | equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items, 360 s; with `scan_en` = 0) | signoff-3 |
-| netlist against the RTL | proved | proved on the clock-tree netlist with `test_mode` held at 0 (6 of 6 items, 165 s); with it free the synthesized leaf gates' test enable differs from the RTL by design | cts-5 (`runs/cts-5.rst`) |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items, 2,281 s); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-3; `runs/cts-5.rst` |
 | netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-3 |
 | clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-3 |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
@@ -60,7 +61,7 @@ on the SRAMs' typical-only power data.
 | idle power, share of full load | at most 15% | 8.4% (estimate: final netlist and the flow's SPEF, typical corner, macros left out) | `scripts/power_ratios.py`, signoff-3 |
 | partial-load power, share of full load | at most 35% | 10.6% (estimate, as above) | as above |
 | static IR drop at full load | at most 1.6% | 0.82% on VDD, 0.79% on VSS, fed at the ten points (passes, 2 of 2 items) | `signoff run`, signoff-3 |
-| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gatesim on the clock-tree netlist | bench, cts-5 |
+| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gate-level simulation of the final netlist | bench; signoff-3 |
 | scan chains | 8, shifting through | 8 chains shift exactly their length (1,936 cycles) on the final netlist | `scripts/scan_shift_check.sh`, signoff-3 |
 | control outputs after reset, four-state | never unknown | none unknown over 899 samples, RTL and final netlist | `scripts/reset_x_check.sh`, signoff-3 |
 
@@ -77,19 +78,14 @@ report, a review or a failing test, named in its commit.
   clean (eco-3), but its repair did not hold. With the extracted parasitics loaded, the
   resizer has no estimate for the nets it creates (`EST-0027 no estimated parasitics`),
   so it took the new buffers' wires as free: its own figures after repair (setup +0.052
-  ns, hold +0.056 ns) were wrong. The signoff run on the final database (signoff-3,
-  still running when this was written) found setup -4.24 ns at the slow corner with 800
-  of 23,072 endpoints missing, -0.49 ns at the typical corner, 1,371 slew and 56
+  ns, hold +0.056 ns) were wrong. The signoff run on the final database (signoff-3)
+  found setup -4.24 ns at the slow corner with 800 of 23,072 endpoints missing, -0.49 ns at the typical corner, 1,371 slew and 56
   capacitance misses at the slow corner (worst `fanout20015/X`, a `sg13g2_buf_1` that the
   ECO put in, driving 630 fF), and 80 antenna nets. The ECO needs wire estimates for the
   nets it changes before it can close on the extracted block.
-- The DRC check has not yet run to an end on any GDS. It now runs the kit's main rules
-  only, as a release run does for a block of over 10,000 cells: of the six parts of extra
-  rules, two had not finished after 180 minutes on route-1's GDS (one holds the latch-up
-  rules LU.c and LU.c1), and so those rules are not checked on this block.
-- The full `signoff run` in the `func`, `shift` and `bist` modes has not been made on a
-  final database of the frozen RTL, so `runs/signoff.csv` is not written, and gate-level
-  simulation with BIST on the final netlist is open.
+- DRC runs the kit's main rules only, as a release run does for a block of over 10,000
+  cells, so the extra rules (one part holds the latch-up rules LU.c and LU.c1) and
+  density are not checked on this block; the main rules find no error (signoff-3).
 - The `rtl` check compares the netlist with `test_mode` held at 0, since synthesis ties
   the leaf gates' test enable to it (`runs/cts-5.rst`). Nothing proves the synthesized
   netlist equal to the RTL with `test_mode` at 1; the scan shift simulation and `equiv`
