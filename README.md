@@ -82,7 +82,10 @@ report, a review or a failing test, named in its commit.
   found setup -4.24 ns at the slow corner with 800 of 23,072 endpoints missing, -0.49 ns at the typical corner, 1,371 slew and 56
   capacitance misses at the slow corner (worst `fanout20015/X`, a `sg13g2_buf_1` that the
   ECO put in, driving 630 fF), and 80 antenna nets. The ECO needs wire estimates for the
-  nets it changes before it can close on the extracted block.
+  nets it changes before it can close on the extracted block. A second round by hand on
+  signoff-3's extraction (eco-4, `runs/eco-4.rst`, not the final database) brought setup
+  to -2.20 ns, slew misses to 703 and antenna nets to 38, but left one clock net that the
+  signoff command's extraction finds open or unrouted.
 - DRC runs the kit's main rules only, as a release run does for a block of over 10,000
   cells, so the extra rules (one part holds the latch-up rules LU.c and LU.c1) and
   density are not checked on this block; the main rules find no error (signoff-3).
