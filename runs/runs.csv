@@ -43,5 +43,5 @@ route-6,2026-12-21,40946ab,5_2 detailed route of grt-12 with 1818 diodes placed 
 route-7,2026-12-21,34eb976,5_2 detailed route of grt-12 with a full global route after each of two antenna repairs (0 violations after 8 rounds in 80 min; 259 antenna nets),,,,,0,,,
 eco-2,2026-12-21,22810af,5_4 ECO on route-6 (stopped in repair; before: slow-corner figures on extracted parasitics),-1.076,-49.0,-0.254,,,,,
 eco-3,2026-12-21,34eb976,5_4 ECO on route-7 (2135 nets rerouted clean after 6 rounds; 80 antenna nets; its repair took new nets as wire-free and its own slack figures are void: see signoff-3),,,,,0,,,
-signoff-3,2026-12-21,2d0aff6,6_final full signoff run on eco-3 (SIGNOFF FAIL: antenna 80 nets and a stale pending row; open slack electrical mutants),-4.2427,-989.6,0.044,,0,,,
-eco-4,2026-12-21,4fe3783,second ECO round by hand on signoff-3's database and extraction (trial; slack and electrical from signoff --only on it; one clock net open or unrouted),-2.196,-430.9,,,0,,,
+signoff-3,2026-12-21,b288b6f,6_final full signoff run on eco-3 (SIGNOFF FAIL: antenna 80 nets and a stale pending row; open slack electrical mutants),-4.2427,-989.6,0.044,,0,,,
+eco-4,2026-12-21,2d0aff6,second ECO round by hand on signoff-3's database and extraction (trial; slack and electrical from signoff --only on it; one clock net open or unrouted),-2.196,-430.9,,,0,,,
