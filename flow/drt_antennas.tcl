@@ -9,7 +9,7 @@
 #
 # repair_antennas routes the nets it changes again incrementally, and with
 # them some 600 neighbours that it rips up; those routes gathered at the
-# spine's west corners, where route-6 kept 550 of its 595 violations after
+# spine's west corners, where route-6 kept 605 of its 668 violations after
 # round 5 (design review R26), while route-3, with no repair, was clean
 # after seven rounds. So each repair is followed by a global route of the
 # whole block, with the capacities of the global-route stage, and the
