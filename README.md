@@ -17,11 +17,12 @@ after the clock tree (cts-5 on `f436a44`); its global route leaves no overflow (
 the block routed globally again after each repair, is clean after eight rounds in 80
 minutes with 259 antenna nets left (route-7, route stage of `34eb976`). The ECO round on
 it routed clean (eco-3), but its repair took the new nets' wires as free. The first
-`signoff run` on the final database of the frozen RTL (signoff-3) ends in SIGNOFF FAIL:
-setup -4.24 ns at the slow corner, 1,371 slew misses and 80 antenna nets; hold, LVS, the
-kit's main DRC rules, IR drop, gate-level simulation with BIST, equivalence and 24 checks
-in all pass. The figures come from the
-commits and runs named in each row.
+`signoff run` on the final database of the frozen RTL (signoff-3, `runs/signoff-3.rst`)
+ends in SIGNOFF FAIL: failed antenna (80 nets) and drc (only on the pending row `vse:drc`,
+written before any DRC run had ended and since removed; the kit's main rules found no
+error); open slack (setup -4.24 ns at the slow corner), electrical (1,371 slew misses) and
+mutants. 24 checks pass, among them hold, LVS, IR drop, gate-level simulation with BIST
+and equivalence. The figures come from the commits and runs named in each row.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
