@@ -32,39 +32,39 @@ on the SRAMs' typical-only power data.
 | --- | --- | --- | --- |
 | setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.140 ns, TNS 0 ns | place-10 on `f436a44` (`runs/cts-5.rst`) |
 | setup slack after the clock tree | >= 0 ns | +0.035 ns, TNS 0 ns (estimate: placement parasitics); -0.557 ns on 68 endpoints in cts-4, with the rows abutted | cts-5 on `f436a44` |
-| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 on `f436a44` |
 | setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.69 ns, -0.56 ns, 583 slew misses; after repair, two hold rounds and three routes -0.254 ns (TNS -5.8 ns), +0.004 ns, 72 slew and 3 capacitance misses (estimate: global-route parasitics) | grt-12 on `4cbf39f` (`runs/grt-12.rst`) |
-| global-route overflow | none | 0 after each of the three routes (89 and 128 in grt-11, with the fence on `u_model1`'s halo) | grt-12 |
+| global-route overflow | none | 0 after each of the three routes (89 and 128 in grt-11, with the fence on `u_model1`'s halo) | grt-12 on `4cbf39f` |
 | detailed-routing violations | none | 0 after 8 rounds (80 minutes for the stage) with diodes placed on the global routes and the block routed globally again after each repair; 0 after 28 rounds (4 h 23 min) without the new global routes (route-6), 7 rounds with no repair (route-3) | route-7 with the route stage of `34eb976` (`runs/route-7.rst`), route-6 on `40946ab`, route-3 on `219990c` |
-| antenna nets after detailed routing | none | 259 (route-7), against 345 (route-6), 278 with jumpers and diodes (route-4) and 574 with no repair (route-3); the ECO stage repairs them on the routed wires | route-7; route-3, route-4, route-6 as named in their records |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -4.24 ns at the slow corner (800 of 23,072 endpoints, TNS -990 ns) and -0.49 ns at the typical corner (5) in `func` and `bist`; hold, recovery and the `shift` mode pass at every corner | signoff-3 on the final database of eco-3 (`runs/signoff-3.rst`; open, `signoff/pending`) |
-| slew and capacitance | Liberty limits | 1,371 slew and 56 capacitance misses at the slow corner (worst 3.97 ns against 1 ns, behind a `sg13g2_buf_1` from the ECO driving 630 fF) | signoff-3 (open, `signoff/pending`) |
-| routing, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics, power | pass | pass (routing 6, placement 3, grid 7, macros 19, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, parasitics 3, power 5 items) | signoff-3 |
-| antennas | none | 80 nets break a rule (fail) | signoff-3 (open, `signoff/pending`) |
-| LVS | clean | pass, 13 of 13 items (the SRAMs are black boxes) | signoff-3 |
-| DRC | clean | the kit's main rules: no error (the one failing item was a stale pending row, since removed); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-3 |
+| antenna nets after detailed routing | none | 259 (route-7), against 345 (route-6), 278 with jumpers and diodes (route-4) and 574 with no repair (route-3); the ECO stage repairs them on the routed wires | route-7 with the route stage of `34eb976`; route-3 on `219990c`, route-4 on `a61fe4b`, route-6 on `40946ab` |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -4.24 ns at the slow corner (800 of 23,072 endpoints, TNS -990 ns) and -0.49 ns at the typical corner (5) in `func` and `bist`; hold, recovery and the `shift` mode pass at every corner | signoff-3 on `b288b6f` on the final database of eco-3 (`runs/signoff-3.rst`; open, `signoff/pending`) |
+| slew and capacitance | Liberty limits | 1,371 slew and 56 capacitance misses at the slow corner (worst 3.97 ns against 1 ns, behind a `sg13g2_buf_1` from the ECO driving 630 fF) | signoff-3 on `b288b6f` (open, `signoff/pending`) |
+| routing, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics, power | pass | pass (routing 6, placement 3, grid 7, macros 19, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, parasitics 3, power 5 items) | signoff-3 on `b288b6f` |
+| antennas | none | 80 nets break a rule (fail) | signoff-3 on `b288b6f` (open, `signoff/pending`) |
+| LVS | clean | pass, 13 of 13 items (the SRAMs are black boxes) | signoff-3 on `b288b6f` |
+| DRC | clean | the kit's main rules: no error (the one failing item was a stale pending row, since removed); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-3 on `b288b6f` |
 | ECO round on the routed database | converges | routed clean: 2,135 nets after 6 rounds (28 min), 291 antenna nets to 80; its repair figures (setup -1.20 to +0.052 ns) took the new nets' wires as free, and signoff-3 on the result finds setup -4.24 ns | eco-3 on `34eb976` (`runs/eco-3.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
 | bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | `signoff run --only bench`, CI on `4d45952` |
-| bench on the synthesized and final netlists | all pass | 24 of 24, BIST among them (1,688 s) | `signoff run` gatesim, signoff-3 |
+| bench on the synthesized and final netlists | all pass | 24 of 24, BIST among them (1,688 s) | `signoff run` gatesim, signoff-3 on `b288b6f` |
 | line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | `signoff run --only coverage`, CI on `4d45952`; percentages from CI on `339d933` |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants`, CI on `4d45952` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items, 360 s; with `scan_en` = 0) | signoff-3 |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items, 2,281 s); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-3; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-3 |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-3 |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items, 360 s; with `scan_en` = 0) | signoff-3 on `b288b6f` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items, 2,281 s); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-3 on `b288b6f`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-3 on `b288b6f` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-3 on `b288b6f` |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.1% (10,162 flops) | `scripts/clock_gating_share.py`, CI on `4d45952` |
 | starting utilization, outline | 53%, 3:2 | 50.6% (57.2% placed), core 2,699.5 x 1,814.4 um, 1.488:1 | floorplan check, CI on `4d45952` |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.222 ns on the final database with the flow's extraction (fails; 2.986 ns on route-1) | `scripts/clock_insertion.tcl` (`make check-clock`), signoff-3 |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.222 ns on the final database with the flow's extraction (fails; 2.986 ns on route-1) | `scripts/clock_insertion.tcl` (`make check-clock`), signoff-3 on `b288b6f` |
 | clock skew | at most 0.6 ns | 0.744 ns, as above (fails; 0.519 ns on route-1) | as above |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `scripts/sram_enable_check.py`, signoff-3 |
-| idle power, share of full load | at most 15% | 8.4% (estimate: final netlist and the flow's SPEF, typical corner, macros left out) | `scripts/power_ratios.py`, signoff-3 |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `scripts/sram_enable_check.py`, signoff-3 on `b288b6f` |
+| idle power, share of full load | at most 15% | 8.4% (estimate: final netlist and the flow's SPEF, typical corner, macros left out) | `scripts/power_ratios.py`, signoff-3 on `b288b6f` |
 | partial-load power, share of full load | at most 35% | 10.6% (estimate, as above) | as above |
-| static IR drop at full load | at most 1.6% | 0.82% on VDD, 0.79% on VSS, fed at the ten points (passes, 2 of 2 items) | `signoff run`, signoff-3 |
-| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gate-level simulation of the final netlist | bench; signoff-3 |
-| scan chains | 8, shifting through | 8 chains shift exactly their length (1,936 cycles) on the final netlist | `scripts/scan_shift_check.sh`, signoff-3 |
-| control outputs after reset, four-state | never unknown | none unknown over 899 samples, RTL and final netlist | `scripts/reset_x_check.sh`, signoff-3 |
+| static IR drop at full load | at most 1.6% | 0.82% on VDD, 0.79% on VSS, fed at the ten points (passes, 2 of 2 items) | `signoff run`, signoff-3 on `b288b6f` |
+| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gate-level simulation of the final netlist | bench; signoff-3 on `b288b6f` |
+| scan chains | 8, shifting through | 8 chains shift exactly their length (1,936 cycles) on the final netlist | `scripts/scan_shift_check.sh`, signoff-3 on `b288b6f` |
+| control outputs after reset, four-state | never unknown | none unknown over 899 samples, RTL and final netlist | `scripts/reset_x_check.sh`, signoff-3 on `b288b6f` |
 
 ## RTL freeze
 
