@@ -21,7 +21,7 @@ include flow/eco.mk
 SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
 FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
   flow/core_size.tcl flow/floorplan.tcl flow/clock_root.tcl flow/tracks.tcl flow/layers.tcl \
-  flow/rows.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl
+  flow/rows.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
 CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
 GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl

@@ -452,12 +452,11 @@ foreach port {am_clk cfg_clk} {
 puts "Clock tree: $::cell_count cells before balancing"
 
 # Balance. The late arrival of clk at every sink is taken at the slow corner,
-# with the platform's wire model for clock nets, the one that the flow's
-# later steps and the project's insertion check use. A cell whose whole
+# with the flow's wire model for clock nets (flow/layer_rc.tcl). A cell whose whole
 # subtree lacks at least twice the tolerance against the latest sink is
 # delayed by that lack less the tolerance, highest first. A second round
 # makes up for the delay cells' rough aim.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [get_clocks clk]
 
 proc arrival {pin} {

@@ -26,6 +26,21 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
+# Layer RC for each corner (flow/layer_rc.tcl), scaled from the kit's set to
+# the signoff command's extraction: capacitance 1.18 times at the slow
+# corner and 0.92 times at the fast (its 1.12 and 0.88, times the 1.05 that
+# the extraction read over the estimate on nets over 20 fF), resistance
+# 0.32 times with 20 ohm a cut (a least-squares fit of the extraction's net
+# resistance on the estimate's wire and cut resistance; doc/correlation.rst)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export VSE_RC_C_SLOW = 1.18
+export VSE_RC_C_FAST = 0.92
+export VSE_RC_R = 0.32
+# Slew and capacitance are repaired 10% below their limits, for the routed
+# wires' detours and the antenna diodes that routing adds
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # The pad views come with FOOTPRINT_TCL otherwise; this block has no pads
 export LOAD_ADDITIONAL_FILES = 0
 
