@@ -102,18 +102,25 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO round on the routed database: the signoff command's extraction of
-# the routed, filled database, then repair and an incremental route
-# (flow/eco.tcl). Its result takes the place of 5_route.odb; 5_3_fillcell.odb
-# stays the routing stage's own result, so a new round starts from it.
+# ECO rounds on the routed database (VSE_ECO_ROUNDS, flow/eco.mk): each
+# round takes the signoff command's extraction of its input, repairs and
+# routes what changed (flow/eco.tcl). The first round's input is the routing
+# stage's own result, 5_3_fillcell.odb, which stays as it is, and each later
+# round's is the round before's result (5_4_eco_N.odb). The last result takes
+# the place of 5_route.odb.
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_*
-	signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-parasitics -D stage=5_3_fillcell
-	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/eco-parasitics/parasitics \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cat $(RESULTS)/5_4_eco.rpt
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	input=5_3_fillcell; \
+	for round in $$(seq 1 $(VSE_ECO_ROUNDS)); do \
+	  signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-parasitics-$$round -D stage=$$input; \
+	  VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/eco-parasitics-$$round/parasitics \
+	  VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_4_eco_$$round \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
+	  cat $(RESULTS)/5_4_eco_$$round.rpt; \
+	  input=5_4_eco_$$round; \
+	done; \
+	test $$input != 5_3_fillcell && cp $(RESULTS)/$$input.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Final database, GDS and reports

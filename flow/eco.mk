@@ -3,10 +3,24 @@
 # extracts from that database. Included by the top Makefile only, so that
 # a change here reruns the ECO and the final stage, not the routing.
 #
-# Setup is repaired with a little margin, as the new buffers' wires are
-# estimated until the next extraction; hold with the flow's margin (the
-# flow's fast-corner parasitics are the signoff command's, min RC).
+# Two rounds: one round on eco-3's extraction left setup -4.24 ns and 1,371
+# slew misses (signoff-3), a second on its result halved them (eco-4).
+export VSE_ECO_ROUNDS = 2
+# The first pass repairs on the extraction with a little margin for setup.
+# The second sizes cells for setup on global-route estimates with the
+# flow's layer RC; on route-7's routed database the estimate read setup
+# -0.93 ns and 1,987 slew misses where the extraction read -1.20 ns and
+# 2,205 (ecotest-1), so that pass keeps 0.2 ns of margin. Slew and
+# capacitance are repaired with the flow's margins (SLEW_MARGIN,
+# CAP_MARGIN), hold with the flow's.
 export VSE_ECO_SETUP_MARGIN = 0.05
+# New nets of the first pass at the library's 30k wire-load model (about
+# 56 fF and 1.7 kOhm at a fanout of eight, where the ECO's fanout nets in
+# ecotest-5 carried 45 to 440 fF), and no new sg13g2_buf_1
+export VSE_ECO_WIRE_LOAD = 30k
+export VSE_ECO_DONT_USE = sg13g2_buf_1
+export VSE_ECO_SIZING_PASS = 1
+export VSE_ECO_SIZING_MARGIN = 0.2
 export VSE_ECO_SETUP_ITERATIONS = 1000
 export VSE_ECO_HOLD_MARGIN = 0.05
 # Antenna diodes are put in before the ECO's route (VSE_ECO_ANTENNAS), so

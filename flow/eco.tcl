@@ -3,15 +3,29 @@
 # changed. Run by 'make eco' through the flow's 'run' target, so the flow's
 # settings and libraries are loaded.
 #
-# In:  5_3_fillcell.odb (the routed, filled database), and the SPEF of each
-#      corner in VSE_ECO_SPEF_DIR, extracted from that database
-# Out: 5_4_eco.odb, and the figures before and after in 5_4_eco.rpt
+# In:  VSE_ECO_INPUT (5_3_fillcell.odb, the routed and filled database, or
+#      the previous round's result), and the SPEF of each corner in
+#      VSE_ECO_SPEF_DIR, extracted from that database
+# Out: VSE_ECO_OUTPUT.odb, and the figures of each step in VSE_ECO_OUTPUT.rpt
 #
-# Cells that the repair neither adds nor resizes are locked while the new
-# and resized cells are legalized, so only those move; every net with a
-# pin on a new, resized or moved cell loses its wires and is routed again.
+# Two passes. The first repairs slew, capacitance, setup and hold on the
+# extracted parasitics. With a SPEF loaded the resizer has no wire for the
+# nets it makes and takes them at the library's wire-load model (EST-0027):
+# eco-3's repair read +0.05 ns where the extraction of its result read
+# -4.24 ns (signoff-3), behind a buf_1 that it had put on 630 fF. So the
+# changed nets are then routed globally, every net is estimated from the
+# global routes with the flow's layer RC (flow/layer_rc.tcl), and with
+# VSE_ECO_SIZING_PASS = 1 a second pass sizes cells for setup on those
+# estimates. It only sizes: a repair that adds a cell on the loaded routes
+# stops with RSZ-0074 ("found route to 7 pins, expected 8") on the first
+# new net (ecotest-1, ecotest-4), so buffers come from the first pass only.
+#
+# Cells that a pass neither adds nor resizes are locked while the new and
+# resized cells are legalized, so only those move; every net with a pin on a
+# new, resized or moved cell loses its wires and is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set eco_output $::env(VSE_ECO_OUTPUT)
+load_design $::env(VSE_ECO_INPUT) 5_route.sdc
 source [file join [file dirname [info script]] repair.tcl]
 
 # Constraints as after the tree (flow/cts.tcl): the committed SDC with the
@@ -30,23 +44,30 @@ foreach {corner file} [list slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
   log_cmd read_spef -corner $corner $spef_dir/$file
 }
 
-set report [open $::env(RESULTS_DIR)/5_4_eco.rpt w]
+set report [open $::env(RESULTS_DIR)/$eco_output.rpt w]
 proc eco_figures {label} {
   set line [repair_figures $label]
   puts $::report $line
   flush $::report
   utl::info FLW 961 $line
 }
-eco_figures before
-report_checks -path_delay max -fields {slew cap} -digits 3 > $::env(REPORTS_DIR)/5_4_eco_before.rpt
-report_checks -path_delay min -fields {slew cap} -digits 3 >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
+proc eco_line {line} {
+  puts $::report $line
+  flush $::report
+  utl::info FLW 962 $line
+}
+eco_figures "before (extracted)"
+report_checks -path_delay max -fields {slew cap} -digits 3 > $::env(REPORTS_DIR)/${eco_output}_before.rpt
+report_checks -path_delay min -fields {slew cap} -digits 3 >> $::env(REPORTS_DIR)/${eco_output}_before.rpt
 
-# What each cell and net is before the repair
+# What each cell and net is: master, location and orientation; pins
 set block [ord::get_db_block]
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  set loc [$inst getLocation]
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}$loc [$inst getOrient]]
+proc cell_states {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
 }
 proc net_pins {net} {
   set pins {}
@@ -58,38 +79,99 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_pins $net]
+proc net_states {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
 }
 
-remove_fillers
-log_cmd global_route -start_incremental
+# Legalize the cells that are new or resized since $cells, the others locked
+proc legalize_changed {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
+# Take the wires off every net that is new, whose pins changed, or with a
+# pin on a cell added, resized or moved since $cells and $nets; returns the
+# counts
+proc unroute_changed {cells nets} {
+  set touched [dict create]
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+      incr added
+      dict set touched $name 1
+    } elseif {$now ne [dict get $cells $name]} {
+      if {[lindex $now 0] ne [lindex [dict get $cells $name] 0]} { incr resized } else { incr moved }
+      dict set touched $name 1
+    }
+  }
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $touched [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr unrouted
+    }
+  }
+  return [list $added $resized $moved $unrouted]
+}
+
+set before_cells [cell_states]
+set before_nets [net_states]
+remove_fillers
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-log_cmd repair_design -verbose
+# The nets that pass 1 makes are timed at a wire-load model, and its new
+# cells are no weaker than VSE_ECO_DONT_USE allows: in the ecotest-5 trial,
+# with the library's default model (1k, about 12 fF at a fanout of five),
+# the slew misses after the ECO sat behind its own sg13g2_buf_1 fanout
+# buffers (895 at the slow corner, worst 2.76 ns against 1 ns)
+if {[env_var_exists_and_non_empty VSE_ECO_DONT_USE]} {
+  set_dont_use $::env(VSE_ECO_DONT_USE)
+}
+set_wire_load_model -name $::env(VSE_ECO_WIRE_LOAD)
+
+# Pass 1, on the extraction
+log_cmd global_route -start_incremental
+repair_design_helper
 log_cmd repair_timing -setup -verbose -setup_margin $::env(VSE_ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(VSE_ECO_SETUP_ITERATIONS)
 remove_rebuffer_runs
 log_cmd repair_timing -hold -verbose -hold_margin $::env(VSE_ECO_HOLD_MARGIN)
-eco_figures repaired
-
-# Legalize new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} continue
-  if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_figures "pass 1 repaired (extracted; its new nets at the wire-load model)"
+legalize_changed $before_cells
 
 # Antenna diodes on the routed wires, before the route, so that the nets
 # that get one are routed again with the repaired ones in this stage's one
@@ -99,76 +181,69 @@ foreach inst $locked {
 if {$::env(VSE_ECO_ANTENNAS)} {
   set antenna_nets [check_antennas]
   repair_antennas
-  set line "ECO: $antenna_nets antenna nets on the routed wires before the repair"
-  puts $report $line
-  utl::info FLW 964 $line
+  eco_line "ECO: $antenna_nets antenna nets on the routed wires before the repair"
 }
 check_placement
-
-# Nets to route again: new nets, nets whose pins changed, and nets with a
-# pin on a cell that was added, resized or moved
-set touched_cells [dict create]
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before_cells $name]} {
-    incr added
-    dict set touched_cells $name 1
-  } elseif {$now ne [dict get $before_cells $name]} {
-    if {[lindex $now 0] ne [lindex [dict get $before_cells $name] 0]} { incr resized } else { incr moved }
-    dict set touched_cells $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-set line "ECO: $added cells added, $resized resized, $moved moved; $rerouted nets to route again"
-puts $report $line
-utl::info FLW 962 $line
+lassign [unroute_changed $before_cells $before_nets] added resized moved unrouted
+eco_line "ECO pass 1: $added cells added, $resized resized, $moved moved; $unrouted nets to route again"
 log_cmd global_route -end_incremental
+estimate_parasitics -global_routing
+eco_figures "pass 1 repaired (estimated from the global routes)"
+
+# Pass 2, on the global-route estimates: sizing for setup only
+if {$::env(VSE_ECO_SIZING_PASS)} {
+  set pass1_cells [cell_states]
+  set pass1_nets [net_states]
+  log_cmd global_route -start_incremental
+  log_cmd repair_timing -setup -verbose \
+    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(VSE_ECO_SETUP_ITERATIONS) \
+    -setup_margin $::env(VSE_ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  eco_figures "pass 2 sized (estimated)"
+  legalize_changed $pass1_cells
+  check_placement
+  lassign [unroute_changed $pass1_cells $pass1_nets] added resized moved unrouted
+  eco_line "ECO pass 2: $added cells added, $resized resized, $moved moved; $unrouted nets to route again"
+  log_cmd global_route -end_incremental
+  estimate_parasitics -global_routing
+  eco_figures "pass 2 (estimated from the global routes)"
+}
+lassign [unroute_changed $before_cells $before_nets] added resized moved unrouted
+eco_line "ECO: $added cells added, $resized resized, $moved moved since the input; $unrouted nets routed again"
 
 # Detailed routing of the changed nets, as the flow routes (detail_route.tcl)
 # A report every five rounds, so that a route that does not converge shows
 # where its violations lie (eco-1 stopped at 575 with no report)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd detailed_route {*}$route_args
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
   repair_antennas
   log_cmd detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 963 "ECO: nets left unrouted"
+}
+# design_is_routed passed a clock net that the eco-4 trial left open, so
+# every signal net with two or more pins must also have a wire
+set wireless {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend wireless [$net getName]
+  }
+}
+if {[llength $wireless]} {
+  utl::error FLW 966 "ECO: [llength $wireless] nets with two or more pins have no wire, such as [lrange $wireless 0 4]"
 }
 
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 close $report
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$eco_output.odb

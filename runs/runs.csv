@@ -45,3 +45,7 @@ eco-2,2026-12-21,22810af,5_4 ECO on route-6 (stopped in repair; before: slow-cor
 eco-3,2026-12-21,34eb976,5_4 ECO on route-7 (2135 nets rerouted clean after 6 rounds; 80 antenna nets; its repair took new nets as wire-free and its own slack figures are void: see signoff-3),,,,,0,,,
 signoff-3,2026-12-21,b288b6f,6_final full signoff run on eco-3 (SIGNOFF FAIL: antenna 80 nets and a stale pending row; open slack electrical mutants),-4.2427,-989.6,0.044,,0,,,
 eco-4,2026-12-21,2d0aff6,second ECO round by hand on signoff-3's database and extraction (trial; slack and electrical from signoff --only on it; one clock net open or unrouted),-2.196,-430.9,,,0,,,
+place-12,2026-12-21,591162b,3_place with the layer RC of each corner (ideal clocks),-0.636,-2.1,-0.504,,,2842747,58,
+cts-6,2026-12-21,591162b,4_cts (balance on the placement estimate; placement parasitics),-0.040,-0.1,0.050,,,,,
+grt-13,2026-12-21,591162b,5_1_grt after repair and the second hold round (global-route parasitics; clock insertion 3.142 ns and spread 0.618 ns on the same estimate),-0.232,-2.1,-0.137,0,,2940803,60,
+ecotest-5,2026-12-21,uncommitted,two-pass ECO trial on route-7 (signoff --only on its result; 96 antenna nets; 895 slew misses),-1.8469,-357.6,0.027,,0,,,
