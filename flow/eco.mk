@@ -14,10 +14,13 @@ export VSE_ECO_ROUNDS = 2
 # capacitance are repaired with the flow's margins (SLEW_MARGIN,
 # CAP_MARGIN), hold with the flow's.
 export VSE_ECO_SETUP_MARGIN = 0.05
-# New nets of the first pass at the library's 30k wire-load model (about
-# 56 fF and 1.7 kOhm at a fanout of eight, where the ECO's fanout nets in
-# ecotest-5 carried 45 to 440 fF), and no new sg13g2_buf_1
-export VSE_ECO_WIRE_LOAD = 30k
+# No new sg13g2_buf_1 in the first pass, whose fanout buffers of that
+# size held the worst slew misses after ecotest-5. Its new nets stay at the
+# library's default wire-load model: with the 30k model (about 56 fF and
+# 1.7 kOhm at a fanout of eight) the first pass read setup -2.89 ns (TNS
+# -561 ns) on the global-route estimate after it, against -2.00 ns (TNS
+# -69 ns) with the default, and the sizing pass left -2.39 ns (ecotest-6)
+export VSE_ECO_WIRE_LOAD =
 export VSE_ECO_DONT_USE = sg13g2_buf_1
 export VSE_ECO_SIZING_PASS = 1
 export VSE_ECO_SIZING_MARGIN = 0.2

@@ -153,15 +153,18 @@ remove_fillers
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-# The nets that pass 1 makes are timed at a wire-load model, and its new
-# cells are no weaker than VSE_ECO_DONT_USE allows: in the ecotest-5 trial,
-# with the library's default model (1k, about 12 fF at a fanout of five),
-# the slew misses after the ECO sat behind its own sg13g2_buf_1 fanout
-# buffers (895 at the slow corner, worst 2.76 ns against 1 ns)
+# The nets that pass 1 makes are timed at a wire-load model (the library's
+# default, 1k, about 12 fF at a fanout of five, unless VSE_ECO_WIRE_LOAD
+# names another), and its new cells are no weaker than VSE_ECO_DONT_USE
+# allows: in the ecotest-5 trial the slew misses after the ECO sat behind
+# its own sg13g2_buf_1 fanout buffers (895 at the slow corner, worst
+# 2.76 ns against 1 ns)
 if {[env_var_exists_and_non_empty VSE_ECO_DONT_USE]} {
   set_dont_use $::env(VSE_ECO_DONT_USE)
 }
-set_wire_load_model -name $::env(VSE_ECO_WIRE_LOAD)
+if {[env_var_exists_and_non_empty VSE_ECO_WIRE_LOAD]} {
+  set_wire_load_model -name $::env(VSE_ECO_WIRE_LOAD)
+}
 
 # Pass 1, on the extraction
 log_cmd global_route -start_incremental

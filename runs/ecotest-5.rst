@@ -54,3 +54,22 @@ setup and slew improve, but the worst misses are still behind the first pass's o
 440 fF. The hold figure of the global-route estimate (-0.86 ns) did not show in the
 extraction (hold +0.027 ns). Changes taken from this trial: the first pass times its new
 nets at the 30k wire-load model and uses no ``sg13g2_buf_1`` (``flow/eco.mk``).
+
+ecotest-6: the 30k wire-load model
+----------------------------------
+
+The same trial with the first pass's new nets at the library's 30k wire-load model and no
+``sg13g2_buf_1`` (``52dbd12``), stopped during its detailed route::
+
+    pass 1 repaired (extracted; its new nets at the wire-load model): setup WNS 0.032 ns TNS 0.0 ns, hold WNS 0.056 ns TNS 0.00 ns; slew 170, capacitance 21 misses
+    ECO pass 1: 1452 cells added, 617 resized, 0 moved; 2941 nets to route again
+    pass 1 repaired (estimated from the global routes): setup WNS -2.893 ns TNS -561.1 ns, hold WNS -0.689 ns TNS -16.15 ns; slew 611, capacitance 0 misses
+    pass 2 sized (estimated): setup WNS -2.245 ns TNS -27.1 ns, hold WNS -0.689 ns TNS -16.15 ns; slew 602, capacitance 0 misses
+    ECO pass 2: 0 cells added, 403 resized, 0 moved; 897 nets to route again
+
+Fewer slew and capacitance misses on the estimate than ecotest-5 (611 and 0 against 831
+and 18), but setup much worse (TNS -561 ns against -69 ns) and not mended by the sizing
+pass. The model's resistance (9.4 ohm/um, against about 0.8 on Metal2 in the flow's RC)
+is far from the block's wires. The stage keeps the library's default model and bars
+``sg13g2_buf_1`` only (``flow/eco.mk``); that setting was not tried on its own before
+the ECO of the main run.
