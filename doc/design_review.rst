@@ -261,6 +261,31 @@ The last column says whether the test or run has passed, failed, or is still pla
        rounds in 80 minutes, as route-3 with no repair (seven rounds), where route-6 took
        28 rounds and 4 h 23 min. The corners themselves were not changed.
      - ``runs/route-4.rst``, ``runs/route-6.rst``, ``runs/route-7.rst``
+   * - R27
+     - The flow timed every corner with the kit's one nominal layer RC (2 ohm a cut),
+       while the signoff command extracts the slow corner at 1.12 times nominal
+       capacitance and gives each cut 20 ohm. Nets over 20 fF came out 11 to 27% heavier
+       in the slow extraction than in the global-route estimate; route-7's extraction read
+       setup -1.20 ns and 2,205 slew misses where grt-12's estimate had read -0.25 ns and
+       72, so the ECO had most of the block's repair to do.
+     - high
+     - Fixed from the floorplan on: ``flow/layer_rc.tcl`` scales the kit's RC for each
+       corner from a net-by-net fit to the extraction (:doc:`correlation`). grt-13 then
+       ended at -0.23 ns and 11 slew misses on the harder estimate. Not yet measured on
+       an extraction of a database routed with it (route-8).
+     - ``doc/correlation.rst``, ``runs/grt-13.rst``
+   * - R28
+     - The clock tree's balance took its arrivals from the placement estimate, which put
+       the latest sink at 2.665 ns where grt-13's global routes put it at 3.142 ns with
+       0.618 ns of spread: branches that looked early got delay cells (0.38 and 0.36 ns on
+       the loader's branch) and came out latest. The final database of signoff-3 read
+       3.222 ns and 0.744 ns against the caps of 3.0 and 0.6 ns.
+     - medium
+     - Open. A trial that balanced on global-route estimates (cts-7, grt-14) did not
+       help (3.152 ns, 0.693 ns on the global routes): the balance's last figure comes
+       before its last delay cells, and it takes no overshoot back
+       (``runs/cts-7.rst``).
+     - ``runs/grt-13.rst``, ``runs/cts-7.rst``
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40
