@@ -73,3 +73,26 @@ pass. The model's resistance (9.4 ohm/um, against about 0.8 on Metal2 in the flo
 is far from the block's wires. The stage keeps the library's default model and bars
 ``sg13g2_buf_1`` only (``flow/eco.mk``); that setting was not tried on its own before
 the ECO of the main run.
+
+ecotest-7: no sg13g2_buf_1, default wire-load model
+---------------------------------------------------
+
+The setting of ``a23bb8b`` (no ``sg13g2_buf_1`` in the first pass, the library's default
+wire-load model), on the same input, run beside the main line's route::
+
+    pass 1 repaired (estimated from the global routes): setup WNS -0.035 ns TNS -0.1 ns, hold WNS -0.860 ns TNS -63.33 ns; slew 120, capacitance 0 misses
+    pass 2 (estimated from the global routes): setup WNS 0.076 ns TNS 0.0 ns, hold WNS -0.860 ns TNS -63.33 ns; slew 112, capacitance 0 misses
+    ECO: 1416 cells added, 607 resized, 0 moved since the input; 2922 nets routed again
+
+Routed clean (2,803 s on 4 threads), 81 antenna nets. The signoff command on the result
+(``--only parasitics,slack,electrical,antenna -D stage=ecotest_7``)::
+
+    fail setup/func/slow_1p08V_125C: -1.2273 ns (at least 0), tree1_rdata[49]$_DFF_P_/Q to u_search.u_expander.route_pair[4]$_DFF_PN0_/D; 455 of 23072 endpoints miss, by 256.1 ns in all
+    fail slew/func/slow_1p08V_125C: 242 pins over; worst _75676_/GATE 1.46 ns (at most 1), ANTENNA_1591/A 1.46 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 10 pins over; worst u_list0b.u_mem/A_DOUT[14] 79.95 fF (at most 64)
+    fail nets: 81 nets break an antenna rule
+    figures: period_ns=8.5 setup_slack_ns=-1.2273 hold_slack_ns=0.029508
+
+Against ecotest-5 (buffers of any size): setup -1.23 against -1.85 ns, slew misses 242
+against 895, capacitance 10 against 24, antenna nets 81 against 96. The global-route
+estimate after the ECO (+0.076 ns) still read far better than the extraction.
