@@ -53,3 +53,4 @@ cts-7,2026-12-21,uncommitted,4_cts trial: balance on global-route estimates (pla
 grt-14,2026-12-21,uncommitted,5_1_grt after cts-7 (global-route parasitics; clock insertion 3.152 ns and spread 0.693 ns on the same estimate),-0.313,-3.1,0.027,0,,,,
 route-8,2026-12-21,591162b,5_2 detailed route after grt-13 (clean after 8 rounds; 221 antenna nets; 70 min),,,,,0,,,
 ecotest-7,2026-12-21,a23bb8b,ECO trial on route-7 with no buf_1 (signoff --only on its result; 81 antenna nets; 242 slew misses),-1.2273,-256.1,0.0295,,0,,,
+eco-5,2026-12-21,a23bb8b,5_4 two ECO rounds on route-8 (figures: extraction of round 1's result before round 2; routed clean; 15 antenna nets after round 2),-1.266,-95.5,0.037,,0,,,
