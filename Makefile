@@ -26,7 +26,7 @@ PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.
 CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
 GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl flow/drt.mk flow/drt_antennas.tcl
-ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl flow/eco_opens.tcl scripts/open_nets.py
 FINAL_INPUTS := flow/route.mk
 
 .PHONY: all synth floorplan place cts grt route eco final views early clean FORCE
@@ -120,8 +120,29 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  cat $(RESULTS)/5_4_eco_$$round.rpt; \
 	  input=5_4_eco_$$round; \
 	done; \
-	test $$input != 5_3_fillcell && cp $(RESULTS)/$$input.odb $(RESULTS)/5_route.odb
+	test $$input != 5_3_fillcell
+	$(MAKE) --no-print-directory eco-opens ECO_INPUT=$$(ls -1 $(RESULTS)/5_4_eco_[0-9]*.odb | sort -V | tail -1)
 	touch $@
+
+# After the ECO rounds: the signoff command's extraction of the last result;
+# the nets that it finds open or partly routed are routed again
+# (flow/eco_opens.tcl) and the result checked once more. eco-5's second
+# round left two clock trunk nets in pieces (signoff-4). The result takes
+# the place of 5_route.odb.
+.PHONY: eco-opens
+eco-opens:
+	@test -n "$(ECO_INPUT)" || { echo "eco-opens: no ECO_INPUT"; exit 1; }
+	stage=$$(basename $(ECO_INPUT) .odb); \
+	signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-opens-1 -D stage=$$stage || true; \
+	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-1/report.json); \
+	if [ -n "$$nets" ]; then \
+	  VSE_ECO_INPUT=$$stage.odb VSE_ECO_OUTPUT=5_4_eco_opens VSE_ECO_OPEN_NETS="$$nets" \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=5_4_eco_opens; \
+	  stage=5_4_eco_opens; \
+	  signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-opens-2 -D stage=$$stage || true; \
+	  test -z "$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-2/report.json)"; \
+	fi; \
+	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb
 
 # Final database, GDS and reports
 final: $(STAMPS)/final.done

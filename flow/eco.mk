@@ -22,6 +22,8 @@ export VSE_ECO_SETUP_MARGIN = 0.05
 # -69 ns) with the default, and the sizing pass left -2.39 ns (ecotest-6)
 export VSE_ECO_WIRE_LOAD =
 export VSE_ECO_DONT_USE = sg13g2_buf_1
+# The kit's fanout limit, against which the ECO counts loads without diodes
+export VSE_ECO_MAX_FANOUT = 8
 export VSE_ECO_SIZING_PASS = 1
 export VSE_ECO_SIZING_MARGIN = 0.2
 export VSE_ECO_SETUP_ITERATIONS = 1000

@@ -166,9 +166,47 @@ if {[env_var_exists_and_non_empty VSE_ECO_WIRE_LOAD]} {
   set_wire_load_model -name $::env(VSE_ECO_WIRE_LOAD)
 }
 
+# Antenna diodes count as fanout for the resizer, not for the signoff
+# command. In eco-5's first round the kit's fanout limit of 8 made the
+# repair put 246 buffers on 221 nets, mostly for the route stage's diodes
+# (wire9760 drove 55 pins), and those buffers, timed at the wire-load model,
+# held the worst paths after it (-1.266 ns). So a net whose loads without
+# its diodes stay within the limit is held untouched (set_dont_touch) while
+# slew and capacitance are repaired, so no buffer goes on it; whether the
+# repair still sizes its driver was not checked. In ecotest-8 on route-8
+# the repair then put 27 buffers on 97 nets, with 129 nets held.
+proc diode_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set diodes 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$diodes > 0 && $loads + $diodes > $::env(VSE_ECO_MAX_FANOUT) && $loads <= $::env(VSE_ECO_MAX_FANOUT)} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 # Pass 1, on the extraction
 log_cmd global_route -start_incremental
+set held [diode_nets]
+eco_line "ECO: [llength $held] nets over the fanout limit only by their diodes, held during repair_design"
+foreach name $held {
+  set_dont_touch [get_nets $name]
+}
 repair_design_helper
+foreach name $held {
+  unset_dont_touch [get_nets $name]
+}
 log_cmd repair_timing -setup -verbose -setup_margin $::env(VSE_ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(VSE_ECO_SETUP_ITERATIONS)
 remove_rebuffer_runs
