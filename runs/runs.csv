@@ -55,5 +55,5 @@ route-8,2026-12-21,591162b,5_2 detailed route after grt-13 (clean after 8 rounds
 ecotest-7,2026-12-21,a23bb8b,ECO trial on route-7 with no buf_1 (signoff --only on its result; 81 antenna nets; 242 slew misses),-1.2273,-256.1,0.0295,,0,,,
 eco-5,2026-12-21,a23bb8b,5_4 two ECO rounds on route-8 (figures: extraction of round 1's result before round 2; routed clean; 15 antenna nets after round 2),-1.266,-95.5,0.037,,0,,,
 signoff-4,2026-12-22,6244bed,6_final full signoff run on eco-5 (SIGNOFF FAIL: routing lvs parasitics on two open clock nets; open slack electrical antenna 15 mutants),-0.58752,-8.217,0.0354,,0,1275400,,
-ecotest-8,2026-12-22,uncommitted,one ECO round on route-8 with diode-only fanout nets held during repair_design (27 buffers in 97 nets; 12 antenna nets; signoff --only in runs/ecotest-8.rst),,,,,0,,,
+ecotest-8,2026-12-22,fe4170a,one ECO round on route-8 with diode-only fanout nets held during repair_design (27 buffers in 97 nets; 12 antenna nets; 31 slew misses; signoff --only on its result),-0.064385,-0.06438,0.000141,,0,,,
 ecotest-9,2026-12-22,uncommitted,flow/eco_opens.tcl on eco-5's round 2 result for the two open clock nets (signoff --only routing and parasitics pass),,,,,0,,,

@@ -7,22 +7,25 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Final layout of the frozen RTL (macros grey, cells green), run signoff-3 on eco-3](runs/final-3.png)
+![Final layout of the frozen RTL (macros grey, cells green), run signoff-4 on eco-5](runs/final-4.png)
 
 **Status: not signed off.** The RTL, the reference model, the testbench and the flow to
-GDS are in place, and every bench run passes. One full pass to GDS was made on the RTL
-before `339d933` (route-1 and signoff-1). The pass on the frozen RTL meets setup and hold
-after the clock tree (cts-5 on `f436a44`); its global route leaves no overflow (grt-12 on
-`4cbf39f`), and its detailed route, with antenna diodes placed on the global routes and
-the block routed globally again after each repair, is clean after eight rounds in 80
-minutes with 259 antenna nets left (route-7, route stage of `34eb976`). The ECO round on
-it routed clean (eco-3), but its repair took the new nets' wires as free. The first
-`signoff run` on the final database of the frozen RTL (signoff-3, `runs/signoff-3.rst`)
-ends in SIGNOFF FAIL: failed antenna (80 nets) and drc (only on the pending row `vse:drc`,
-written before any DRC run had ended and since removed; the kit's main rules found no
-error); open slack (setup -4.24 ns at the slow corner), electrical (1,371 slew misses) and
-mutants. 24 checks pass, among them hold, LVS, IR drop, gate-level simulation with BIST
-and equivalence. The figures come from the commits and runs named in each row.
+GDS are in place, and every bench run passes. The second full pass on the frozen RTL
+(`make final` on `a23bb8b`; signoff-4 on `6244bed`, `runs/signoff-4.rst`) times every
+corner with layer RC scaled to the signoff command's extraction (`flow/layer_rc.tcl`,
+`doc/correlation.rst`) and ends with two ECO rounds on the routed block. Its verdict is
+SIGNOFF FAIL on one fault: the second ECO round left two clock trunk nets in two pieces
+each, which fails routing, LVS and parasitics. Open: setup at the slow corner (-0.588 ns
+on 35 of 23,075 endpoints, TNS -8.2 ns, all at leaf clock-gate enables; the typical corner
+passes), 79 slew and 3 capacitance misses at the slow corner (mostly SRAM pins), 15
+antenna nets, and mutants (24 of 30). 22 checks pass, among them hold and recovery at
+every corner, the kit's main DRC rules, gate-level simulation with BIST, equivalence, the
+netlist against the RTL, crossings and IR drop. Against the first pass (signoff-3 on
+eco-3): setup -4.24 to -0.59 ns, failing endpoints 800 to 35, slew misses 1,371 to 79,
+antenna nets 80 to 15. The project's clock check meets the insertion cap (2.920 ns) and
+misses the skew cap by 2 ps (0.602 ns). The figures come from the commits and runs named
+in each row; the flow at the head of `main` has changed since the final database only in
+its ECO stage (see What is open).
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
@@ -30,41 +33,42 @@ on the SRAMs' typical-only power data.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.140 ns, TNS 0 ns | place-10 on `f436a44` (`runs/cts-5.rst`) |
-| setup slack after the clock tree | >= 0 ns | +0.035 ns, TNS 0 ns (estimate: placement parasitics); -0.557 ns on 68 endpoints in cts-4, with the rows abutted | cts-5 on `f436a44` |
-| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-5 on `f436a44` |
-| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.69 ns, -0.56 ns, 583 slew misses; after repair, two hold rounds and three routes -0.254 ns (TNS -5.8 ns), +0.004 ns, 72 slew and 3 capacitance misses (estimate: global-route parasitics) | grt-12 on `4cbf39f` (`runs/grt-12.rst`) |
-| global-route overflow | none | 0 after each of the three routes (89 and 128 in grt-11, with the fence on `u_model1`'s halo) | grt-12 on `4cbf39f` |
-| detailed-routing violations | none | 0 after 8 rounds (80 minutes for the stage) with diodes placed on the global routes and the block routed globally again after each repair; 0 after 28 rounds (4 h 23 min) without the new global routes (route-6), 7 rounds with no repair (route-3) | route-7 with the route stage of `34eb976` (`runs/route-7.rst`), route-6 on `40946ab`, route-3 on `219990c` |
-| antenna nets after detailed routing | none | 259 (route-7), against 345 (route-6), 278 with jumpers and diodes (route-4) and 574 with no repair (route-3); the ECO stage repairs them on the routed wires | route-7 with the route stage of `34eb976`; route-3 on `219990c`, route-4 on `a61fe4b`, route-6 on `40946ab` |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -4.24 ns at the slow corner (800 of 23,072 endpoints, TNS -990 ns) and -0.49 ns at the typical corner (5) in `func` and `bist`; hold, recovery and the `shift` mode pass at every corner | signoff-3 on `b288b6f` on the final database of eco-3 (`runs/signoff-3.rst`; open, `signoff/pending`) |
-| slew and capacitance | Liberty limits | 1,371 slew and 56 capacitance misses at the slow corner (worst 3.97 ns against 1 ns, behind a `sg13g2_buf_1` from the ECO driving 630 fF) | signoff-3 on `b288b6f` (open, `signoff/pending`) |
-| routing, placement, grid, macros, clocks, constraints, exceptions, corners, parasitics, power | pass | pass (routing 6, placement 3, grid 7, macros 19, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, parasitics 3, power 5 items) | signoff-3 on `b288b6f` |
-| antennas | none | 80 nets break a rule (fail) | signoff-3 on `b288b6f` (open, `signoff/pending`) |
-| LVS | clean | pass, 13 of 13 items (the SRAMs are black boxes) | signoff-3 on `b288b6f` |
-| DRC | clean | the kit's main rules: no error (the one failing item was a stale pending row, since removed); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-3 on `b288b6f` |
-| ECO round on the routed database | converges | routed clean: 2,135 nets after 6 rounds (28 min), 291 antenna nets to 80; its repair figures (setup -1.20 to +0.052 ns) took the new nets' wires as free, and signoff-3 on the result finds setup -4.24 ns | eco-3 on `34eb976` (`runs/eco-3.rst`) |
+| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | -0.636 ns, TNS -2.1 ns (misses: the layer RC of each corner reads long wires slower; +0.140 ns on place-10 with the kit's single RC set) | place-12 on the flow of `591162b` (`runs/grt-13.rst`); place-10 on `f436a44` |
+| setup slack after the clock tree | >= 0 ns | -0.040 ns, TNS -0.1 ns (estimate: placement parasitics) | cts-6 on the flow of `591162b` (`runs/grt-13.rst`) |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-6 on the flow of `591162b` |
+| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.675 ns, -0.226 ns, 287 slew misses; after repair, two hold rounds and three routes -0.232 ns (TNS -2.1 ns), -0.137 ns (TNS -0.14 ns), 11 slew and 0 capacitance misses (estimate: global-route parasitics with the layer RC of each corner) | grt-13 on the flow of `591162b` (`runs/grt-13.rst`) |
+| global-route overflow | none | 0 after each of the three routes | grt-13 on the flow of `591162b` |
+| detailed-routing violations | none | 0 after 8 rounds (70 minutes for the stage), with diodes placed on the global routes and the block routed globally again after each repair; route-7 the same in 80 minutes, route-6 without the new global routes in 28 rounds (4 h 23 min) | route-8 with the route stage of `34eb976` (`runs/route-8.rst`); route-7, route-6 on `40946ab` |
+| antenna nets after detailed routing | none | 221 (route-8), against 259 (route-7) and 574 with no repair (route-3); the ECO rounds repair them on the routed wires | route-8; route-7 with the route stage of `34eb976`, route-3 on `219990c` |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -0.588 ns at the slow corner (35 of 23,075 endpoints, TNS -8.2 ns) in `func` and `bist`, all clock-gating checks at leaf gate copies; the typical corner, hold (+0.035 ns), recovery and the `shift` mode pass at every corner (signoff-3: -4.24 ns, 800 endpoints) | signoff-4 on `6244bed` on the final database of eco-5 (`runs/signoff-4.rst`; open, `signoff/pending`) |
+| slew and capacitance | Liberty limits | 79 slew and 3 capacitance misses at the slow corner, 15 and 1 at the typical, 11 and 0 at the fast; the worst at SRAM address and BIST pins (1.033 ns against the macro's 0.595 ns) and SRAM data outputs (71.7 fF against 64 fF) (signoff-3: 1,371 and 56) | signoff-4 on `6244bed` (open, `signoff/pending`) |
+| routing and extraction | no open net, every net extracted | two clock trunk nets in two pieces each (`clkbuf_node_1553_net`, `clkbuf_node_3169_net`), left by the second ECO round; 4 Min_Area misses on Metal4 on one of them (fails routing, LVS and parasitics) | signoff-4 on `6244bed` (`signoff/pending`) |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, power 5 items) | signoff-4 on `6244bed` |
+| antennas | none | 15 nets break a rule (open; 80 on signoff-3) | signoff-4 on `6244bed` (open, `signoff/pending`) |
+| LVS | clean | 12 of 13 items: the two open clock nets fail it (the SRAMs are black boxes) | signoff-4 on `6244bed` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-4 on `6244bed` |
+| ECO rounds on the routed database | converge | two rounds: 989 and 247 nets rerouted clean (25 and 31 min), antenna nets 245 to 36 to 15; round 1 left setup -1.266 ns on the next extraction (its repair buffered 221 nets that only the route stage's diodes took over the fanout limit) and round 2 left two clock nets open | eco-5 on `a23bb8b` (`runs/eco-5.rst`) |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
 | bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | `signoff run --only bench`, CI on `4d45952` |
-| bench on the synthesized and final netlists | all pass | 24 of 24, BIST among them (1,688 s) | `signoff run` gatesim, signoff-3 on `b288b6f` |
+| bench on the synthesized and final netlists | all pass | 24 of 24, BIST among them | `signoff run` gatesim, signoff-4 on `6244bed` |
 | line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | `signoff run --only coverage`, CI on `4d45952`; percentages from CI on `339d933` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | `signoff run --only mutants`, CI on `4d45952` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items, 360 s; with `scan_en` = 0) | signoff-3 on `b288b6f` |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items, 2,281 s); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-3 on `b288b6f`; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-3 on `b288b6f` |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-3 on `b288b6f` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, and 20 of 20 | signoff-4 on `6244bed` (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-4 on `6244bed` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-4 on `6244bed`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-4 on `6244bed` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-4 on `6244bed` |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
 | flops behind clock gates | at least 90% | 99.1% (10,162 flops) | `scripts/clock_gating_share.py`, CI on `4d45952` |
-| starting utilization, outline | 53%, 3:2 | 50.6% (57.2% placed), core 2,699.5 x 1,814.4 um, 1.488:1 | floorplan check, CI on `4d45952` |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.222 ns on the final database with the flow's extraction (fails; 2.986 ns on route-1) | `scripts/clock_insertion.tcl` (`make check-clock`), signoff-3 on `b288b6f` |
-| clock skew | at most 0.6 ns | 0.744 ns, as above (fails; 0.519 ns on route-1) | as above |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `scripts/sram_enable_check.py`, signoff-3 on `b288b6f` |
-| idle power, share of full load | at most 15% | 8.4% (estimate: final netlist and the flow's SPEF, typical corner, macros left out) | `scripts/power_ratios.py`, signoff-3 on `b288b6f` |
-| partial-load power, share of full load | at most 35% | 10.6% (estimate, as above) | as above |
-| static IR drop at full load | at most 1.6% | 0.82% on VDD, 0.79% on VSS, fed at the ten points (passes, 2 of 2 items) | `signoff run`, signoff-3 on `b288b6f` |
-| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gate-level simulation of the final netlist | bench; signoff-3 on `b288b6f` |
-| scan chains | 8, shifting through | 8 chains shift exactly their length (1,936 cycles) on the final netlist | `scripts/scan_shift_check.sh`, signoff-3 on `b288b6f` |
-| control outputs after reset, four-state | never unknown | none unknown over 899 samples, RTL and final netlist | `scripts/reset_x_check.sh`, signoff-3 on `b288b6f` |
+| starting utilization, outline | 53%, 3:2 | 50.6% (58.1% placed), core 2,699.5 x 1,814.4 um, 1.488:1 | `scripts/utilization.tcl` on place-12 (`make check-utilization`, `runs/signoff-4.rst`) |
+| clock insertion delay from the corner pin | at most 3.0 ns | 2.920 ns on the final database with the flow's extraction (passes; 3.222 ns on signoff-3's database) | `scripts/clock_insertion.tcl` (`make check-clock`) on the database of signoff-4 |
+| clock skew | at most 0.6 ns | 0.602 ns, as above (fails by 2 ps; 0.744 ns on signoff-3's database) | as above |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `scripts/sram_enable_check.py` on the database of signoff-4 |
+| idle power, share of full load | at most 15% | 8.7% (estimate: final netlist and the flow's SPEF, typical corner, macros left out) | `scripts/power_ratios.py` on the database of signoff-4 |
+| partial-load power, share of full load | at most 35% | 10.8% (estimate, as above) | as above |
+| static IR drop at full load | at most 1.6% | 0.81% on VDD, 0.79% on VSS, fed at the ten points (passes, 2 of 2 items) | `signoff run`, signoff-4 on `6244bed` |
+| memory BIST, all 13 macros | passes on the final netlist | passes on the RTL and in gate-level simulation of the final netlist | bench; signoff-4 on `6244bed` |
+| scan chains | 8, shifting through | 8 chains shift exactly their length (1,936 cycles) on the final netlist | `scripts/scan_shift_check.sh` on the database of signoff-4 |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `scripts/reset_x_check.sh` on the database of signoff-4 |
 
 ## RTL freeze
 
@@ -75,36 +79,48 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- Detailed routing of the frozen RTL is clean (route-7), and the ECO round on it routed
-  clean (eco-3), but its repair did not hold. With the extracted parasitics loaded, the
-  resizer has no estimate for the nets it creates (`EST-0027 no estimated parasitics`),
-  so it took the new buffers' wires as free: its own figures after repair (setup +0.052
-  ns, hold +0.056 ns) were wrong. The signoff run on the final database (signoff-3)
-  found setup -4.24 ns at the slow corner with 800 of 23,072 endpoints missing, -0.49 ns at the typical corner, 1,371 slew and 56
-  capacitance misses at the slow corner (worst `fanout20015/X`, a `sg13g2_buf_1` that the
-  ECO put in, driving 630 fF), and 80 antenna nets. The ECO needs wire estimates for the
-  nets it changes before it can close on the extracted block. A second round by hand on
-  signoff-3's extraction (eco-4, `runs/eco-4.rst`, not the final database) brought setup
-  to -2.20 ns, slew misses to 703 and antenna nets to 38, but left one clock net that the
-  signoff command's extraction finds open or unrouted.
+- **Two open clock nets.** The second ECO round of the final database left two clock
+  trunk nets (`clkbuf_node_1553_net`, `clkbuf_node_3169_net`, double-width rule, a new
+  diode on each) in two pieces; routing, LVS and parasitics fail on them (signoff-4).
+  `flow/eco.tcl`'s own check catches only nets with no wire at all
+  (`scripts/eco_wire_check_test.tcl` shows it fail on such a net). The ECO stage now
+  ends with `make eco-opens`: the signoff command's extraction of the last round's
+  result, a route of the nets that it finds open (`flow/eco_opens.tcl`,
+  `scripts/open_nets.py`) and the extraction again. That step ran by hand on round 2's
+  result (ecotest-9, `runs/ecotest-9.rst`) and not yet through `make`.
+- **Setup, slew and capacitance at the slow corner** (signoff-4): -0.588 ns on 35
+  clock-gating checks at the copies of one leaf gate, whose CLK pin sees the clock about
+  0.8 ns before the registers that launch into the enable; 79 slew and 3 capacitance
+  misses, mostly at SRAM pins with their own limits (0.595 ns, 64 fF). The extraction of
+  route-8 read -0.381 ns before any ECO; the first ECO round made it -1.266 ns, since its
+  repair buffered 221 nets that only the route stage's diodes took over the kit's fanout
+  limit of 8 (the signoff command counts diodes as capacitance only), timing the new
+  nets at the wire-load model (`runs/eco-5.rst`). `flow/eco.tcl` at the head of `main`
+  holds such nets untouched during that repair. One such round by hand on route-8
+  (ecotest-8, `runs/ecotest-8.rst`, not the final database) put 27 buffers in 97 nets
+  instead of 246 in 221, and the signoff command on its result read setup -0.064 ns on
+  one endpoint, 31 slew and 3 capacitance misses, 12 antenna nets, no open net, and hold
+  passing by 0.14 ps. The stage as committed (two rounds, then `make eco-opens`) has not
+  run through `make`.
+  The ECO's second pass, on global-route estimates, read far better than the next
+  extraction (+0.208 against -1.266 ns), for reasons not found.
+- **Antennas**: 15 nets (signoff-4).
+- **Clock skew**: 0.602 ns against 0.6 ns on the final database (insertion 2.920 ns,
+  within 3.0 ns). The balance in `flow/clock_tree.tcl` aims roughly, measures before its
+  last delay cells and takes no overshoot back; balancing on global-route estimates did
+  not help (cts-7, `runs/cts-7.rst`).
+- **Setup after placement** misses the flow's own 5% gate (-0.636 ns, place-12) since
+  the layer RC of each corner reads long wires slower than the kit's single set did;
+  the clock-tree stage ends at -0.040 ns and global route at -0.232 ns.
 - DRC runs the kit's main rules only, as a release run does for a block of over 10,000
   cells, so the extra rules (one part holds the latch-up rules LU.c and LU.c1) and
-  density are not checked on this block; the main rules find no error (signoff-3).
+  density are not checked on this block; the main rules find no error (signoff-4).
 - The `rtl` check compares the netlist with `test_mode` held at 0, since synthesis ties
   the leaf gates' test enable to it (`runs/cts-5.rst`). Nothing proves the synthesized
   netlist equal to the RTL with `test_mode` at 1; the scan shift simulation and `equiv`
   (final against synthesized netlist, both values) cover part of it.
 - The mutants check misses its bar (24 of 30); `signoff/pending` lists the six survivors
   and why no input exposes them.
-- The clock tree's insertion delay (3.222 ns) and spread (0.744 ns) on the final
-  database break the 3.0 ns and 0.6 ns caps (signoff-3; 2.986 ns and 0.519 ns on
-  route-1). The tree's first stage after `clk` is a 0.67 ns delay cell that
-  `flow/clock_tree.tcl` puts in to balance the ungated branch against the branches
-  behind the root clock gates.
-- The flow times every corner with the kit's one nominal set of layer RC values
-  (`setRC.tcl`), while the signoff command extracts the slow corner at the rule deck's
-  capacitance times 1.12; the ECO read -1.20 ns on the extraction where the global-route
-  estimate had given -0.25 ns (eco-3, grt-12).
 - Configuration updates on consecutive `cfg_clk` edges can lose a BIST request; the
   interface forbids them (review R20).
 - The comment on `VSE_GRT_ANTENNA_ITERATIONS` in `flow/route.mk` still says that antennas
@@ -141,7 +157,7 @@ the Debian packages it uses.
 | `make bench` | the twelve bench runs under the signoff command |
 | `make model`, `make cases` | the model's self-check; regenerate the test cases |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, redone when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO round on the routed database, the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO rounds on the routed database (ending with `make eco-opens`), the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
 | `make signoff` | every stage to GDS, the signoff command and the project's checks |
 | `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, utilization) |
 | `make ir-map` | the static IR-drop map from the signoff run's drop results |
