@@ -16,7 +16,7 @@ corner with layer RC scaled to the signoff command's extraction (`flow/layer_rc.
 `doc/correlation.rst`) and ends with two ECO rounds on the routed block. Its verdict is
 SIGNOFF FAIL on one fault: the second ECO round left two clock trunk nets in two pieces
 each, which fails routing, LVS and parasitics. Open: setup at the slow corner (-0.588 ns
-on 35 of 23,075 endpoints, TNS -8.2 ns, all at leaf clock-gate enables; the typical corner
+on 35 of 23,075 endpoints, TNS -8.2 ns, the worst at leaf clock-gate enables; the typical corner
 passes), 79 slew and 3 capacitance misses at the slow corner (mostly SRAM pins), 15
 antenna nets, and mutants (24 of 30). 22 checks pass, among them hold and recovery at
 every corner, the kit's main DRC rules, gate-level simulation with BIST, equivalence, the
@@ -38,9 +38,9 @@ on the SRAMs' typical-only power data.
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-6 on the flow of `591162b` |
 | setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.675 ns, -0.226 ns, 287 slew misses; after repair, two hold rounds and three routes -0.232 ns (TNS -2.1 ns), -0.137 ns (TNS -0.14 ns), 11 slew and 0 capacitance misses (estimate: global-route parasitics with the layer RC of each corner) | grt-13 on the flow of `591162b` (`runs/grt-13.rst`) |
 | global-route overflow | none | 0 after each of the three routes | grt-13 on the flow of `591162b` |
-| detailed-routing violations | none | 0 after 8 rounds (70 minutes for the stage), with diodes placed on the global routes and the block routed globally again after each repair; route-7 the same in 80 minutes, route-6 without the new global routes in 28 rounds (4 h 23 min) | route-8 with the route stage of `34eb976` (`runs/route-8.rst`); route-7, route-6 on `40946ab` |
+| detailed-routing violations | none | 0 after 8 rounds (70 minutes for the stage), with diodes placed on the global routes and the block routed globally again after each repair; route-7 the same in 80 minutes, route-6 without the new global routes in 28 rounds (4 h 23 min) | route-8 with the route stage of `34eb976` (`runs/route-8.rst`); route-7 with the same stage, route-6 on `40946ab` |
 | antenna nets after detailed routing | none | 221 (route-8), against 259 (route-7) and 574 with no repair (route-3); the ECO rounds repair them on the routed wires | route-8; route-7 with the route stage of `34eb976`, route-3 on `219990c` |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -0.588 ns at the slow corner (35 of 23,075 endpoints, TNS -8.2 ns) in `func` and `bist`, all clock-gating checks at leaf gate copies; the typical corner, hold (+0.035 ns), recovery and the `shift` mode pass at every corner (signoff-3: -4.24 ns, 800 endpoints) | signoff-4 on `6244bed` on the final database of eco-5 (`runs/signoff-4.rst`; open, `signoff/pending`) |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -0.588 ns at the slow corner (35 of 23,075 endpoints, TNS -8.2 ns) in `func` and `bist`, the five worst clock-gating checks at copies of one leaf gate; the typical corner, hold (+0.035 ns), recovery and the `shift` mode pass at every corner (signoff-3: -4.24 ns, 800 endpoints) | signoff-4 on `6244bed` on the final database of eco-5 (`runs/signoff-4.rst`; open, `signoff/pending`) |
 | slew and capacitance | Liberty limits | 79 slew and 3 capacitance misses at the slow corner, 15 and 1 at the typical, 11 and 0 at the fast; the worst at SRAM address and BIST pins (1.033 ns against the macro's 0.595 ns) and SRAM data outputs (71.7 fF against 64 fF) (signoff-3: 1,371 and 56) | signoff-4 on `6244bed` (open, `signoff/pending`) |
 | routing and extraction | no open net, every net extracted | two clock trunk nets in two pieces each (`clkbuf_node_1553_net`, `clkbuf_node_3169_net`), left by the second ECO round; 4 Min_Area misses on Metal4 on one of them (fails routing, LVS and parasitics) | signoff-4 on `6244bed` (`signoff/pending`) |
 | placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, constrained 26, sdc 31, exceptions 3, corners 15, power 5 items) | signoff-4 on `6244bed` |
@@ -89,8 +89,8 @@ report, a review or a failing test, named in its commit.
   `scripts/open_nets.py`) and the extraction again. That step ran by hand on round 2's
   result (ecotest-9, `runs/ecotest-9.rst`) and not yet through `make`.
 - **Setup, slew and capacitance at the slow corner** (signoff-4): -0.588 ns on 35
-  clock-gating checks at the copies of one leaf gate, whose CLK pin sees the clock about
-  0.8 ns before the registers that launch into the enable; 79 slew and 3 capacitance
+  endpoints, the five worst clock-gating checks at copies of one leaf gate, whose CLK pin
+  sees the clock about 0.8 ns before the registers that launch into the enable; 79 slew and 3 capacitance
   misses, mostly at SRAM pins with their own limits (0.595 ns, 64 fF). The extraction of
   route-8 read -0.381 ns before any ECO; the first ECO round made it -1.266 ns, since its
   repair buffered 221 nets that only the route stage's diodes took over the kit's fanout
