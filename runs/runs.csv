@@ -57,3 +57,4 @@ eco-5,2026-12-21,a23bb8b,5_4 two ECO rounds on route-8 (figures: extraction of r
 signoff-4,2026-12-22,6244bed,6_final full signoff run on eco-5 (SIGNOFF FAIL: routing lvs parasitics on two open clock nets; open slack electrical antenna 15 mutants),-0.58752,-8.217,0.0354,,0,1275400,,
 ecotest-8,2026-12-22,fe4170a,one ECO round on route-8 with diode-only fanout nets held during repair_design (27 buffers in 97 nets; 12 antenna nets; 31 slew misses; signoff --only on its result),-0.064385,-0.06438,0.000141,,0,,,
 ecotest-9,2026-12-22,uncommitted,flow/eco_opens.tcl on eco-5's round 2 result for the two open clock nets (signoff --only routing and parasitics pass),,,,,0,,,
+rc-corr-1,2026-12-21,591162b,global-route estimate of grt-12's database against the extraction of route-7 (doc/correlation.rst; grt-12's estimate with the new RC -0.898 ns),-0.898,,,,,,,
