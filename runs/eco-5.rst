@@ -1,7 +1,7 @@
 Two ECO rounds on route-8
 =========================
 
-``make final`` on ``a23bb8b`` (8 threads): the ECO stage's two rounds on route-8's routed
+``make final`` on the flow of ``a23bb8b`` (8 threads, started at ``dbe8499``): the ECO stage's two rounds on route-8's routed
 database, each on the signoff command's extraction of its input
 (``build/signoff/eco-parasitics-N``), then the final stage. Round 1 (``5_4_eco_1.rpt``)::
 

@@ -11,7 +11,7 @@ block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macro
 
 **Status: not signed off.** The RTL, the reference model, the testbench and the flow to
 GDS are in place, and every bench run passes. The second full pass on the frozen RTL
-(`make final` on `a23bb8b`; signoff-4 on `6244bed`, `runs/signoff-4.rst`) times every
+(`make final` on the flow of `a23bb8b`; signoff-4 on `6244bed`, `runs/signoff-4.rst`) times every
 corner with layer RC scaled to the signoff command's extraction (`flow/layer_rc.tcl`,
 `doc/correlation.rst`) and ends with two ECO rounds on the routed block. Its verdict is
 SIGNOFF FAIL on one fault: the second ECO round left two clock trunk nets in two pieces
