@@ -2,7 +2,7 @@ Sign-off of the second full pass (signoff-4)
 ============================================
 
 ``signoff run signoff/vse.toml --record -j 8 --out build/signoff/signoff-4`` on commit
-``6244bed`` (49 minutes), on the final database of ``make final`` at ``a23bb8b``:
+``6244bed`` (49 minutes), on the final database of ``make final`` on the flow of ``a23bb8b``:
 place-12, cts-6 and grt-13 (``runs/grt-13.rst``), route-8 (``runs/route-8.rst``) and the
 two ECO rounds of eco-5 (``runs/eco-5.rst``). The flow's change against the first pass
 is the layer RC of each corner (``flow/layer_rc.tcl``, ``doc/correlation.rst``) and the
