@@ -271,9 +271,10 @@ The last column says whether the test or run has passed, failed, or is still pla
      - high
      - Fixed from the floorplan on: ``flow/layer_rc.tcl`` scales the kit's RC for each
        corner from a net-by-net fit to the extraction (:doc:`correlation`). grt-13 then
-       ended at -0.23 ns and 11 slew misses on the harder estimate. Not yet measured on
-       an extraction of a database routed with it (route-8).
-     - ``doc/correlation.rst``, ``runs/grt-13.rst``
+       ended at -0.23 ns and 11 slew misses on the harder estimate, and the extraction of
+       route-8, routed from it, read -0.381 ns and 104 slew misses before any ECO
+       (route-7: -1.200 ns and 2,205).
+     - ``doc/correlation.rst``, ``runs/grt-13.rst``, ``runs/eco-5.rst``
    * - R28
      - The clock tree's balance took its arrivals from the placement estimate, which put
        the latest sink at 2.665 ns where grt-13's global routes put it at 3.142 ns with
