@@ -121,7 +121,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  input=5_4_eco_$$round; \
 	done; \
 	test $$input != 5_3_fillcell
-	$(MAKE) --no-print-directory eco-opens ECO_INPUT=$$(ls -1 $(RESULTS)/5_4_eco_[0-9]*.odb | sort -V | tail -1)
+	$(MAKE) --no-print-directory eco-opens ECO_INPUT=$(RESULTS)/5_4_eco_$(VSE_ECO_ROUNDS).odb
 	touch $@
 
 # After the ECO rounds: the signoff command's extraction of the last result;
@@ -140,7 +140,8 @@ eco-opens:
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=5_4_eco_opens; \
 	  stage=5_4_eco_opens; \
 	  signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-opens-2 -D stage=$$stage || true; \
-	  test -z "$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-2/report.json)"; \
+	  left=$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-2/report.json); \
+	  test -z "$$left" || { echo "eco-opens: still open: $$left"; exit 1; }; \
 	fi; \
 	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb
 
