@@ -59,7 +59,8 @@ ecotest-6: the 30k wire-load model
 ----------------------------------
 
 The same trial with the first pass's new nets at the library's 30k wire-load model and no
-``sg13g2_buf_1`` (``52dbd12``), stopped during its detailed route::
+``sg13g2_buf_1`` (``52dbd12``). Its ``make`` was stopped during the detailed route, but the
+OpenROAD process under it ran on and wrote its database (at 23:15), which was not checked::
 
     pass 1 repaired (extracted; its new nets at the wire-load model): setup WNS 0.032 ns TNS 0.0 ns, hold WNS 0.056 ns TNS 0.00 ns; slew 170, capacitance 21 misses
     ECO pass 1: 1452 cells added, 617 resized, 0 moved; 2941 nets to route again

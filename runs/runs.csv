@@ -60,4 +60,4 @@ ecotest-9,2026-12-22,uncommitted,flow/eco_opens.tcl on eco-5's round 2 result fo
 rc-corr-1,2026-12-21,591162b,global-route estimate of grt-12's database against the extraction of route-7 (doc/correlation.rst; grt-12's estimate with the new RC -0.898 ns),-0.898,,,,,,,
 ecotest-1,2026-12-21,uncommitted,ECO trial on route-7 repairing on global-route estimates (stopped: RSZ-0074 in repair_design; estimate before -0.927 ns against the extraction's -1.200),-0.927,-138.7,-0.140,,,,,
 ecotest-4,2026-12-21,uncommitted,the same without incremental global route (stopped: RSZ-0074 in repair_design),,,,,,,,
-ecotest-6,2026-12-21,52dbd12,ECO trial on route-7 with the 30k wire-load model and no buf_1 (stopped in its detailed route; figures: global-route estimate after the sizing pass),-2.245,-27.1,-0.689,,,,,
+ecotest-6,2026-12-21,52dbd12,ECO trial on route-7 with the 30k wire-load model and no buf_1 (make stopped in its detailed route but OpenROAD ran on and wrote a database that was not checked; figures: global-route estimate after the sizing pass),-2.245,-27.1,-0.689,,,,,
