@@ -24,9 +24,12 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {sqrt($core_area / $aspect)}]
 set width [expr {$aspect * $height}]
 
-# Round up to whole strap pitches of the grid: 60 um across (TopMetal1) and
-# 16 rows up (Metal5). The outline then moves only in steps of a few percent
-# as the netlist changes, and the grid and its feed points with it.
+# Whole strap pitches of the grid: 60 um across (TopMetal1, 125 sites) and
+# 16 rows up (Metal5), so that the grid and its feed points follow the
+# outline. Of the pitch combinations whose aspect stays within 5% of
+# VSE_ASPECT, the one whose fill is nearest VSE_UTILIZATION is taken (first
+# the fill, then the aspect); rounding every side up instead started the
+# block 2.4 points under its target in an outline 3% too large.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -35,8 +38,28 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set rows [expr {16 * int(ceil($height / (16 * $row_height)))}]
-set sites [expr {125 * int(ceil($width / (125 * $site_width)))}]
+set band [expr {16 * $row_height}]
+set pitch [expr {125 * $site_width}]
+set best {}
+for {set bands [expr {max(1, int($height / $band) - 3)}]} {$bands <= int($height / $band) + 3} {incr bands} {
+  for {set pitches [expr {max(1, int($width / $pitch) - 3)}]} {$pitches <= int($width / $pitch) + 3} {incr pitches} {
+    set w [expr {$pitches * $pitch}]
+    set h [expr {$bands * $band}]
+    if {abs($w / $h / $aspect - 1) > 0.05} continue
+    set fill [expr {($cell_area + $macro_area) / $w / $h}]
+    set key [list [format %.4f [expr {abs($fill - $utilization)}]] [expr {abs($w / $h - $aspect)}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
+        ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+      set best [list $key $bands $pitches]
+    }
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 905 "No strap-pitch outline within 5% of aspect $aspect"
+}
+lassign $best key bands pitches
+set rows [expr {16 * $bands}]
+set sites [expr {125 * $pitches}]
 set height [expr {$rows * $row_height}]
 set width [expr {$sites * $site_width}]
 

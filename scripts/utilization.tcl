@@ -2,8 +2,9 @@
 #   ODB=PLACED.odb [SYNTH_ODB=1_synth.odb] openroad -no_init -exit scripts/utilization.tcl
 set target 0.53
 set aspect_target 1.5
-# The core is rounded up to whole strap pitches, which lowers the start by up to 4 points
-set rounding 0.04
+# The core is a whole number of strap pitches, chosen nearest the target
+# (flow/core_size.tcl), which moves the start by up to a point either side
+set rounding 0.01
 set aspect_tolerance 0.05
 
 proc stop {message} {
@@ -86,9 +87,9 @@ puts [format "target %.0f%% at the start; placement added %.1f points (scan, rep
   [expr {100 * $target}] [expr {100 * ($placed - $start)}]]
 
 set failed 0
-if {$start > $target + 0.001 || $start < $target - $rounding} {
+if {abs($start - $target) > $rounding} {
   puts [format "FAIL start utilization %.1f%% is outside %.0f%% to %.0f%%" \
-    [expr {100 * $start}] [expr {100 * ($target - $rounding)}] [expr {100 * $target}]]
+    [expr {100 * $start}] [expr {100 * ($target - $rounding)}] [expr {100 * ($target + $rounding)}]]
   set failed 1
 }
 if {abs($aspect - $aspect_target) > $aspect_tolerance} {

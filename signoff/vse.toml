@@ -72,8 +72,8 @@ reason = "bits 31:23 of the result word are reserved and tied to 0 (interface, W
 # Supply feed points: the chip's TopMetal2 taps the TopMetal1 straps at five
 # points a rail on the north edge and five on the south edge
 [power]
-sources.VDD = [["TopMetal1", 300.36, 1828.74], ["TopMetal1", 840.36, 1828.74], ["TopMetal1", 1380.36, 1828.74], ["TopMetal1", 1920.36, 1828.74], ["TopMetal1", 2460.36, 1828.74], ["TopMetal1", 300.36, 15.90], ["TopMetal1", 840.36, 15.90], ["TopMetal1", 1380.36, 15.90], ["TopMetal1", 1920.36, 15.90], ["TopMetal1", 2460.36, 15.90]]
-sources.VSS = [["TopMetal1", 270.36, 1829.15], ["TopMetal1", 810.36, 1828.74], ["TopMetal1", 1350.36, 1828.74], ["TopMetal1", 1890.36, 1829.15], ["TopMetal1", 2430.36, 1828.74], ["TopMetal1", 270.36, 15.49], ["TopMetal1", 810.36, 15.90], ["TopMetal1", 1350.36, 15.90], ["TopMetal1", 1890.36, 15.49], ["TopMetal1", 2430.36, 15.90]]
+sources.VDD = [["TopMetal1", 300.36, 1768.26], ["TopMetal1", 780.36, 1768.26], ["TopMetal1", 1320.36, 1768.26], ["TopMetal1", 1860.36, 1768.26], ["TopMetal1", 2400.36, 1768.26], ["TopMetal1", 300.36, 15.90], ["TopMetal1", 780.36, 15.90], ["TopMetal1", 1320.36, 15.90], ["TopMetal1", 1860.36, 15.90], ["TopMetal1", 2400.36, 15.90]]
+sources.VSS = [["TopMetal1", 270.36, 1768.67], ["TopMetal1", 810.36, 1768.26], ["TopMetal1", 1350.36, 1768.26], ["TopMetal1", 1890.36, 1768.26], ["TopMetal1", 2370.36, 1768.26], ["TopMetal1", 270.36, 15.49], ["TopMetal1", 810.36, 15.90], ["TopMetal1", 1350.36, 15.90], ["TopMetal1", 1890.36, 15.90], ["TopMetal1", 2370.36, 15.90]]
 
 # Crossings between clk, am_clk and cfg_clk
 [[crossing]]
