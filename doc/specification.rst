@@ -11,17 +11,17 @@ configuration ring on its own clock sets the beam, the language-model scale and 
 penalty and reads back the status.
 
 The block is one flat level, ``vse``, in IHP SG13G2. It has 13 SRAM macros and about
-31,000 standard cells, and its core clock runs at 8.5 ns (117.6 MHz). The search rules,
-record formats and the reference model's contract are in :doc:`search`. Ports, packets,
-registers and reset behaviour are in :doc:`interface`, and the RTL units with the signals
-between them are in :doc:`microarchitecture`. The search arithmetic follows the reference
-article on a low-power speech recognition platform (section 3.2, Viterbi Accelerator),
-from which we take the per-frame score buffer, the summed-cost beam and the 8-bit score
-format.
+39,400 standard cells at 24 tree-copy slots, and its core clock runs at 8.5 ns
+(117.6 MHz). The search rules, record formats and the reference model's contract are in
+:doc:`search`. Ports, packets, registers and reset behaviour are in :doc:`interface`, and
+the RTL units with the signals between them are in :doc:`microarchitecture`. The search
+arithmetic follows the reference article on a low-power speech recognition platform
+(section 3.2, Viterbi Accelerator), from which we take the per-frame score buffer, the
+summed-cost beam and the 8-bit score format.
 
-Figures on this page are derived from the design and the kit's views, and none of them
-is a measured result. Those marked *(estimate)* rest on the SRAM macros' abstract (LEF)
-or Liberty views, or on a cell area that only synthesis will fix.
+Figures on this page are derived from the design and the kit's views. The cell count and
+cell area under `Floorplan`_ are the exception, measured on the synthesized netlist. Those
+marked *(estimate)* rest on the SRAM macros' abstract (LEF) or Liberty views.
 
 Targets
 -------
@@ -570,12 +570,37 @@ The 13 macros take 1.711 mm² by their LEF outlines *(estimate)*:
      -
      - 1,711,048
 
-With about 0.50 mm² of synthesized cells *(estimate)*, the starting utilization of 53%
-asks for (1.711 + 0.50) / 0.53 = 4.17 mm² of core. A 3:2 rectangle of that area is 2,502 by
-1,668 µm. We round it up to 2,520 by 1,680 µm (4.23 mm², 52.2%), which leaves two channels
-of 457 µm between the four macro rows (1,680 − 4 x 191.34 = 915 µm). Scan, the clock tree
-and repair come on top of the starting utilization. The outline is sized again from the
-first synthesis.
+The synthesized netlist of the frozen RTL (``339d933``, ``SLOTS`` = 24) holds 39,444 logic
+cells, 10,259 of them flops, and 9,925 buffers. The floorplan stage removes the mapper's
+buffers before sizing, so the core is sized from the logic cells' 766,314 µm² and the
+macros' 1,711,048 µm². The plan had estimated about 31,000 cells and 0.50 mm² at 32 slots.
+The first synthesis gave 34,321 logic cells at 24 slots, the excess lying in the traceback
+bitmaps (about 1,500 flops) and in the expander's stack and queues
+(``runs/synthesis-slots.rst``), and the RTL grew further as the units were reworked for
+timing.
+
+At the starting utilization of 53%, cells and macros ask for (0.766 + 1.711) / 0.53 =
+4.674 mm² of core, a 3:2 rectangle of about 2,648 by 1,765 µm. The core is made of whole
+pitches of the power grid, so that the straps and their feed points follow the outline. A
+pitch is 60 µm across (the TopMetal1 strap pitch, 125 sites of 0.48 µm) and 16 rows of
+3.78 µm up (the Metal5 strap pitch, 60.48 µm). Of the combinations whose aspect stays
+within 5% of 3:2, ``flow/core_size.tcl`` takes the one whose fill is nearest 53%, and the
+aspect decides a tie. That is 44 pitches across by 29 up, a core of 2,640.00 by 1,753.92
+µm (5,500 sites by 464 rows, 4,630,349 µm², 1.505:1), which cells and macros fill to
+53.5%. The next nearest, 45 by 29 pitches, would fill 52.3%, and rounding both sides up to
+45 by 30 pitches (2,700.00 by 1,814.40 µm) started the block at 50.6%. A margin of four
+rows (15.12 µm) on each side holds the pins, so the die is 2,670.24 by 1,784.16 µm
+(4,764,135 µm²), under the die-area goal of 4,900,000 µm² in the locked limits.
+
+The margin is not a whole number of sites, so the floorplan moves the core's west edge
+onto the site grid at 15.36 µm, and each row holds 5,499 sites (2,639.52 µm). The fill is
+still 53.5%. The floorplan stage then adds 9,481 tie cells (about 0.069 mm²) that the
+sizing does not count, and reports 55%. Scan, the clock tree and repair come on top. The
+core height leaves two channels of 492 µm between the four macro rows, half of
+1,753.92 − 4 x 191.34 − 5.04 µm (the gap between the spine's two rows). The areas and the
+outline are those that the floorplan stage reports on the flow of ``b5cba83``. A change of
+the netlist's area can move the outline by a whole pitch, and the feed points then move
+with it (``scripts/power_sources.tcl``).
 
 ::
 
@@ -586,7 +611,7 @@ first synthesis.
     | +------+  +==========++====================+      +====================+     |
     | |      :                                                                     |
     | |      :                                                                     |
-    | |      :                   lane 0 channel, 457 um                            |
+    | |      :                   lane 0 channel, 492 um                            |
     | |  u_  :                                                                     |
     | |score0:                                                                     |
     | |      :                                                                     |
@@ -599,7 +624,7 @@ first synthesis.
     | |      :                                                           +-------+ |
     | |      :                                                           :       | |
     | |  u_  :                                                           :u_words| |
-    | |score1:                   lane 1 channel, 457 um                  :       | |
+    | |score1:                   lane 1 channel, 492 um                  :       | |
     | |      :                                                           :       | |
     | |      :                                                           +-------+ |
     | +------+  +==========++====================+      +====================+     |
@@ -644,7 +669,7 @@ block Metal1 to Metal4, so the spine is a wall for vertical wires, and some 420 
 the two lanes' halves across it. Without the gap, global routing overflowed along the
 spine's west end and the slot between its columns (``runs/cts-2.rst``). The gap carries a
 soft placement blockage, so that only repair buffers stand in it. Against the east edge,
-the spine leaves the hub between the score column and its west end about 720 µm wide.
+the spine leaves the hub between the score column and its west end about 660 µm wide.
 The hub holds the slot table (about 0.085 mm² of scan flops at 24 slots, in a fence of its
 own that they fill to 40%), the word-end merge, the active-list manager and frame control,
 close to the clock root. Every net of the slot registers leaves the fence, so its edges
