@@ -63,8 +63,10 @@ set sites [expr {125 * $pitches}]
 set height [expr {$rows * $row_height}]
 set width [expr {$sites * $site_width}]
 
-# The margin leaves room for the pins
-set margin [expr {4 * $row_height}]
+# The margin leaves room for the pins: four rows up and 32 sites across, so
+# that the core stays on the site grid and keeps its whole strap pitches
+set margin_x [expr {32 * $site_width}]
+set margin_y [expr {4 * $row_height}]
 
 puts "Core size"
 puts [format "  standard cells  %10.0f um2 (%.0f um2 of buffers left out)" $cell_area $buffer_area]
@@ -73,5 +75,5 @@ puts [format "  core            %10.0f um2 = (%.0f + %.0f) / %.2f" $core_area $c
 puts [format "  outline         %10.2f x %.2f um (%d rows of %.2f um, %d sites of %.2f um), %.1f%% filled" \
   $width $height $rows $row_height $sites $site_width [expr {100 * ($cell_area + $macro_area) / $width / $height}]]
 
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
