@@ -22,11 +22,11 @@ SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
 FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
   flow/core_size.tcl flow/floorplan.tcl flow/clock_root.tcl flow/tracks.tcl flow/layers.tcl \
   flow/rows.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl flow/layer_rc.tcl
-PLACE_INPUTS := flow/place.mk flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
+PLACE_INPUTS := flow/place.mk flow/place_gp.tcl flow/sram_pins.tcl flow/stitch.tcl flow/repair.tcl flow/place_repair.tcl flow/place_legal.tcl flow/check_place.tcl
 CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl flow/cts.tcl constraints/vse_func.sdc
 GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl flow/drt.mk flow/drt_antennas.tcl
-ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl flow/eco_opens.tcl scripts/open_nets.py
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl flow/eco_opens.tcl scripts/open_nets.py scripts/eco_gate.py
 FINAL_INPUTS := flow/route.mk
 
 .PHONY: all synth floorplan place cts grt route eco final views early clean FORCE
@@ -113,7 +113,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_*
 	input=5_3_fillcell; \
 	for round in $$(seq 1 $(VSE_ECO_ROUNDS)); do \
-	  signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-parasitics-$$round -D stage=$$input; \
+	  signoff run signoff/vse.toml --only parasitics,slack --out $(BUILD)/signoff/eco-parasitics-$$round -D stage=$$input || true; \
 	  VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/eco-parasitics-$$round/parasitics \
 	  VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_4_eco_$$round \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
@@ -122,28 +122,33 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	done; \
 	test $$input != 5_3_fillcell
 	$(MAKE) --no-print-directory eco-opens ECO_INPUT=$(RESULTS)/5_4_eco_$(VSE_ECO_ROUNDS).odb
+	python3 scripts/eco_gate.py $(BUILD)/signoff/eco-parasitics-1/report.json $(BUILD)/signoff/eco-check/report.json
 	touch $@
 
-# After the ECO rounds: the signoff command's extraction of the last result;
-# the nets that it finds open or partly routed are routed again
-# (flow/eco_opens.tcl) and the result checked once more. eco-5's second
-# round left two clock trunk nets in pieces (signoff-4). The result takes
-# the place of 5_route.odb.
+# After the ECO rounds: the signoff command's extraction, slack and antenna
+# checks of the last result; the nets that it finds open or partly routed
+# are routed again (flow/eco_opens.tcl) and the result checked once more.
+# eco-5's second round left two clock trunk nets in pieces (signoff-4). The
+# result takes the place of 5_route.odb, and eco-check names the run that
+# judged it, for scripts/eco_gate.py.
 .PHONY: eco-opens
 eco-opens:
 	@test -n "$(ECO_INPUT)" || { echo "eco-opens: no ECO_INPUT"; exit 1; }
 	stage=$$(basename $(ECO_INPUT) .odb); \
-	signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-opens-1 -D stage=$$stage || true; \
+	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/eco-opens-1 -D stage=$$stage || true; \
 	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-1/report.json); \
+	check=eco-opens-1; \
 	if [ -n "$$nets" ]; then \
 	  VSE_ECO_INPUT=$$stage.odb VSE_ECO_OUTPUT=5_4_eco_opens VSE_ECO_OPEN_NETS="$$nets" \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=5_4_eco_opens; \
 	  stage=5_4_eco_opens; \
-	  signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/eco-opens-2 -D stage=$$stage || true; \
+	  signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/eco-opens-2 -D stage=$$stage || true; \
 	  left=$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-2/report.json); \
+	  check=eco-opens-2; \
 	  test -z "$$left" || { echo "eco-opens: still open: $$left"; exit 1; }; \
 	fi; \
-	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb; \
+	ln -sfn $$check $(BUILD)/signoff/eco-check
 
 # Final database, GDS and reports
 final: $(STAMPS)/final.done

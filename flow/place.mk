@@ -6,7 +6,12 @@
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gp.tcl
+# A buffer in front of each SRAM pin whose driver or capture register stands
+# further away than the reach (flow/sram_pins.tcl)
+export VSE_SRAM_PIN_REACH = 100
+export VSE_SRAM_PIN_BUFFER = sg13g2_buf_2
+export VSE_SRAM_DOUT_BUFFER = sg13g2_buf_4
 # Setup repair before legalization, with some margin for the clock tree's
 # skew, which the tree script holds to 0.3 ns or so
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
