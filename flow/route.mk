@@ -22,8 +22,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Without repair here the routed block kept 2,160 slew misses (signoff-1);
 # the flow's own step does not finish on a route with overflow left (grt-8,
 # grt-9).
-export VSE_GRT_SETUP_MARGIN = 0.0
-export VSE_GRT_SETUP_ITERATIONS = 600
+# Setup is repaired with 0.15 ns of margin, the gap between grt-13's
+# global-route figure (-0.232 ns) and the extraction of its route (route-8,
+# -0.381 ns), so that detailed routing starts with setup met
+export VSE_GRT_SETUP_MARGIN = 0.15
+export VSE_GRT_SETUP_ITERATIONS = 1000
 # The hold round after the second route is bounded: the first round spent
 # 800 of its 870 iterations on one endpoint that it could not mend (grt-11)
 export VSE_GRT_HOLD_ITERATIONS = 300
