@@ -12,3 +12,5 @@ export VSE_DRT_ANTENNA_MARGIN = 20
 # routes fell from 218 after the first to 124 after the second
 export VSE_DRT_ANTENNA_CYCLES = 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# A diode at every sink of a clock net longer than this (flow/drt_antennas.tcl)
+export VSE_CLOCK_DIODE_SPAN = 200

@@ -23,4 +23,46 @@ for {set cycle 1} {$cycle <= $::env(VSE_DRT_ANTENNA_CYCLES)} {incr cycle} {
     {*}$::env(GLOBAL_ROUTE_ARGS)
   utl::info FLW 970 "Antenna violations on the global routes after repair and route $cycle: [check_antennas]"
 }
+
+# Clock nets get no diode from the ECO, which leaves the clock network as
+# built, so every sink of a clock net that spans more than
+# VSE_CLOCK_DIODE_SPAN gets one here, followed by one more full route. After
+# route-8 six such nets broke the rule (trunk, branch and gate nets whose
+# sinks are delay cells and clock gates), two of them double-width trunks
+# that eco-5 then left open.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set clock_diodes 0
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list $x $y]
+    }
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+  if {$span <= $::env(VSE_CLOCK_DIODE_SPAN)} continue
+  incr clock_nets
+  foreach sink $sinks {
+    lassign $sink x y
+    set diode [odb::dbInst_create $block $diode_master "clock_diode_[incr clock_diodes]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+  }
+}
+global_connect
+log_cmd detailed_placement
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_drt_clock.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 971 "Clock diodes: $clock_diodes at the sinks of $clock_nets clock nets over $::env(VSE_CLOCK_DIODE_SPAN) um; antenna violations on the global routes: [check_antennas]"
 check_placement -verbose
