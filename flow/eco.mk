@@ -3,9 +3,10 @@
 # extracts from that database. Included by the top Makefile only, so that
 # a change here reruns the ECO and the final stage, not the routing.
 #
-# Two rounds: one round on eco-3's extraction left setup -4.24 ns and 1,371
-# slew misses (signoff-3), a second on its result halved them (eco-4).
-export VSE_ECO_ROUNDS = 2
+# One round: on route-8 one round left setup -0.064 ns on one endpoint and
+# no open net (ecotest-8), where a second round took it to -0.588 ns and
+# left two clock nets open (eco-5, signoff-4).
+export VSE_ECO_ROUNDS = 1
 # The first pass repairs on the extraction with a little margin for setup.
 # The second sizes cells for setup on global-route estimates with the
 # flow's layer RC; on route-7's routed database the estimate read setup
@@ -29,10 +30,9 @@ export VSE_ECO_SIZING_MARGIN = 0.2
 export VSE_ECO_SETUP_ITERATIONS = 1000
 export VSE_ECO_HOLD_MARGIN = 0.05
 # Antenna diodes are put in before the ECO's route (VSE_ECO_ANTENNAS), so
-# that they cost no route of their own, and no antenna round follows it:
-# each antenna round after a detailed route rerouted much of the block in
-# guide-tiles rounds that ran on one thread (route-3, route-4: an hour or
-# more a round). Antenna nets left after the ECO's route are reported in
-# 5_4_eco_antennas.log and judged by the signoff command's antenna check.
+# that most cost no route of their own, and up to VSE_ECO_ANTENNA_ROUNDS
+# repair rounds follow its route, each an incremental detailed route of the
+# nets that get a diode. No diode goes on a clock net.
 export VSE_ECO_ANTENNAS = 1
+export VSE_ECO_ANTENNA_ROUNDS = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 0

@@ -196,7 +196,49 @@ proc diode_nets {} {
   return $nets
 }
 
+# The clock network stays as the tree and routing stages built it: no
+# buffer, diode, resize or new route on a clock net or on any cell with a
+# pin on one. eco-5's second round rerouted two double-width trunk nets
+# that it had given diodes and left them in pieces (signoff-4).
+set clock_nets {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      dict set clock_cells [$inst getName] $inst
+    }
+  }
+}
+proc hold_clock_network {held} {
+  foreach net $::clock_nets {
+    $net setDoNotTouch $held
+  }
+  foreach inst [dict values $::clock_cells] {
+    $inst setDoNotTouch $held
+  }
+}
+eco_line "ECO: [llength $clock_nets] clock nets and [dict size $clock_cells] cells on them held"
+
+# Diodes that repair_antennas puts on clock nets are taken out again
+proc remove_clock_diodes {cells} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells [$inst getName]]} continue
+    if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # Pass 1, on the extraction
+hold_clock_network 1
 log_cmd global_route -start_incremental
 set held [diode_nets]
 eco_line "ECO: [llength $held] nets over the fanout limit only by their diodes, held during repair_design"
@@ -221,8 +263,9 @@ legalize_changed $before_cells
 # changed are judged on their old wires, which they lose below.
 if {$::env(VSE_ECO_ANTENNAS)} {
   set antenna_nets [check_antennas]
+  set diode_cells [cell_states]
   repair_antennas
-  eco_line "ECO: $antenna_nets antenna nets on the routed wires before the repair"
+  eco_line "ECO: $antenna_nets antenna nets on the routed wires before the repair, [remove_clock_diodes $diode_cells] diodes on clock nets taken out"
 }
 check_placement
 lassign [unroute_changed $before_cells $before_nets] added resized moved unrouted
@@ -250,6 +293,16 @@ if {$::env(VSE_ECO_SIZING_PASS)} {
 }
 lassign [unroute_changed $before_cells $before_nets] added resized moved unrouted
 eco_line "ECO: $added cells added, $resized resized, $moved moved since the input; $unrouted nets routed again"
+hold_clock_network 0
+set rerouted_clock {}
+foreach net $clock_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend rerouted_clock [$net getName]
+  }
+}
+if {[llength $rerouted_clock]} {
+  utl::error FLW 967 "ECO: [llength $rerouted_clock] clock nets lost their wires, such as [lrange $rerouted_clock 0 4]"
+}
 
 # Detailed routing of the changed nets, as the flow routes (detail_route.tcl)
 # A report every five rounds, so that a route that does not converge shows
@@ -260,10 +313,11 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd detailed_route {*}$route_args
 set rounds 0
-while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
+while {$rounds < $::env(VSE_ECO_ANTENNA_ROUNDS) && [check_antennas]} {
+  set diode_cells [cell_states]
   repair_antennas
+  eco_line "ECO: antenna round [incr rounds], [remove_clock_diodes $diode_cells] diodes on clock nets taken out"
   log_cmd detailed_route {*}$route_args
-  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
 if {![design_is_routed]} {
