@@ -353,13 +353,23 @@ proc tree_sinks {net} {
         [$driver findITerm GCLK] connect $driver_net
       }
       place_at $driver $x $y
-      set gate_buffer [add_cell sg13g2_buf_8 clkbuf_gate $x $y]
-      [input_of $gate_buffer] connect $driver_net
-      dict lappend ::children [$driver getName] [$gate_buffer getName]
-      foreach item $part {
-        lassign $item iterm
-        $iterm connect [output_net $gate_buffer]
-        dict lappend ::children [$gate_buffer getName] [[$iterm getInst] getName]
+      if {[llength $part] == 1} {
+        # A copy with one leaf buffer drives it without a buffer between, so
+        # that its clock pin sees the clock one stage later. The gate
+        # enables were the worst endpoints in signoff-4, with the gate's
+        # clock 0.8 ns ahead of the registers that launch into them.
+        lassign [lindex $part 0] iterm
+        $iterm connect $driver_net
+        dict lappend ::children [$driver getName] [[$iterm getInst] getName]
+      } else {
+        set gate_buffer [add_cell sg13g2_buf_8 clkbuf_gate $x $y]
+        [input_of $gate_buffer] connect $driver_net
+        dict lappend ::children [$driver getName] [$gate_buffer getName]
+        foreach item $part {
+          lassign $item iterm
+          $iterm connect [output_net $gate_buffer]
+          dict lappend ::children [$gate_buffer getName] [[$iterm getInst] getName]
+        }
       }
       [$driver findITerm CLK] disconnect
       lappend sinks [list [$driver findITerm CLK] {*}[location [$driver findITerm CLK]]]
