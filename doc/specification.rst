@@ -588,17 +588,16 @@ within 5% of 3:2, ``flow/core_size.tcl`` takes the one whose fill is nearest 53%
 aspect decides a tie. That is 44 pitches across by 29 up, a core of 2,640.00 by 1,753.92
 µm (5,500 sites by 464 rows, 4,630,349 µm², 1.505:1), which cells and macros fill to
 53.5%. The next nearest, 45 by 29 pitches, would fill 52.3%, and rounding both sides up to
-45 by 30 pitches (2,700.00 by 1,814.40 µm) started the block at 50.6%. A margin of four
-rows (15.12 µm) on each side holds the pins, so the die is 2,670.24 by 1,784.16 µm
-(4,764,135 µm²), under the die-area goal of 4,900,000 µm² in the locked limits.
+45 by 30 pitches (2,700.00 by 1,814.40 µm) started the block at 50.6%. A margin of 32
+sites (15.36 µm) across and four rows (15.12 µm) up on each side holds the pins and keeps
+the core on the site grid, so the die is 2,670.72 by 1,784.16 µm (4,764,991 µm²), under
+the die-area goal of 4,900,000 µm² in the locked limits.
 
-The margin is not a whole number of sites, so the floorplan moves the core's west edge
-onto the site grid at 15.36 µm, and each row holds 5,499 sites (2,639.52 µm). The fill is
-still 53.5%. The floorplan stage then adds 9,481 tie cells (about 0.069 mm²) that the
+The floorplan stage then adds 9,481 tie cells (about 0.069 mm²) that the
 sizing does not count, and reports 55%. Scan, the clock tree and repair come on top. The
 core height leaves two channels of 492 µm between the four macro rows, half of
 1,753.92 − 4 x 191.34 − 5.04 µm (the gap between the spine's two rows). The areas and the
-outline are those that the floorplan stage reports on the flow of ``b5cba83``. A change of
+outline are those that the floorplan stage reports on the flow of ``eca58f7``. A change of
 the netlist's area can move the outline by a whole pitch, and the feed points then move
 with it (``scripts/power_sources.tcl``).
 
