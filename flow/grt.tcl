@@ -62,7 +62,7 @@ figures "after the second hold repair"
 
 # Antennas: repair_antennas reroutes its nets incrementally, which on a route
 # with overflow left ran for over 15 minutes (grt-10), so with
-# VSE_GRT_ANTENNA_ITERATIONS at 0 they are left to the rounds after
+# VSE_GRT_ANTENNA_ITERATIONS at 0 they are left to the diodes at the start of
 # detailed routing
 write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 if {$::env(VSE_GRT_ANTENNA_ITERATIONS) > 0} {

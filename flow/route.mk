@@ -1,7 +1,7 @@
 # Global routing. Slew, capacitance, setup and hold are repaired at global
-# route (see below), and antennas in up to five rounds after detailed
-# routing. Vertical
-# demand binds (the spine and the list rows block Metal1 to Metal4), so
+# route (see below); antennas get diodes on the global routes at the start
+# of detailed routing (flow/drt.mk) and in the ECO stage. Vertical demand
+# binds (the spine and the list rows block Metal1 to Metal4), so
 # Metal2 keeps more of its tracks than Metal3.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export VSE_GRT_ADJUST_METAL2 = 0.1
