@@ -197,18 +197,25 @@ proc diode_nets {} {
 }
 
 # The clock network stays as the tree and routing stages built it: no
-# buffer, diode, resize or new route on a clock net or on any cell with a
-# pin on one. eco-5's second round rerouted two double-width trunk nets
-# that it had given diodes and left them in pieces (signoff-4).
+# buffer, diode, resize or new route on a clock net or on a cell with a pin
+# on one. eco-5's second round rerouted two double-width trunk nets that it
+# had given diodes and left them in pieces (signoff-4). The clock nets are
+# held with dont-touch, and the registers and clock gates by a dont-use on
+# every sequential master, since a dont-touch on those cells stops the
+# repair at the first data net into one (RSZ-3006 at a gate's enable,
+# ecotest-10). The resizer leaves the tree's buffers and delay cells alone
+# on its own.
 set clock_nets {}
-set clock_cells {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend clock_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
-      dict set clock_cells [$inst getName] $inst
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set sequential {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isSequential] || [string match *gcp* [$master getName]]} {
+      lappend sequential [$master getName]
     }
   }
 }
@@ -216,13 +223,12 @@ proc hold_clock_network {held} {
   foreach net $::clock_nets {
     $net setDoNotTouch $held
   }
-  foreach inst [dict values $::clock_cells] {
-    $inst setDoNotTouch $held
-  }
 }
-eco_line "ECO: [llength $clock_nets] clock nets and [dict size $clock_cells] cells on them held"
+eco_line "ECO: [llength $clock_nets] clock nets held, [llength $sequential] sequential masters barred from resizing"
 
-# Diodes that repair_antennas puts on clock nets are taken out again
+# The hold is lifted for antenna repair, which cannot connect a diode to a
+# dont-touch net (ODB-0373), and the diodes that it puts on clock nets are
+# taken out again
 proc remove_clock_diodes {cells} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -239,6 +245,7 @@ proc remove_clock_diodes {cells} {
 
 # Pass 1, on the extraction
 hold_clock_network 1
+set_dont_use $sequential
 log_cmd global_route -start_incremental
 set held [diode_nets]
 eco_line "ECO: [llength $held] nets over the fanout limit only by their diodes, held during repair_design"
@@ -255,6 +262,7 @@ remove_rebuffer_runs
 log_cmd repair_timing -hold -verbose -hold_margin $::env(VSE_ECO_HOLD_MARGIN)
 eco_figures "pass 1 repaired (extracted; its new nets at the wire-load model)"
 legalize_changed $before_cells
+hold_clock_network 0
 
 # Antenna diodes on the routed wires, before the route, so that the nets
 # that get one are routed again with the repaired ones in this stage's one
@@ -279,9 +287,11 @@ if {$::env(VSE_ECO_SIZING_PASS)} {
   set pass1_cells [cell_states]
   set pass1_nets [net_states]
   log_cmd global_route -start_incremental
+  hold_clock_network 1
   log_cmd repair_timing -setup -verbose \
     -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(VSE_ECO_SETUP_ITERATIONS) \
     -setup_margin $::env(VSE_ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  hold_clock_network 0
   eco_figures "pass 2 sized (estimated)"
   legalize_changed $pass1_cells
   check_placement
@@ -293,7 +303,6 @@ if {$::env(VSE_ECO_SIZING_PASS)} {
 }
 lassign [unroute_changed $before_cells $before_nets] added resized moved unrouted
 eco_line "ECO: $added cells added, $resized resized, $moved moved since the input; $unrouted nets routed again"
-hold_clock_network 0
 set rerouted_clock {}
 foreach net $clock_nets {
   if {[$net getWire] eq "NULL"} {

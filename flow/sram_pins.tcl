@@ -175,12 +175,6 @@ if {$missed} {
   utl::error FLW 961 "$missed cells found no room in front of their SRAM pins"
 }
 
-# Held from timing repair, which would take them out again as buffers that
-# do nothing for its own figures; supplies first, since global_connect
-# skips a cell marked do-not-touch
 global_connect
-foreach buffer $::sram_buffers {
-  $buffer setDoNotTouch 1
-}
 set outputs [llength [lsearch -all [lmap buffer $::sram_buffers {$buffer getName}] sram_dout_*]]
 puts "SRAM pins: [llength $::sram_buffers] buffers on $macros macros, [expr {[llength $::sram_buffers] - $outputs}] at inputs and $outputs at data outputs"
