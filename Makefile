@@ -153,13 +153,54 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) do-gds
 	touch $@
 
-# Hand-off views from the final database, one session a corner: with both
-# corners loaded, the fast view gets the slow corner's clock-to-output,
-# which hides hold misses at the chip level
+# Hand-off views of the final database (flow/views.tcl) in build/views: GDS,
+# LEF, netlists with and without supply pins, the SDC of each mode, and at
+# each corner the signoff command's extraction and a Liberty model. Every
+# model is written in sessions of its own with that corner alone loaded:
+# with several loaded, the fast view gets the slow clock-to-output, which
+# hides hold misses at the chip level. view-files takes any database with
+# its extraction, e.g. VIEWS_ODB=... VIEWS_SPEF_DIR=.../parasitics
+VIEWS := $(BUILD)/views
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_SPEF_DIR ?= $(BUILD)/signoff/views-parasitics/parasitics
+VIEWS_RUN = VSE_VIEWS_ODB=$(VIEWS_ODB) VSE_VIEWS_DIR=$(VIEWS)
+
+.PHONY: view-files check-views
 views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	test -f $(RESULTS)/vse_slow.lib && test -f $(RESULTS)/vse_fast.lib && test -f $(RESULTS)/vse.lef
+	signoff run signoff/vse.toml --only parasitics --out $(BUILD)/signoff/views-parasitics || true
+	$(MAKE) --no-print-directory view-files
+
+view-files:
+	@for corner in $(VIEWS_CORNERS); do \
+	  test -s $(VIEWS_SPEF_DIR)/$$corner.spef || { echo "views: no $(VIEWS_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	$(VIEWS_RUN) openroad -no_init -exit flow/views.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
+	grep '^views:' $(VIEWS)/logs/abstract.log
+	pids=""; for corner in $(VIEWS_CORNERS); do \
+	  ( for step in slews model; do \
+	      $(VIEWS_RUN) VSE_VIEWS_CORNER=$$corner VSE_VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$$corner.spef VSE_VIEWS_STEP=$$step \
+	        openroad -no_init -exit flow/views.tcl > $(VIEWS)/logs/$$corner.$$step.log 2>&1 \
+	        || { tail -20 $(VIEWS)/logs/$$corner.$$step.log; exit 1; }; \
+	    done ) & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
+	grep -h '^views:' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/logs/$(corner).slews.log $(VIEWS)/logs/$(corner).model.log)
+	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF_DIR)/$$corner.spef $(VIEWS)/vse_$$corner.spef; done
+	cp $(VIEWS_GDS) $(VIEWS)/vse.gds
+	cp constraints/vse_func.sdc constraints/vse_shift.sdc constraints/vse_bist.sdc $(VIEWS)/
+	cd $(VIEWS) && for view in vse.gds vse.lef vse.v vse_pg.v $(foreach corner,$(VIEWS_CORNERS),vse_$(corner).lib vse_$(corner).spef); do \
+	  test -s $$view || { echo "views: no $$view"; exit 1; }; \
+	done
+
+# Each Liberty model read back with the LEF, against flat timing of the
+# database at its own corner (scripts/views_check.sh)
+check-views:
+	scripts/views_check.sh $(VIEWS) $(VIEWS_ODB) $(VIEWS_SPEF_DIR)
 
 # The signoff command's early checks on the placed database
 early: place

@@ -3,90 +3,399 @@ Integration notes
 
 The VSE block is delivered as a hard macro, ``vse``, for the chip team to place east of
 the acoustic-model accelerator. Its core is an east-west rectangle of about 3:2, sized and
-laid out in :doc:`specification`, with the core clock pin at the south-west corner beside
-the chip's clock divider. Scores come in on the west edge, model tables and
-word results move on the north edge, and the configuration ring enters on the south edge
-and leaves on the east. The README gives the sign-off status and the measured figures.
+laid out in :doc:`specification`, with the core clock pin on the south edge near the
+south-west corner, beside the chip's clock divider. Scores come in on the west edge, model
+tables and word results move on the north edge, and the configuration ring enters on the
+south edge and leaves on the east. The README gives the sign-off status and the measured
+figures.
+
+The block is not signed off. Every figure on this page that names signoff-4 was taken
+from the final database of that run (the second ECO pass on the frozen RTL) and must be
+refreshed from the final run before the hand-off. The outline of that database is not
+the one the flow now builds, which has a core of 2640 x 1753.92 µm (die 2670.24 x
+1784.16 µm), so the pin positions and feed points below will move with it.
 
 Views
 -----
 
-The repository's Makefile builds every view from a clean checkout and the installed
-tools.
+``make views`` builds every view from the final database into ``build/views/``
+(``flow/views.tcl``). The Liberty models and the LEF are also committed under
+``views/``, and the sign-off run holds the committed files to those just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 26 74
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``vse.gds``
      - layout of ``vse`` on Metal1 to TopMetal1, with the 13 SRAM macros in place
-   * - LEF
-     - outline, signal pins, obstructions, and the supply pins at the tap points
-   * - Liberty
-     - timing model of the ports at the slow and fast corners, one file each, written
-       from the functional constraints without the clock pins' driving cell
-   * - netlist
-     - final Verilog netlist with the scan chains stitched and the macros as instances
-   * - SPEF
-     - parasitics of the final routing, one file a corner
-   * - SDC
-     - the block's constraints in each mode (``func``, ``shift``, ``bist``)
+   * - ``vse.lef``
+     - outline, signal pins on their edges, every layer from Metal1 to TopMetal1
+       obstructed over the whole block, and the TopMetal1 straps of ``VDD`` and ``VSS``
+       as supply pins
+   * - ``vse_slow_1p08V_125C.lib``, ``vse_typ_1p20V_25C.lib``, ``vse_fast_1p32V_m40C.lib``
+     - timing model of the ports at each corner, in the functional mode
+   * - ``vse.v``, ``vse_pg.v``
+     - final netlist with the scan chains stitched and the macros as instances, without
+       and with supply pins, fill and tap cells left out
+   * - ``vse_<corner>.spef``
+     - parasitics of the final routing at each corner, from the sign-off extraction
+   * - ``vse_func.sdc``, ``vse_shift.sdc``, ``vse_bist.sdc``
+     - the block's constraints in each mode, as signed off. They source the sign-off
+       command's helper for the port budgets (``at_mean_arrival``), which counts each
+       budget from the mean clock arrival at the block's registers
+   * - ``vse_model_<corner>.sdc``
+     - the constraints from which each Liberty model was written (see below)
 
-The three power figures (full load, partial load and idle) and the static IR map come
-with the views.
+A view that comes from another database is made with ``make view-files VIEWS_ODB=...
+VIEWS_GDS=... VIEWS_SPEF_DIR=...``, where the last folder holds the sign-off extraction
+of that database, one ``<corner>.spef`` a corner.
 
-Ports and pins
---------------
+Outline and pins
+----------------
 
-Every port, packet and register is listed in :doc:`interface`. The pins sit on the edge
-that faces their neighbour:
+The table below is printed from the database by ``scripts/pin_table.tcl`` (``ODB=...
+DOC=doc/integration.rst openroad -no_init -exit scripts/pin_table.tcl``), which rewrites
+it in place. It was taken from the final database of signoff-4 and will be refreshed from
+the final run. Every signal pin is a rectangle that touches the die edge. The ports and
+their behaviour are given in :doc:`interface`.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
+.. pin table begin
 
-   * - edge
-     - pins
-   * - west
-     - ``am_clk``, ``am_rst_n`` and the ``am_t*`` score stream, between the two score
-       buffers
-   * - north
-     - ``ml_t*`` model load and ``word_*`` results, in the middle of the edge
-   * - south
-     - ``clk`` and ``rst_n`` at the west end, ``cfg_clk``, ``cfg_rst_n``, ``cfg_shift``,
-       ``cfg_update``, ``cfg_din``, ``test_mode``, ``scan_en``, ``scan_in`` and
-       ``scan_out`` in the middle
-   * - east
-     - ``cfg_dout``
+The die is 2730.24 x 1844.64 um and the core 2699.52 x 1814.40 um,
+with its lower left corner at (15.36, 15.12) in the die. The LEF's origin is
+the die's lower left corner, and positions below are pin centres along their edge.
+
+==================  ===  =====  =========  ========  ===========
+port                dir  edge   layer      position  size (um)
+==================  ===  =====  =========  ========  ===========
+``am_rst_n``        in   west   Metal3       898.80  0.72 x 0.20
+``am_tdata[8]``     in   west   Metal3       900.06  0.72 x 0.20
+``am_tuser[1]``     in   west   Metal3       901.32  0.72 x 0.20
+``am_tdata[22]``    in   west   Metal3       902.58  0.72 x 0.20
+``am_tdata[11]``    in   west   Metal3       903.84  0.72 x 0.20
+``am_tdata[6]``     in   west   Metal3       905.10  0.72 x 0.20
+``am_tdata[26]``    in   west   Metal3       906.36  0.72 x 0.20
+``am_tdata[1]``     in   west   Metal3       907.62  0.72 x 0.20
+``am_tdata[15]``    in   west   Metal3       908.88  0.72 x 0.20
+``am_tdata[10]``    in   west   Metal3       910.14  0.72 x 0.20
+``am_tuser[0]``     in   west   Metal3       911.40  0.72 x 0.20
+``am_tdata[28]``    in   west   Metal3       912.66  0.72 x 0.20
+``am_tdata[4]``     in   west   Metal3       913.92  0.72 x 0.20
+``am_tdata[2]``     in   west   Metal3       915.18  0.72 x 0.20
+``am_tdata[18]``    in   west   Metal3       916.44  0.72 x 0.20
+``am_tvalid``       in   west   Metal3       917.70  0.72 x 0.20
+``am_tdata[19]``    in   west   Metal3       918.96  0.72 x 0.20
+``am_tlast``        in   west   Metal3       920.22  0.72 x 0.20
+``am_tdata[29]``    in   west   Metal3       921.48  0.72 x 0.20
+``am_tdata[0]``     in   west   Metal3       922.74  0.72 x 0.20
+``am_tdata[31]``    in   west   Metal3       924.00  0.72 x 0.20
+``am_tdata[12]``    in   west   Metal3       925.26  0.72 x 0.20
+``am_tdata[13]``    in   west   Metal3       926.52  0.72 x 0.20
+``am_tdata[14]``    in   west   Metal3       927.78  0.72 x 0.20
+``am_tdata[16]``    in   west   Metal3       929.04  0.72 x 0.20
+``am_tdata[17]``    in   west   Metal3       930.30  0.72 x 0.20
+``am_tdata[5]``     in   west   Metal3       931.56  0.72 x 0.20
+``am_tdata[30]``    in   west   Metal3       932.82  0.72 x 0.20
+``am_tdata[20]``    in   west   Metal3       934.08  0.72 x 0.20
+``am_tdata[21]``    in   west   Metal3       935.34  0.72 x 0.20
+``am_tdata[23]``    in   west   Metal3       936.60  0.72 x 0.20
+``am_tdata[24]``    in   west   Metal3       937.86  0.72 x 0.20
+``am_tdata[25]``    in   west   Metal3       939.12  0.72 x 0.20
+``am_tdata[27]``    in   west   Metal3       940.38  0.72 x 0.20
+``am_tdata[3]``     in   west   Metal3       941.64  0.72 x 0.20
+``am_tready``       out  west   Metal3       942.90  0.72 x 0.20
+``am_tdata[7]``     in   west   Metal3       944.16  0.72 x 0.20
+``am_tdata[9]``     in   west   Metal3       945.42  0.72 x 0.20
+``am_clk``          in   west   Metal3      1133.16  0.72 x 0.20
+``ml_tdata[10]``    in   north  Metal2      1783.20  0.20 x 0.72
+``ml_tdata[11]``    in   north  Metal2      1784.64  0.20 x 0.72
+``ml_tdata[12]``    in   north  Metal2      1786.08  0.20 x 0.72
+``ml_tdata[13]``    in   north  Metal2      1787.52  0.20 x 0.72
+``ml_tdata[14]``    in   north  Metal2      1788.96  0.20 x 0.72
+``ml_tdata[15]``    in   north  Metal2      1790.40  0.20 x 0.72
+``ml_tdata[16]``    in   north  Metal2      1791.84  0.20 x 0.72
+``ml_tdata[17]``    in   north  Metal2      1793.28  0.20 x 0.72
+``ml_tdata[18]``    in   north  Metal2      1794.72  0.20 x 0.72
+``ml_tdata[19]``    in   north  Metal2      1796.16  0.20 x 0.72
+``ml_tdata[1]``     in   north  Metal2      1797.60  0.20 x 0.72
+``ml_tdata[20]``    in   north  Metal2      1799.04  0.20 x 0.72
+``ml_tdata[21]``    in   north  Metal2      1800.48  0.20 x 0.72
+``ml_tdata[22]``    in   north  Metal2      1801.92  0.20 x 0.72
+``ml_tdata[23]``    in   north  Metal2      1803.36  0.20 x 0.72
+``ml_tdata[24]``    in   north  Metal2      1804.80  0.20 x 0.72
+``ml_tdata[25]``    in   north  Metal2      1806.24  0.20 x 0.72
+``ml_tdata[26]``    in   north  Metal2      1807.68  0.20 x 0.72
+``ml_tdata[27]``    in   north  Metal2      1809.12  0.20 x 0.72
+``ml_tdata[28]``    in   north  Metal2      1810.56  0.20 x 0.72
+``ml_tdata[29]``    in   north  Metal2      1812.00  0.20 x 0.72
+``ml_tdata[2]``     in   north  Metal2      1813.44  0.20 x 0.72
+``ml_tdata[30]``    in   north  Metal2      1814.88  0.20 x 0.72
+``ml_tdata[31]``    in   north  Metal2      1816.32  0.20 x 0.72
+``ml_tdata[3]``     in   north  Metal2      1817.76  0.20 x 0.72
+``ml_tdata[4]``     in   north  Metal2      1819.20  0.20 x 0.72
+``ml_tdata[5]``     in   north  Metal2      1820.64  0.20 x 0.72
+``ml_tdata[6]``     in   north  Metal2      1822.08  0.20 x 0.72
+``ml_tdata[7]``     in   north  Metal2      1823.52  0.20 x 0.72
+``ml_tdata[8]``     in   north  Metal2      1824.96  0.20 x 0.72
+``ml_tdata[9]``     in   north  Metal2      1826.40  0.20 x 0.72
+``ml_tlast``        in   north  Metal2      1827.84  0.20 x 0.72
+``ml_tready``       out  north  Metal2      1829.28  0.20 x 0.72
+``ml_tvalid``       in   north  Metal2      1830.72  0.20 x 0.72
+``word_data[0]``    out  north  Metal2      1832.16  0.20 x 0.72
+``word_data[10]``   out  north  Metal2      1833.60  0.20 x 0.72
+``word_data[11]``   out  north  Metal2      1835.04  0.20 x 0.72
+``word_data[12]``   out  north  Metal2      1836.48  0.20 x 0.72
+``word_data[13]``   out  north  Metal2      1837.92  0.20 x 0.72
+``word_data[14]``   out  north  Metal2      1839.36  0.20 x 0.72
+``word_data[15]``   out  north  Metal2      1840.80  0.20 x 0.72
+``word_data[16]``   out  north  Metal2      1842.24  0.20 x 0.72
+``word_data[17]``   out  north  Metal2      1843.68  0.20 x 0.72
+``word_data[18]``   out  north  Metal2      1845.12  0.20 x 0.72
+``word_data[19]``   out  north  Metal2      1846.56  0.20 x 0.72
+``word_data[1]``    out  north  Metal2      1848.00  0.20 x 0.72
+``word_data[20]``   out  north  Metal2      1849.44  0.20 x 0.72
+``word_data[21]``   out  north  Metal2      1850.88  0.20 x 0.72
+``word_data[22]``   out  north  Metal2      1852.32  0.20 x 0.72
+``word_data[23]``   out  north  Metal2      1853.76  0.20 x 0.72
+``word_data[24]``   out  north  Metal2      1855.20  0.20 x 0.72
+``word_data[25]``   out  north  Metal2      1856.64  0.20 x 0.72
+``word_data[26]``   out  north  Metal2      1858.08  0.20 x 0.72
+``word_data[27]``   out  north  Metal2      1859.52  0.20 x 0.72
+``word_data[28]``   out  north  Metal2      1860.96  0.20 x 0.72
+``word_data[29]``   out  north  Metal2      1862.40  0.20 x 0.72
+``word_data[2]``    out  north  Metal2      1863.84  0.20 x 0.72
+``word_data[30]``   out  north  Metal2      1865.28  0.20 x 0.72
+``word_data[31]``   out  north  Metal2      1866.72  0.20 x 0.72
+``word_data[3]``    out  north  Metal2      1868.16  0.20 x 0.72
+``word_data[4]``    out  north  Metal2      1869.60  0.20 x 0.72
+``word_data[5]``    out  north  Metal2      1871.04  0.20 x 0.72
+``word_data[6]``    out  north  Metal2      1872.48  0.20 x 0.72
+``word_data[7]``    out  north  Metal2      1873.92  0.20 x 0.72
+``word_data[8]``    out  north  Metal2      1875.36  0.20 x 0.72
+``word_data[9]``    out  north  Metal2      1876.80  0.20 x 0.72
+``word_ready``      in   north  Metal2      1878.24  0.20 x 0.72
+``word_valid``      out  north  Metal2      1879.68  0.20 x 0.72
+``ml_tdata[0]``     in   north  Metal2      1881.12  0.20 x 0.72
+``cfg_dout``        out  east   Metal3       922.74  0.72 x 0.20
+``clk``             in   south  Metal2       539.04  0.20 x 0.72
+``rst_n``           in   south  Metal2       540.48  0.20 x 0.72
+``scan_out[1]``     out  south  Metal2      1783.20  0.20 x 0.72
+``cfg_shift``       in   south  Metal2      1784.64  0.20 x 0.72
+``scan_out[7]``     out  south  Metal2      1786.08  0.20 x 0.72
+``scan_out[2]``     out  south  Metal2      1787.52  0.20 x 0.72
+``scan_out[4]``     out  south  Metal2      1788.96  0.20 x 0.72
+``cfg_update``      in   south  Metal2      1790.40  0.20 x 0.72
+``test_mode``       in   south  Metal2      1791.84  0.20 x 0.72
+``scan_out[5]``     out  south  Metal2      1793.28  0.20 x 0.72
+``scan_out[0]``     out  south  Metal2      1794.72  0.20 x 0.72
+``scan_out[3]``     out  south  Metal2      1796.16  0.20 x 0.72
+``scan_out[6]``     out  south  Metal2      1797.60  0.20 x 0.72
+``cfg_din``         in   south  Metal2      1799.04  0.20 x 0.72
+``cfg_rst_n``       in   south  Metal2      1800.48  0.20 x 0.72
+``cfg_clk``         in   south  Metal2      1801.92  0.20 x 0.72
+``scan_en``         in   south  Metal2      1803.36  0.20 x 0.72
+``scan_in[0]``      in   south  Metal2      1804.80  0.20 x 0.72
+``scan_in[1]``      in   south  Metal2      1806.24  0.20 x 0.72
+``scan_in[2]``      in   south  Metal2      1807.68  0.20 x 0.72
+``scan_in[3]``      in   south  Metal2      1809.12  0.20 x 0.72
+``scan_in[4]``      in   south  Metal2      1810.56  0.20 x 0.72
+``scan_in[5]``      in   south  Metal2      1812.00  0.20 x 0.72
+``scan_in[6]``      in   south  Metal2      1813.44  0.20 x 0.72
+``scan_in[7]``      in   south  Metal2      1814.88  0.20 x 0.72
+==================  ===  =====  =========  ========  ===========
+
+``VDD``: 45 TopMetal1 straps 4.00 um wide, centred from x = 60.36 to 2700.36 um at a pitch of 60.00 um, from y = 14.90 to 1829.74 um.
+
+``VSS``: 45 TopMetal1 straps 4.00 um wide, centred from x = 30.36 to 2670.36 um at a pitch of 60.00 um, from y = 14.90 to 1829.74 um.
+
+.. pin table end
+
+The LEF obstructs every layer over the whole outline, pins included, so the chip routes
+to each pin from outside the block and never over it, on any layer up to TopMetal1.
+
+Supply feed points
+------------------
+
+The chip's TopMetal2 must tap each rail at ten points, five on the north edge and five on
+the south edge, at the ends of the TopMetal1 straps. The sign-off IR analysis fed the grid
+at exactly these points. Currents below are the full-load workload's, read from the
+signoff-4 run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` by
+``scripts/feed_points.py`` (the current leaving each feed point into the block's grid).
+They will be refreshed from the final run, whose feed points follow the new outline
+(``signoff/vse.toml``).
+
+=====  =====  =========  ========  ========  ============
+rail   edge   layer      x (um)    y (um)    current (mA)
+=====  =====  =========  ========  ========  ============
+VDD    north  TopMetal1    300.36   1827.74          4.74
+VDD    north  TopMetal1    840.36   1827.74          6.67
+VDD    north  TopMetal1   1380.36   1827.74          6.60
+VDD    north  TopMetal1   1920.36   1827.74          2.68
+VDD    north  TopMetal1   2460.36   1827.74          4.42
+VDD    south  TopMetal1    300.36     16.90          4.58
+VDD    south  TopMetal1    840.36     16.90          6.75
+VDD    south  TopMetal1   1380.36     16.90          7.21
+VDD    south  TopMetal1   1920.36     16.90          2.75
+VDD    south  TopMetal1   2460.36     16.90          4.87
+VDD    total                                        51.28
+VSS    north  TopMetal1    270.36   1828.15          4.01
+VSS    north  TopMetal1    810.36   1827.74          6.99
+VSS    north  TopMetal1   1350.36   1827.74          6.91
+VSS    north  TopMetal1   1890.36   1828.15          2.35
+VSS    north  TopMetal1   2430.36   1827.74          4.53
+VSS    south  TopMetal1    270.36     16.49          4.16
+VSS    south  TopMetal1    810.36     16.90          7.10
+VSS    south  TopMetal1   1350.36     16.90          7.60
+VSS    south  TopMetal1   1890.36     16.49          2.54
+VSS    south  TopMetal1   2430.36     16.90          5.07
+VSS    total                                        51.28
+=====  =====  =========  ========  ========  ============
+
+The rail current of 51.28 mA is the full-load power of signoff-4 (61.5 mW at the typical
+corner, cells and macros) at 1.2 V. The macros' share of it rests on their Liberty views
+and is an estimate.
 
 Clocks
 ------
 
-``clk`` enters at the south-west corner, where the block's clock root and root gates sit.
 The block's timing takes every clock pin as driven by an ``sg13g2_buf_8``, so the chip
 should drive ``clk`` from a buffer of at least that strength placed at the pin, fed from
-the clock divider. Inside the block the insertion delay is at most 3.0 ns. The Liberty
-model carries it, so the chip's clock tree can balance the flops that talk to the ``ml_``
-and ``word_`` ports against it. Those flops must be clocked by ``clk`` itself or by its
-phase, never by another division of the source.
+the clock divider. ``am_clk`` comes from the acoustic-model accelerator on the west edge
+and ``cfg_clk`` from the chip's configuration controller on the south edge. The three
+clocks are asynchronous to each other, every path between them inside the block is
+synchronized, and in the chip's timing they should be declared as asynchronous clock
+groups. The flops that talk to the ``ml_`` and ``word_`` ports must be clocked by ``clk``
+itself or by its phase, never by another division of the source.
 
-``am_clk`` comes from the acoustic-model accelerator on the west edge and ``cfg_clk`` from
-the chip's configuration controller on the south edge. The three clocks are asynchronous
-to each other, and every path between them inside the block is synchronized. In the
-chip's timing they should be declared as asynchronous clock groups.
+The chip's clock tree should balance its own flops at each interface against the
+block's insertion delay, which the Liberty models carry as clock-tree arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) from each clock pin to the block's
+registers. For the rising edge, in ns, from the committed models of signoff-4's database:
 
-The block's share of each interface's period is given under port budgets in
-:doc:`specification`. The chip's side of an interface gets the rest of the period.
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - slow, min
+     - slow, max
+     - typical, min
+     - typical, max
+     - fast, min
+     - fast, max
+   * - ``clk``
+     - 2.260
+     - 2.852
+     - 1.435
+     - 1.881
+     - 0.965
+     - 1.316
+   * - ``am_clk``
+     - 0.788
+     - 1.164
+     - 0.505
+     - 0.740
+     - 0.348
+     - 0.501
+   * - ``cfg_clk``
+     - 0.941
+     - 1.435
+     - 0.607
+     - 0.942
+     - 0.421
+     - 0.658
+
+These values have no OCV derate and assume the slew of an ``sg13g2_buf_8`` at the pin.
+With ideal clocks in the chip's timing, OpenSTA adds the block's insertion delay back to
+the block's checks (reported as macro clock tree delay), so that the block's registers
+are taken as ideally clocked too.
+
+Port budgets and the timing model
+---------------------------------
+
+The block takes the share of each interface's period given under port budgets in
+:doc:`specification` (4.5 ns for ``am_t*``, 4.25 ns for ``ml_t*`` and ``word_*``, 16 ns
+for the ring, and 16 ns for the scan ports in ``shift``), counted from the mean clock
+arrival at the block's registers. The chip's side of an interface gets the rest of the
+period. Data inputs are taken as driven by ``sg13g2_buf_2`` and outputs as loaded with
+20 fF.
+
+Each Liberty model is written by OpenSTA's ``write_timing_model`` from the final
+database with that corner's sign-off extraction and only that corner loaded. It holds,
+for every port:
+
+* a setup and a hold check against its clock pin for each input, a scalar at one input
+  slew;
+* a clock-to-output arc for each output, as a table of load, with the output net inside
+  the block given as the pin's capacitance;
+* the clock-tree arcs above for each clock pin.
+
+The model rests on these assumptions, and the chip's timing must supply the rest:
+
+* Functional mode only (``test_mode`` and ``scan_en`` held at 0). The ``shift`` and
+  ``bist`` modes have no model, so the chip times scan shift at 25 MHz against the
+  budgets above.
+* No OCV derate and no clock uncertainty. The chip applies its own, at least the
+  specification's 5% and 3% of the period.
+* Each input and clock pin is driven at the slew that the specified driver gives into
+  that pin at that corner, and no driver delay is inside an arc. The constraints are the
+  functional ones with every ``set_driving_cell`` replaced by those slews
+  (``vse_model_<corner>.sdc``), because ``write_timing_model`` otherwise adds a driver's
+  delay to every arc from its port, the clock ports' to all of them.
+* A clock-to-output arc is the late one alone, and the chip's hold checks use it too. At
+  the slow corner of signoff-4 the early clock-to-output is lower by up to 0.79 ns
+  (``am_tready`` 2.13 against 2.92 ns) and 0.31 ns at ``ml_tready``, so the chip's
+  registers that capture block outputs need that much hold margin beyond the model.
+* Asynchronous inputs (the three resets) have a setup arc to their synchronizer and no
+  hold arc. Paths between the block's clocks are inside the block and are not modelled.
+
+``make check-views`` (``scripts/views_check.sh``) reads each model back into OpenSTA with
+the LEF, as an instance in an empty top with the specified drivers and loads, and compares
+eight ports' arcs with flat timing of the database at the same corner. On signoff-4's
+database the setup and hold checks agree within 20 ps at every corner, and the models'
+clock-to-output is late by up to 0.109 ns at the slow corner (``am_tready``), because the
+chip's timing drives the clock pin and loads the output pin each as one lumped
+capacitance. ``runs/views-1.rst`` has the figures.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a
+two-stage synchronizer clocked by the domain's own clock. :doc:`interface` gives what
+each reset does at the ports. The resets need no order between them. Any of them can be
+asserted alone, at any time, and the block keeps its crossings consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - reset
+     - clock
+     - after release
+   * - ``rst_n``
+     - ``clk``
+     - ``clk`` must run for the release to take effect. ``ml_tready`` and
+       ``word_valid`` stay low until the core has left reset, so a handshake in the
+       first cycle after release is handled normally. Tables keep their contents, but
+       after power-up every table must be loaded before the first utterance.
+   * - ``am_rst_n``
+     - ``am_clk``
+     - ``am_tready`` stays low until the core has finished or dropped its frame and
+       both buffer halves are free, and then rises by itself.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - the ring ignores the first two rising edges of ``cfg_clk`` after release. It
+       must be driven from the third edge on. The defaults of beam, scale and penalty
+       take effect at the next frame.
+
+At power-up we recommend holding all three resets low while the clocks start, releasing
+them in any order, then loading the configuration, then the model tables through
+``ml_``, and only then sending scores.
 
 Rules for the chip
 ------------------
 
-* Each reset can be asserted alone, at any time. Assertion takes effect at once, and
-  release is synchronized inside the block, so it may come at any time, but the domain's
-  clock must run for the release to take effect. :doc:`interface` gives what each reset
-  does.
 * A score frame is exactly 256 beats with ``am_tlast`` on the 256th, and ``am_tuser`` is
   read on that beat. Any other frame is discarded up to its ``am_tlast`` and counted in
   ``frames_bad``.
@@ -98,7 +407,8 @@ Rules for the chip
 * Model tables can be loaded only while no utterance is open. The DMA must wait on
   ``ml_tready``, which stays low during an utterance and its result words.
 * Configuration values take effect at the start of the next frame searched. After a status
-  capture request, the ring must not be shifted for 12 ``cfg_clk`` cycles.
+  capture request, the ring must not be shifted for 12 ``cfg_clk`` cycles. Two updates
+  must not be given on consecutive ``cfg_clk`` edges.
 
 Power
 -----
@@ -114,25 +424,85 @@ sign-off checks 1.6% at full-load power, which is the same limit. The chip must 
 own drop up to the tap points within what remains of the chip's budget, at the block's
 full-load current (the full-load power figure divided by the supply voltage).
 
-Test
-----
+Memory BIST
+-----------
 
-``test_mode`` is held high for a whole scan test and low in functional use. In
-``test_mode`` every clock gate is open and each reset comes straight from its pin, so the
-tester controls the resets. ``scan_en`` selects shift. The eight chains are stitched to
-``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 5 on ``clk``, chain 6 on ``am_clk`` and
-chain 7 on ``cfg_clk``, and shift runs at 25 MHz on every clock. No path between the
-domains is timed, so a capture cycle should pulse one domain's clock at a time.
+Memory BIST runs at core speed in functional mode (``test_mode`` low), on all 13 macros
+in parallel, and is controlled through the configuration ring (:doc:`interface`,
+Configuration ring). A ring word is shifted in with its bit 63 first, one bit a rising
+edge of ``cfg_clk`` with ``cfg_shift`` high.
 
-Memory BIST runs at core speed in functional mode (``test_mode`` low) and is controlled
-through the configuration ring:
-
-1. Shift a configuration word with ``bist_run`` set and give an update. The test starts
-   once no frame search, result walk or model-load packet is running, and aborts an open
-   utterance.
+1. Shift in a configuration word with ``bist_run`` (bit 24) set and the wanted beam,
+   scale and penalty, then give an update (``cfg_update`` high with ``cfg_shift`` low
+   for one edge). The test starts once no frame search, result walk or model-load
+   packet is running, and aborts an open utterance. The score loader finishes or drops
+   the frame it is receiving and holds ``am_tready`` low until the test ends.
 2. Wait at least 5,200 ``clk`` cycles (about 44 µs at 8.5 ns).
-3. Request a status capture and shift the status word out. ``bist_done`` (bit 13) is set
-   when the test has finished, and ``bist_fail`` (bits 12:0) has one bit for each macro
-   that failed.
+3. Request a status capture (``cfg_update`` and ``cfg_shift`` both high for one edge),
+   wait 12 ``cfg_clk`` cycles without shifting, and shift the 64-bit status word out on
+   ``cfg_dout``. ``bist_done`` (bit 13) is set when the test has finished, and
+   ``bist_fail`` (bits 12:0) has one bit for each macro that failed, in the order
+   ``u_score0``, ``u_score1``, ``u_model0``, ``u_model1``, ``u_list0a``, ``u_list0b``,
+   ``u_list1a``, ``u_list1b``, ``u_tree0``, ``u_tree1``, ``u_bigram``, ``u_words``,
+   ``u_trace``.
 4. Load every table again before the next utterance. ``bist_run`` must be written back
    to 0 by a later update before another test can be started.
+
+Scan test
+---------
+
+The block has full scan in eight chains, and no chain mixes clocks. In ``test_mode``
+every clock gate is open and each reset comes straight from its pin, so the tester
+controls the resets. ``scan_en`` selects shift. ``test_mode`` is held high for a whole
+scan test and low in functional use.
+
+.. list-table:: Chains of signoff-4's database (``scripts/scan_netlist.tcl``)
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - clock
+     - flops
+   * - 0 to 5
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+     - ``clk``
+     - 1,680 each, 1,679 in chain 3
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``am_clk``
+     - 78
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``cfg_clk``
+     - 102
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` high and the three resets high,
+and pulses all three clocks together at up to 25 MHz, the rate that the ``shift`` mode
+is timed at. It drives each ``scan_in`` on the falling edge, and a bit driven before
+rising edge *t* appears on its ``scan_out`` after rising edge *t* + *n* − 1, where *n* is
+the chain's length. So loading or unloading every chain takes as many cycles as the
+longest chain. No path between the domains is timed in capture, so a capture cycle
+should pulse one domain's clock at a time, with ``scan_en`` low. The scan shift
+simulation (``make check-scan``) shifts a pattern through every chain of the final
+netlist in exactly its length.
+
+What is estimated or not signed off
+-----------------------------------
+
+* The block is not signed off. signoff-4, on the database these figures come from,
+  ended in SIGNOFF FAIL on two open clock trunk nets, with setup open at the slow corner
+  (-0.588 ns on 35 endpoints), 79 slew and 3 capacitance misses and 15 antenna nets. The
+  README lists the open items.
+* Every view and figure here comes from signoff-4's database and outline and must be
+  refreshed from the final run.
+* The macros' timing, currents and power rest on their Liberty views, and their
+  contribution to the feed-point currents is an estimate.
+* The Liberty models cover the functional mode only, without OCV, and carry the late
+  clock-to-output alone. Their agreement with flat timing was checked on eight ports
+  (``runs/views-1.rst``), not on every port.
+* DRC ran the kit's main rules only (no extra rules or density), as the release does for
+  a block of over 10,000 cells.

@@ -120,3 +120,22 @@ scheme = "qualified"
 from = ["status_held"]
 to = ["u_cfg_ring.ring", "cfg_dout"]
 reason = "status word is held from the capture and loaded into the ring only on the synchronized status answer toggle (specification, Resets and crossings)"
+
+# Hand-off views committed from the last final database (make views,
+# flow/views.tcl), held to those that make views writes from the database
+# just built
+[[rebuilt]]
+committed = "views/vse.lef"
+built = "build/views/vse.lef"
+
+[[rebuilt]]
+committed = "views/vse_slow_1p08V_125C.lib"
+built = "build/views/vse_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/vse_typ_1p20V_25C.lib"
+built = "build/views/vse_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/vse_fast_1p32V_m40C.lib"
+built = "build/views/vse_fast_1p32V_m40C.lib"
