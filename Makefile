@@ -254,7 +254,7 @@ ir-map:
 	python3 scripts/ir_map.py $(BUILD)/signoff/vse/ir --out $(BUILD)/signoff/vse/ir_map.png
 
 # Every level from a clean checkout to GDS, the signoff command and our checks
-signoff: final
+signoff: views
 	verdict=0; signoff run signoff/vse.toml || verdict=$$?; \
 	checks=0; $(MAKE) -k check-reset check-sram check-scan check-gating check-clock check-power \
 	  check-utilization ir-map || checks=$$?; \
