@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import itertools
 import pathlib
 import random
 import sys
@@ -156,6 +157,16 @@ SAVED_LEVEL = 10
 LEAD = "y"
 LEAD_ITEMS = 12
 SAVED_TARGET = branch_name(MIDDLE_DEPTH)
+
+# Configuration changes between utterances: each is written during the last frame of an
+# utterance, so the next utterance opens on it. The widest beam lets every restart pass, and
+# a beam of 4,000 after frames whose best cost is above 94 puts the restart limit (the
+# previous frame's best plus the beam) past 4,094, where it saturates. The high-beam
+# utterance takes its best-state scores from HIGH_BEST_SCORES.
+WIDE_CONFIG = Config(beam=4095, lm_scale=1, word_penalty=0)
+HIGH_BEAM_CONFIG = Config(beam=4000, lm_scale=1, word_penalty=0)
+HIGH_BEST_SCORES = {"low": (100, 110), "high": (140, 220)}
+WIDE_WORDS = ("show the weather", "call mom", "stop")
 
 # Left-context letter pairs tie to triphones, and the transition class follows the centre letter
 VOWELS = set("aeiouy")
@@ -753,9 +764,17 @@ def limits(vocab, tables):
     high_then = late_slot(vocab, tables, config, rng, HIGH_SLOT) + spoken(vocab, rng, LATE_THEN)
     deep = [deep_name(vocab, rng, name) for name in DEEP_TARGETS]
     saved = saved_level(vocab, tables, config, rng)
+    wide = [spoken(vocab, rng, WIDE_WORDS[0], durations=(1, 1, 2)),
+            spoken(vocab, rng, WIDE_WORDS[1], durations=(1, 1, 2)),
+            spoken(vocab, rng, WIDE_WORDS[2], durations=(1, 1, 2), **HIGH_BEST_SCORES)]
+    utterances = [flat, noisy, late, high, high_then] + deep + [saved] + wide \
+        + [spoken(vocab, rng, "turn off the light")]
     updates = {len(flat) + UPDATE_AT: UPDATED_CONFIG, len(flat) + len(noisy) - 1: config}
-    return Case("limits", config, [flat, noisy, late, high, high_then] + deep
-                + [saved, spoken(vocab, rng, "turn off the light")], updates)
+    ends = list(itertools.accumulate(len(utterance) for utterance in utterances))
+    first_wide = len(utterances) - len(wide) - 1
+    for index, changed in enumerate((WIDE_CONFIG, HIGH_BEAM_CONFIG, config)):
+        updates[ends[first_wide + index] - 1] = changed
+    return Case("limits", config, utterances, updates)
 
 
 def long_utterance(vocab, tables, rotation=96):
@@ -912,8 +931,20 @@ def check_purpose(vocab, case, reports, results, statuses):
         expect(any(r.written == LIST_LIMIT for r in reports), "1,024 records written")
         expect(any(0 < dropped < 255 for _, dropped, *_ in fields), "slots dropped, unsaturated")
         expect(fields[-1][:3] == (0, 0, 0), "a clean utterance last")
+        noisy_updates = sorted(case.updates)[:2]
         expect(all(len(case.utterances[0]) <= index < len(case.utterances[0]) + len(case.utterances[1])
-                   for index in case.updates), "updates in the noisy utterance")
+                   for index in noisy_updates), "updates in the noisy utterance")
+        ends = list(itertools.accumulate(len(utterance) for utterance in case.utterances))
+        first_wide = len(case.utterances) - len(WIDE_WORDS) - 1
+        changes = [case.updates.get(ends[first_wide + index] - 1) for index in range(len(WIDE_WORDS))]
+        expect(changes == [WIDE_CONFIG, HIGH_BEAM_CONFIG, case.config],
+               "the widest beam, the high beam and the case configuration written in the last frames of three utterances")
+        wide_frames, high_frames = by_utterance[first_wide + 1], by_utterance[first_wide + 2]
+        expect(any(r.restart_entries for r in wide_frames[1:]), "restarts entered at the widest beam")
+        expect(any(before.best + HIGH_BEAM_CONFIG.beam > 4094 and before.restarts and after.restart_entries
+                   for before, after in zip(high_frames, high_frames[1:])),
+               "restarts entered at the high beam with the restart limit saturated")
+        expect(sentences[first_wide] == WIDE_WORDS[0], "the words before the widest beam")
         expect(any(r.restart_slots == [LATE_SLOT] for r in by_utterance[2]),
                f"a frame whose restarts are all in slot {LATE_SLOT}")
         for index in (3, 4):

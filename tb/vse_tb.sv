@@ -65,6 +65,7 @@ module vse_tb;
   localparam int RING_UPDATE_CAPTURE = 4;
   localparam int RING_RESET = 5;
   localparam int RING_RESET_READBACK = 6;
+  localparam int RING_UPDATE_RESET = 7;
 
   // requests to the model-load process
   localparam int ML_TABLES = 0;
@@ -262,6 +263,7 @@ module vse_tb;
   logic [63:0] ring_result = '0;
   logic [63:0] ring_second = '0;
   int ring_bits = 64;
+  real ring_reset_delay = 0.0;
   logic [63:0] config_value = RESET_CONFIG;
 
   // utterance process
@@ -860,6 +862,19 @@ module vse_tb;
       @(posedge cfg_clk);
       #SKEW;
       if (ring_request) begin
+        // cfg_rst_n follows the update edge by ring_reset_delay, while the update is
+        // still crossing into the core
+        if (ring_op == RING_UPDATE_RESET) begin
+          cfg_update = 1'b1;
+          cfg_shift = 1'b0;
+          @(posedge cfg_clk);
+          #(ring_reset_delay);
+          cfg_update = 1'b0;
+          cfg_rst_n = 1'b0;
+          cfg_wait(4);
+          cfg_rst_n = 1'b1;
+          cfg_wait(4);
+        end
         if (ring_op == RING_UPDATE || ring_op == RING_UPDATE_CAPTURE) begin
           cfg_update = 1'b1;
           cfg_shift = 1'b0;
@@ -884,7 +899,7 @@ module vse_tb;
         if (ring_op == RING_RESET_READBACK) begin
           ring_exchange(RING_PATTERN_A, ring_result);
           ring_exchange(ring_value, ring_second);
-        end else if (ring_op != RING_UPDATE && ring_op != RING_RESET) begin
+        end else if (ring_op != RING_UPDATE && ring_op != RING_RESET && ring_op != RING_UPDATE_RESET) begin
           ring_exchange(ring_value, ring_result);
         end
 
@@ -1180,6 +1195,7 @@ module vse_tb;
   initial begin
     logic [63:0] status;
     int stall;
+    int walk_end;
     int best;
     int seed;
     int beats_before;
@@ -1195,6 +1211,7 @@ module vse_tb;
       // next utterance's frames arrive. That utterance must wait, so two frames
       // fill the buffer and am_tready stays low until the words are taken.
       stall = -1;
+      walk_end = -1;
       phase = "streaming";
       if (test_name == "utterances") begin
         seed = 0;
@@ -1212,7 +1229,19 @@ module vse_tb;
         need(!has_update(stall) && !has_update(stall + 1), "a configuration update around the held results");
         hold_after = utt_words[stall] > 2 ? 2 : utt_words[stall] - 1;
         note($sformatf("results of utterance %0d are held after %0d words", stall, hold_after));
+
+        // The last word of another utterance is held until the next utterance's
+        // opening frame has arrived, so that frame starts as the result walk ends.
+        for (int u = utterances - 2; u >= 0 && walk_end < 0; u--) begin
+          if (u != stall && u != stall + 1 && u + 1 != stall)
+            walk_end = u;
+        end
+        need(walk_end >= 0, "no utterance apart from the held ones for the walk-end frame");
+        note($sformatf("last word of utterance %0d is held until the opening frame of utterance %0d arrives",
+                       walk_end, walk_end + 1));
       end
+      if (test_name == "limits")
+        random_ready = 1'b1;
 
       if (test_name == "partial_load") begin
         pace_ns = FULL_LOAD_INTERVAL_NS;
@@ -1255,7 +1284,22 @@ module vse_tb;
           watch_am_low = 1'b0;
           hold_utt = -1;
           wait_utterance(u);
-        end else if (u > 0 && u - 1 == stall) begin
+        end else if (u == walk_end) begin
+          hold_utt = u;
+          hold_after = utt_words[u] - 1;
+          expect_from(u);
+          push_frames(utt_first[u], utt_last[u]);
+          wait_held();
+          capture_status(status);
+          check_fields($sformatf("utterance %0d before its last word", u), status, status_line[u][63:0],
+                       MODEL_FIELDS & ~field_mask(UTTERANCE_OPEN));
+          push_frames(utt_first[u + 1], utt_open[u + 1]);
+          wait_beat(utt_open[u + 1], 256);
+          hold_utt = -1;
+          wait_utterance(u);
+          if (utt_open[u + 1] < utt_last[u + 1])
+            push_frames(utt_open[u + 1] + 1, utt_last[u + 1]);
+        end else if (u > 0 && (u - 1 == stall || u - 1 == walk_end)) begin
           finish_utterance(u);
         end else begin
           play(u);
@@ -1689,7 +1733,26 @@ module vse_tb;
       check_fields("capture after cfg_rst_n", status, status_line[open_utt + 3][63:0], MODEL_FIELDS);
       write_config(case_config);
 
-      play_rest(open_utt + 4);
+      // cfg_rst_n 0 to 4 clk cycles after an update to the deaf values, so that the
+      // reset meets the update toggle on its way through the synchronizer. Whether or
+      // not the core saw the update first, the next utterance runs on the defaults.
+      need(open_utt + 9 < utterances, "too few utterances for the resets after an update");
+      if (case_config == RESET_CONFIG) begin
+        for (int k = 0; k <= 4; k++) begin
+          phase = $sformatf("cfg_rst_n %0d clk cycles after an update", k);
+          ring(RING_SHIFT, DEAF_CONFIG, seen);
+          ring_reset_delay = 0.5 + k * clk_period;
+          ring(RING_UPDATE_RESET, DEAF_CONFIG, seen);
+          config_value = RESET_CONFIG;
+          play(open_utt + 4 + k);
+        end
+      end else begin
+        note("the case configuration is not the reset value, so the resets after an update are left out");
+        for (int k = 0; k <= 4; k++)
+          play(open_utt + 4 + k);
+      end
+
+      play_rest(open_utt + 9);
       expect_final(2, case_ignored + 1);
       run_done = 1'b1;
     end
