@@ -104,7 +104,9 @@ Runs
        from ``utterance_open``. No word is lost or changed after release. The utterance
        after the held one has exactly two frames, so the two frames waiting in the core's
        frame queue differ in score half and in both flags. A last flag written to the
-       wrong queue entry then leaves that utterance open without a result. The words of the
+       wrong queue entry then leaves that utterance open without a result. The last word of
+       the second-last utterance is then held until the opening frame of the last one has
+       arrived, so that this frame starts as the result walk ends. The words of the
        language-model checks and the tie check (below) come out as the model says.
      - R1, R4, R5, R14, R17
    * - ``reset_core``
@@ -153,7 +155,12 @@ Runs
        300-beat frame, ``frames_ignored`` after a frame outside an utterance, a clean
        utterance after those, an update followed by a capture on the next edge (the
        capture answers and the update reaches the next utterance, which gives the
-       no-hypothesis word), and the reset value after ``cfg_rst_n``.
+       no-hypothesis word), and the reset value after ``cfg_rst_n``. Then five times an
+       update to the deaf values followed by ``cfg_rst_n`` 0.5 ns plus 0 to 4 ``clk``
+       cycles after the update edge, while the update toggle is still crossing into the
+       core. The core takes an update about 4 cycles after its edge, so it sees the reset
+       first in the early cases and the update first in the last one. Either way the next
+       utterance must give its words on the defaults.
      - none
    * - ``bist``
      - ``utterances``
@@ -165,10 +172,11 @@ Runs
      - R7
    * - ``limits``
      - ``limits``
-     - Words and status of the 24 utterances listed below, with a list overflow, more
+     - Words and status of the 27 utterances listed below, with a list overflow, more
        distinct word ends than the 24 slots, two configuration updates in one utterance,
-       the late-slot and high-slot utterances, the searches down the deep names, and the
-       saved-level search.
+       the late-slot and high-slot utterances, the searches down the deep names, the
+       saved-level search, and the widest beam and a saturating beam set between
+       utterances. ``word_ready`` drops at random as in ``utterances``.
      - R2, R5
    * - ``long``
      - ``long``
@@ -217,7 +225,7 @@ naming what was lost otherwise. These purpose checks are listed in the last colu
        words in consecutive items, the words of every check, and the margin check's word
        ends from slot 5.
    * - ``limits``
-     - 24 utterances with beam 116 and scale 1, described below.
+     - 27 utterances with beam 116 and scale 1, described below.
      - See below.
    * - ``long``
      - One utterance of 257 frames. In the first 96 the first state of each root child
@@ -280,6 +288,19 @@ The ``limits`` utterances are:
        "zyxwvutsrqpz", with the first state of the root child "y" held as well, and each
        state of the name's last unit scored well in one frame only.
    * - 23
+     - "show the weather". An update to the widest beam (4,095) is written during its last
+       frame.
+   * - 24
+     - "call mom" searched with the widest beam, with which every restart passes. Up to 1,024
+       items a frame and up to 552 restart entries (23 slots by 24 root children). The words
+       come out as "all", with a list overflow and ``slots_dropped`` at 255. An update to
+       beam 4,000 is written during its last frame.
+   * - 25
+     - "stop" searched with beam 4,000, with every score at 100 or more, so each frame's best
+       cost lies between 101 and 114 and the restart limit (that best plus the beam) saturates
+       at 4,094. The words come out as "no". An update back to the case configuration is
+       written during its last frame.
+   * - 26
      - "turn off the light", with all status fields clear.
 
 Slot 15 (binary 01111) is the highest slot with bit 3 set and slot 23 (10111) the highest
@@ -293,7 +314,9 @@ whose only pending restart is in slot 15 or 23, that the two slots together set 
 of a slot number, the words after each slot's word, the high-slot check's word ends from
 slot 23, a list overflow, 1,024 records written, ``slots_dropped`` between 1 and 254 in
 one utterance, the two updates inside utterance 1, a tree of 24 levels, the deep names,
-the saved-level name and the stream that its search rests on, and a clean last utterance.
+the saved-level name and the stream that its search rests on, the three updates in the last
+frames of utterances 23 to 25, restarts entered at the widest beam, restarts entered with
+the limit saturated at beam 4,000, and a clean last utterance.
 
 The saved-level search checks the copy of a stack level that the expander keeps in its
 saved array. Only the top three levels of the stack are registers. A level that sinks below
@@ -348,11 +371,11 @@ The generator's figures for the cases in ``tests/cases``:
      - 0
      - 0
    * - ``limits``
-     - 1,025
-     - 1,024 and 41.3
-     - 14
+     - 1,140
+     - 1,024 and 70.3
+     - 46
      - 24
-     - 255, 68, 45, 45, 45, then 0
+     - 255, 68, 45, 45, 45, then 0 but 255 in utterances 24 and 25
      - 0
    * - ``long``
      - 257
@@ -407,3 +430,68 @@ The interface does not fix every outcome, and the bench then checks less.
 * During a memory BIST, a model-load packet is offered only once ``am_tready`` has been
   low for 2 us, since ``ml_tready`` between the abort of the utterance and the start of
   the test is not specified.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutants check draws 30 mutants over all modules and asks the bench
+to catch 26. Six survive the runs above. Each got a directed test aimed at what it changes,
+and none of the six is caught by it, since the behaviour they change never occurs in
+operation. To confirm this we built the bench once more with a monitor inside the design,
+which the bench itself must not have, and ran all twelve runs. It saw no lane hold, at most
+5 records in the expander's ring, no restart test under a changed limit, no frame start
+outside the traceback's ``IDLE``, and no score capture that differed from the macro output
+it would reload. The monitor is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 46 18
+
+   * - mutant
+     - test
+     - what it drives
+     - result
+   * - ``u_lane1.word_end2`` inverted while not loaded (``vse_lane.sv``, line 345), which
+       changes a result's word-end flag when lane 1 holds for an odd number of cycles
+     - ``limits``
+     - ``word_ready`` dropped at random, with up to 194 word ends a frame in the flood and
+       313 at the widest beam (1,024 items a frame)
+     - not caught. Lane 1 never holds. ``word_ready`` only acts in the result walk, the
+       word-end unit takes a word end every cycle of a search, and lane 0 gets every even
+       item first, so lane 1 never runs ahead of it.
+   * - ``u_cfg_ring.update_toggle`` never reset (``vse_cfg_ring.sv``, line 86)
+     - ``cfg_ring``
+     - ``cfg_rst_n`` 0 to 4 ``clk`` cycles after an update to the deaf values, then an
+       utterance on the defaults
+     - not caught. The toggle edge that the reset makes is always masked by the in-reset
+       level, which crosses one cycle ahead of it, so only the edges of updates act.
+   * - ``u_score1`` capture register loaded every cycle (``vse_sram_2p_512x32.sv``, line 78)
+     - ``limits``
+     - lane 1 at full load with the widest beam, and the back-pressure above
+     - not caught. Port B's output changes only on a port B read, and the enable follows
+       every read, BIST reads included, so the extra loads reload the same value.
+   * - bit 3 of the expander's buffered count stuck at 0 (``vse_expander.sv``, line 241)
+     - ``limits``
+     - the widest-beam frames, with 1,024 items and up to 552 restart entries each
+     - not caught. The active-list manager reads a record only against one of six credits,
+       so the head and the ring never hold more than six records and the count stays at
+       5 or below.
+   * - ``u_traceback.pass_mode`` also set from ``PASS_WAIT`` (``vse_traceback.sv``, line 413)
+     - ``utterances``
+     - the next utterance's opening frame arriving while the last word waits, so that the
+       frame starts as the walk ends. ``long`` queues frames behind a mark pass over 511
+       records.
+     - not caught. A frame starts only after ``mark_done`` or ``walk_done``, with the
+       traceback in ``IDLE``, and ``pass_mode`` is already set through the whole pass.
+   * - ``restart_limit`` recomputed every cycle (``vse_expander.sv``, line 320)
+     - ``limits``
+     - the widest beam and beam 4,000 written in the last frame of an utterance, so the
+       next one opens on them with a base of 0, and a saturated limit at beam 4,000
+     - not caught. The beam changes only as a frame starts, and the base only at a frame
+       end or an opening, so the limit is the same in every cycle in which a restart is
+       tested.
+
+The directed tests still check something of their own. A restart limit that wraps past
+4,094 instead of saturating fails ``limits`` in utterance 25, and a core that does not
+return to the defaults while the ring is in reset fails ``cfg_ring`` at the reset 4 cycles
+after the update. We saw both by planting the fault in a scratch copy of the RTL.
