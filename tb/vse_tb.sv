@@ -351,6 +351,27 @@ module vse_tb;
     check_fields(what, status, field_value(index, expected), field_masks[index]);
   endfunction
 
+  // Memory BIST result of each macro, from the bist_fail bits of a captured status word
+
+  localparam int MACROS = 13;
+  string macro_name [MACROS] = '{"u_score0", "u_score1", "u_model0", "u_model1", "u_list0a", "u_list0b",
+                                 "u_list1a", "u_list1b", "u_tree0", "u_tree1", "u_bigram", "u_words",
+                                 "u_trace"};
+
+  function automatic void report_bist(input string what, input logic [63:0] status);
+    int passed;
+    passed = 0;
+    for (int i = 0; i < MACROS; i++) begin
+      $display("BIST %s %s (bist_fail bit %0d of the status captured %s)", macro_name[i],
+               status[i] ? "FAIL" : "PASS", i, what);
+      if (status[i])
+        fail($sformatf("%s: memory BIST failed on %s (bist_fail bit %0d)", what, macro_name[i], i));
+      else
+        passed++;
+    end
+    $display("FIGURE bist_macros_passed %0d", passed);
+  endfunction
+
   function automatic int saturate(input int value, input int limit);
     return value > limit ? limit : value;
   endfunction
@@ -1761,7 +1782,7 @@ module vse_tb;
         fail("am_tready never fell for the memory BIST");
       if (!offered)
         fail("the memory BIST ended before a model-load packet could be offered");
-      check_field("after BIST", status, BIST_FAIL, 0);
+      report_bist("after BIST", status);
       check_field("after BIST", status, BIST_DONE, 1);
       phase = "waiting for am_tready after the memory BIST";
       while (am_fell && !am_rose)
