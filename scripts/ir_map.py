@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Static IR-drop map of both rails, drawn from the sign-off run's voltage files.
 
-    python3 scripts/ir_map.py IR_FOLDER --out MAP.png [--width 600] [--tile 10] [--die X0 Y0 X1 Y1] [--config signoff/vse.toml]
+    python3 scripts/ir_map.py IR_FOLDER --out MAP.png [--width 600] [--tile 10] [--die X0 Y0 X1 Y1]
+        [--config signoff/vse.toml] [--max-kb 200]
 """
 import argparse
 import csv
@@ -15,7 +16,8 @@ import zlib
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SUPPLY = 1.2
 RAILS = ["VDD", "VSS"]
-COLUMNS = ["Instance", "X location", "Y location", "Voltage"]
+FEEDS = 10
+COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
 # 3x5 glyphs, rows from the top
 FONT = {
@@ -27,6 +29,8 @@ FONT = {
     "V": "101 101 101 101 010", "D": "110 101 101 101 110", "S": "011 100 010 001 110",
     "W": "10001 10001 10101 10101 01010", "O": "010 101 101 101 010", "R": "110 101 110 101 101",
     "T": "111 010 010 010 010", "E": "111 100 110 100 111", "F": "111 100 110 100 100",
+    "A": "010 101 111 101 101", "X": "101 101 010 101 101", "Y": "101 101 010 010 010",
+    "U": "101 101 101 101 111", "M": "10001 11011 10101 10001 10001", ",": "0 0 0 1 1",
 }
 
 # Drop ramp from none to the top of the scale
@@ -56,13 +60,13 @@ def read_rail(folder, rail):
             try:
                 if len(row) != len(header):
                     raise ValueError("%d fields, expected %d" % (len(row), len(header)))
-                x, y, voltage = (float(row[i]) for i in index[1:])
+                x, y, voltage = (float(row[i]) for i in index[3:])
                 if not all(map(math.isfinite, (x, y, voltage))):
                     raise ValueError("value not finite")
             except ValueError as error:
                 fail("%s line %d: unparsable row (%s)" % (path, reader.line_num, error))
             drop = SUPPLY - voltage if rail == "VDD" else voltage
-            points.append((x, y, drop, row[index[0]]))
+            points.append((x, y, drop, "%s pin %s" % (row[index[0]], row[index[1]])))
     if not points:
         fail("%s: no rows for rail %s" % (path, rail))
     return points
@@ -72,9 +76,13 @@ def read_sources(config):
     try:
         with open(config, "rb") as handle:
             sources = tomllib.load(handle)["power"]["sources"]
-        return {rail: [(float(x), float(y)) for _, x, y in sources[rail]] for rail in RAILS}
+        feeds = {rail: [(float(x), float(y)) for _, x, y in sources[rail]] for rail in RAILS}
     except (OSError, KeyError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
         fail("%s: no feed points under [power] sources (%s: %s)" % (config, type(error).__name__, error))
+    for rail, points in feeds.items():
+        if len(points) != FEEDS:
+            fail("%s: %d feed points for %s, expected %d" % (config, len(points), rail, FEEDS))
+    return feeds
 
 
 def color(fraction):
@@ -125,6 +133,7 @@ class Picture:
             handle.write(b"\x89PNG\r\n\x1a\n")
             handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)))
             handle.write(chunk(b"tEXt", b"Source\0" + source.encode("latin-1", "replace")))
+            handle.write(chunk(b"tEXt", b"Software\0scripts/ir_map.py"))
             handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
             handle.write(chunk(b"IEND", b""))
 
@@ -137,6 +146,7 @@ def main():
     parser.add_argument("--tile", type=float, default=10.0, help="tile edge in um")
     parser.add_argument("--die", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff/vse.toml"))
+    parser.add_argument("--max-kb", type=float, default=200.0, help="largest picture allowed")
     options = parser.parse_args()
 
     rails = {rail: read_rail(options.folder, rail) for rail in RAILS}
@@ -152,6 +162,9 @@ def main():
         x0, y0, x1, y1 = min(xs), min(ys), max(xs), max(ys)
     if x1 <= x0 or y1 <= y0:
         fail("empty die outline %g %g %g %g" % (x0, y0, x1, y1))
+    outside = [(rail, x, y) for rail in RAILS for x, y in sources[rail] if not (x0 <= x <= x1 and y0 <= y <= y1)]
+    if outside:
+        fail("feed points outside the die %g %g %g %g: %s" % (x0, y0, x1, y1, outside))
 
     # Scale to the next whole millivolt above the worse rail
     top = math.ceil(max(point[2] for point in worst.values()) * 1000 + 1e-9) / 1000
@@ -161,7 +174,7 @@ def main():
     panel_width = (options.width - 2 * margin - gap) // 2
     panel_height = round(panel_width * (y1 - y0) / (x1 - x0))
     pixels_per_um = panel_width / (x1 - x0)
-    panel_top = margin + 7 * scale
+    panel_top = margin + 2 * 7 * scale + 4
     bar_top = panel_top + panel_height + 12
     picture = Picture(options.width, bar_top + 12 + 3 * (7 * scale) + 8 + margin)
 
@@ -198,6 +211,7 @@ def main():
 
         drop = worst[rail][2]
         picture.text(left, margin, "%s  WORST %.2f mV  %.2f%%" % (rail, drop * 1000, drop / SUPPLY * 100))
+        picture.text(left, margin + 7 * scale, "AT X %.0f, Y %.0f UM" % worst[rail][:2])
 
     # Color scale and key
     bar_width = options.width - 2 * margin
@@ -215,10 +229,17 @@ def main():
     picture.text(margin + 80, key_top, "WORST")
 
     picture.write(options.out, os.path.abspath(options.folder))
-    print("IR map %s: " % options.out + ", ".join(
-        "%s worst %.2f mV (%.2f%% of %.1f V) at (%.2f, %.2f) um, %s"
-        % (rail, point[2] * 1000, point[2] / SUPPLY * 100, SUPPLY, point[0], point[1], point[3])
-        for rail, point in worst.items()))
+    size_kb = os.path.getsize(options.out) / 1024
+    print("IR map %s, %d x %d pixels, %.0f kB, from %s" % (options.out, picture.width, picture.height, size_kb,
+                                                        os.path.abspath(options.folder)))
+    for rail, (x, y, drop, where) in worst.items():
+        feed = min(sources[rail], key=lambda point: math.hypot(point[0] - x, point[1] - y))
+        print("FIGURE %s_worst_drop_mv %.2f  (%.3f%% of %.2f V) at (%.2f, %.2f) um, %s, %.0f um from the "
+              "nearest feed point (%.2f, %.2f)" % (rail, drop * 1000, drop / SUPPLY * 100, SUPPLY, x, y, where,
+                                                   math.hypot(feed[0] - x, feed[1] - y), feed[0], feed[1]))
+    print("feed points: %s" % ", ".join("%d on %s" % (len(sources[rail]), rail) for rail in RAILS))
+    if size_kb > options.max_kb:
+        fail("%s is %.0f kB, over %.0f kB" % (options.out, size_kb, options.max_kb))
 
 
 if __name__ == "__main__":
