@@ -170,7 +170,7 @@ clean:
 
 # The project's own checks, for what the signoff command does not measure
 .PHONY: test bench model cases check-reset check-sram check-scan check-gating check-clock \
-  check-power check-utilization ir-map signoff
+  check-power check-utilization ir-map signoff power-report check-bist
 model:
 	python3 -m unittest model.test_model
 
@@ -197,15 +197,28 @@ check-gating: synth
 check-clock:
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/clock_insertion.tcl
 
-check-power:
-	python3 scripts/power_ratios.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef
+# Power of the three workloads on the final netlist with the signoff command's
+# extraction of each corner; check-power fails on a share over its limit
+POWER_ODB ?= $(RESULTS)/6_final.odb
+POWER_PARASITICS ?= $(BUILD)/signoff/vse/parasitics
+POWER_TABLE ?= $(BUILD)/power/power_report.txt
+check-power power-report:
+	python3 scripts/power_ratios.py --odb $(POWER_ODB) --parasitics $(POWER_PARASITICS) --table $(POWER_TABLE)
+
+# Memory BIST on the final netlist, each macro by name, and once more with a
+# stuck data bit in each macro in turn
+BIST_ODB ?= $(RESULTS)/6_final.odb
+check-bist:
+	python3 scripts/bist_check.py --odb $(BIST_ODB)
 
 check-utilization: place
 	ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/utilization.tcl
 
 # Static IR-drop map from the signoff run's drop results
+IR_DIR ?= $(BUILD)/signoff/vse/ir
+IR_MAP ?= $(BUILD)/signoff/vse/ir_map.png
 ir-map:
-	python3 scripts/ir_map.py $(BUILD)/signoff/vse/ir --out $(BUILD)/signoff/vse/ir_map.png
+	python3 scripts/ir_map.py $(IR_DIR) --out $(IR_MAP)
 
 # Every level from a clean checkout to GDS, the signoff command and our checks
 signoff: final
