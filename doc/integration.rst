@@ -108,11 +108,126 @@ draws nothing on TopMetal2, which belongs to the chip. Each rail is fed at ten p
 on the north edge and five on the south edge, where the LEF has TopMetal1 supply pins. The
 chip's TopMetal2 must tap down at all ten points of each rail.
 
+Power figures
+~~~~~~~~~~~~~
+
+The three standard-cell power figures come from the final netlist with the signoff
+command's extraction of each corner. ``make power-report`` simulates the bench runs
+``full_load``, ``partial_load`` and ``idle`` on the netlist written from the final database,
+saves the switching activity over the window that each run prints (``window_start_ns`` to
+``window_end_ns``), and reads it into OpenROAD with the slow and the typical Liberty and
+SPEF. The targets are named at the slow corner, and the typical figures stand beside them.
+The simulation has no cell delays, so glitch power is left out.
+
+The two loaded runs must cover the same frames per second. The test case generator
+(``model/gen_cases.py``) gives ``partial_load`` 40 silence frames and its configuration,
+but no timing. The bench starts those frames every 13,400 ns, the full-load interval
+measured on the RTL, and ``full_load`` fails when its own interval is more than 5% away
+from that. ``make power-report`` checks the same on the netlist: it fails when the two
+runs' measured mean intervals differ by more than 5%.
+
+Each figure is split into the clock tree (every cell that drives a clock net, the clock
+gates included), the slot table (the flops that ``VSE_SLOT_REGISTERS`` names in
+``flow/config.mk``), the SRAM interfaces (the buffers, delay cells and ties at the macro
+inputs, the capture flops at their outputs, and the wrappers' own cells) and the rest. A
+flop's clock-pin power stays with the flop. The macros' own power is outside the targets.
+Their Liberty views give no leakage, so what the report shows for them is an
+*(estimate)*.
+
+The final database is still to be built. Until it is, the figures below come from the
+database of the second full pass (final-4, judged in signoff-4) with signoff-4's
+extraction. Note that signoff-4's typical SPEF holds the same parasitics as the flow's own
+``6_final.spef``, and its slow SPEF the same with capacitance scaled by 1.12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 24 30
+
+   * - figure
+     - limit
+     - final database
+     - final-4 with signoff-4's SPEF
+   * - full load, slow corner
+     - reference
+     - not yet measured on the final database
+     - 35.33 mW
+   * - partial load, slow corner
+     - 35% of full load
+     - not yet measured on the final database
+     - 3.84 mW (10.9%)
+   * - idle, slow corner
+     - 15% of full load
+     - not yet measured on the final database
+     - 3.11 mW (8.8%)
+   * - full load, typical corner
+     -
+     - not yet measured on the final database
+     - 42.74 mW
+   * - partial load, typical corner
+     -
+     - not yet measured on the final database
+     - 4.60 mW (10.8%)
+   * - idle, typical corner
+     -
+     - not yet measured on the final database
+     - 3.72 mW (8.7%)
+   * - macros at full load, typical corner
+     - outside the targets
+     - not yet measured on the final database
+     - 24.36 mW *(estimate)*
+
+On final-4 at the slow corner the clock tree takes 44.0% of full load, 67.3% of partial
+load and 85.6% of idle. The slot table takes 1.7%, 0.7% and 0.2%, and the SRAM interfaces
+2.6%, 4.1% and 1.9%. Of the clock tree's 2.66 mW in idle, the trunk and branch buffers
+(``clkbuf_node_*`` and ``clkbuf_branch_*``) take 1.38 mW, about a quarter of what they take
+at full load. The windows were 36,581 to 592,481 ns (full load), 36,581 to 565,680 ns (partial
+load, frames every 13,465 ns against 13,369 ns in full load) and 37,431 to 241,431 ns
+(idle).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
 Static IR drops of the levels add, so the chip's budget is shared. The block's share is 2%
-of the supply at 1.25 times its full-load power, measured from the tap points inward. Its
-sign-off checks 1.6% at full-load power, which is the same limit. The chip must keep its
-own drop up to the tap points within what remains of the chip's budget, at the block's
-full-load current (the full-load power figure divided by the supply voltage).
+of the supply at 1.25 times its full-load power, measured from the tap points inward.
+
+The grid is a resistive network held at fixed voltages at the tap points. Each cell draws
+its power divided by the supply voltage, so at a fixed supply every current in the grid,
+and every drop along it, is proportional to the block's power. At 1.25 times full-load
+power each drop is 1.25 times its full-load value, and the limit at full-load power is
+2% / 1.25 = 1.6%, or 19.2 mV of the typical 1.20 V supply. That is the limit that the
+signoff command applies. For example, signoff-4 measured 9.71 mV (0.81%) on ``VDD``
+at full-load power, which becomes 12.1 mV (1.01%) at 1.25 times and stays within 24 mV (2%).
+
+The signoff command takes the full-load power over the whole ``full_load`` run, reset and
+table load included: 61.5 mW at the typical corner in signoff-4, of which 21.4 mW is the
+macros' *(estimate)*. Over the power window the same run draws 67.1 mW (42.74 mW of cells
+and 24.36 mW of macros), so the drop in the window is about 9% higher than the one that
+the signoff command reports, 10.6 mV (0.88%) on ``VDD`` in signoff-4. The macros' currents
+rest on their Liberty views *(estimate)*.
+
+``make ir-map`` draws both rails from a signoff run's ``ir/`` results with the ten feed
+points of each rail marked, and prints the worst drop of each rail and where it lies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 40
+
+   * - rail
+     - limit
+     - final database
+     - signoff-4 on final-4
+   * - ``VDD``
+     - 1.6%
+     - not yet measured on the final database
+     - 9.71 mV (0.81%) at the supply pin of ``u_score1`` (194.3, 357.9 µm)
+   * - ``VSS``
+     - 1.6%
+     - not yet measured on the final database
+     - 9.46 mV (0.79%) at the supply pin of ``u_score1`` (125.2, 357.9 µm)
+
+The chip must keep its own drop up to the tap points within what remains of the chip's
+budget, at the block's full-load current (the full-load power figure divided by the supply
+voltage).
 
 Test
 ----
