@@ -217,8 +217,9 @@ check-utilization: place
 # Static IR-drop map from the signoff run's drop results
 IR_DIR ?= $(BUILD)/signoff/vse/ir
 IR_MAP ?= $(BUILD)/signoff/vse/ir_map.png
+IR_CONFIG ?= signoff/vse.toml
 ir-map:
-	python3 scripts/ir_map.py $(IR_DIR) --out $(IR_MAP)
+	python3 scripts/ir_map.py $(IR_DIR) --out $(IR_MAP) --config $(IR_CONFIG)
 
 # Every level from a clean checkout to GDS, the signoff command and our checks
 signoff: final

@@ -8,7 +8,7 @@ of the run folder (``$SIGNOFF4``)::
 
     python3 scripts/power_ratios.py --odb $FINAL4/6_final.odb --parasitics $SIGNOFF4/parasitics --table ...
     python3 scripts/bist_check.py --odb $FINAL4/6_final.odb
-    make ir-map IR_DIR=$SIGNOFF4/ir IR_MAP=runs/signoff-4-ir.png
+    make ir-map IR_DIR=$SIGNOFF4/ir IR_MAP=runs/signoff-4-ir.png IR_CONFIG=build/vse-6244bed.toml
 
 Standard-cell power
 -------------------
@@ -82,8 +82,16 @@ From signoff-4's ``ir/`` results (``runs/signoff-4-ir.png``, 51 kB, drawn by
 
 .. image:: signoff-4-ir.png
 
-The script stops on a folder without voltage files, on a rail with other than ten feed
-points in ``signoff/vse.toml`` and on a picture over 200 kB (tried with a limit of 40 kB).
+The feed points of ``signoff/vse.toml`` moved with the new outline after signoff-4, so
+the picture takes them from the configuration of signoff-4's commit (``git show
+6244bed:signoff/vse.toml``). The script now compares the configuration's feed points with
+the ones that the run's own script for each rail used (``ir/VDD.tcl``, ``ir/VSS.tcl``), and
+with the current configuration on signoff-4 it stops::
+
+    ir_map.py: VDD feed points of .../signoff/vse.toml are not those of the run in .../signoff-4/ir (10 there; unmatched [(300.36, 1768.26), (780.36, 1768.26), ...])
+
+It also stops on a folder without voltage files, on a rail with other than ten feed points
+and on a picture over 200 kB (tried with a limit of 40 kB).
 
 The signoff command's drop rests on 61.5 mW, the power over the whole ``full_load`` run at
 the typical corner. Over the power window the run draws 67.1 mW (cells and macros), which

@@ -8,6 +8,7 @@ import argparse
 import csv
 import math
 import os
+import re
 import struct
 import sys
 import tomllib
@@ -17,6 +18,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SUPPLY = 1.2
 RAILS = ["VDD", "VSS"]
 FEEDS = 10
+DBU_PER_UM = 1000
+FEED_TOLERANCE_UM = 5.0
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
 # 3x5 glyphs, rows from the top
@@ -85,6 +88,20 @@ def read_sources(config):
     return feeds
 
 
+def run_sources(folder, rail):
+    """Feed points that the signoff run itself used, as box centres in its script for the rail."""
+    path = os.path.join(folder, rail + ".tcl")
+    try:
+        with open(path) as handle:
+            line = next(text for text in handle if text.startswith("set ::so::sources"))
+    except (OSError, StopIteration):
+        fail("%s: no feed points of the run" % path)
+    boxes = re.findall(r'"(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"', line)
+    if not boxes:
+        fail("%s: unparsed feed points" % path)
+    return [((int(a) + int(c)) / 2 / DBU_PER_UM, (int(b) + int(d)) / 2 / DBU_PER_UM) for a, b, c, d in boxes]
+
+
 def color(fraction):
     position = min(max(fraction, 0.0), 1.0) * (len(RAMP) - 1)
     low = min(int(position), len(RAMP) - 2)
@@ -151,6 +168,16 @@ def main():
 
     rails = {rail: read_rail(options.folder, rail) for rail in RAILS}
     sources = read_sources(options.config)
+
+    # The configuration's feed points must be the ones that the run used, or the
+    # marks would stand where the run had no feed (an older outline, for example)
+    for rail in RAILS:
+        used = run_sources(options.folder, rail)
+        unmatched = [point for point in sources[rail]
+                     if min(math.hypot(point[0] - x, point[1] - y) for x, y in used) > FEED_TOLERANCE_UM]
+        if len(used) != len(sources[rail]) or unmatched:
+            fail("%s feed points of %s are not those of the run in %s (%d there; unmatched %s)"
+                 % (rail, options.config, options.folder, len(used), unmatched))
     worst = {rail: max(points, key=lambda point: point[2]) for rail, points in rails.items()}
 
     # Die from the data and the feed points unless given
