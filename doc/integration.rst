@@ -128,7 +128,8 @@ runs' measured mean intervals differ by more than 5%.
 
 Each figure is split into the clock tree (every cell that drives a clock net, the clock
 gates included), the slot table (the flops that ``VSE_SLOT_REGISTERS`` names in
-``flow/config.mk``), the SRAM interfaces (the buffers, delay cells and ties at the macro
+``flow/config.mk``, with the ``pend_*`` flops that synthesis names after the top-level nets
+they drive), the SRAM interfaces (the buffers, delay cells and ties at the macro
 inputs, the capture flops at their outputs, and the wrappers' own cells) and the rest. A
 flop's clock-pin power stays with the flop. The macros' own power is outside the targets.
 Their Liberty views give no leakage, so what the report shows for them is an

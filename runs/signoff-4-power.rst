@@ -34,7 +34,12 @@ read the flow's ``6_final.spef``: signoff-4's typical SPEF differs from it only 
 line, and its slow SPEF has the same values with a capacitance unit of 1.12 pF. The slow
 corner draws less than the typical one, as its supply is 1.08 V against 1.20 V. Every pin
 took its activity from the runs (216,370 pins, 100%). Given a folder without the slow SPEF,
-the script stops with ``FAIL no extraction for slow_1p08V_125C``.
+the script stops with ``FAIL no extraction for slow_1p08V_125C``. It also stops on any
+warning that names a SPEF, which is what an extraction of another database gives: the
+power session alone, on final-4 with signoff-3's slow SPEF, printed 3,000 such lines in
+its first minute before it was stopped::
+
+    [WARNING STA-1650] .../signoff-3/parasitics/slow_1p08V_125C.spef line 636544, net load_slew17546 not found.
 
 Synthesis names the ``pend_cost`` and ``pend_ptr`` slot flops after the top-level nets
 that they drive (``pend_cost[100]$_DFF_P_``), so the pattern ``u_word_end.pend_*`` of

@@ -225,6 +225,11 @@ def main():
         missing = [w for w in WORKLOADS if "workload %s from" % w not in text]
         if missing or re.search(r"^(\[ERROR|Error)", text, re.M):
             return corner, "OpenROAD did not finish %s, see %s.log" % (", ".join(missing) or "cleanly", prefix)
+        # A warning on the SPEF means an extraction of another database
+        mismatched = [line for line in text.splitlines()
+                      if "WARNING" in line and os.path.basename(spefs[corner]) in line]
+        if mismatched:
+            return corner, "%d warnings on %s, the first: %s" % (len(mismatched), spefs[corner], mismatched[0])
         return corner, None
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(args.jobs, len(CORNERS))) as pool:
