@@ -240,8 +240,12 @@ check-scan:
 check-gating: synth
 	python3 scripts/clock_gating_share.py $(BUILD)/synth/vse.v
 
+# Clock insertion and spread on the signoff command's extraction of the
+# final database at the slow corner
+CLOCK_SPEF ?= $(BUILD)/signoff/vse/parasitics/slow_1p08V_125C.spef
 check-clock:
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/clock_insertion.tcl
+	@echo "check-clock: $(CLOCK_SPEF)"
+	ODB=$(RESULTS)/6_final.odb SPEF=$(CLOCK_SPEF) openroad -no_init -exit scripts/clock_insertion.tcl
 
 # Power of the three workloads on the final netlist with the signoff command's
 # extraction of each corner; check-power fails on a share over its limit
@@ -271,7 +275,7 @@ ir-map:
 signoff: views
 	verdict=0; signoff run signoff/vse.toml || verdict=$$?; \
 	checks=0; $(MAKE) -k check-reset check-sram check-scan check-gating check-clock check-power \
-	  check-utilization ir-map || checks=$$?; \
+	  check-bist check-views check-utilization ir-map || checks=$$?; \
 	test $$verdict = 0 && test $$checks = 0
 
 # The command that CI runs

@@ -227,15 +227,16 @@ proc hold_clock_network {held} {
 eco_line "ECO: [llength $clock_nets] clock nets held, [llength $sequential] sequential masters barred from resizing"
 
 # The hold is lifted for antenna repair, which cannot connect a diode to a
-# dont-touch net (ODB-0373), and the diodes that it puts on clock nets are
-# taken out again
+# dont-touch net (ODB-0373). A diode that it puts on a clock net whose wire
+# it left is taken out again; one whose wire it took stays, since that net
+# is routed again anyway.
 proc remove_clock_diodes {cells} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $cells [$inst getName]]} continue
     if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm A] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
       odb::dbInst_destroy $inst
       incr removed
     }
@@ -309,9 +310,12 @@ foreach net $clock_nets {
     lappend rerouted_clock [$net getName]
   }
 }
-if {[llength $rerouted_clock]} {
-  utl::error FLW 967 "ECO: [llength $rerouted_clock] clock nets lost their wires, such as [lrange $rerouted_clock 0 4]"
-}
+# repair_antennas takes the wires off every net that it gives a diode, and
+# it has no way to leave a net out, so a clock net that breaks the rule
+# after detailed routing is rerouted here after all (six on route-8, before
+# the route stage put diodes on long clock nets: ecotest-10). They are
+# counted, and the stage's gate judges the result's opens.
+eco_line "ECO: [llength $rerouted_clock] clock nets routed again, such as [lrange $rerouted_clock 0 4]"
 
 # Detailed routing of the changed nets, as the flow routes (detail_route.tcl)
 # A report every five rounds, so that a route that does not converge shows
