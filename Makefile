@@ -128,25 +128,30 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 # After the ECO rounds: the signoff command's extraction, slack and antenna
 # checks of the last result; the nets that it finds open or partly routed
 # are routed again (flow/eco_opens.tcl) and the result checked once more.
-# eco-5's second round left two clock trunk nets in pieces (signoff-4). The
-# result takes the place of 5_route.odb, and eco-check names the run that
-# judged it, for scripts/eco_gate.py.
+# eco-5's second round left two clock trunk nets in pieces (signoff-4);
+# on eco-6, rerouting the two that the ECO left open opened a third, so up
+# to VSE_ECO_OPENS_ROUNDS rounds run. The result takes the
+# place of 5_route.odb, and eco-check names the run that judged it, for
+# scripts/eco_gate.py.
 .PHONY: eco-opens
+VSE_ECO_OPENS_ROUNDS ?= 3
 eco-opens:
 	@test -n "$(ECO_INPUT)" || { echo "eco-opens: no ECO_INPUT"; exit 1; }
 	stage=$$(basename $(ECO_INPUT) .odb); \
 	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/eco-opens-1 -D stage=$$stage || true; \
 	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-1/report.json); \
 	check=eco-opens-1; \
-	if [ -n "$$nets" ]; then \
-	  VSE_ECO_INPUT=$$stage.odb VSE_ECO_OUTPUT=5_4_eco_opens VSE_ECO_OPEN_NETS="$$nets" \
-	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=5_4_eco_opens; \
-	  stage=5_4_eco_opens; \
-	  signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/eco-opens-2 -D stage=$$stage || true; \
-	  left=$$(python3 scripts/open_nets.py $(BUILD)/signoff/eco-opens-2/report.json); \
-	  check=eco-opens-2; \
-	  test -z "$$left" || { echo "eco-opens: still open: $$left"; exit 1; }; \
-	fi; \
+	for round in $$(seq 1 $(VSE_ECO_OPENS_ROUNDS)); do \
+	  test -n "$$nets" || break; \
+	  output=5_4_eco_opens$$(test $$round = 1 || echo _$$round); \
+	  VSE_ECO_INPUT=$$stage.odb VSE_ECO_OUTPUT=$$output VSE_ECO_OPEN_NETS="$$nets" \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=$$output; \
+	  stage=$$output; \
+	  check=eco-opens-$$((round + 1)); \
+	  signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/$$check -D stage=$$stage || true; \
+	  nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/$$check/report.json); \
+	done; \
+	test -z "$$nets" || { echo "eco-opens: still open after $(VSE_ECO_OPENS_ROUNDS) rounds: $$nets"; exit 1; }; \
 	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb; \
 	ln -sfn $$check $(BUILD)/signoff/eco-check
 

@@ -23,11 +23,13 @@ set count 50
 if {[info exists ::env(VSE_WORST_COUNT)]} {
   set count $::env(VSE_WORST_COUNT)
 }
+# find_timing_paths gives up to $count endpoints a path group; each is read
+# into a record at once (a later timing command frees the path objects),
+# and the records of all groups are sorted together and cut to $count
 set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 if {![llength $paths]} {
   utl::error FLW 990 "No setup paths found"
 }
-
 # Kind of an endpoint: a clock gate's enable, an SRAM pin, or a register;
 # unit: the first level of the endpoint's name, or of the startpoint's for
 # a clock gate, whose flat name says nothing
@@ -40,15 +42,17 @@ proc unit_of {name} {
   }
   return top
 }
-set groups {}
-puts [format "%8s  %-11s  %-24s  %s" slack kind unit "start -> end"]
+set records {}
 foreach path $paths {
   set slack [get_property $path slack]
   set end [get_full_name [get_property $path endpoint]]
   set start [get_full_name [get_property $path startpoint]]
-  set end_cell [get_cells -of_objects [get_property $path endpoint]]
-  set master [get_property $end_cell ref_name]
-  if {[string match *gcp* $master]} {
+  set master [get_property [get_cells -of_objects [get_property $path endpoint]] ref_name]
+  set start_master [get_property [get_cells -of_objects [get_property $path startpoint]] ref_name]
+  if {[string match RM_IHPSG13* $start_master]} {
+    set kind sram_read
+    set unit [unit_of $start]
+  } elseif {[string match *gcp* $master]} {
     set kind gate_enable
     set unit [unit_of $start]
   } elseif {[string match RM_IHPSG13* $master]} {
@@ -58,9 +62,14 @@ foreach path $paths {
     set kind register
     set unit [unit_of $end]
   }
-  if {[string match RM_IHPSG13* [get_property [get_cells -of_objects [get_property $path startpoint]] ref_name]]} {
-    set kind sram_read
-  }
+  lappend records [list $slack $kind $unit $start $end]
+}
+set records [lrange [lsort -real -index 0 $records] 0 [expr {$count - 1}]]
+
+set groups {}
+puts [format "%8s  %-11s  %-24s  %s" slack kind unit "start -> end"]
+foreach record $records {
+  lassign $record slack kind unit start end
   puts [format "%8.3f  %-11s  %-24s  %s -> %s" $slack $kind $unit $start $end]
   set key "$kind $unit"
   if {![dict exists $groups $key]} {
@@ -69,10 +78,12 @@ foreach path $paths {
   lassign [dict get $groups $key] number worst
   dict set groups $key [list [incr number] [expr {min($worst, $slack)}]]
 }
-puts "\nGroups of the worst [llength $paths] endpoints:"
+puts "\nGroups of the worst [llength $records] endpoints:"
 puts [format "%6s  %8s  %-11s  %s" count worst kind unit]
 foreach key [lsort [dict keys $groups]] {
   lassign [dict get $groups $key] number worst
   lassign $key kind unit
   puts [format "%6d  %8.3f  %-11s  %s" $number $worst $kind $unit]
 }
+puts "\nWorst path:"
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
