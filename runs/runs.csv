@@ -61,3 +61,9 @@ rc-corr-1,2026-12-21,591162b,global-route estimate of grt-12's database against 
 ecotest-1,2026-12-21,uncommitted,ECO trial on route-7 repairing on global-route estimates (stopped: RSZ-0074 in repair_design; estimate before -0.927 ns against the extraction's -1.200),-0.927,-138.7,-0.140,,,,,
 ecotest-4,2026-12-21,uncommitted,the same without incremental global route (stopped: RSZ-0074 in repair_design),,,,,,,,
 ecotest-6,2026-12-21,52dbd12,ECO trial on route-7 with the 30k wire-load model and no buf_1 (make stopped in its detailed route but OpenROAD ran on and wrote a database that was not checked; figures: global-route estimate after the sizing pass),-2.245,-27.1,-0.689,,,,,
+place-15,2026-12-22,6dc9d0b,3_place (ideal clocks; same as place-14),0.166,0.0,-0.615,,,,61.5,
+cts-8,2026-12-22,6dc9d0b,4_cts (placement parasitics),0.057,0.0,0.050,,,,,
+grt-15,2026-12-22,6dc9d0b,5_1_grt after the second hold repair (global-route parasitics; 19 slew misses),-0.145,-0.2,0.014,0,,,,
+route-9,2026-12-22,6dc9d0b,5_2 detailed route (clean; 257 antenna nets; 36 min of detailed routing),,,,,0,,,
+eco-6,2026-12-22,65fb255,5_4 one ECO round and three open-net rounds (figures: eco-opens-3; 1 antenna net),-0.15891,-2.294,0.032908,,0,,,
+signoff-5,2026-12-22,65fb255,6_final full signoff run on eco-6 (SIGNOFF FAIL: rebuilt on stale views; open slack electrical antenna mutants),-0.15891,-2.294,0.032908,,0,1296300,,
