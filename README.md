@@ -7,25 +7,17 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Final layout of the frozen RTL (macros grey, cells green), run signoff-4 on eco-5](runs/final-4.png)
+![Final layout of the frozen RTL (macros grey, cells green), run signoff-4 on eco-5; not redrawn for signoff-5](runs/final-4.png)
 
-**Status: not signed off.** The RTL, the reference model, the testbench and the flow to
-GDS are in place, and every bench run passes. The second full pass on the frozen RTL
-(`make final` on the flow of `a23bb8b`; signoff-4 on `6244bed`, `runs/signoff-4.rst`) times every
-corner with layer RC scaled to the signoff command's extraction (`flow/layer_rc.tcl`,
-`doc/correlation.rst`) and ends with two ECO rounds on the routed block. Its verdict is
-SIGNOFF FAIL on one fault: the second ECO round left two clock trunk nets in two pieces
-each, which fails routing, LVS and parasitics. Open: setup at the slow corner (-0.588 ns
-on 35 of 23,075 endpoints, TNS -8.2 ns, the worst at leaf clock-gate enables; the typical corner
-passes), 79 slew and 3 capacitance misses at the slow corner (mostly SRAM pins), 15
-antenna nets, and mutants (24 of 30). 22 checks pass, among them hold and recovery at
-every corner, the kit's main DRC rules, gate-level simulation with BIST, equivalence, the
-netlist against the RTL, crossings and IR drop. Against the first pass (signoff-3 on
-eco-3): setup -4.24 to -0.59 ns, failing endpoints 800 to 35, slew misses 1,371 to 79,
-antenna nets 80 to 15. The project's clock check meets the insertion cap (2.920 ns) and
-misses the skew cap by 2 ps (0.602 ns). The figures come from the commits and runs named
-in each row; the flow at the head of `main` has changed since the final database only in
-its ECO stage (see What is open).
+**Status: not signed off.** Latest pass: signoff-5 on the flow of `65fb255`, every stage
+rebuilt from synthesis (`runs/signoff-5.rst`). SIGNOFF FAIL with 25 checks passing, routing,
+LVS and parasitics among them; open: setup -0.159 ns at the slow corner on 28 of 23,126
+endpoints (the expander's merge path), 167 slew and 1 capacitance misses nearly all on one
+net left by the ECO, 1 antenna net at an SRAM pin buffer, and mutants 24 of 30; `rebuilt`
+failed because the views were regenerated from this database only after the run (`1b1aece`).
+The project's clock check fails (insertion 3.529 ns, spread 0.970 ns on signoff-5's SPEF).
+Release 1.0 is not made. The table below still carries signoff-4's figures where a row
+names it; `signoff/pending` holds the current figure of every open item.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
