@@ -57,8 +57,9 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set target [setting VSE_UTILIZATION]
 set utilization [expr {$synth_area / $core_area}]
-# The outline is rounded up to whole strap pitches, a step of a few percent
-verdict utilization [expr {$utilization <= $target + 0.001 && $utilization > $target - 0.04}] \
+# The outline is the strap-pitch combination nearest the target
+# (flow/core_size.tcl): one point either side, as scripts/utilization.tcl
+verdict utilization [expr {abs($utilization - $target) <= 0.01}] \
   [format "cells and macros fill %.1f%% of the core at the floorplan, target %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $target}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
