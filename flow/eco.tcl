@@ -175,7 +175,33 @@ if {[env_var_exists_and_non_empty VSE_ECO_WIRE_LOAD]} {
 # slew and capacitance are repaired, so no buffer goes on it; whether the
 # repair still sizes its driver was not checked. In ecotest-8 on route-8
 # the repair then put 27 buffers on 97 nets, with 129 nets held.
+# It did not: in eco-6 a held net kept its mux2_1 driver on 873 fF
+# (_51808_/X, signoff-5's 167 slew misses). So a net with a slew or
+# capacitance miss of its own is not held, and takes its buffers.
+proc electrical_miss_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 967 "ECO: a slew or capacitance miss on '$name', which is no pin or port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+  return $nets
+}
 proc diode_nets {} {
+  set missed [electrical_miss_nets]
+  set ::diode_nets_missed 0
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
@@ -190,6 +216,10 @@ proc diode_nets {} {
       }
     }
     if {$diodes > 0 && $loads + $diodes > $::env(VSE_ECO_MAX_FANOUT) && $loads <= $::env(VSE_ECO_MAX_FANOUT)} {
+      if {[dict exists $missed [$net getName]]} {
+        incr ::diode_nets_missed
+        continue
+      }
       lappend nets [$net getName]
     }
   }
@@ -249,7 +279,7 @@ hold_clock_network 1
 set_dont_use $sequential
 log_cmd global_route -start_incremental
 set held [diode_nets]
-eco_line "ECO: [llength $held] nets over the fanout limit only by their diodes, held during repair_design"
+eco_line "ECO: [llength $held] nets over the fanout limit only by their diodes, held during repair_design; $::diode_nets_missed such nets with a slew or capacitance miss not held"
 foreach name $held {
   set_dont_touch [get_nets $name]
 }

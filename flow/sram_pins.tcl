@@ -52,13 +52,14 @@ proc sram_distance {iterm others} {
   expr {double($far) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-proc sram_place {inst side edge along row_height halo} {
+proc sram_place {inst side edge along row_height halo {beside ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [$inst getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  set across [expr {$side in {bottom top} ? $width : $height}]
+  set extra [expr {$beside eq "" ? 0.0 : double([[$beside getMaster] getWidth]) / $dbu}]
+  set across [expr {$side in {bottom top} ? $width + $extra : $height}]
   set row [sram_spot $side $edge $along $across]
   if {$row < 0} {
     return 0
@@ -72,10 +73,16 @@ proc sram_place {inst side edge along row_height halo} {
   }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
+  if {$beside ne ""} {
+    $beside setLocation [expr {round(($x + $width) * $dbu)}] [expr {round($y * $dbu)}]
+    $beside setPlacementStatus PLACED
+  }
   return 1
 }
 
 set ::sram_buffers {}
+set sram_diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
 set buffers 0
 set missed 0
 set macros 0
@@ -162,7 +169,14 @@ foreach macro [$block getInsts] {
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $out_net
       lappend ::sram_buffers $buffer
-      if {![sram_place $buffer $side $edge $along $row_height $halo]} {
+      # A diode beside the buffer's input, where its long wire ends. On
+      # signoff-5 the one antenna net left was such a wire (ratio 334 at
+      # sram_pin_u_list1b_u_mem_595/A): these buffers stand packed in rows
+      # before the macro, and the repairs after routing found no room there.
+      set diode [odb::dbInst_create $block $sram_diode "${buffer_name}_diode"]
+      [$diode findITerm A] connect $net
+      incr diodes
+      if {![sram_place $buffer $side $edge $along $row_height $halo $diode]} {
         incr missed
       }
     }
@@ -177,4 +191,4 @@ if {$missed} {
 
 global_connect
 set outputs [llength [lsearch -all [lmap buffer $::sram_buffers {$buffer getName}] sram_dout_*]]
-puts "SRAM pins: [llength $::sram_buffers] buffers on $macros macros, [expr {[llength $::sram_buffers] - $outputs}] at inputs and $outputs at data outputs"
+puts "SRAM pins: [llength $::sram_buffers] buffers on $macros macros, [expr {[llength $::sram_buffers] - $outputs}] at inputs and $outputs at data outputs; $diodes diodes at the input buffers"

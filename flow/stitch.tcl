@@ -101,7 +101,16 @@ proc stitch {chain flops} {
   set block [ord::get_db_block]
   set port_in [$block findBTerm "scan_in\[$chain\]"]
   set port_out [$block findBTerm "scan_out\[$chain\]"]
-  set previous [$port_in getNet]
+  # An input buffer at the port starts the chain, as at every other input
+  # port: the scan_in ports drive nothing in the RTL, so the flow's port
+  # buffering finds no load on them before the chain is stitched
+  set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect [$port_in getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm X] connect $previous
+  set pin_box [[lindex [$port_in getBPins] 0] getBBox]
+  $in_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $in_buffer setPlacementStatus PLACED
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
     set q [$inst findITerm Q]
