@@ -134,7 +134,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 # place of 5_route.odb, and eco-check names the run that judged it, for
 # scripts/eco_gate.py.
 .PHONY: eco-opens
-VSE_ECO_OPENS_ROUNDS ?= 3
 eco-opens:
 	@test -n "$(ECO_INPUT)" || { echo "eco-opens: no ECO_INPUT"; exit 1; }
 	stage=$$(basename $(ECO_INPUT) .odb); \

@@ -75,6 +75,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/checks.tcl
 # Routing layers, for the placer's congestion model too
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export VSE_CLOCK_MIN_LAYER = Metal4
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 
 # Settings of the later stages, one file a stage, so that a change reruns

@@ -36,3 +36,9 @@ export VSE_ECO_HOLD_MARGIN = 0.05
 export VSE_ECO_ANTENNAS = 1
 export VSE_ECO_ANTENNA_ROUNDS = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
+# Rounds of 'make eco-opens' (in the top Makefile): the signoff command's
+# extraction of the ECO's result, a route of the nets that it finds open,
+# again up to this many times. Set here, in the ECO stage's inputs, so that a
+# change reruns the stage; the recipe itself stands in the Makefile, which is
+# no stage's input.
+export VSE_ECO_OPENS_ROUNDS = 3

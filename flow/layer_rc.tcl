@@ -31,7 +31,10 @@ foreach vse_rc_name [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""
     set_layer_rc -corner $vse_rc_name -layer $layer -resistance [expr {$r * $vse_rc_r}] -capacitance [expr {$c * $vse_rc_c}]
   }
   set_wire_rc -corner $vse_rc_name -signal -resistance [expr {2.07259E-03 * $vse_rc_r}] -capacitance [expr {1.73072E-04 * $vse_rc_c}]
-  set_wire_rc -corner $vse_rc_name -clock -resistance [expr {2.48603E-03 * $vse_rc_r}] -capacitance [expr {1.44812E-04 * $vse_rc_c}]
+  # Clock nets route on Metal4 and Metal5 only (flow/layers.tcl), so their
+  # estimate is the mean of those two layers
+  set_wire_rc -corner $vse_rc_name -clock -resistance [expr {(6.31424E-04 + 6.84051E-04) / 2 * $vse_rc_r}] \
+    -capacitance [expr {(1.66454E-04 + 8.57431E-05) / 2 * $vse_rc_c}]
   foreach {via r} $vse_rc_cuts {
     set_layer_rc -corner $vse_rc_name -via $via -resistance $r
   }
