@@ -592,8 +592,13 @@ foreach round {1 2} {
 }
 detailed_placement
 
-# Trunk and branch nets take the double-width rule
-foreach net [lsort -unique $::trunk_nets] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+# Trunk and branch nets take the double-width rule where VSE_CLOCK_TRUNK_NDR
+# is set (flow/cts.mk)
+if {$::env(VSE_CLOCK_TRUNK_NDR)} {
+  foreach net [lsort -unique $::trunk_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts "Clock tree: [llength [lsort -unique $::trunk_nets]] trunk nets on the double-width rule, $::cell_count cells in all"
+} else {
+  puts "Clock tree: [llength [lsort -unique $::trunk_nets]] trunk nets at the default width, $::cell_count cells in all"
 }
-puts "Clock tree: [llength [lsort -unique $::trunk_nets]] trunk nets on the double-width rule, $::cell_count cells in all"

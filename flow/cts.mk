@@ -10,6 +10,15 @@ export VSE_CLOCK_GATE_DIAMETER = 300
 export VSE_CLOCK_TREE_LEVELS = 2
 export VSE_CLOCK_REPEATER_DISTANCE = 800
 export VSE_CLOCK_TOLERANCE = 0.12
+# The double-width rule on trunk nets is off. With the clock on Metal4 and
+# Metal5 (flow/layers.tcl) the wide trunks crowded the horizontal Metal5
+# tracks over the word-end unit: grt-17 ended with 7 overflowed edges, each
+# of its routes took 4 to 7 minutes against under 2.5, the router took the
+# rule off clkbuf_repeater_3353_net, and route-10 stopped in its second
+# antenna round with GRT-0232 (congestion too high). The two clock nets
+# that the ECO left in pieces on signoff-4, and the one on eco-6, were all
+# double-width trunks.
+export VSE_CLOCK_TRUNK_NDR = 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
