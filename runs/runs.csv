@@ -67,3 +67,14 @@ grt-15,2026-12-22,6dc9d0b,5_1_grt after the second hold repair (global-route par
 route-9,2026-12-22,6dc9d0b,5_2 detailed route (clean; 257 antenna nets; 36 min of detailed routing),,,,,0,,,
 eco-6,2026-12-22,65fb255,5_4 one ECO round and three open-net rounds (figures: eco-opens-3; 1 antenna net),-0.15891,-2.294,0.032908,,0,,,
 signoff-5,2026-12-22,65fb255,6_final full signoff run on eco-6 (SIGNOFF FAIL: rebuilt on stale views; open slack electrical antenna mutants),-0.15891,-2.294,0.032908,,0,1296300,,
+place-16,2026-12-22,778d405,3_place (ideal clocks; with the scan-in port buffers of 78f48db),0.191,0.0,-0.616,,,,,
+cts-9,2026-12-22,778d405,4_cts (placement parasitics; runs/grt-17.rst),0.078,0.0,0.050,,,,,
+grt-16,2026-12-22,778d405,5_1_grt after the second hold repair (clock trunks on Metal2 and Metal3; insertion 3.161 ns on the global routes; runs/grt-17.rst),-0.180,,0.005,0,,,,
+place-17,2026-12-22,78f48db,3_place (with 1019 SRAM input-pin diodes),0.190,0.0,-0.615,,,,,
+cts-10,2026-12-22,78f48db,4_cts (stopped in global routing for run C),0.010,0.0,0.050,,,,,
+place-18,2026-12-22,5765731,3_place,0.190,0.0,-0.615,,,,61.6,
+cts-11,2026-12-22,5765731,4_cts (clock on Metal4 and Metal5),-0.004,0.0,0.050,,,,,
+grt-17,2026-12-22,5765731,5_1_grt after the second hold repair (overflow 0/2/7 over the three routes; runs/grt-17.rst),-0.313,-5.0,-0.209,7,,,,
+route-10,2026-12-22,5765731,5_2 stopped in the antenna step with GRT-0232 before detailed routing (runs/grt-17.rst),,,,,,,,
+cts-12,2026-12-22,5e02d27,4_cts (trunks at default width; same tree figures as cts-11),-0.004,0.0,0.050,,,,,
+grt-18,2026-12-22,5e02d27,5_1_grt after the second hold repair (overflow 0/12/0 over the three routes; 40 slew misses),-0.196,-1.2,0.013,0,,,,
