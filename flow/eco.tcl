@@ -186,15 +186,19 @@ proc electrical_miss_nets {} {
   foreach line [split $text \n] {
     if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [[sta::sta_to_db_net $net] getName] 1
+      }
+      continue
     }
-    if {$pin eq ""} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
       utl::error FLW 967 "ECO: a slew or capacitance miss on '$name', which is no pin or port"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      dict set nets [[sta::sta_to_db_net $net] getName] 1
+    if {[$bterm getNet] ne "NULL"} {
+      dict set nets [[$bterm getNet] getName] 1
     }
   }
   return $nets
