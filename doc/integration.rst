@@ -9,11 +9,10 @@ tables and word results move on the north edge, and the configuration ring enter
 south edge and leaves on the east. The README gives the sign-off status and the measured
 figures.
 
-The block is not signed off. Every figure on this page that names signoff-4 was taken
-from the final database of that run (the second ECO pass on the frozen RTL) and must be
-refreshed from the final run before the hand-off. The outline of that database is not
-the one the flow now builds, which has a core of 2640 x 1753.92 µm (die 2670.24 x
-1784.16 µm), so the pin positions and feed points below will move with it.
+The block is not signed off. The figures on this page come from the final database of
+the fourth full pass (eco-8, judged in signoff-6, ``runs/signoff-6.rst``), whose outline
+is a core of 2640 x 1753.92 µm in a die of 2670.72 x 1784.16 µm, unless a figure names
+another run.
 
 Views
 -----
@@ -57,158 +56,157 @@ Outline and pins
 
 The table below is printed from the database by ``scripts/pin_table.tcl`` (``ODB=...
 DOC=doc/integration.rst openroad -no_init -exit scripts/pin_table.tcl``), which rewrites
-it in place. It was taken from the final database of signoff-4 and will be refreshed from
-the final run. Every signal pin is a rectangle that touches the die edge. The ports and
+it in place. It was taken from the final database of eco-8 (signoff-6). Every signal pin is a rectangle that touches the die edge. The ports and
 their behaviour are given in :doc:`interface`.
 
 .. pin table begin
 
-The die is 2730.24 x 1844.64 um and the core 2699.52 x 1814.40 um,
+The die is 2670.72 x 1784.16 um and the core 2640.00 x 1753.92 um,
 with its lower left corner at (15.36, 15.12) in the die. The LEF's origin is
 the die's lower left corner, and positions below are pin centres along their edge.
 
 ==================  ===  =====  =========  ========  ===========
 port                dir  edge   layer      position  size (um)
 ==================  ===  =====  =========  ========  ===========
-``am_rst_n``        in   west   Metal3       898.80  0.72 x 0.20
-``am_tdata[8]``     in   west   Metal3       900.06  0.72 x 0.20
-``am_tuser[1]``     in   west   Metal3       901.32  0.72 x 0.20
-``am_tdata[22]``    in   west   Metal3       902.58  0.72 x 0.20
-``am_tdata[11]``    in   west   Metal3       903.84  0.72 x 0.20
-``am_tdata[6]``     in   west   Metal3       905.10  0.72 x 0.20
-``am_tdata[26]``    in   west   Metal3       906.36  0.72 x 0.20
-``am_tdata[1]``     in   west   Metal3       907.62  0.72 x 0.20
-``am_tdata[15]``    in   west   Metal3       908.88  0.72 x 0.20
-``am_tdata[10]``    in   west   Metal3       910.14  0.72 x 0.20
-``am_tuser[0]``     in   west   Metal3       911.40  0.72 x 0.20
-``am_tdata[28]``    in   west   Metal3       912.66  0.72 x 0.20
-``am_tdata[4]``     in   west   Metal3       913.92  0.72 x 0.20
-``am_tdata[2]``     in   west   Metal3       915.18  0.72 x 0.20
-``am_tdata[18]``    in   west   Metal3       916.44  0.72 x 0.20
-``am_tvalid``       in   west   Metal3       917.70  0.72 x 0.20
-``am_tdata[19]``    in   west   Metal3       918.96  0.72 x 0.20
-``am_tlast``        in   west   Metal3       920.22  0.72 x 0.20
-``am_tdata[29]``    in   west   Metal3       921.48  0.72 x 0.20
-``am_tdata[0]``     in   west   Metal3       922.74  0.72 x 0.20
-``am_tdata[31]``    in   west   Metal3       924.00  0.72 x 0.20
-``am_tdata[12]``    in   west   Metal3       925.26  0.72 x 0.20
-``am_tdata[13]``    in   west   Metal3       926.52  0.72 x 0.20
-``am_tdata[14]``    in   west   Metal3       927.78  0.72 x 0.20
-``am_tdata[16]``    in   west   Metal3       929.04  0.72 x 0.20
-``am_tdata[17]``    in   west   Metal3       930.30  0.72 x 0.20
-``am_tdata[5]``     in   west   Metal3       931.56  0.72 x 0.20
-``am_tdata[30]``    in   west   Metal3       932.82  0.72 x 0.20
-``am_tdata[20]``    in   west   Metal3       934.08  0.72 x 0.20
-``am_tdata[21]``    in   west   Metal3       935.34  0.72 x 0.20
-``am_tdata[23]``    in   west   Metal3       936.60  0.72 x 0.20
-``am_tdata[24]``    in   west   Metal3       937.86  0.72 x 0.20
-``am_tdata[25]``    in   west   Metal3       939.12  0.72 x 0.20
-``am_tdata[27]``    in   west   Metal3       940.38  0.72 x 0.20
-``am_tdata[3]``     in   west   Metal3       941.64  0.72 x 0.20
-``am_tready``       out  west   Metal3       942.90  0.72 x 0.20
-``am_tdata[7]``     in   west   Metal3       944.16  0.72 x 0.20
-``am_tdata[9]``     in   west   Metal3       945.42  0.72 x 0.20
-``am_clk``          in   west   Metal3      1133.16  0.72 x 0.20
-``ml_tdata[10]``    in   north  Metal2      1783.20  0.20 x 0.72
-``ml_tdata[11]``    in   north  Metal2      1784.64  0.20 x 0.72
-``ml_tdata[12]``    in   north  Metal2      1786.08  0.20 x 0.72
-``ml_tdata[13]``    in   north  Metal2      1787.52  0.20 x 0.72
-``ml_tdata[14]``    in   north  Metal2      1788.96  0.20 x 0.72
-``ml_tdata[15]``    in   north  Metal2      1790.40  0.20 x 0.72
-``ml_tdata[16]``    in   north  Metal2      1791.84  0.20 x 0.72
-``ml_tdata[17]``    in   north  Metal2      1793.28  0.20 x 0.72
-``ml_tdata[18]``    in   north  Metal2      1794.72  0.20 x 0.72
-``ml_tdata[19]``    in   north  Metal2      1796.16  0.20 x 0.72
-``ml_tdata[1]``     in   north  Metal2      1797.60  0.20 x 0.72
-``ml_tdata[20]``    in   north  Metal2      1799.04  0.20 x 0.72
-``ml_tdata[21]``    in   north  Metal2      1800.48  0.20 x 0.72
-``ml_tdata[22]``    in   north  Metal2      1801.92  0.20 x 0.72
-``ml_tdata[23]``    in   north  Metal2      1803.36  0.20 x 0.72
-``ml_tdata[24]``    in   north  Metal2      1804.80  0.20 x 0.72
-``ml_tdata[25]``    in   north  Metal2      1806.24  0.20 x 0.72
-``ml_tdata[26]``    in   north  Metal2      1807.68  0.20 x 0.72
-``ml_tdata[27]``    in   north  Metal2      1809.12  0.20 x 0.72
-``ml_tdata[28]``    in   north  Metal2      1810.56  0.20 x 0.72
-``ml_tdata[29]``    in   north  Metal2      1812.00  0.20 x 0.72
-``ml_tdata[2]``     in   north  Metal2      1813.44  0.20 x 0.72
-``ml_tdata[30]``    in   north  Metal2      1814.88  0.20 x 0.72
-``ml_tdata[31]``    in   north  Metal2      1816.32  0.20 x 0.72
-``ml_tdata[3]``     in   north  Metal2      1817.76  0.20 x 0.72
-``ml_tdata[4]``     in   north  Metal2      1819.20  0.20 x 0.72
-``ml_tdata[5]``     in   north  Metal2      1820.64  0.20 x 0.72
-``ml_tdata[6]``     in   north  Metal2      1822.08  0.20 x 0.72
-``ml_tdata[7]``     in   north  Metal2      1823.52  0.20 x 0.72
-``ml_tdata[8]``     in   north  Metal2      1824.96  0.20 x 0.72
-``ml_tdata[9]``     in   north  Metal2      1826.40  0.20 x 0.72
-``ml_tlast``        in   north  Metal2      1827.84  0.20 x 0.72
-``ml_tready``       out  north  Metal2      1829.28  0.20 x 0.72
-``ml_tvalid``       in   north  Metal2      1830.72  0.20 x 0.72
-``word_data[0]``    out  north  Metal2      1832.16  0.20 x 0.72
-``word_data[10]``   out  north  Metal2      1833.60  0.20 x 0.72
-``word_data[11]``   out  north  Metal2      1835.04  0.20 x 0.72
-``word_data[12]``   out  north  Metal2      1836.48  0.20 x 0.72
-``word_data[13]``   out  north  Metal2      1837.92  0.20 x 0.72
-``word_data[14]``   out  north  Metal2      1839.36  0.20 x 0.72
-``word_data[15]``   out  north  Metal2      1840.80  0.20 x 0.72
-``word_data[16]``   out  north  Metal2      1842.24  0.20 x 0.72
-``word_data[17]``   out  north  Metal2      1843.68  0.20 x 0.72
-``word_data[18]``   out  north  Metal2      1845.12  0.20 x 0.72
-``word_data[19]``   out  north  Metal2      1846.56  0.20 x 0.72
-``word_data[1]``    out  north  Metal2      1848.00  0.20 x 0.72
-``word_data[20]``   out  north  Metal2      1849.44  0.20 x 0.72
-``word_data[21]``   out  north  Metal2      1850.88  0.20 x 0.72
-``word_data[22]``   out  north  Metal2      1852.32  0.20 x 0.72
-``word_data[23]``   out  north  Metal2      1853.76  0.20 x 0.72
-``word_data[24]``   out  north  Metal2      1855.20  0.20 x 0.72
-``word_data[25]``   out  north  Metal2      1856.64  0.20 x 0.72
-``word_data[26]``   out  north  Metal2      1858.08  0.20 x 0.72
-``word_data[27]``   out  north  Metal2      1859.52  0.20 x 0.72
-``word_data[28]``   out  north  Metal2      1860.96  0.20 x 0.72
-``word_data[29]``   out  north  Metal2      1862.40  0.20 x 0.72
-``word_data[2]``    out  north  Metal2      1863.84  0.20 x 0.72
-``word_data[30]``   out  north  Metal2      1865.28  0.20 x 0.72
-``word_data[31]``   out  north  Metal2      1866.72  0.20 x 0.72
-``word_data[3]``    out  north  Metal2      1868.16  0.20 x 0.72
-``word_data[4]``    out  north  Metal2      1869.60  0.20 x 0.72
-``word_data[5]``    out  north  Metal2      1871.04  0.20 x 0.72
-``word_data[6]``    out  north  Metal2      1872.48  0.20 x 0.72
-``word_data[7]``    out  north  Metal2      1873.92  0.20 x 0.72
-``word_data[8]``    out  north  Metal2      1875.36  0.20 x 0.72
-``word_data[9]``    out  north  Metal2      1876.80  0.20 x 0.72
-``word_ready``      in   north  Metal2      1878.24  0.20 x 0.72
-``word_valid``      out  north  Metal2      1879.68  0.20 x 0.72
-``ml_tdata[0]``     in   north  Metal2      1881.12  0.20 x 0.72
-``cfg_dout``        out  east   Metal3       922.74  0.72 x 0.20
-``clk``             in   south  Metal2       539.04  0.20 x 0.72
-``rst_n``           in   south  Metal2       540.48  0.20 x 0.72
-``scan_out[1]``     out  south  Metal2      1783.20  0.20 x 0.72
-``cfg_shift``       in   south  Metal2      1784.64  0.20 x 0.72
-``scan_out[7]``     out  south  Metal2      1786.08  0.20 x 0.72
-``scan_out[2]``     out  south  Metal2      1787.52  0.20 x 0.72
-``scan_out[4]``     out  south  Metal2      1788.96  0.20 x 0.72
-``cfg_update``      in   south  Metal2      1790.40  0.20 x 0.72
-``test_mode``       in   south  Metal2      1791.84  0.20 x 0.72
-``scan_out[5]``     out  south  Metal2      1793.28  0.20 x 0.72
-``scan_out[0]``     out  south  Metal2      1794.72  0.20 x 0.72
-``scan_out[3]``     out  south  Metal2      1796.16  0.20 x 0.72
-``scan_out[6]``     out  south  Metal2      1797.60  0.20 x 0.72
-``cfg_din``         in   south  Metal2      1799.04  0.20 x 0.72
-``cfg_rst_n``       in   south  Metal2      1800.48  0.20 x 0.72
-``cfg_clk``         in   south  Metal2      1801.92  0.20 x 0.72
-``scan_en``         in   south  Metal2      1803.36  0.20 x 0.72
-``scan_in[0]``      in   south  Metal2      1804.80  0.20 x 0.72
-``scan_in[1]``      in   south  Metal2      1806.24  0.20 x 0.72
-``scan_in[2]``      in   south  Metal2      1807.68  0.20 x 0.72
-``scan_in[3]``      in   south  Metal2      1809.12  0.20 x 0.72
-``scan_in[4]``      in   south  Metal2      1810.56  0.20 x 0.72
-``scan_in[5]``      in   south  Metal2      1812.00  0.20 x 0.72
-``scan_in[6]``      in   south  Metal2      1813.44  0.20 x 0.72
-``scan_in[7]``      in   south  Metal2      1814.88  0.20 x 0.72
+``am_rst_n``        in   west   Metal3       868.56  0.72 x 0.20
+``am_tdata[8]``     in   west   Metal3       869.82  0.72 x 0.20
+``am_tuser[1]``     in   west   Metal3       871.08  0.72 x 0.20
+``am_tdata[22]``    in   west   Metal3       872.34  0.72 x 0.20
+``am_tdata[11]``    in   west   Metal3       873.60  0.72 x 0.20
+``am_tdata[6]``     in   west   Metal3       874.86  0.72 x 0.20
+``am_tdata[26]``    in   west   Metal3       876.12  0.72 x 0.20
+``am_tdata[1]``     in   west   Metal3       877.38  0.72 x 0.20
+``am_tdata[15]``    in   west   Metal3       878.64  0.72 x 0.20
+``am_tdata[10]``    in   west   Metal3       879.90  0.72 x 0.20
+``am_tuser[0]``     in   west   Metal3       881.16  0.72 x 0.20
+``am_tdata[28]``    in   west   Metal3       882.42  0.72 x 0.20
+``am_tdata[4]``     in   west   Metal3       883.68  0.72 x 0.20
+``am_tdata[2]``     in   west   Metal3       884.94  0.72 x 0.20
+``am_tdata[18]``    in   west   Metal3       886.20  0.72 x 0.20
+``am_tvalid``       in   west   Metal3       887.46  0.72 x 0.20
+``am_tdata[19]``    in   west   Metal3       888.72  0.72 x 0.20
+``am_tlast``        in   west   Metal3       889.98  0.72 x 0.20
+``am_tdata[29]``    in   west   Metal3       891.24  0.72 x 0.20
+``am_tdata[0]``     in   west   Metal3       892.50  0.72 x 0.20
+``am_tdata[31]``    in   west   Metal3       893.76  0.72 x 0.20
+``am_tdata[12]``    in   west   Metal3       895.02  0.72 x 0.20
+``am_tdata[13]``    in   west   Metal3       896.28  0.72 x 0.20
+``am_tdata[14]``    in   west   Metal3       897.54  0.72 x 0.20
+``am_tdata[16]``    in   west   Metal3       898.80  0.72 x 0.20
+``am_tdata[17]``    in   west   Metal3       900.06  0.72 x 0.20
+``am_tdata[5]``     in   west   Metal3       901.32  0.72 x 0.20
+``am_tdata[30]``    in   west   Metal3       902.58  0.72 x 0.20
+``am_tdata[20]``    in   west   Metal3       903.84  0.72 x 0.20
+``am_tdata[21]``    in   west   Metal3       905.10  0.72 x 0.20
+``am_tdata[23]``    in   west   Metal3       906.36  0.72 x 0.20
+``am_tdata[24]``    in   west   Metal3       907.62  0.72 x 0.20
+``am_tdata[25]``    in   west   Metal3       908.88  0.72 x 0.20
+``am_tdata[27]``    in   west   Metal3       910.14  0.72 x 0.20
+``am_tdata[3]``     in   west   Metal3       911.40  0.72 x 0.20
+``am_tready``       out  west   Metal3       912.66  0.72 x 0.20
+``am_tdata[7]``     in   west   Metal3       913.92  0.72 x 0.20
+``am_tdata[9]``     in   west   Metal3       915.18  0.72 x 0.20
+``am_clk``          in   west   Metal3      1072.68  0.72 x 0.20
+``ml_tdata[10]``    in   north  Metal2      1724.16  0.20 x 0.72
+``ml_tdata[11]``    in   north  Metal2      1725.60  0.20 x 0.72
+``ml_tdata[12]``    in   north  Metal2      1727.04  0.20 x 0.72
+``ml_tdata[13]``    in   north  Metal2      1728.48  0.20 x 0.72
+``ml_tdata[14]``    in   north  Metal2      1729.92  0.20 x 0.72
+``ml_tdata[15]``    in   north  Metal2      1731.36  0.20 x 0.72
+``ml_tdata[16]``    in   north  Metal2      1732.80  0.20 x 0.72
+``ml_tdata[17]``    in   north  Metal2      1734.24  0.20 x 0.72
+``ml_tdata[18]``    in   north  Metal2      1735.68  0.20 x 0.72
+``ml_tdata[19]``    in   north  Metal2      1737.12  0.20 x 0.72
+``ml_tdata[1]``     in   north  Metal2      1738.56  0.20 x 0.72
+``ml_tdata[20]``    in   north  Metal2      1740.00  0.20 x 0.72
+``ml_tdata[21]``    in   north  Metal2      1741.44  0.20 x 0.72
+``ml_tdata[22]``    in   north  Metal2      1742.88  0.20 x 0.72
+``ml_tdata[23]``    in   north  Metal2      1744.32  0.20 x 0.72
+``ml_tdata[24]``    in   north  Metal2      1745.76  0.20 x 0.72
+``ml_tdata[25]``    in   north  Metal2      1747.20  0.20 x 0.72
+``ml_tdata[26]``    in   north  Metal2      1748.64  0.20 x 0.72
+``ml_tdata[27]``    in   north  Metal2      1750.08  0.20 x 0.72
+``ml_tdata[28]``    in   north  Metal2      1751.52  0.20 x 0.72
+``ml_tdata[29]``    in   north  Metal2      1752.96  0.20 x 0.72
+``ml_tdata[2]``     in   north  Metal2      1754.40  0.20 x 0.72
+``ml_tdata[30]``    in   north  Metal2      1755.84  0.20 x 0.72
+``ml_tdata[31]``    in   north  Metal2      1757.28  0.20 x 0.72
+``ml_tdata[3]``     in   north  Metal2      1758.72  0.20 x 0.72
+``ml_tdata[4]``     in   north  Metal2      1760.16  0.20 x 0.72
+``ml_tdata[5]``     in   north  Metal2      1761.60  0.20 x 0.72
+``ml_tdata[6]``     in   north  Metal2      1763.04  0.20 x 0.72
+``ml_tdata[7]``     in   north  Metal2      1764.48  0.20 x 0.72
+``ml_tdata[8]``     in   north  Metal2      1765.92  0.20 x 0.72
+``ml_tdata[9]``     in   north  Metal2      1767.36  0.20 x 0.72
+``ml_tlast``        in   north  Metal2      1768.80  0.20 x 0.72
+``ml_tready``       out  north  Metal2      1770.24  0.20 x 0.72
+``ml_tvalid``       in   north  Metal2      1771.68  0.20 x 0.72
+``word_data[0]``    out  north  Metal2      1773.12  0.20 x 0.72
+``word_data[10]``   out  north  Metal2      1774.56  0.20 x 0.72
+``word_data[11]``   out  north  Metal2      1776.00  0.20 x 0.72
+``word_data[12]``   out  north  Metal2      1777.44  0.20 x 0.72
+``word_data[13]``   out  north  Metal2      1778.88  0.20 x 0.72
+``word_data[14]``   out  north  Metal2      1780.32  0.20 x 0.72
+``word_data[15]``   out  north  Metal2      1781.76  0.20 x 0.72
+``word_data[16]``   out  north  Metal2      1783.20  0.20 x 0.72
+``word_data[17]``   out  north  Metal2      1784.64  0.20 x 0.72
+``word_data[18]``   out  north  Metal2      1786.08  0.20 x 0.72
+``word_data[19]``   out  north  Metal2      1787.52  0.20 x 0.72
+``word_data[1]``    out  north  Metal2      1788.96  0.20 x 0.72
+``word_data[20]``   out  north  Metal2      1790.40  0.20 x 0.72
+``word_data[21]``   out  north  Metal2      1791.84  0.20 x 0.72
+``word_data[22]``   out  north  Metal2      1793.28  0.20 x 0.72
+``word_data[23]``   out  north  Metal2      1794.72  0.20 x 0.72
+``word_data[24]``   out  north  Metal2      1796.16  0.20 x 0.72
+``word_data[25]``   out  north  Metal2      1797.60  0.20 x 0.72
+``word_data[26]``   out  north  Metal2      1799.04  0.20 x 0.72
+``word_data[27]``   out  north  Metal2      1800.48  0.20 x 0.72
+``word_data[28]``   out  north  Metal2      1801.92  0.20 x 0.72
+``word_data[29]``   out  north  Metal2      1803.36  0.20 x 0.72
+``word_data[2]``    out  north  Metal2      1804.80  0.20 x 0.72
+``word_data[30]``   out  north  Metal2      1806.24  0.20 x 0.72
+``word_data[31]``   out  north  Metal2      1807.68  0.20 x 0.72
+``word_data[3]``    out  north  Metal2      1809.12  0.20 x 0.72
+``word_data[4]``    out  north  Metal2      1810.56  0.20 x 0.72
+``word_data[5]``    out  north  Metal2      1812.00  0.20 x 0.72
+``word_data[6]``    out  north  Metal2      1813.44  0.20 x 0.72
+``word_data[7]``    out  north  Metal2      1814.88  0.20 x 0.72
+``word_data[8]``    out  north  Metal2      1816.32  0.20 x 0.72
+``word_data[9]``    out  north  Metal2      1817.76  0.20 x 0.72
+``word_ready``      in   north  Metal2      1819.20  0.20 x 0.72
+``word_valid``      out  north  Metal2      1820.64  0.20 x 0.72
+``ml_tdata[0]``     in   north  Metal2      1822.08  0.20 x 0.72
+``cfg_dout``        out  east   Metal3       892.50  0.72 x 0.20
+``clk``             in   south  Metal2       480.00  0.20 x 0.72
+``rst_n``           in   south  Metal2       481.44  0.20 x 0.72
+``scan_out[1]``     out  south  Metal2      1724.16  0.20 x 0.72
+``cfg_shift``       in   south  Metal2      1725.60  0.20 x 0.72
+``scan_out[7]``     out  south  Metal2      1727.04  0.20 x 0.72
+``scan_out[2]``     out  south  Metal2      1728.48  0.20 x 0.72
+``scan_out[4]``     out  south  Metal2      1729.92  0.20 x 0.72
+``cfg_update``      in   south  Metal2      1731.36  0.20 x 0.72
+``test_mode``       in   south  Metal2      1732.80  0.20 x 0.72
+``scan_out[5]``     out  south  Metal2      1734.24  0.20 x 0.72
+``scan_out[0]``     out  south  Metal2      1735.68  0.20 x 0.72
+``scan_out[3]``     out  south  Metal2      1737.12  0.20 x 0.72
+``scan_out[6]``     out  south  Metal2      1738.56  0.20 x 0.72
+``cfg_din``         in   south  Metal2      1740.00  0.20 x 0.72
+``cfg_rst_n``       in   south  Metal2      1741.44  0.20 x 0.72
+``cfg_clk``         in   south  Metal2      1742.88  0.20 x 0.72
+``scan_en``         in   south  Metal2      1744.32  0.20 x 0.72
+``scan_in[0]``      in   south  Metal2      1745.76  0.20 x 0.72
+``scan_in[1]``      in   south  Metal2      1747.20  0.20 x 0.72
+``scan_in[2]``      in   south  Metal2      1748.64  0.20 x 0.72
+``scan_in[3]``      in   south  Metal2      1750.08  0.20 x 0.72
+``scan_in[4]``      in   south  Metal2      1751.52  0.20 x 0.72
+``scan_in[5]``      in   south  Metal2      1752.96  0.20 x 0.72
+``scan_in[6]``      in   south  Metal2      1754.40  0.20 x 0.72
+``scan_in[7]``      in   south  Metal2      1755.84  0.20 x 0.72
 ==================  ===  =====  =========  ========  ===========
 
-``VDD``: 45 TopMetal1 straps 4.00 um wide, centred from x = 60.36 to 2700.36 um at a pitch of 60.00 um, from y = 14.90 to 1829.74 um.
+``VDD``: 44 TopMetal1 straps 4.00 um wide, centred from x = 60.36 to 2640.36 um at a pitch of 60.00 um, from y = 14.90 to 1769.26 um.
 
-``VSS``: 45 TopMetal1 straps 4.00 um wide, centred from x = 30.36 to 2670.36 um at a pitch of 60.00 um, from y = 14.90 to 1829.74 um.
+``VSS``: 44 TopMetal1 straps 4.00 um wide, centred from x = 30.36 to 2610.36 um at a pitch of 60.00 um, from y = 14.90 to 1769.26 um.
 
 .. pin table end
 
@@ -221,39 +219,38 @@ Supply feed points
 The chip's TopMetal2 must tap each rail at ten points, five on the north edge and five on
 the south edge, at the ends of the TopMetal1 straps. The sign-off IR analysis fed the grid
 at exactly these points. Currents below are the full-load workload's, read from the
-signoff-4 run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` by
-``scripts/feed_points.py`` (the current leaving each feed point into the block's grid).
-They will be refreshed from the final run, whose feed points follow the new outline
-(``signoff/vse.toml``).
+signoff-6 run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` by
+``scripts/feed_points.py`` (the current leaving each feed point into the block's grid), on
+the final database of eco-8.
 
 =====  =====  =========  ========  ========  ============
 rail   edge   layer      x (um)    y (um)    current (mA)
 =====  =====  =========  ========  ========  ============
-VDD    north  TopMetal1    300.36   1827.74          4.74
-VDD    north  TopMetal1    840.36   1827.74          6.67
-VDD    north  TopMetal1   1380.36   1827.74          6.60
-VDD    north  TopMetal1   1920.36   1827.74          2.68
-VDD    north  TopMetal1   2460.36   1827.74          4.42
-VDD    south  TopMetal1    300.36     16.90          4.58
-VDD    south  TopMetal1    840.36     16.90          6.75
-VDD    south  TopMetal1   1380.36     16.90          7.21
-VDD    south  TopMetal1   1920.36     16.90          2.75
-VDD    south  TopMetal1   2460.36     16.90          4.87
-VDD    total                                        51.28
-VSS    north  TopMetal1    270.36   1828.15          4.01
-VSS    north  TopMetal1    810.36   1827.74          6.99
-VSS    north  TopMetal1   1350.36   1827.74          6.91
-VSS    north  TopMetal1   1890.36   1828.15          2.35
-VSS    north  TopMetal1   2430.36   1827.74          4.53
-VSS    south  TopMetal1    270.36     16.49          4.16
-VSS    south  TopMetal1    810.36     16.90          7.10
-VSS    south  TopMetal1   1350.36     16.90          7.60
-VSS    south  TopMetal1   1890.36     16.49          2.54
-VSS    south  TopMetal1   2430.36     16.90          5.07
-VSS    total                                        51.28
+VDD    north  TopMetal1    300.36   1767.26          4.74
+VDD    north  TopMetal1    780.36   1767.26          6.61
+VDD    north  TopMetal1   1320.36   1767.26          6.58
+VDD    north  TopMetal1   1860.36   1767.26          2.68
+VDD    north  TopMetal1   2400.36   1767.26          4.59
+VDD    south  TopMetal1    300.36     16.90          4.63
+VDD    south  TopMetal1    780.36     16.90          6.66
+VDD    south  TopMetal1   1320.36     16.90          7.02
+VDD    south  TopMetal1   1860.36     16.90          2.77
+VDD    south  TopMetal1   2400.36     16.90          5.11
+VDD    total                                        51.38
+VSS    north  TopMetal1    270.36   1767.67          4.04
+VSS    north  TopMetal1    810.36   1767.26          7.04
+VSS    north  TopMetal1   1350.36   1767.26          7.06
+VSS    north  TopMetal1   1890.36   1767.26          3.25
+VSS    north  TopMetal1   2370.36   1767.26          3.45
+VSS    south  TopMetal1    270.36     16.49          4.22
+VSS    south  TopMetal1    810.36     16.90          7.11
+VSS    south  TopMetal1   1350.36     16.90          7.57
+VSS    south  TopMetal1   1890.36     16.90          3.71
+VSS    south  TopMetal1   2370.36     16.90          3.95
+VSS    total                                        51.38
 =====  =====  =========  ========  ========  ============
 
-The rail current of 51.28 mA is the full-load power of signoff-4 (61.5 mW at the typical
+The rail current of 51.38 mA is the full-load power of signoff-6 (61.7 mW at the typical
 corner, cells and macros) at 1.2 V. The macros' share of it rests on their Liberty views
 and is an estimate.
 
@@ -272,7 +269,8 @@ itself or by its phase, never by another division of the source.
 The chip's clock tree should balance its own flops at each interface against the
 block's insertion delay, which the Liberty models carry as clock-tree arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``) from each clock pin to the block's
-registers. For the rising edge, in ns, from the committed models of signoff-4's database:
+registers. For the rising edge, in ns, from the committed models of the final database
+(eco-8, judged in signoff-6):
 
 .. list-table::
    :header-rows: 1
@@ -285,26 +283,26 @@ registers. For the rising edge, in ns, from the committed models of signoff-4's 
      - fast, min
      - fast, max
    * - ``clk``
-     - 2.260
-     - 2.852
-     - 1.435
-     - 1.881
-     - 0.965
-     - 1.316
+     - 2.272
+     - 2.992
+     - 1.483
+     - 2.014
+     - 1.030
+     - 1.431
    * - ``am_clk``
-     - 0.788
-     - 1.164
-     - 0.505
-     - 0.740
-     - 0.348
-     - 0.501
+     - 1.174
+     - 1.574
+     - 0.787
+     - 1.027
+     - 0.567
+     - 0.717
    * - ``cfg_clk``
-     - 0.941
-     - 1.435
-     - 0.607
-     - 0.942
-     - 0.421
-     - 0.658
+     - 0.523
+     - 0.878
+     - 0.349
+     - 0.565
+     - 0.247
+     - 0.386
 
 These values have no OCV derate and assume the slew of an ``sg13g2_buf_8`` at the pin.
 With ideal clocks in the chip's timing, OpenSTA adds the block's insertion delay back to
@@ -344,19 +342,24 @@ The model rests on these assumptions, and the chip's timing must supply the rest
   (``vse_model_<corner>.sdc``), because ``write_timing_model`` otherwise adds a driver's
   delay to every arc from its port, the clock ports' to all of them.
 * A clock-to-output arc is the late one alone, and the chip's hold checks use it too. At
-  the slow corner of signoff-4 the early clock-to-output is lower by up to 0.79 ns
-  (``am_tready`` 2.13 against 2.92 ns) and 0.31 ns at ``ml_tready``, so the chip's
+  the slow corner of signoff-6's database the early clock-to-output is lower by up to
+  1.58 ns (``am_tready`` 2.45 against the model's 4.03 ns) and 0.50 ns at ``ml_tready``
+  (3.64 against 4.13 ns), so the chip's
   registers that capture block outputs need that much hold margin beyond the model.
 * Asynchronous inputs (the three resets) have a setup arc to their synchronizer and no
   hold arc. Paths between the block's clocks are inside the block and are not modelled.
 
 ``make check-views`` (``scripts/views_check.sh``) reads each model back into OpenSTA with
 the LEF, as an instance in an empty top with the specified drivers and loads, and compares
-eight ports' arcs with flat timing of the database at the same corner. On signoff-4's
-database the setup and hold checks agree within 20 ps at every corner, and the models'
-clock-to-output is late by up to 0.109 ns at the slow corner (``am_tready``), because the
-chip's timing drives the clock pin and loads the output pin each as one lumped
-capacitance. ``runs/views-1.rst`` has the figures.
+eight ports' arcs with flat timing of the database at the same corner. On signoff-6's
+database the typical and fast models agree with flat timing within the check's bars at
+all 24 figures each. At the slow corner the ``am_tvalid`` setup and hold checks are 34 ps
+off (bar 30 ps) and the ``am_tready`` clock-to-output 125 ps late (bar 120 ps), so the
+check fails there (``signoff/pending``); the other slow-corner figures are within 30 ps
+(checks) and 0.115 ns (clock-to-output). On signoff-4's database, where the checks agreed
+within 20 ps, the late clock-to-output was put down to the chip's timing driving the clock
+pin and loading the output pin each as one lumped capacitance; this pass's offsets were not
+examined further. ``runs/views-1.rst`` has signoff-4's figures and ``runs/signoff-6.rst`` this pass's.
 
 Resets
 ------
@@ -445,10 +448,9 @@ flop's clock-pin power stays with the flop. The macros' own power is outside the
 Their Liberty views give no leakage, so what the report shows for them is an
 *(estimate)*.
 
-The final database is still to be built. Until it is, the figures below come from the
-database of the second full pass (final-4, judged in signoff-4) with signoff-4's
-extraction. Note that signoff-4's typical SPEF holds the same parasitics as the flow's own
-``6_final.spef``, and its slow SPEF the same with capacitance scaled by 1.12.
+The figures below come from the final database of eco-8 with signoff-6's extraction
+(``make check-power``; the table is written to ``build/power/power_report.txt``). The last
+column keeps the second pass's figures (final-4 with signoff-4's SPEF) for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -456,44 +458,46 @@ extraction. Note that signoff-4's typical SPEF holds the same parasitics as the 
 
    * - figure
      - limit
-     - final database
+     - final database (eco-8, signoff-6's SPEF)
      - final-4 with signoff-4's SPEF
    * - full load, slow corner
      - reference
-     - not yet measured on the final database
+     - 35.59 mW
      - 35.33 mW
    * - partial load, slow corner
      - 35% of full load
-     - not yet measured on the final database
+     - 3.79 mW (10.7%)
      - 3.84 mW (10.9%)
    * - idle, slow corner
      - 15% of full load
-     - not yet measured on the final database
+     - 2.76 mW (7.8%)
      - 3.11 mW (8.8%)
    * - full load, typical corner
      -
-     - not yet measured on the final database
+     - 43.02 mW
      - 42.74 mW
    * - partial load, typical corner
      -
-     - not yet measured on the final database
+     - 4.54 mW (10.6%)
      - 4.60 mW (10.8%)
    * - idle, typical corner
      -
-     - not yet measured on the final database
+     - 3.30 mW (7.7%)
      - 3.72 mW (8.7%)
    * - macros at full load, typical corner
      - outside the targets
-     - not yet measured on the final database
+     - 24.36 mW *(estimate)*
      - 24.36 mW *(estimate)*
 
-On final-4 at the slow corner the clock tree takes 44.0% of full load, 67.3% of partial
-load and 85.6% of idle. The slot table takes 1.7%, 0.7% and 0.2%, and the SRAM interfaces
-2.6%, 4.1% and 1.9%. Of the clock tree's 2.66 mW in idle, the trunk and branch buffers
-(``clkbuf_node_*`` and ``clkbuf_branch_*``) take 1.38 mW, about a quarter of what they take
-at full load. The windows were 36,581 to 592,481 ns (full load), 36,581 to 565,680 ns (partial
-load, frames every 13,465 ns against 13,369 ns in full load) and 37,431 to 241,431 ns
-(idle).
+At the slow corner the clock tree takes 43.4% of full load (15.46 mW), 66.5% of partial
+load (2.52 mW) and 83.8% of idle (2.32 mW). The slot table takes 1.7%, 0.7% and 0.2%, and
+the SRAM interfaces 2.7%, 3.9% and 2.1%; the rest (the search logic) 52.1%, 28.9% and
+13.9%. So in idle nearly all of the block's power is the clock tree's branches above the
+closed leaf gates: the trunk and branch buffers that cross the block from the root gates
+at the south-west corner. The windows were 36,581 to 592,481 ns (full load), 36,581 to
+565,680 ns (partial load, frames every 13,465.4 ns against a mean of 13,368.5 ns in full
+load, 0.7% apart) and 37,431 to 241,431 ns (idle). The simulation has no cell delays, so
+glitch power is left out.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -506,14 +510,14 @@ its power divided by the supply voltage, so at a fixed supply every current in t
 and every drop along it, is proportional to the block's power. At 1.25 times full-load
 power each drop is 1.25 times its full-load value, and the limit at full-load power is
 2% / 1.25 = 1.6%, or 19.2 mV of the typical 1.20 V supply. That is the limit that the
-signoff command applies. For example, signoff-4 measured 9.71 mV (0.81%) on ``VDD``
-at full-load power, which becomes 12.1 mV (1.01%) at 1.25 times and stays within 24 mV (2%).
+signoff command applies. For example, signoff-6 measured 9.74 mV (0.81%) on ``VDD``
+at full-load power, which becomes 12.2 mV (1.01%) at 1.25 times and stays within 24 mV (2%).
 
 The signoff command takes the full-load power over the whole ``full_load`` run, reset and
-table load included: 61.5 mW at the typical corner in signoff-4, of which 21.4 mW is the
-macros' *(estimate)*. Over the power window the same run draws 67.1 mW (42.74 mW of cells
-and 24.36 mW of macros), so the drop in the window is about 9% higher than the one that
-the signoff command reports, 10.6 mV (0.88%) on ``VDD`` in signoff-4. The macros' currents
+table load included: 61.66 mW at the typical corner in signoff-6. Over the power window
+the same run draws about 67.4 mW (43.02 mW of cells and 24.36 mW of macros,
+``make check-power``), so the drop in the window is about 9% higher than the one that
+the signoff command reports, about 10.6 mV (0.89%) on ``VDD`` in signoff-6. The macros' currents
 rest on their Liberty views *(estimate)*.
 
 ``make ir-map`` draws both rails from a signoff run's ``ir/`` results with the ten feed
@@ -525,16 +529,20 @@ points of each rail marked, and prints the worst drop of each rail and where it 
 
    * - rail
      - limit
-     - final database
+     - signoff-6 on the final database (eco-8)
      - signoff-4 on final-4
    * - ``VDD``
      - 1.6%
-     - not yet measured on the final database
+     - 9.74 mV (0.81%) at the supply pin ``VDD!`` of ``u_score0.u_mem`` (194.3, 1425.9 µm),
+       358 µm from the nearest feed point
      - 9.71 mV (0.81%) at the supply pin of ``u_score1`` (194.3, 357.9 µm)
    * - ``VSS``
      - 1.6%
-     - not yet measured on the final database
+     - 9.57 mV (0.80%) at the supply pin ``VSS!`` of ``u_score0.u_mem`` (125.3, 1425.9 µm),
+       372 µm from the nearest feed point
      - 9.46 mV (0.79%) at the supply pin of ``u_score1`` (125.2, 357.9 µm)
+
+The map of both rails with the feed points marked is ``runs/signoff-6-ir.png``.
 
 The chip must keep its own drop up to the tap points within what remains of the chip's
 budget, at the block's full-load current (the full-load power figure divided by the supply
@@ -572,7 +580,7 @@ every clock gate is open and each reset comes straight from its pin, so the test
 controls the resets. ``scan_en`` selects shift. ``test_mode`` is held high for a whole
 scan test and low in functional use.
 
-.. list-table:: Chains of signoff-4's database (``scripts/scan_netlist.tcl``)
+.. list-table:: Chains of signoff-6's database (``scripts/scan_netlist.tcl``, ``make check-scan``)
    :header-rows: 1
 
    * - chain
@@ -609,12 +617,15 @@ netlist in exactly its length.
 What is estimated or not signed off
 -----------------------------------
 
-* The block is not signed off. signoff-4, on the database these figures come from,
-  ended in SIGNOFF FAIL on two open clock trunk nets, with setup open at the slow corner
-  (-0.588 ns on 35 endpoints), 79 slew and 3 capacitance misses and 15 antenna nets. The
-  README lists the open items.
-* Every view and figure here comes from signoff-4's database and outline and must be
-  refreshed from the final run.
+* The block is not signed off. signoff-6, on the database these figures come from,
+  ended with setup open at the slow corner (-0.086 ns on one endpoint), 54 slew misses at
+  the slow corner, 2 antenna nets and the mutants bar missed; the project's clock check
+  fails (insertion 3.176 ns, spread 0.767 ns) and so does its views check at the slow
+  corner. The README and ``signoff/pending`` list the open items.
+* The clock-tree arcs of ``clk`` in the models reach 2.99 ns at the slow corner without
+  OCV; with the sign-off constraints' derates the project's check reads 3.176 ns, over the
+  specification's cap of 3.0 ns. The chip's tree must balance against the arcs, not
+  against the specified cap.
 * The macros' timing, currents and power rest on their Liberty views, and their
   contribution to the feed-point currents is an estimate.
 * The Liberty models cover the functional mode only, without OCV, and carry the late

@@ -78,3 +78,8 @@ grt-17,2026-12-22,5765731,5_1_grt after the second hold repair (overflow 0/2/7 o
 route-10,2026-12-22,5765731,5_2 stopped in the antenna step with GRT-0232 before detailed routing (runs/grt-17.rst),,,,,,,,
 cts-12,2026-12-22,5e02d27,4_cts (trunks at default width; same tree figures as cts-11),-0.004,0.0,0.050,,,,,
 grt-18,2026-12-22,5e02d27,5_1_grt after the second hold repair (overflow 0/12/0 over the three routes; 40 slew misses),-0.196,-1.2,0.013,0,,,,
+route-11,2026-12-22,5e02d27,5_2 detailed route (clean; 246 antenna nets; 2577 s of detailed routing),,,,,0,,,
+eco-7,2026-12-22,5e02d27,5_4 stopped at once with STA-0100 (get_nets of a port; fixed in cfa6097),,,,,,,,
+eco-8,2026-12-22,cfa6097,5_4 one ECO round on route-11 (figures: signoff --only on its result; no open net; 2 antenna nets; its gate fails; stamp set by hand),-0.086033,-0.086,0.010216,,0,,,
+signoff-6,2026-12-22,34a0b28,6_final full signoff run on eco-8 (SIGNOFF OPEN: 26 passed; open slack electrical antenna mutants),-0.086033,-0.086,0.010216,,0,1294100,,
+release-1,2026-12-22,34a0b28,signoff run --release on the final database of eco-8 (SIGNOFF FAIL: 27 passed; failed mutants antenna slack electrical),-0.086033,-0.086,0.010216,,0,1294100,,
