@@ -12,11 +12,12 @@ export VSE_CLOCK_REPEATER_DISTANCE = 800
 export VSE_CLOCK_TOLERANCE = 0.12
 # The double-width rule on trunk nets is off. With the clock on Metal4 and
 # Metal5 (flow/layers.tcl) the wide trunks crowded the horizontal Metal5
-# tracks over the word-end unit: grt-17 ended with 7 overflowed edges, each
-# of its routes took 4 to 7 minutes against under 2.5, the router took the
-# rule off clkbuf_repeater_3353_net, and route-10 stopped in its second
-# antenna round with GRT-0232 (congestion too high). The two clock nets
-# that the ECO left in pieces on signoff-4, and the one on eco-6, were all
+# tracks over the word-end unit: grt-17 ended with 7 overflowed edges and
+# each of its routes took 4 to 7 minutes against under 2.5; in route-10 the
+# router took the rule off five trunk nets to relieve congestion
+# (clkbuf_repeater_3353_net among them) and stopped in its second antenna
+# round with GRT-0232 (congestion too high). The two clock nets that the
+# ECO left in pieces on signoff-4, and the three on eco-6, were all
 # double-width trunks.
 export VSE_CLOCK_TRUNK_NDR = 0
 export CTS_CLUSTER_SIZE = 8
