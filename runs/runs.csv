@@ -83,3 +83,4 @@ eco-7,2026-12-22,5e02d27,5_4 stopped at once with STA-0100 (get_nets of a port; 
 eco-8,2026-12-22,cfa6097,5_4 one ECO round on route-11 (figures: signoff --only on its result; no open net; 2 antenna nets; its gate fails; stamp set by hand),-0.086033,-0.086,0.010216,,0,,,
 signoff-6,2026-12-22,34a0b28,6_final full signoff run on eco-8 (SIGNOFF OPEN: 26 passed; open slack electrical antenna mutants),-0.086033,-0.086,0.010216,,0,1294100,,
 release-1,2026-12-22,34a0b28,signoff run --release on the final database of eco-8 (SIGNOFF FAIL: 27 passed; failed mutants antenna slack electrical),-0.086033,-0.086,0.010216,,0,1294100,,
+grt-19,2026-12-22,78f48db,5_1_grt in a second build folder with the clock on Metal2 to Metal5 as a fall-back (after repair -0.301 ns; after the second hold repair -0.106 ns hold -0.070 ns; 27 slew misses); stopped in its route stage once eco-8 was through,-0.106,-1.1,-0.070,,,,,

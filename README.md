@@ -30,35 +30,35 @@ on the SRAMs' typical-only power data.
 | detailed-routing violations | none | 0 (2,577 s of detailed routing, 54 minutes for the stage) | route-11 on the flow of `5e02d27` |
 | antenna nets after detailed routing | none | 246; the ECO repairs them on the routed wires | route-11 |
 | ECO on the routed database | converges, leaves the clock alone, no open net | one round: setup -1.076 to -0.086 ns, hold -0.160 to +0.010 ns on the signoff command's extraction; 905 cells added, 1,314 nets routed again, no clock net touched, no net left open; its gate fails on 2 antenna nets | eco-8 with the ECO of `cfa6097` (`runs/signoff-6.rst`) |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -0.086 ns at the slow corner on 1 of 23,100 endpoints in `func` and `bist` (`u_word_end.pick_slot[21]` to `held_cost[5]`); hold +0.010 ns; the typical and fast corners, recovery and `shift` pass (signoff-5: -0.159 ns on 28 endpoints) | signoff-6 (open, `signoff/pending`) |
-| slew and capacitance | Liberty limits | 54 slew misses at the slow corner and 2 at the typical, at the data inputs of flops behind two `mux2_2` cells in the active-list manager; no capacitance miss (signoff-5: 167 and 1) | signoff-6 (open, `signoff/pending`) |
-| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-6 |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, exceptions 3, corners 15, power 5 items) | signoff-6 |
-| antennas | none | 2 nets: one at an ECO hold buffer (ratio 207 against 200), one at an SRAM pin without a pin buffer (ratio 336) | signoff-6 (open, `signoff/pending`) |
-| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-6 |
-| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-6 |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -0.086 ns at the slow corner on 1 of 23,100 endpoints in `func` and `bist` (`u_word_end.pick_slot[21]` to `held_cost[5]`); hold +0.010 ns; the typical and fast corners, recovery and `shift` pass (signoff-5: -0.159 ns on 28 endpoints) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
+| slew and capacitance | Liberty limits | 54 slew misses at the slow corner and 2 at the typical, at the data inputs of flops behind two `mux2_2` cells in the active-list manager; no capacitance miss (signoff-5: 167 and 1) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
+| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-6 at `34a0b28` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, exceptions 3, corners 15, power 5 items) | signoff-6 at `34a0b28` |
+| antennas | none | 2 nets: one at an ECO hold buffer (ratio 207 against 200), one at an SRAM pin without a pin buffer (ratio 336) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
+| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-6 at `34a0b28` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-6 at `34a0b28` |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
-| bench runs on the RTL | all pass | 17 of 17 items | signoff-6 |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-6 |
-| line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | signoff-6; percentages from CI on `339d933` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-6 (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-6 |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-6; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-6 |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-6 |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff-6 at `34a0b28` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-6 at `34a0b28` |
+| line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | signoff-6 at `34a0b28`; percentages from CI on `339d933` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-6 at `34a0b28` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-6 at `34a0b28`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-6 at `34a0b28` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-6 at `34a0b28` |
 | cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
-| flops behind clock gates | at least 90% | 99.1% | `make check-gating` on this pass's synthesis |
-| starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on place-18 |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.176 ns (fails; 3.529 ns on signoff-5) | `make check-clock` on the final database with signoff-6's slow SPEF |
+| flops behind clock gates | at least 90% | 99.1% | `make check-gating` on the synthesis of this pass (RTL of `339d933`, commit `34a0b28`) |
+| starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on place-18 (flow of `5765731`) |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.176 ns (fails; 3.529 ns on signoff-5) | `make check-clock` on the final database with signoff-6's slow SPEF (`34a0b28`) |
 | clock skew | at most 0.6 ns | 0.767 ns (fails; 0.970 ns on signoff-5) | as above |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-6 |
-| idle power, share of full load | at most 15% | 7.8% (2.76 of 35.59 mW at the slow corner; 7.7% at the typical), the clock tree 83.8% of it; macros left out | `make check-power` on the final database with signoff-6's SPEF |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-6 (`34a0b28`) |
+| idle power, share of full load | at most 15% | 7.8% (2.76 of 35.59 mW at the slow corner; 7.7% at the typical), the clock tree 83.8% of it; macros left out | `make check-power` on the final database with signoff-6's SPEF (`34a0b28`) |
 | partial-load power, share of full load | at most 35% | 10.7% (3.79 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.6% at the typical) | as above |
-| static IR drop at full load | at most 1.6% | 0.812% on VDD (9.74 mV), 0.798% on VSS (9.57 mV), fed at the ten points of each rail (passes, 2 of 2 items) | signoff-6; map `runs/signoff-6-ir.png` (`make ir-map`) |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-6 |
-| scan chains | 8, shifting through | 8 chains shift exactly their length (1,680 x 5, 1,679, 78, 102 flops) | `make check-scan` on the final database of signoff-6 |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-6 |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34 ps, `am_tready` clock-to-output 125 ps (fails) | `make check-views` on the views of signoff-6's database (open, `signoff/pending`) |
+| static IR drop at full load | at most 1.6% | 0.812% on VDD (9.74 mV), 0.798% on VSS (9.57 mV), fed at the ten points of each rail (passes, 2 of 2 items) | signoff-6 at `34a0b28`; map `runs/signoff-6-ir.png` (`make ir-map`) |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-6 (`34a0b28`) |
+| scan chains | 8, shifting through | 8 chains shift exactly their length (1,680 x 5, 1,679, 78, 102 flops) | `make check-scan` on the final database of signoff-6 (`34a0b28`) |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-6 (`34a0b28`) |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34 ps, `am_tready` clock-to-output 125 ps (fails) | `make check-views` on the views of signoff-6's database (`34a0b28`; open, `signoff/pending`) |
 
 ## RTL freeze
 
