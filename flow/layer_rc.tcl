@@ -31,27 +31,10 @@ foreach vse_rc_name [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""
     set_layer_rc -corner $vse_rc_name -layer $layer -resistance [expr {$r * $vse_rc_r}] -capacitance [expr {$c * $vse_rc_c}]
   }
   set_wire_rc -corner $vse_rc_name -signal -resistance [expr {2.07259E-03 * $vse_rc_r}] -capacitance [expr {1.73072E-04 * $vse_rc_c}]
-  # Clock nets route on VSE_CLOCK_MIN_LAYER to MAX_ROUTING_LAYER only
-  # (flow/layers.tcl), so their estimate is the mean of those layers' values
-  set vse_rc_clock_r 0.0
-  set vse_rc_clock_c 0.0
-  set vse_rc_clock_layers 0
-  set vse_rc_on 0
-  foreach {layer r c} $vse_rc_layers {
-    if {$layer eq $::env(VSE_CLOCK_MIN_LAYER)} { set vse_rc_on 1 }
-    if {$vse_rc_on} {
-      set vse_rc_clock_r [expr {$vse_rc_clock_r + $r}]
-      set vse_rc_clock_c [expr {$vse_rc_clock_c + $c}]
-      incr vse_rc_clock_layers
-    }
-    if {$layer eq $::env(MAX_ROUTING_LAYER)} { set vse_rc_on 0 }
-  }
-  if {!$vse_rc_clock_layers} {
-    error "layer_rc.tcl: no clock layers from $::env(VSE_CLOCK_MIN_LAYER) to $::env(MAX_ROUTING_LAYER)"
-  }
-  set_wire_rc -corner $vse_rc_name -clock \
-    -resistance [expr {$vse_rc_clock_r / $vse_rc_clock_layers * $vse_rc_r}] \
-    -capacitance [expr {$vse_rc_clock_c / $vse_rc_clock_layers * $vse_rc_c}]
+  # Clock nets route on Metal4 and Metal5 only (flow/layers.tcl), so their
+  # estimate is the mean of those two layers
+  set_wire_rc -corner $vse_rc_name -clock -resistance [expr {(6.31424E-04 + 6.84051E-04) / 2 * $vse_rc_r}] \
+    -capacitance [expr {(1.66454E-04 + 8.57431E-05) / 2 * $vse_rc_c}]
   foreach {via r} $vse_rc_cuts {
     set_layer_rc -corner $vse_rc_name -via $via -resistance $r
   }
