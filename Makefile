@@ -275,9 +275,11 @@ IR_CONFIG ?= signoff/vse.toml
 ir-map:
 	python3 scripts/ir_map.py $(IR_DIR) --out $(IR_MAP) --config $(IR_CONFIG)
 
-# Every level from a clean checkout to GDS, the signoff command and our checks
+# Every level from a clean checkout to GDS, the signoff command and our checks.
+# The signoff command writes its figures to runs/signoff.csv (--record).
+SIGNOFF_ARGS ?= --record -j $(NUM_CORES)
 signoff: views
-	verdict=0; signoff run signoff/vse.toml || verdict=$$?; \
+	verdict=0; signoff run signoff/vse.toml $(SIGNOFF_ARGS) || verdict=$$?; \
 	checks=0; $(MAKE) -k check-reset check-sram check-scan check-gating check-clock check-power \
 	  check-bist check-views check-utilization ir-map || checks=$$?; \
 	test $$verdict = 0 && test $$checks = 0

@@ -83,3 +83,36 @@ Commands (from the repository root, 8 threads not needed; each takes about 20 s)
 
 The first table was made the same way with ``LAYER_PARASITICS_FILE`` set to the
 platform's ``setRC.tcl``.
+
+Clock nets (clock-rc-1)
+-----------------------
+
+Since 5765731 the clock routes on Metal4 and Metal5 only, and its estimate was the mean of
+those two layers' values above: 0.21 ohm/um (the kit's 0.63 and 0.68 times 0.32) and
+0.149 fF/um at the slow corner. ``scripts/clock_rc.py`` reads the routed DEF of eco-8's
+final database and signoff-6's slow extraction of it, and gives each clock net's
+capacitance and resistance (all its resistors, cuts included) per um of routed wire::
+
+    5288 routed clock nets, 5288 in the extraction, 2952 of 50 um or more
+       routed length   nets   length um   fF/um   ohm/um  median ohm/um
+           50-200 um   2136      272158   0.198    2.650          2.609
+          200-500 um    692      189756   0.180    2.306          2.255
+         500-1000 um     92       64456   0.181    1.576          1.701
+        over 1000 um     32       42133   0.179    1.053          1.064
+      clkbuf_node_3213_net: 1995 um (Metal2 5, Metal3 2, Metal4 290, Metal5 1698), 382.0 fF, 1380 ohm
+
+So the trunks, which set the insertion delay, carry five times the resistance that the tree
+was balanced on, and a fifth more capacitance; the leaf nets' resistance is mostly the
+cuts from Metal1 up to Metal4 at each sink (20 ohm each in the extraction). The
+extraction rules' own wire resistance at minimum width is 0.44 ohm/um on Metal2 to Metal5
+(``RESOVER`` in the platform's OpenRCX rules), against 0.20 and 0.22 that the factor of 0.32
+gives Metal4 and Metal5; the factor was fitted where most long wires ran on Metal2 and
+Metal3.
+
+Not measured here: the signal nets on Metal4 and Metal5 on their own, and the typical and
+fast corners (the resistance is the same at every corner; the capacitance scales with the
+corner).
+
+Command, from a folder holding the final DEF and the signoff run's parasitics::
+
+    python3 scripts/clock_rc.py 6_final.def parasitics/slow_1p08V_125C.spef --top 5

@@ -22,7 +22,10 @@ export VSE_ECO_SETUP_MARGIN = 0.05
 # -561 ns) on the global-route estimate after it, against -2.00 ns (TNS
 # -69 ns) with the default, and the sizing pass left -2.39 ns (ecotest-6)
 export VSE_ECO_WIRE_LOAD =
-export VSE_ECO_DONT_USE = sg13g2_buf_1
+# and none of sg13g2_buf_2 either: in the ecotest-11 trial, a second round
+# on eco-8's result, its repair put fanout20401 (sg13g2_buf_2) on a net
+# that routed to 0.39 pF, with 1.24 ns of slew on the worst setup path
+export VSE_ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 # The kit's fanout limit, against which the ECO counts loads without diodes
 export VSE_ECO_MAX_FANOUT = 8
 export VSE_ECO_SIZING_PASS = 1
@@ -33,8 +36,18 @@ export VSE_ECO_HOLD_MARGIN = 0.05
 # that most cost no route of their own, and up to VSE_ECO_ANTENNA_ROUNDS
 # repair rounds follow its route, each an incremental detailed route of the
 # nets that get a diode. No diode goes on a clock net.
+# Each repair takes the route stage's ratio margin (VSE_DRT_ANTENNA_MARGIN,
+# flow/drt.mk): without one, eco-8 left score_wr_data[24] at a ratio of 207
+# against 200 after its two rounds, and one more SRAM pin net at 336
+# (signoff-6). A round after the route is an incremental route of about two
+# minutes (eco-8's log), so up to four run.
 export VSE_ECO_ANTENNAS = 1
-export VSE_ECO_ANTENNA_ROUNDS = 2
+export VSE_ECO_ANTENNA_ROUNDS = 4
+export VSE_ECO_ANTENNA_MARGIN = 20
+# The driver of a net that repair_design leaves with a slew or capacitance
+# miss on the extraction gets this buffer beside it (flow/eco.tcl,
+# buffer_slew_misses); empty for none
+export VSE_ECO_DRIVE_BUFFER = sg13g2_buf_8
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 # Rounds of 'make eco-opens' (in the top Makefile): the signoff command's
 # extraction of the ECO's result, a route of the nets that it finds open,

@@ -278,6 +278,41 @@ proc remove_clock_diodes {cells} {
   return $removed
 }
 
+# A slew miss that repair_design leaves on the extraction lies on a routed
+# wire far longer than the placement's Steiner estimate that the repair
+# buffers by: on eco-8's result item_word[7]'s D net ran 2,249 um, over the
+# SRAMs on Metal4 and Metal5 and down a channel between them, for a
+# half-perimeter of 803 um, and its sg13g2_mux2_2 driver gave 1.8 ns into
+# 0.51 pF (signoff-6). Such a net gets a VSE_ECO_DRIVE_BUFFER at its
+# driver, which then carries the routed load; a net of a port, a clock net
+# or a held net gets none. Returns the number of buffers.
+proc buffer_slew_misses {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name [lsort [dict keys [electrical_miss_nets]]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} continue
+    lassign [[lindex $drivers 0] getAvgXY] found x y
+    if {!$found} {
+      lassign [[[lindex $drivers 0] getInst] getLocation] x y
+    }
+    incr count
+    log_cmd insert_buffer -buffer_cell $::env(VSE_ECO_DRIVE_BUFFER) -net [get_nets $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+  }
+  return $count
+}
+
 # Pass 1, on the extraction
 hold_clock_network 1
 set_dont_use $sequential
@@ -290,6 +325,11 @@ foreach name $held {
 repair_design_helper
 foreach name $held {
   unset_dont_touch [get_nets $name]
+}
+eco_figures "pass 1 after repair_design (extracted)"
+if {$::env(VSE_ECO_DRIVE_BUFFER) ne ""} {
+  eco_line "ECO: [buffer_slew_misses] drive buffers ($::env(VSE_ECO_DRIVE_BUFFER)) on nets that repair_design left with a slew or capacitance miss"
+  eco_figures "pass 1 after the drive buffers (extracted; their nets at the wire-load model)"
 }
 log_cmd repair_timing -setup -verbose -setup_margin $::env(VSE_ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(VSE_ECO_SETUP_ITERATIONS)
@@ -307,7 +347,7 @@ hold_clock_network 0
 if {$::env(VSE_ECO_ANTENNAS)} {
   set antenna_nets [check_antennas]
   set diode_cells [cell_states]
-  repair_antennas
+  repair_antennas -ratio_margin $::env(VSE_ECO_ANTENNA_MARGIN)
   eco_line "ECO: $antenna_nets antenna nets on the routed wires before the repair, [remove_clock_diodes $diode_cells] diodes on clock nets taken out"
 }
 check_placement
@@ -362,7 +402,7 @@ log_cmd detailed_route {*}$route_args
 set rounds 0
 while {$rounds < $::env(VSE_ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   set diode_cells [cell_states]
-  repair_antennas
+  repair_antennas -ratio_margin $::env(VSE_ECO_ANTENNA_MARGIN)
   eco_line "ECO: antenna round [incr rounds], [remove_clock_diodes $diode_cells] diodes on clock nets taken out"
   log_cmd detailed_route {*}$route_args
 }
