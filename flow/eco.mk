@@ -26,6 +26,9 @@ export VSE_ECO_WIRE_LOAD =
 # on eco-8's result, its repair put fanout20401 (sg13g2_buf_2) on a net
 # that routed to 0.39 pF, with 1.24 ns of slew on the worst setup path
 export VSE_ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+# Barred from repair_design, the drive buffers and the setup repair, and
+# free for the hold repair (flow/eco.tcl): the delay cells
+export VSE_ECO_REPAIR_DONT_USE = */sg13g2_dlygate*
 # The kit's fanout limit, against which the ECO counts loads without diodes
 export VSE_ECO_MAX_FANOUT = 8
 export VSE_ECO_SIZING_PASS = 1

@@ -316,6 +316,21 @@ proc buffer_slew_misses {} {
 # Pass 1, on the extraction
 hold_clock_network 1
 set_dont_use $sequential
+# The delay cells are buffers to repair_design and the setup repair too:
+# with sg13g2_buf_1 and sg13g2_buf_2 barred, the first pass of eco-9 put
+# sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd3_1 as wire and fanout buffers
+# in front of the root clock gate u_gate_load.u_cell (wire19992, wire19993:
+# 0.91 and 1.19 ns into 0.10 and 0.12 pF, setup -1.30 ns at its enable).
+# They stay barred until the hold repair, which needs them.
+set repair_dont_use {}
+if {$::env(VSE_ECO_REPAIR_DONT_USE) ne ""} {
+  set repair_dont_use [get_lib_cells -quiet $::env(VSE_ECO_REPAIR_DONT_USE)]
+  if {![llength $repair_dont_use]} {
+    utl::error FLW 964 "ECO: no library cell matches VSE_ECO_REPAIR_DONT_USE ($::env(VSE_ECO_REPAIR_DONT_USE))"
+  }
+  set_dont_use $repair_dont_use
+  eco_line "ECO: [llength $repair_dont_use] library cells barred until the hold repair"
+}
 log_cmd global_route -start_incremental
 set held [diode_nets]
 eco_line "ECO: [llength $held] nets over the fanout limit only by their diodes, held during repair_design; $::diode_nets_missed such nets with a slew or capacitance miss not held"
@@ -334,6 +349,9 @@ if {$::env(VSE_ECO_DRIVE_BUFFER) ne ""} {
 log_cmd repair_timing -setup -verbose -setup_margin $::env(VSE_ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(VSE_ECO_SETUP_ITERATIONS)
 remove_rebuffer_runs
+if {$repair_dont_use ne ""} {
+  unset_dont_use $repair_dont_use
+}
 log_cmd repair_timing -hold -verbose -hold_margin $::env(VSE_ECO_HOLD_MARGIN)
 eco_figures "pass 1 repaired (extracted; its new nets at the wire-load model)"
 legalize_changed $before_cells

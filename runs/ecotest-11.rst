@@ -66,13 +66,25 @@ corner, the functional constraints):
   the wire-load model until they are routed, and routed nets in the channels under the
   SRAM rows detour.
 - 11b: the expander paths pass; the three failing endpoints run through ``wire20405``, an
-  ``sg13g2_dlygate4sd3_1`` that the round's hold repair put on a net of six loads
-  (0.23 pF, 1.49 ns). The same path on eco-8 (``pick_slot[21]`` to ``held_cost[5]``)
+  ``sg13g2_dlygate4sd3_1`` on a net of six loads (0.23 pF, 1.49 ns). Its name is that of
+  ``repair_design``'s wire buffers (the hold repair's cells are named ``hold``): with
+  ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, the repair took a delay cell as its
+  smallest buffer. eco-9 showed the same on the routed database of this pass (below). The same path on eco-8 (``pick_slot[21]`` to ``held_cost[5]``)
   already had its capture register's clock 0.51 ns ahead of its launch register's and a
   chain of ten ``sg13g2_buf_2`` repeaters (2.1 ns).
 
 Outcome: a second round trades antenna and slew misses for setup, because each round's
-new nets and hold cells are judged at the wire-load model. The ECO stage keeps one round
-(``VSE_ECO_ROUNDS = 1``); the drive buffers, the antenna margin and rounds, and the bar on
-new ``sg13g2_buf_2`` are kept for that round. The remaining setup miss on this path is
-the clock's spread (check-clock), which the ECO does not touch.
+new nets are judged at the wire-load model until they are routed. The ECO stage keeps one
+round (``VSE_ECO_ROUNDS = 1``); the drive buffers, the antenna margin and rounds, and the
+bar on new ``sg13g2_buf_2`` are kept for that round. The remaining setup miss on this path
+is the clock's spread (check-clock), which the ECO does not touch.
+
+eco-9 (``make signoff`` at eb5bd85, the one round on route-12, which reads as route-11
+did: -1.076 ns, hold -0.160 ns, 297 slew misses before the repair) stopped at the ECO's
+gate: no antenna net, but setup -1.300 ns on 16 endpoints, worse than its input, and hold
+-0.067 ns on 4. The worst path ends at the enable of the root clock gate
+``u_gate_load.u_cell`` behind ``wire19993`` and ``wire19992``, an ``sg13g2_dlygate4sd3_1``
+and an ``sg13g2_dlygate4sd1_1`` that ``repair_design`` put in as wire buffers (1.19 and
+0.91 ns into 0.12 and 0.10 pF). Since then the delay cells are barred from
+``repair_design``, the drive buffers and the setup repair, and freed for the hold repair
+(``VSE_ECO_REPAIR_DONT_USE``).

@@ -84,3 +84,7 @@ eco-8,2026-12-22,cfa6097,5_4 one ECO round on route-11 (figures: signoff --only 
 signoff-6,2026-12-22,34a0b28,6_final full signoff run on eco-8 (SIGNOFF OPEN: 26 passed; open slack electrical antenna mutants),-0.086033,-0.086,0.010216,,0,1294100,,
 release-1,2026-12-22,34a0b28,signoff run --release on the final database of eco-8 (SIGNOFF FAIL: 27 passed; failed mutants antenna slack electrical),-0.086033,-0.086,0.010216,,0,1294100,,
 grt-19,2026-12-22,78f48db,5_1_grt in a second build folder with the clock on Metal2 to Metal5 as a fall-back (after repair -0.301 ns; after the second hold repair -0.106 ns hold -0.070 ns; 27 slew misses); stopped in its route stage once eco-8 was through,-0.106,-1.1,-0.070,,,,,
+ecotest-11a,2026-12-23,uncommitted,5_4 trial second ECO round on eco-8 (drive buffers; antenna margin 20; signoff --only on its result),-0.3305,,0.040503,,0,,,
+ecotest-11b,2026-12-23,uncommitted,5_4 trial second ECO round on eco-8 as 11a with no new buf_2 (signoff --only on its result),-1.1031,,,,0,,,
+eco-9,2026-12-23,eb5bd85,5_4 one ECO round on route-12 (= route-11) with drive buffers and antenna margin; stopped at its gate: setup worse than its input (delay cells as repair_design buffers at the root gate u_gate_load); 0 antenna nets (signoff --only on its result),-1.2998,-2.754,-0.067408,,0,,,
+route-12,2026-12-23,eb5bd85,5_3 detailed route of grt-20 (= grt-18: -0.196/+0.013; the same flow as 5e02d27 with comments changed) ; ECO input reads as route-11,-1.0756,,-0.16,0,0,,,
