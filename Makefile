@@ -17,6 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/vse/base
 include flow/drt.mk
 include flow/eco.mk
+include flow/eco_finish.mk
 
 SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
 FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
@@ -27,9 +28,10 @@ CTS_INPUTS := flow/cts.mk flow/repair.tcl flow/cts_rules.tcl flow/clock_tree.tcl
 GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl flow/drt.mk flow/drt_antennas.tcl
 ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl flow/eco_opens.tcl scripts/open_nets.py scripts/eco_gate.py
+ECO_FINISH_INPUTS := flow/eco_finish.mk flow/eco_finish.tcl flow/eco_lib.tcl scripts/open_nets.py scripts/eco_gate.py
 FINAL_INPUTS := flow/route.mk
 
-.PHONY: all synth floorplan place cts grt route eco final views early clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-finish final views early clean FORCE
 all: place
 
 # Input hash of a stage: $(1) stage, $(2) input files, $(3) previous stage
@@ -47,7 +49,8 @@ $(eval $(call stage_hash,cts,$(CTS_INPUTS),place))
 $(eval $(call stage_hash,grt,$(GRT_INPUTS),cts))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),grt))
 $(eval $(call stage_hash,eco,$(ECO_INPUTS),route))
-$(eval $(call stage_hash,final,$(FINAL_INPUTS),eco))
+$(eval $(call stage_hash,eco_finish,$(ECO_FINISH_INPUTS),eco))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),eco_finish))
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -154,9 +157,35 @@ eco-opens:
 	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb; \
 	ln -sfn $$check $(BUILD)/signoff/eco-check
 
+# Finishing round on the ECO stage's result (flow/eco_finish.tcl): drive
+# buffers on the slew misses left and sizing for setup, on the signoff
+# command's extraction of that result. Its input is the ECO stage's own
+# result, which stays as it is: the last open-net repair if there was one,
+# otherwise the last round. Its result is checked by the signoff command
+# (finish-check), must have no open net, and must not be worse than its
+# input (scripts/eco_gate.py), and then takes the place of 5_route.odb.
+eco-finish: $(STAMPS)/eco_finish.done
+$(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.hash $(STAMPS)/eco.done
+	rm -f $(RESULTS)/5_5_*
+	input=$$(ls $(RESULTS)/5_4_eco_opens*.odb 2>/dev/null | sort -V | tail -1); \
+	input=$$(basename $${input:-5_4_eco_$(VSE_ECO_ROUNDS).odb} .odb); \
+	test -f $(RESULTS)/$$input.odb || { echo "eco-finish: no $$input.odb"; exit 1; }; \
+	echo "eco-finish: input $$input"; \
+	signoff run signoff/vse.toml --only parasitics,slack --out $(BUILD)/signoff/finish-parasitics -D stage=$$input || true; \
+	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-parasitics/parasitics \
+	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_5_finish \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_finish
+	cat $(RESULTS)/5_5_finish.rpt
+	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/finish-check -D stage=5_5_finish || true
+	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/finish-check/report.json); \
+	test -z "$$nets" || { echo "eco-finish: open nets: $$nets"; exit 1; }
+	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-parasitics/report.json $(BUILD)/signoff/finish-check/report.json
+	cp $(RESULTS)/5_5_finish.odb $(RESULTS)/5_route.odb
+	touch $@
+
 # Final database, GDS and reports
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco_finish.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-final
 	$(ORFS) do-gds

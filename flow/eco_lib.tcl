@@ -1,0 +1,174 @@
+# Procedures of the ECO's finishing round (flow/eco_finish.tcl), the same as
+# those of flow/eco.tcl, which still defines its own: flow/eco.tcl is an
+# input of the ECO stage, and moving them there reruns that stage. Each
+# needs ::report (an open channel for the round's report) and, for
+# hold_clock_network, ::clock_nets.
+
+proc eco_figures {label} {
+  set line [repair_figures $label]
+  puts $::report $line
+  flush $::report
+  utl::info FLW 961 $line
+}
+
+proc eco_line {line} {
+  puts $::report $line
+  flush $::report
+  utl::info FLW 962 $line
+}
+
+proc cell_states {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_states {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
+}
+
+proc legalize_changed {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc unroute_changed {cells nets} {
+  set touched [dict create]
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+      incr added
+      dict set touched $name 1
+    } elseif {$now ne [dict get $cells $name]} {
+      if {[lindex $now 0] ne [lindex [dict get $cells $name] 0]} { incr resized } else { incr moved }
+      dict set touched $name 1
+    }
+  }
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $touched [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr unrouted
+    }
+  }
+  return [list $added $resized $moved $unrouted]
+}
+
+proc electrical_miss_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [[sta::sta_to_db_net $net] getName] 1
+      }
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 967 "ECO: a slew or capacitance miss on '$name', which is no pin or port"
+    }
+    if {[$bterm getNet] ne "NULL"} {
+      dict set nets [[$bterm getNet] getName] 1
+    }
+  }
+  return $nets
+}
+
+proc hold_clock_network {held} {
+  foreach net $::clock_nets {
+    $net setDoNotTouch $held
+  }
+}
+
+proc remove_clock_diodes {cells} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells [$inst getName]]} continue
+    if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc buffer_slew_misses {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name [lsort [dict keys [electrical_miss_nets]]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} continue
+    lassign [[lindex $drivers 0] getAvgXY] found x y
+    if {!$found} {
+      lassign [[[lindex $drivers 0] getInst] getLocation] x y
+    }
+    incr count
+    log_cmd insert_buffer -buffer_cell $::env(VSE_ECO_DRIVE_BUFFER) -net [get_nets $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+  }
+  return $count
+}
