@@ -22,6 +22,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_output $::env(VSE_ECO_OUTPUT)
 load_design $::env(VSE_ECO_INPUT) 5_route.sdc
+source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 
 # Constraints as after the tree, and as the ECO stage takes them
