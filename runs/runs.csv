@@ -88,3 +88,9 @@ ecotest-11a,2026-12-23,uncommitted,5_4 trial second ECO round on eco-8 (drive bu
 ecotest-11b,2026-12-23,uncommitted,5_4 trial second ECO round on eco-8 as 11a with no new buf_2 (signoff --only on its result),-1.1031,,,,0,,,
 eco-9,2026-12-23,eb5bd85,5_4 one ECO round on route-12 (= route-11) with drive buffers and antenna margin; stopped at its gate: setup worse than its input (delay cells as repair_design buffers at the root gate u_gate_load); 0 antenna nets (signoff --only on its result),-1.2998,-2.754,-0.067408,,0,,,
 route-12,2026-12-23,eb5bd85,5_3 detailed route of grt-20 (= grt-18: -0.196/+0.013; the same flow as 5e02d27 with comments changed) ; ECO input reads as route-11,-1.0756,,-0.16,0,0,,,
+eco-10,2026-12-23,6f2bb91,5_4 one ECO round on route-12 with drive buffers; delay cells barred from repair_design and setup repair (signoff --only on its result; 0 antenna nets; no open net; gate passes),-0.0185,-0.1,0.0081,,0,,,
+signoff-7,2026-12-23,6f2bb91,6_final make signoff on eco-10 (SIGNOFF FAIL: 25 passed; failed antenna (pending row left) and rebuilt (views of eco-8); open mutants slack electrical),-0.0185,-0.1,0.008067,,0,1296080,,
+ecotest-12,2026-12-23,uncommitted,5_4 trial sizing-only round on eco-10 (5 resized; 10 nets rerouted; signoff --only on its result; 1 slew miss left),0.091,0,0.008,,0,,,
+finish-1,2026-12-23,41a42e3,5_5 finishing round on eco-10 (1 drive buffer; 5 resized; 12 nets rerouted; finish-check: 0 antenna nets; no open net; gate vs eco-parasitics-1 passes),0.089,0,0.0079,,0,,,
+exp-rc-cts,2026-12-23,uncommitted,4_1 clock tree with the extraction's trunk resistance in the estimate (runs/rc-clock-1.rst; latest sink 2.858 ns on its own estimate),0.076,,0.050,,,,,
+exp-rc-grt,2026-12-23,uncommitted,5_1 global route of exp-rc-cts (clock 2.381 to 2.966 ns on its estimate; extraction lost with its build folder),-0.455,,-0.085,20 edges,,,,
