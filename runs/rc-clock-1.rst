@@ -43,7 +43,7 @@ global-route database with the global-route estimate of each build's layer RC):
      - 2.381 to 2.966 ns
    * - clock on the extraction (check-clock)
      - 3.160 ns, spread 0.750 ns (signoff-7)
-     - not reached (below)
+     - 3.693 ns, spread 1.175 ns (exp-rc2, below)
 
 The worst global-route figures of the experiment are on its own, higher, resistance, so
 they are not comparable one for one with the flow's; only an extraction compares the two.
@@ -63,15 +63,31 @@ the step, which allows congestion)::
     [WARNING FLW-0972] Antenna repair 2 stopped (GRT-0232); the full route below follows
     [INFO FLW-0970] Antenna violations on the global routes after repair and route 2: 119
 
-Its detailed routing ended with no violation; the signoff command's extraction of that
-result and ``scripts/clock_insertion.tcl`` on it were running when the machine that held
-the experiment's build folder was replaced, and its results were lost with the folder. So
-the experiment has no figure on an extraction, and nothing of it was committed: on its
-global-route estimate it raised the latest arrival by 0.20 ns and the spread by 0.09 ns
-against the flow's, and it made setup at global route worse (-0.455 against -0.196 ns).
+Its detailed routing ended with no violation, but the extraction of that result was lost
+with the build folder when the machine was replaced. The experiment was run once more in
+a build folder of its own from the floorplan, with the same two changes (the second a
+``catch`` around each ``repair_antennas`` of ``flow/drt_antennas.tcl``), at 6 threads
+beside the flow's own pass of signoff-8 (exp-rc2). The tree, placement and global route
+gave the figures of the table to the picosecond; its route ended with no violation.
+
+The signoff command's extraction of the routed database (``signoff run --only
+parasitics,slack -D stage=5_3_fillcell``, before any ECO) and ``scripts/clock_insertion.tcl``
+on its slow-corner SPEF (the kit's Liberty, as that script then read it)::
+
+    latest   3.693 ns at u_search.u_expander.lane1_items[2]$_DFF_PN0_/CLK
+    earliest 2.518 ns at bist_fail[3]$_DFF_PN0_/CLK
+    FIGURE clock_insertion_ns 3.693
+    FIGURE clock_spread_ns 1.175
+    setup -0.224 ns on 12 endpoints (lane1_items[2] to the clock gate _75738_/GATE)
+    hold -0.300 ns at the slow corner, -0.313 ns at the fast on 263 endpoints
+
+against 3.160 ns and 0.750 ns on the flow's route (the clock nets are the same after the
+ECO; signoff-8), and setup -1.076 ns, hold -0.160 ns on the flow's route before the ECO
+(route-12). The tree balanced on the higher resistance is later by 0.53 ns and spreads
+0.43 ns wider on the extraction, so the change was not taken.
 
 What it shows: a tree balanced on the higher resistance still balances in whole delay
 cells, and the shortest tree (``u_gate_load``) then arrives last behind its root delay
-cell. Raising the estimate alone does not bring insertion under 3.0 ns; the long trunks'
-resistance itself has to come down (wider or thicker metal on the trunks, fewer cuts) or
-the trunks have to get shorter.
+cell; on the extraction the expander's lane registers arrive latest. Raising the estimate
+alone does not bring insertion under 3.0 ns; the long trunks' resistance itself has to come
+down (wider or thicker metal on the trunks, fewer cuts) or the trunks have to get shorter.

@@ -94,3 +94,7 @@ ecotest-12,2026-12-23,uncommitted,5_4 trial sizing-only round on eco-10 (5 resiz
 finish-1,2026-12-23,41a42e3,5_5 finishing round on eco-10 (1 drive buffer; 5 resized; 12 nets rerouted; finish-check: 0 antenna nets; no open net; gate vs eco-parasitics-1 passes),0.089,0,0.0079,,0,,,
 exp-rc-cts,2026-12-23,uncommitted,4_1 clock tree with the extraction's trunk resistance in the estimate (runs/rc-clock-1.rst; latest sink 2.858 ns on its own estimate),0.076,,0.050,,,,,
 exp-rc-grt,2026-12-23,uncommitted,5_1 global route of exp-rc-cts (clock 2.381 to 2.966 ns on its estimate; extraction lost with its build folder),-0.455,,-0.085,20 edges,,,,
+rebuild-1,2026-12-23,1c2b55a,make views from an empty build folder on a new machine (synthesis to views; place cts grt route eco-10 and finish-1 repeated to the figure; finish-check),0.089268,0,0.007929,0,0,,,
+signoff-8,2026-12-23,c6619fa,6_final signoff run --record -j 8 on finish-1 (SIGNOFF OPEN: 28 passed; open mutants and electrical (1 slew miss wire16536/A 1.175 ns); 0 antenna nets),0.089268,0,0.007929,,0,1296160,,
+finishtest-2,2026-12-23,uncommitted,5_5 trial finishing round with the far loads of a slew-miss net buffered at their centre (slew 0; hold fails on 4 endpoints: clock net clkbuf_node_230 +64 fF; signoff --only on its result),0.092225,,-0.05072,,0,,,
+exp-rc2-route,2026-12-23,uncommitted,5_3 route of the clock RC experiment at 6 threads (signoff --only parasitics slack on 5_3_fillcell: clock 3.693 ns spread 1.175 ns; hold -0.313 ns fast),-0.22391,-1.356,-0.31308,,0,,,

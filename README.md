@@ -7,13 +7,17 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Final layout (macros grey, cells green), the final database of eco-8 judged in signoff-6](runs/final-6.png)
+![Final layout (macros grey, cells green), the final database of finish-1 judged in signoff-8](runs/final-8.png)
 
-**Status: not signed off.** Latest pass: signoff-6, every stage rebuilt from synthesis on
-the flow of `5e02d27` with the ECO of `cfa6097`, judged by `signoff run signoff/vse.toml
---record` at commit `34a0b28` (`runs/signoff-6.rst`). SIGNOFF OPEN: 26 checks pass, routing, LVS, DRC (main rules), parasitics, IR drop and gate-level simulation among them, and every failure is on the pending list: setup -0.086 ns at the slow corner on 1 of 23,100 endpoints, 54 slew misses at the slow corner, 2 antenna nets, and mutants 24 of 30. The project's clock
-check fails (insertion 3.176 ns against 3.0 ns, spread 0.767 ns against 0.6 ns) and its
-views check fails at the slow corner by a few picoseconds. Release 1.0 comes from this database and is not signed off (see Releases).
+**Status: not signed off.** Latest pass: every stage rebuilt from an empty build folder by
+`make views` at `1c2b55a` (ECO of `6f2bb91`, finishing round of `41a42e3`), judged by
+`signoff run signoff/vse.toml --record -j 8` at commit `c6619fa` (signoff-8,
+`runs/signoff-8.rst`). **SIGNOFF OPEN**: 28 checks pass, setup (+0.089 ns), hold
+(+0.0079 ns), antennas (none), routing, LVS, DRC (main rules), parasitics, IR drop and
+gate-level simulation among them; two stay open, each on the pending list: one slew miss
+(`wire16536/A`, 1.175 ns against 1 ns) and mutants (24 of 30 against 26). Of the
+project's checks, clock insertion (3.122 ns against 3.0 ns) and spread (0.739 ns against
+0.6 ns) fail, and the views check fails at the slow corner by 4 and 5.5 ps; the others pass.
 `signoff/pending` holds the current figure and cause of every open item.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
@@ -22,43 +26,44 @@ on the SRAMs' typical-only power data.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.190 ns (estimate: placement parasitics) | place-18 on the flow of `5765731` (`runs/grt-17.rst`) |
-| setup slack after the clock tree | >= 0 ns | -0.004 ns (estimate: placement parasitics) | cts-12 on the flow of `5e02d27` (`runs/grt-17.rst`) |
-| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | cts-12 |
-| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -2.060 ns, -0.181 ns, 249 slew misses; after repair, two hold rounds and three routes -0.196 ns (TNS -1.2 ns), +0.013 ns, 40 slew and 0 capacitance misses (estimate: global-route parasitics with the layer RC of each corner) | grt-18 on the flow of `5e02d27` (`runs/signoff-6.rst`) |
-| global-route overflow | none | 0, 12 and 0 edges after the three routes | grt-18 |
-| detailed-routing violations | none | 0 (2,577 s of detailed routing, 54 minutes for the stage) | route-11 on the flow of `5e02d27` |
-| antenna nets after detailed routing | none | 246; the ECO repairs them on the routed wires | route-11 |
-| ECO on the routed database | converges, leaves the clock alone, no open net | one round: setup -1.076 to -0.086 ns, hold -0.160 to +0.010 ns on the signoff command's extraction; 905 cells added, 1,314 nets routed again, no clock net touched, no net left open; its gate fails on 2 antenna nets | eco-8 with the ECO of `cfa6097` (`runs/signoff-6.rst`) |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup -0.086 ns at the slow corner on 1 of 23,100 endpoints in `func` and `bist` (`u_word_end.pick_slot[21]` to `held_cost[5]`); hold +0.010 ns; the typical and fast corners, recovery and `shift` pass (signoff-5: -0.159 ns on 28 endpoints) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
-| slew and capacitance | Liberty limits | 54 slew misses at the slow corner and 2 at the typical, at the data inputs of flops behind two `mux2_2` cells in the active-list manager; no capacitance miss (signoff-5: 167 and 1) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
-| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-6 at `34a0b28` |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, exceptions 3, corners 15, power 5 items) | signoff-6 at `34a0b28` |
-| antennas | none | 2 nets: one at an ECO hold buffer (ratio 207 against 200), one at an SRAM pin without a pin buffer (ratio 336) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
-| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-6 at `34a0b28` |
-| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-6 at `34a0b28` |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | bench `test=full_load`, CI on `4d45952` |
-| bench runs on the RTL | all pass | 17 of 17 items | signoff-6 at `34a0b28` |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-6 at `34a0b28` |
-| line and branch coverage | 90% | passes (3 of 3 items); 98.6% of lines, 97.5% of branches when last read out, before the utterances case grew | signoff-6 at `34a0b28`; percentages from CI on `339d933` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-6 at `34a0b28` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-6 at `34a0b28` |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-6 at `34a0b28`; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-6 at `34a0b28` |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-6 at `34a0b28` |
-| cells | about 31,000 (estimate) | 39,444 logic cells, 9,925 buffers, 10,259 flops at `SLOTS` = 24 | CI synthesis on `339d933`; `runs/synthesis-slots.rst` |
-| flops behind clock gates | at least 90% | 99.1% | `make check-gating` on the synthesis of this pass (RTL of `339d933`, commit `34a0b28`) |
-| starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on place-18 (flow of `5765731`) |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.176 ns (fails; 3.529 ns on signoff-5) | `make check-clock` on the final database with signoff-6's slow SPEF (`34a0b28`) |
-| clock skew | at most 0.6 ns | 0.767 ns (fails; 0.970 ns on signoff-5) | as above |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-6 (`34a0b28`) |
-| idle power, share of full load | at most 15% | 7.8% (2.76 of 35.59 mW at the slow corner; 7.7% at the typical), the clock tree 83.8% of it; macros left out | `make check-power` on the final database with signoff-6's SPEF (`34a0b28`) |
-| partial-load power, share of full load | at most 35% | 10.7% (3.79 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.6% at the typical) | as above |
-| static IR drop at full load | at most 1.6% | 0.812% on VDD (9.74 mV), 0.798% on VSS (9.57 mV), fed at the ten points of each rail (passes, 2 of 2 items) | signoff-6 at `34a0b28`; map `runs/signoff-6-ir.png` (`make ir-map`) |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-6 (`34a0b28`) |
-| scan chains | 8, shifting through | 8 chains shift exactly their length (1,680 x 5, 1,679, 78, 102 flops) | `make check-scan` on the final database of signoff-6 (`34a0b28`) |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-6 (`34a0b28`) |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34 ps, `am_tready` clock-to-output 125 ps (fails) | `make check-views` on the views of signoff-6's database (`34a0b28`; open, `signoff/pending`) |
+| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.190 ns (estimate: placement parasitics) | rebuild-1 at `1c2b55a` (`runs/signoff-8.rst`) |
+| setup slack after the clock tree | >= 0 ns | -0.004 ns (estimate: placement parasitics) | rebuild-1 |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | rebuild-1 |
+| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -2.060 ns, -0.181 ns, 249 slew misses; after repair, two hold rounds and three routes -0.196 ns (TNS -1.2 ns), +0.013 ns, 40 slew and 0 capacitance misses (estimate: global-route parasitics with the layer RC of each corner) | rebuild-1 |
+| global-route overflow | none | 0 after the last route | rebuild-1 |
+| detailed-routing violations | none | 0 | rebuild-1 (route stage) |
+| antenna nets after detailed routing | none | 246; the ECO repairs them on the routed wires | rebuild-1 (route stage) |
+| ECO and finishing round on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | ECO: setup -1.076 to -0.018 ns, hold -0.160 to +0.008 ns, 35 drive buffers, 1,005 cells added, 1,363 nets routed again, no clock net touched; finishing round: 1 drive buffer, 5 cells resized, 12 nets routed again, setup +0.089 ns, hold +0.0079 ns; no open net, no antenna net; the stage's gate passes | eco-10 and finish-1 in rebuild-1 (`runs/signoff-8.rst`) |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.089 ns at the slow corner (`u_active_mgr.norm_class[0]` to `u_expander.head[12]`); hold +0.0079 ns at the fast corner; recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-8 at `c6619fa` |
+| slew and capacitance | Liberty limits | 1 slew miss at the slow corner, `wire16536/A` 1.175 ns against 1 ns, on a net of 0.48 pF to loads 830 and 1,270 um from its driver; no capacitance miss (signoff-6: 54 and 0) | signoff-8 at `c6619fa` (open, `signoff/pending`) |
+| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-8 at `c6619fa` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items; placement and grid pass) | signoff-8 at `c6619fa` |
+| antennas | none | none (signoff-6: 2 nets) | signoff-8 at `c6619fa` |
+| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-8 at `c6619fa` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-8 at `c6619fa` |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-8 at `c6619fa` (bench figure) |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff-8 at `c6619fa` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-8 at `c6619fa` |
+| line and branch coverage | 90% | 98.8% of lines, 98.1% of branches (3 of 3 items) | signoff-8 at `c6619fa` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-8 at `c6619fa` (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-8 at `c6619fa` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-8 at `c6619fa`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-8 at `c6619fa` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-8 at `c6619fa` |
+| cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-8 at `c6619fa`; CI synthesis on `339d933` |
+| flops behind clock gates | at least 90% | 99.1% | `make check-gating` on rebuild-1's synthesis (`c6619fa`) |
+| starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on rebuild-1's placement (`c6619fa`) |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.122 ns at `trans_costs[57]` (fails; 3.160 ns with the kit's later Liberty revision) | `make check-clock` on the final database with signoff-8's slow SPEF (`runs/signoff-8.rst`) |
+| clock skew | at most 0.6 ns | 0.739 ns (fails; 0.750 ns with the kit's later Liberty revision) | as above |
+| gate enables under 0.2 ns of slack | listed | 4 of 892, worst +0.126 ns (`u_gate_word.u_cell`, enable from `load_bigram_we`) | `scripts/gating_slack.tcl` on signoff-8's slow SPEF |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-8 |
+| idle power, share of full load | at most 15% | 7.8% (2.73 of 35.17 mW at the slow corner; 7.7% at the typical), the clock tree 83.6% of it; macros left out | `make check-power` on the final database with signoff-8's SPEF |
+| partial-load power, share of full load | at most 35% | 10.6% (3.75 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.5% at the typical) | as above |
+| static IR drop at full load | at most 1.6% | 0.812% on VDD (9.74 mV), 0.798% on VSS (9.57 mV), fed at the ten points of each rail (2 of 2 items) | signoff-8 at `c6619fa` |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-8 |
+| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-8 |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-8 |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34 ps, `am_tready` clock-to-output 125.5 ps (fails) | `make check-views` on the views of signoff-8's database (open, `signoff/pending`) |
 
 ## RTL freeze
 
@@ -69,30 +74,34 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure; `runs/signoff-6.rst` has the tool lines.
+Each item stands in `signoff/pending` with its figure; `runs/signoff-8.rst` has the tool lines.
 
-- **Setup** (signoff-6): -0.086 ns on one endpoint at the slow corner. Global route ended
-  at -0.196 ns, under the +0.05 ns from which detailed routing should start, and detailed
-  routing was started anyway for lack of time; the extraction of the route read -1.076 ns
-  and the ECO's one round took it to -0.086 ns. Each of global route's three full routes
-  loses part of what the repair before it gained (grt-17: +0.024 ns after the repair,
-  -0.177 ns after the next route).
-- **Clock insertion and skew** (`make check-clock`): 3.176 ns and 0.767 ns on the final
-  database, against 3.0 and 0.6 ns. Routing the clock on Metal4 and Metal5 took them from
-  3.529 and 0.970 ns, and global route read 2.265 to 2.764 ns; on the extraction some
-  H-tree trunk nets carry about twice the capacitance that their half-perimeter gives,
-  and the tree is balanced on the placement estimate, which does not see that.
-- **Slew**: 54 misses at the slow corner at the data inputs of flops behind two `mux2_2`
-  cells of the active-list manager; why the ECO's repair left them was not read.
-- **Antennas**: 2 nets, one at a hold buffer that the ECO put in, one at an SRAM pin whose
-  driver stands within reach and so got no pin buffer and diode at placement. The ECO's
-  gate (`scripts/eco_gate.py`) fails on them; the final stage was run on the ECO's result
-  with the ECO's stamp set by hand, to give the best routed database of the pass.
+- **Slew** (signoff-8): one miss, `wire16536/A` at 1.175 ns against 1 ns, on a net whose
+  two far loads stand on either side of the central SRAM pair, 830 and 1,270 um from the
+  driver. Three attempts missed it: the ECO's drive buffers, the finishing round's drive
+  buffer beside the driver, and a trial that buffered the far loads at their centre, which
+  cleared the miss but broke hold by 0.051 ns on 4 endpoints through a clock trunk net
+  beside the new wire.
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
+- **Clock insertion and skew** (`make check-clock`): 3.122 ns and 0.739 ns on the final
+  database, against 3.0 and 0.6 ns, after three attempts (the clock on Metal4 and Metal5;
+  the layer-table estimate; the tree balanced on the extraction's trunk resistance,
+  `runs/rc-clock-1.rst`, which read 3.693 and 1.175 ns). The trunks' extracted resistance
+  is about five times the estimate, and the balance adds whole delay cells that it never
+  takes back; shorter or lower-resistance trunks are the lever left.
 - **Views check** (`make check-views`): at the slow corner the model is 34 ps off flat
-  timing at the `am_tvalid` checks (bar 30 ps) and 125 ps at the `am_tready`
+  timing at the `am_tvalid` checks (bar 30 ps) and 125.5 ps at the `am_tready`
   clock-to-output (bar 120 ps); not examined further.
+- **Liberty revision**: the flow and the signoff command time with the flow platform's
+  standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
+  delays are worse on this database by up to about 0.1 ns at the gate enables
+  (`scripts/gating_slack.tcl`: -0.008 ns against +0.126 ns). The project's clock, gating
+  and power scripts now read the platform's copy too. The database was not timed further
+  on the later revision.
+- The full chain from a clean checkout (`make signoff`) was not run in one piece on this
+  database: `make views` built it from an empty build folder, then the signoff command
+  and the project's checks ran one after the other, as `make signoff` runs them.
 - DRC runs the kit's main rules only, as a release run does for a block of over 10,000
   cells, so the extra rules (one part holds the latch-up rules LU.c and LU.c1) and
   density are not checked on this block.
@@ -103,8 +112,12 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-6.rst` has 
 - Configuration updates on consecutive `cfg_clk` edges can lose a BIST request; the
   interface forbids them (review R20).
 - The stage hashes cover each stage's input files, not the Makefile's recipes: a change
-  to a recipe (the ECO's open-net loop among them) does not rerun its stage. The number
-  of open-net rounds now stands in `flow/eco.mk`, which the ECO stage hashes.
+  to a recipe does not rerun its stage.
+- `flow/eco_lib.tcl` repeats the procedures of `flow/eco.tcl` (moving them reruns the ECO
+  stage), and the finishing round's drive buffer takes its name from a counter that the
+  ECO's buffers already used, which `insert_buffer` makes unique (`eco_drive_120435`).
+- The route stage's second antenna repair can stop with `GRT-0232` (congestion) on a
+  different clock tree (route-10, `runs/rc-clock-1.rst`); the flow's own tree does not hit it.
 - The comment on `VSE_GRT_ANTENNA_ITERATIONS` in `flow/route.mk` still says that antennas
   are left to the rounds after detailed routing; they are repaired at the start of
   detailed routing (`flow/drt.mk`) and in the ECO.
@@ -126,6 +139,10 @@ views check by 4 ps and 5 ps. The block is therefore handed off as not signed of
 checkout (`make signoff`) was not run in one piece: the stages ran through `make` in this
 session's build folder, with the ECO stamp set by hand after its gate failed on the two
 antenna nets (`runs/signoff-6.rst`).
+
+No release has been cut since 1.0. The best routed database is now signoff-8's (the
+finishing round's result, status above); a release run on it would fail on its two open
+items, which the release bars do not admit.
 
 ## Layout of the repository
 
@@ -156,9 +173,9 @@ the Debian packages it uses.
 | `make bench` | the twelve bench runs under the signoff command |
 | `make model`, `make cases` | the model's self-check; regenerate the test cases |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, redone when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO rounds on the routed database (ending with `make eco-opens`), the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco-finish`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO rounds on the routed database (ending with `make eco-opens`), the finishing round (drive buffers and sizing on the ECO's result), the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
 | `make signoff` | every stage to GDS, the signoff command and the project's checks |
-| `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, utilization) |
+| `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, bist, views, utilization) |
 | `make ir-map` | the static IR-drop map from the signoff run's drop results |
 
 `build/` holds every result and is never committed.
