@@ -37,7 +37,7 @@ on the SRAMs' typical-only power data.
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.089 ns at the slow corner (`u_active_mgr.norm_class[0]` to `u_expander.head[12]`); hold +0.0079 ns at the fast corner; recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-8 at `c6619fa` |
 | slew and capacitance | Liberty limits | 1 slew miss at the slow corner, `wire16536/A` 1.175 ns against 1 ns, on a net of 0.48 pF to loads 830 and 1,270 um from its driver; no capacitance miss (signoff-6: 54 and 0) | signoff-8 at `c6619fa` (open, `signoff/pending`) |
 | routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-8 at `c6619fa` |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items; placement and grid pass) | signoff-8 at `c6619fa` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-8 at `c6619fa` |
 | antennas | none | none (signoff-6: 2 nets) | signoff-8 at `c6619fa` |
 | LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-8 at `c6619fa` |
 | DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-8 at `c6619fa` |
