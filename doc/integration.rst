@@ -631,6 +631,9 @@ What is estimated or not signed off
   constraints' derates the project's check reads 3.122 ns on finish-1's database, over the
   specification's cap of 3.0 ns. The chip's tree must balance against the arcs, not
   against the specified cap.
+* The clock ports ``am_clk`` and ``cfg_clk`` drive their root buffers directly, 1,236 um
+  and 850 um from the pins (``am_clk``: 129.5 fF at the port on finish-1's extraction),
+  so the chip's clock drivers see that wire. The models carry it as pin capacitance.
 * The macros' timing, currents and power rest on their Liberty views, and their
   contribution to the feed-point currents is an estimate.
 * The Liberty models cover the functional mode only, without OCV, and carry the late

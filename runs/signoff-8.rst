@@ -304,3 +304,15 @@ clock and data lines between left out)::
 Hold, ``func``, fast corner: +0.0079 ns, ``u_frame_ctrl.state[3]$_DFF_PN0_`` to
 ``best_ptr[6]$_SDFFE_PP1P_``. Recovery and removal: +1.369 ns (``u_rst_core.stage2`` to
 ``u_traceback.mark_map[469]``) and +0.267 ns (``u_rst_cfg.stage2`` to ``u_cfg_ring.ring[15]``).
+
+The clock ports
+---------------
+
+Read on the final database (odb query): the ``am_clk`` pin at (0, 1072.6) um drives one
+load, its root buffer ``clkbuf_0_am_clk`` at (1,236.0, 1,096.2) um, and the fast corner's
+hold report shows 129.5 fF on that net; ``cfg_clk`` at (1,742.8, 0) um drives
+``clkbuf_0_cfg_clk`` at (2,151.4, 442.3) um. ``clk`` drives its four root gates and a
+delay cell within 40 um of its pin. The slow-corner views check misses by 4 and 5.5 ps at
+``am_tvalid`` (clocked by ``am_clk``) and ``am_tready``; a long port net is where the
+model's lumped pin capacitance and flat timing part, which makes it the likely source.
+That was not tested by a run.

@@ -92,7 +92,10 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-8.rst` has 
   takes back; shorter or lower-resistance trunks are the lever left.
 - **Views check** (`make check-views`): at the slow corner the model is 34 ps off flat
   timing at the `am_tvalid` checks (bar 30 ps) and 125.5 ps at the `am_tready`
-  clock-to-output (bar 120 ps); not examined further.
+  clock-to-output (bar 120 ps). The `am_clk` port drives its root buffer directly over
+  1,236 um (129.5 fF at the port; `cfg_clk` 850 um), which the model lumps into the pin
+  capacitance: the likely source, not tested by a run. A buffer at each clock port before
+  the tree is the fix to try; it also takes that load off the chip's clock driver.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
   delays are worse on this database by up to about 0.1 ns at the gate enables
