@@ -30,7 +30,7 @@ on the SRAMs' typical-only power data.
 | setup slack after the clock tree | >= 0 ns | -0.004 ns (estimate: placement parasitics) | rebuild-1 |
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | rebuild-1 |
 | setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -2.060 ns, -0.181 ns, 249 slew misses; after repair, two hold rounds and three routes -0.196 ns (TNS -1.2 ns), +0.013 ns, 40 slew and 0 capacitance misses (estimate: global-route parasitics with the layer RC of each corner) | rebuild-1 |
-| global-route overflow | none | 0 after the last route | rebuild-1 |
+| global-route overflow | none | 0, 12 and 0 edges after the three routes | rebuild-1 |
 | detailed-routing violations | none | 0 | rebuild-1 (route stage) |
 | antenna nets after detailed routing | none | 246; the ECO repairs them on the routed wires | rebuild-1 (route stage) |
 | ECO and finishing round on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | ECO: setup -1.076 to -0.018 ns, hold -0.160 to +0.008 ns, 35 drive buffers, 1,005 cells added, 1,363 nets routed again, no clock net touched; finishing round: 1 drive buffer, 5 cells resized, 12 nets routed again, setup +0.089 ns, hold +0.0079 ns; no open net, no antenna net; the stage's gate passes | eco-10 and finish-1 in rebuild-1 (`runs/signoff-8.rst`) |
