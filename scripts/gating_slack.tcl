@@ -16,10 +16,8 @@ foreach name {ODB SPEF CORNER} {
 }
 set bar [expr {[info exists ::env(BAR)] ? $::env(BAR) : 0.2}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The standard cells' Liberty is the flow's platform copy, which the flow
-# builds with and the signoff command times with; the kit's own copy is a
-# later revision whose delays differ (on signoff-8's database the clock
-# insertion read 3.160 ns with it and 3.122 ns with the platform's).
+# Standard cells: the flow platform's Liberty, as the flow and the signoff
+# command read it (scripts/clock_insertion.tcl says why)
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$::env(CORNER).lib
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
                RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {

@@ -85,9 +85,10 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-8.rst` has 
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
 - **Clock insertion and skew** (`make check-clock`): 3.122 ns and 0.739 ns on the final
-  database, against 3.0 and 0.6 ns, after three attempts (the clock on Metal4 and Metal5;
-  the layer-table estimate; the tree balanced on the extraction's trunk resistance,
-  `runs/rc-clock-1.rst`, which read 3.693 and 1.175 ns). The trunks' extracted resistance
+  database, against 3.0 and 0.6 ns. Two attempts changed the tree and missed (the clock
+  on Metal4 and Metal5; the tree balanced on the extraction's trunk resistance,
+  `runs/rc-clock-1.rst`, which read 3.693 and 1.175 ns); the layer-table estimate changed
+  no figure and was reverted, so it does not count as a third. The trunks' extracted resistance
   is about five times the estimate, and the balance adds whole delay cells that it never
   takes back; shorter or lower-resistance trunks are the lever left.
 - **Views check** (`make check-views`): at the slow corner the model is 34 ps off flat
