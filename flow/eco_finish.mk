@@ -9,3 +9,10 @@
 # on the extraction with the resized cells' old wires, and +0.091 ns on the
 # extraction of its routed result.
 export VSE_ECO_FINISH_SETUP_MARGIN = 0.05
+
+# Loads of a slew-miss net further than this from its driver (um, Manhattan)
+# get the drive buffer beside the nearest of them (flow/eco_lib.tcl).
+# finish-1 put its one drive buffer beside the driver of net16534, whose
+# loads stand 830 and 1,270 um away: routed again, the net carried 0.48 pF
+# and the far load's slew rose from 1.006 to 1.175 ns (signoff-8).
+export VSE_ECO_DRIVE_REACH = 300

@@ -12,8 +12,10 @@
 # result traded slew and antenna misses for setup (ecotest-11a and b), since
 # its repair_design and hold repair add cells whose new nets are timed at
 # the wire-load model until they are routed. This round adds no cell but a
-# drive buffer beside the driver of a net that misses its slew limit on the
-# extraction, and otherwise only changes the size of cells. A trial of the
+# drive buffer on a net that misses its slew limit on the extraction, and
+# otherwise only changes the size of cells. The buffer stands beside the
+# driver, or, where loads lie beyond VSE_ECO_DRIVE_REACH of the driver,
+# beside the nearest of those and drives them alone (flow/eco_lib.tcl). A trial of the
 # sizing alone on eco-10's result resized 5 cells and routed 10 nets again,
 # and the extraction of its result read setup +0.091 ns where its input
 # read -0.018 ns, with hold at +0.008 ns both times, no antenna net and the

@@ -1,6 +1,9 @@
-# Procedures of the ECO's finishing round (flow/eco_finish.tcl), the same as
+# Procedures of the ECO's finishing round (flow/eco_finish.tcl), copies of
 # those of flow/eco.tcl, which still defines its own: flow/eco.tcl is an
-# input of the ECO stage, and moving them there reruns that stage. Each
+# input of the ECO stage, and moving them there reruns that stage. One
+# differs: buffer_slew_misses here puts the buffer of loads beyond
+# VSE_ECO_DRIVE_REACH beside the nearest of them, where flow/eco.tcl's puts
+# every buffer beside the driver. Each
 # needs ::report (an open channel for the round's report) and, for
 # hold_clock_network, ::clock_nets.
 
@@ -149,26 +152,60 @@ proc remove_clock_diodes {cells} {
 proc buffer_slew_misses {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(VSE_ECO_DRIVE_REACH) * $dbu}]
   set count 0
   foreach name [lsort [dict keys [electrical_miss_nets]]] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     if {[llength [$net getBTerms]] > 0} continue
     set drivers {}
+    set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
     }
     if {[llength $drivers] != 1} continue
-    lassign [[lindex $drivers 0] getAvgXY] found x y
-    if {!$found} {
-      lassign [[[lindex $drivers 0] getInst] getLocation] x y
+    lassign [iterm_xy [lindex $drivers 0]] x y
+    # Loads beyond the reach of the driver take the buffer, which stands
+    # beside the nearest of them, so that the driver's wire ends there and
+    # the buffer's own wire runs on from there to the others; the loads
+    # within reach stay on the driver. With none beyond reach the buffer
+    # stands beside the driver and takes every load.
+    set far {}
+    set nearest ""
+    foreach load $loads {
+      lassign [iterm_xy $load] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance > $reach} {
+        lappend far [get_pins [$load getName]]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $lx $ly]
+        }
+      }
     }
     incr count
-    log_cmd insert_buffer -buffer_cell $::env(VSE_ECO_DRIVE_BUFFER) -net [get_nets $name] \
+    set where [list -net [get_nets $name]]
+    if {[llength $far]} {
+      lassign $nearest distance x y
+      set where [list -load_pins $far]
+      eco_line [format "ECO finish: net %s, %d of %d loads beyond %s um of the driver, buffered beside the nearest of them, %.0f um away, at (%.1f, %.1f)" \
+        $name [llength $far] [llength $loads] $::env(VSE_ECO_DRIVE_REACH) [expr {double($distance) / $dbu}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    log_cmd insert_buffer -buffer_cell $::env(VSE_ECO_DRIVE_BUFFER) {*}$where \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+      -buffer_name eco_finish_drive_$count -net_name eco_finish_drive_net_$count
   }
   return $count
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
 }
