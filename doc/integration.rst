@@ -12,10 +12,10 @@ figures.
 The block is not signed off. The figures on this page come from the final database of
 the fourth full pass (eco-8, judged in signoff-6, ``runs/signoff-6.rst``), whose outline
 is a core of 2640 x 1753.92 µm in a die of 2670.72 x 1784.16 µm, unless a figure names
-another run. The committed views now come from the final database of the fifth pass
-(finish-1, judged in signoff-8, ``runs/signoff-8.rst``): the same floorplan, pins, power
-grid, feed points and clock tree, with the ECO's and the finishing round's cells added;
-its sign-off figures are in the README.
+another run. The committed views now come from the final database of the fifth pass with
+the finishing round of ``d022891`` (finish-2, judged in signoff-9, ``runs/signoff-9.rst``):
+the same floorplan, pins, power grid, feed points and clock tree, with the ECO's and the
+finishing round's cells added; its sign-off figures are in the README.
 
 Views
 -----
@@ -355,8 +355,8 @@ The model rests on these assumptions, and the chip's timing must supply the rest
 ``make check-views`` (``scripts/views_check.sh``) reads each model back into OpenSTA with
 the LEF, as an instance in an empty top with the specified drivers and loads, and compares
 eight ports' arcs with flat timing of the database at the same corner. On signoff-6's
-database, and again on signoff-8's with the same figures at the slow corner (34 ps and
-125.5 ps), the typical and fast models agree with flat timing within the check's bars at
+database, and again on signoff-8's and signoff-9's with the same figures at the slow
+corner (34 ps and 125.5 ps; 33.9 and 125.4 ps on signoff-9's), the typical and fast models agree with flat timing within the check's bars at
 all 24 figures each. At the slow corner the ``am_tvalid`` setup and hold checks are 34 ps
 off (bar 30 ps) and the ``am_tready`` clock-to-output 125 ps late (bar 120 ps), so the
 check fails there (``signoff/pending``); the other slow-corner figures are within 30 ps
@@ -621,18 +621,18 @@ netlist in exactly its length.
 What is estimated or not signed off
 -----------------------------------
 
-* The block is not signed off. signoff-8, on the database of the committed views, ended
-  with one slew miss at the slow corner (``wire16536/A``, 1.175 ns against 1 ns) and the
-  mutants bar missed; setup (+0.089 ns), hold (+0.0079 ns) and antennas pass. The
+* The block is not signed off. signoff-9, on the database of the committed views, ended
+  with the mutants bar missed (24 of 30 against 26) and nothing else open; setup
+  (+0.089 ns), hold (+0.0067 ns), slew and capacitance, and antennas pass. The
   project's clock check fails (insertion 3.122 ns, spread 0.739 ns) and so does its views
   check at the slow corner. The README and ``signoff/pending`` list the open items.
 * The clock-tree arcs of ``clk`` in eco-8's models reach 2.99 ns at the slow corner without
-  OCV (not read again on finish-1's, whose clock nets are the same); with the sign-off
-  constraints' derates the project's check reads 3.122 ns on finish-1's database, over the
+  OCV (not read again on finish-2's, whose clock nets are the same); with the sign-off
+  constraints' derates the project's check reads 3.122 ns on finish-2's database, over the
   specification's cap of 3.0 ns. The chip's tree must balance against the arcs, not
   against the specified cap.
 * The clock ports ``am_clk`` and ``cfg_clk`` drive their root buffers directly, 1,236 um
-  and 850 um from the pins (``am_clk``: 129.5 fF at the port on finish-1's extraction),
+  and 850 um from the pins (``am_clk``: 129.5 fF at the port on finish-1's extraction, whose clock nets finish-2 keeps),
   so the chip's clock drivers see that wire. The models carry it as pin capacitance.
 * The macros' timing, currents and power rest on their Liberty views, and their
   contribution to the feed-point currents is an estimate.

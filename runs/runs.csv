@@ -98,3 +98,6 @@ rebuild-1,2026-12-23,1c2b55a,make views from an empty build folder on a new mach
 signoff-8,2026-12-23,c6619fa,6_final signoff run --record -j 8 on finish-1 (SIGNOFF OPEN: 28 passed; open mutants and electrical (1 slew miss wire16536/A 1.175 ns); 0 antenna nets),0.089268,0,0.007929,,0,1296160,,
 finishtest-2,2026-12-23,uncommitted,5_5 trial finishing round with the far loads of a slew-miss net buffered at their centre (slew 0; hold fails on 4 endpoints: clock net clkbuf_node_230 +64 fF; signoff --only on its result),0.092225,,-0.05072,,0,,,
 exp-rc2-route,2026-12-23,uncommitted,5_3 route of the clock RC experiment at 6 threads (signoff --only parasitics slack on 5_3_fillcell: clock 3.693 ns spread 1.175 ns; hold -0.313 ns fast),-0.22391,-1.356,-0.31308,,0,,,
+finishtest-3,2026-12-23,uncommitted,5_5 trial finishing round with the far loads of a slew-miss net buffered beside the nearest of them (1 drive buffer; 5 resized; 12 nets rerouted; signoff --only parasitics slack antenna electrical on its result: no slew miss; gate passes),0.089248,0,0.006654,,0,,,
+finish-2,2026-12-23,d022891,5_5 finishing round of d022891 on eco-10 in the flow's build folder (the same lines as finishtest-3; finish-check: 0 antenna nets; no open net; gate vs eco-parasitics-1 passes),0.089248,0,0.006654,,0,,,
+signoff-9,2026-12-23,0c65b54,6_final signoff run --record -j 8 on finish-2 (SIGNOFF OPEN: 29 passed; open mutants only; electrical 28 of 28; 0 antenna nets),0.089248,0,0.006654,,0,1296200,,

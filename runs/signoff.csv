@@ -9,11 +9,11 @@ vse,core_area_um2,4.63035e+06
 vse,die_area_um2,4.76499e+06
 vse,excepted_endpoints,5956
 vse,exceptions,42
-vse,hold_slack_ns,0.007929
+vse,hold_slack_ns,0.006654
 vse,max_delays_ns,48.5
 vse,period_ns,8.5
-vse,power_mw,61.6568
-vse,setup_slack_ns,0.089268
+vse,power_mw,61.6573
+vse,setup_slack_ns,0.089248
 vse,synth_cells,49371
 vse,timed_endpoints,76802
-vse,wire_length_um,7.5941e+06
+vse,wire_length_um,7.59411e+06

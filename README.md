@@ -7,17 +7,18 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Final layout (macros grey, cells green), the final database of finish-1 judged in signoff-8](runs/final-8.png)
+![Final layout (macros grey, cells green), the final database of finish-2 judged in signoff-9](runs/final-9.png)
 
-**Status: not signed off.** Latest pass: every stage rebuilt from an empty build folder by
-`make views` at `1c2b55a` (ECO of `6f2bb91`, finishing round of `41a42e3`), judged by
-`signoff run signoff/vse.toml --record -j 8` at commit `c6619fa` (signoff-8,
-`runs/signoff-8.rst`). **SIGNOFF OPEN**: 28 checks pass, setup (+0.089 ns), hold
-(+0.0079 ns), antennas (none), routing, LVS, DRC (main rules), parasitics, IR drop and
-gate-level simulation among them; two stay open, each on the pending list: one slew miss
-(`wire16536/A`, 1.175 ns against 1 ns) and mutants (24 of 30 against 26). Of the
-project's checks, clock insertion (3.122 ns against 3.0 ns) and spread (0.739 ns against
-0.6 ns) fail, and the views check fails at the slow corner by 4 and 5.5 ps; the others pass.
+**Status: not signed off.** Latest pass: every stage to the ECO rebuilt from an empty
+build folder by `make views` at `1c2b55a` (ECO of `6f2bb91`), then the finishing round of
+`d022891` (finish-2), judged by `signoff run signoff/vse.toml --record -j 8` at commit
+`0c65b54` (signoff-9, `runs/signoff-9.rst`). **SIGNOFF OPEN**: 29 checks pass, setup
+(+0.089 ns), hold (+0.0067 ns), slew and capacitance (no miss), antennas (none), routing,
+LVS, DRC (main rules), parasitics, IR drop and gate-level simulation among them; one stays
+open, on the pending list: mutants (24 of 30 against 26, survivors that no input exposes).
+Of the project's checks, clock insertion (3.122 ns against 3.0 ns) and spread (0.739 ns
+against 0.6 ns) fail, and the views check fails at the slow corner by 4 and 5.4 ps; the
+others pass.
 `signoff/pending` holds the current figure and cause of every open item.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
@@ -33,37 +34,37 @@ on the SRAMs' typical-only power data.
 | global-route overflow | none | 0, 12 and 0 edges after the three routes | rebuild-1 |
 | detailed-routing violations | none | 0 | rebuild-1 (route stage) |
 | antenna nets after detailed routing | none | 246; the ECO repairs them on the routed wires | rebuild-1 (route stage) |
-| ECO and finishing round on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | ECO: setup -1.076 to -0.018 ns, hold -0.160 to +0.008 ns, 35 drive buffers, 1,005 cells added, 1,363 nets routed again, no clock net touched; finishing round: 1 drive buffer, 5 cells resized, 12 nets routed again, setup +0.089 ns, hold +0.0079 ns; no open net, no antenna net; the stage's gate passes | eco-10 and finish-1 in rebuild-1 (`runs/signoff-8.rst`) |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.089 ns at the slow corner (`u_active_mgr.norm_class[0]` to `u_expander.head[12]`); hold +0.0079 ns at the fast corner; recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-8 at `c6619fa` |
-| slew and capacitance | Liberty limits | 1 slew miss at the slow corner, `wire16536/A` 1.175 ns against 1 ns, on a net of 0.48 pF to loads 830 and 1,270 um from its driver; no capacitance miss (signoff-6: 54 and 0) | signoff-8 at `c6619fa` (open, `signoff/pending`) |
-| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-8 at `c6619fa` |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-8 at `c6619fa` |
-| antennas | none | none (signoff-6: 2 nets) | signoff-8 at `c6619fa` |
-| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-8 at `c6619fa` |
-| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-8 at `c6619fa` |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-8 at `c6619fa` (bench figure) |
-| bench runs on the RTL | all pass | 17 of 17 items | signoff-8 at `c6619fa` |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-8 at `c6619fa` |
-| line and branch coverage | 90% | 98.8% of lines, 98.1% of branches (3 of 3 items) | signoff-8 at `c6619fa` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-8 at `c6619fa` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-8 at `c6619fa` |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-8 at `c6619fa`; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-8 at `c6619fa` |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-8 at `c6619fa` |
-| cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-8 at `c6619fa`; CI synthesis on `339d933` |
+| ECO and finishing round on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | ECO: setup -1.076 to -0.018 ns, hold -0.160 to +0.008 ns, 35 drive buffers, 1,005 cells added, 1,363 nets routed again, no clock net touched; finishing round: 1 drive buffer beside the far loads of the last slew miss, 5 cells resized, 12 nets routed again, setup +0.089 ns, hold +0.0067 ns, no slew miss; no open net, no antenna net; the stage's gate passes | eco-10 in rebuild-1 (`runs/signoff-8.rst`), finish-2 at `d022891` (`runs/signoff-9.rst`) |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.089 ns at the slow corner (`u_active_mgr.norm_class[0]` to `u_expander.head[12]`); hold +0.0067 ns at the fast corner (`u_frame_ctrl.state[3]` to `best_ptr[6]`'s scan input); recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-9 at `0c65b54` |
+| slew and capacitance | Liberty limits | no miss in any mode or corner (28 of 28 items; signoff-8: 1 slew miss, `wire16536/A` 1.175 ns) | signoff-9 at `0c65b54` |
+| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-9 at `0c65b54` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-9 at `0c65b54` |
+| antennas | none | none (signoff-6: 2 nets) | signoff-9 at `0c65b54` |
+| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-9 at `0c65b54` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-9 at `0c65b54` |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-9 at `0c65b54` (bench figure) |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff-9 at `0c65b54` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-9 at `0c65b54` |
+| line and branch coverage | 90% | 98.8% of lines, 98.1% of branches (3 of 3 items) | signoff-9 at `0c65b54` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-9 at `0c65b54` (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-9 at `0c65b54` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-9 at `0c65b54`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-9 at `0c65b54` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-9 at `0c65b54` |
+| cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-9 at `0c65b54`; CI synthesis on `339d933` |
 | flops behind clock gates | at least 90% | 99.1% | `make check-gating` on rebuild-1's synthesis (`c6619fa`) |
 | starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on rebuild-1's placement (`c6619fa`) |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.122 ns at `trans_costs[57]` (fails; 3.160 ns with the kit's later Liberty revision) | `make check-clock` on the final database with signoff-8's slow SPEF (`runs/signoff-8.rst`) |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.122 ns at `trans_costs[57]` (fails; 3.160 ns with the kit's later Liberty revision) | `make check-clock` on the final database with signoff-9's slow SPEF (`runs/signoff-9.rst`) |
 | clock skew | at most 0.6 ns | 0.739 ns (fails; 0.750 ns with the kit's later Liberty revision) | as above |
-| gate enables under 0.2 ns of slack | listed | 4 of 892, worst +0.126 ns (`u_gate_word.u_cell`, enable from `load_bigram_we`) | `scripts/gating_slack.tcl` on signoff-8's slow SPEF |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-8 |
-| idle power, share of full load | at most 15% | 7.8% (2.73 of 35.17 mW at the slow corner; 7.7% at the typical), the clock tree 83.6% of it; macros left out | `make check-power` on the final database with signoff-8's SPEF |
+| gate enables under 0.2 ns of slack | listed | 4 of 892, worst +0.126 ns (`u_gate_word.u_cell`, enable from `load_bigram_we`) | `scripts/gating_slack.tcl` on signoff-9's slow SPEF |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-9 |
+| idle power, share of full load | at most 15% | 7.8% (2.73 of 35.17 mW at the slow corner; 7.7% at the typical), the clock tree 83.6% of it; macros left out | `make check-power` on the final database with signoff-9's SPEF |
 | partial-load power, share of full load | at most 35% | 10.6% (3.75 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.5% at the typical) | as above |
-| static IR drop at full load | at most 1.6% | 0.812% on VDD (9.74 mV), 0.798% on VSS (9.57 mV), fed at the ten points of each rail (2 of 2 items) | signoff-8 at `c6619fa` |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-8 |
-| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-8 |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-8 |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34 ps, `am_tready` clock-to-output 125.5 ps (fails) | `make check-views` on the views of signoff-8's database (open, `signoff/pending`) |
+| static IR drop at full load | at most 1.6% | 0.812% on VDD (9.74 mV), 0.798% on VSS (9.57 mV), fed at the ten points of each rail (2 of 2 items) | signoff-9 at `0c65b54` |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-9 |
+| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-9 |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-9 |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 33.9 ps, `am_tready` clock-to-output 125.4 ps (fails) | `make check-views` on the views of signoff-9's database (open, `signoff/pending`) |
 
 ## RTL freeze
 
@@ -74,14 +75,8 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure; `runs/signoff-8.rst` has the tool lines.
+Each item stands in `signoff/pending` with its figure; `runs/signoff-9.rst` and `runs/signoff-8.rst` have the tool lines.
 
-- **Slew** (signoff-8): one miss, `wire16536/A` at 1.175 ns against 1 ns, on a net whose
-  two far loads stand on either side of the central SRAM pair, 830 and 1,270 um from the
-  driver. Three attempts missed it: the ECO's drive buffers, the finishing round's drive
-  buffer beside the driver, and a trial that buffered the far loads at their centre, which
-  cleared the miss but broke hold by 0.051 ns on 4 endpoints through a clock trunk net
-  beside the new wire.
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
 - **Clock insertion and skew** (`make check-clock`): 3.122 ns and 0.739 ns on the final
@@ -90,12 +85,14 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-8.rst` has 
   `runs/rc-clock-1.rst`, which read 3.693 and 1.175 ns); the layer-table estimate changed
   no figure and was reverted, so it does not count as a third. The trunks' extracted resistance
   is about five times the estimate, and the balance adds whole delay cells that it never
-  takes back; shorter or lower-resistance trunks are the lever left.
+  takes back; shorter or lower-resistance trunks are the lever left. The caps are missed
+  by tails (`runs/signoff-9.rst`): 177 of 10,107 sinks arrive after 3.0 ns and 154 before
+  2.52 ns.
 - **Views check** (`make check-views`): at the slow corner the model is 34 ps off flat
   timing at the `am_tvalid` checks (bar 30 ps) and 125.5 ps at the `am_tready`
   clock-to-output (bar 120 ps). The `am_clk` port drives its root buffer directly over
   1,236 um (129.5 fF at the port; `cfg_clk` 850 um), which the model lumps into the pin
-  capacitance: the likely source, not tested by a run. A buffer at each clock port before
+  capacitance: the likely source, not yet shown by a finished run. A buffer at each clock port before
   the tree is the fix to try; it also takes that load off the chip's clock driver.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
@@ -104,8 +101,10 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-8.rst` has 
   and power scripts now read the platform's copy too. The database was not timed further
   on the later revision.
 - The full chain from a clean checkout (`make signoff`) was not run in one piece on this
-  database: `make views` built it from an empty build folder, then the signoff command
-  and the project's checks ran one after the other, as `make signoff` runs them.
+  database: `make views` built it from an empty build folder (the finishing round again
+  after its change), then the signoff command and the project's checks ran one after the
+  other, as `make signoff` runs them.
+- Hold margin is thin: +0.0067 ns at the fast corner (signoff-9).
 - DRC runs the kit's main rules only, as a release run does for a block of over 10,000
   cells, so the extra rules (one part holds the latch-up rules LU.c and LU.c1) and
   density are not checked on this block.
@@ -119,7 +118,8 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-8.rst` has 
   to a recipe does not rerun its stage.
 - `flow/eco_lib.tcl` repeats the procedures of `flow/eco.tcl` (moving them reruns the ECO
   stage), and the finishing round's drive buffer takes its name from a counter that the
-  ECO's buffers already used, which `insert_buffer` makes unique (`eco_drive_120435`).
+  ECO's buffers already used; the round now names them `eco_finish_drive_N`, and
+  `insert_buffer` still appends a number of its own (`eco_finish_drive_120435`).
 - The route stage's second antenna repair can stop with `GRT-0232` (congestion) on a
   different clock tree (route-10, `runs/rc-clock-1.rst`); the flow's own tree does not hit it.
 - The comment on `VSE_GRT_ANTENNA_ITERATIONS` in `flow/route.mk` still says that antennas
@@ -144,9 +144,9 @@ checkout (`make signoff`) was not run in one piece: the stages ran through `make
 session's build folder, with the ECO stamp set by hand after its gate failed on the two
 antenna nets (`runs/signoff-6.rst`).
 
-No release has been cut since 1.0. The best routed database is now signoff-8's (the
-finishing round's result, status above); a release run on it would fail on its two open
-items, which the release bars do not admit.
+No release has been cut since 1.0. The best routed database is now signoff-9's (the
+finishing round's result, status above); a release run on it would fail on its one open
+item (mutants), which the release bars do not admit.
 
 ## Layout of the repository
 
