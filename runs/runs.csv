@@ -101,3 +101,6 @@ exp-rc2-route,2026-12-23,uncommitted,5_3 route of the clock RC experiment at 6 t
 finishtest-3,2026-12-23,uncommitted,5_5 trial finishing round with the far loads of a slew-miss net buffered beside the nearest of them (1 drive buffer; 5 resized; 12 nets rerouted; signoff --only parasitics slack antenna electrical on its result: no slew miss; gate passes),0.089248,0,0.006654,,0,,,
 finish-2,2026-12-23,d022891,5_5 finishing round of d022891 on eco-10 in the flow's build folder (the same lines as finishtest-3; finish-check: 0 antenna nets; no open net; gate vs eco-parasitics-1 passes),0.089248,0,0.006654,,0,,,
 signoff-9,2026-12-23,0c65b54,6_final signoff run --record -j 8 on finish-2 (SIGNOFF OPEN: 29 passed; open mutants only; electrical 28 of 28; 0 antenna nets),0.089248,0,0.006654,,0,1296200,,
+portbuf-grt,2026-12-23,uncommitted,5_1 global route of a trial pass with a buffer beside the am_clk and cfg_clk pins before the tree (runs/portbuf-1.rst; tree of clk unchanged; 12 slew misses),-0.066,-0.1,0.037,0,,,,
+portbuf-route,2026-12-23,uncommitted,5_3 route of portbuf-1 (signoff --only parasitics slack on its result; 215 slew misses),-0.6919,,-0.211,,0,,,
+portbuf-eco,2026-12-23,uncommitted,5_4 ECO of portbuf-1 (gate refused: setup worse than its input; 197 endpoints; check-views on it: slow 54.7 ps and 146.3 ps; typ 31.6 ps),-0.90413,-84.77,-0.000939,,0,,,

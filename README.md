@@ -92,8 +92,11 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-9.rst` and 
   timing at the `am_tvalid` checks (bar 30 ps) and 125.5 ps at the `am_tready`
   clock-to-output (bar 120 ps). The `am_clk` port drives its root buffer directly over
   1,236 um (129.5 fF at the port; `cfg_clk` 850 um), which the model lumps into the pin
-  capacitance: the likely source, not yet shown by a finished run. A buffer at each clock port before
-  the tree is the fix to try; it also takes that load off the chip's clock driver.
+  capacitance. A trial pass with a buffer beside each clock pin (portbuf-1,
+  `runs/portbuf-1.rst`) made the offsets larger (54.7 ps and 146.3 ps on its ECO result,
+  and the typical corner failing), so the port net is not their source; the source is
+  not yet found. That pass's ECO also broke its gate (setup -0.904 ns), and the change
+  stayed out.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
   delays are worse on this database by up to about 0.1 ns at the gate enables
