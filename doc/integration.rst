@@ -355,8 +355,8 @@ The model rests on these assumptions, and the chip's timing must supply the rest
 ``make check-views`` (``scripts/views_check.sh``) reads each model back into OpenSTA with
 the LEF, as an instance in an empty top with the specified drivers and loads, and compares
 eight ports' arcs with flat timing of the database at the same corner. On signoff-6's
-database, and again on signoff-8's and signoff-9's with the same figures at the slow
-corner (34 ps and 125.5 ps; 33.9 and 125.4 ps on signoff-9's), the typical and fast models agree with flat timing within the check's bars at
+database, and again on signoff-8's (34 ps and 125.5 ps at the slow corner) and
+signoff-9's (33.9 and 125.4 ps), the typical and fast models agree with flat timing within the check's bars at
 all 24 figures each. At the slow corner the ``am_tvalid`` setup and hold checks are 34 ps
 off (bar 30 ps) and the ``am_tready`` clock-to-output 125 ps late (bar 120 ps), so the
 check fails there (``signoff/pending``); the other slow-corner figures are within 30 ps
