@@ -30,10 +30,17 @@ for {set cycle 1} {$cycle <= $::env(VSE_DRT_ANTENNA_CYCLES)} {incr cycle} {
 # route-8 six such nets broke the rule (trunk, branch and gate nets whose
 # sinks are delay cells and clock gates), two of them double-width trunks
 # that eco-5 then left open.
+#
+# A diode joins the group of its sink. Left out of the slot-table fence,
+# 280 of finish-2's 2,003 clock diodes were legalized 20 to 180 um away,
+# above the fence, and each dragged a stub of that length onto a gate or
+# trunk net after the balance: every sink that arrived after 3.0 ns had
+# such a stub on its path (runs/diodes-1.rst).
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set clock_diodes 0
 set clock_nets 0
+set diode_sinks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set sinks {}
@@ -44,7 +51,7 @@ foreach net [$block getNets] {
     lappend xs $x
     lappend ys $y
     if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks [list $x $y]
+      lappend sinks [list $x $y [$iterm getInst]]
     }
   }
   if {[llength $xs] < 2} continue
@@ -53,15 +60,31 @@ foreach net [$block getNets] {
   if {$span <= $::env(VSE_CLOCK_DIODE_SPAN)} continue
   incr clock_nets
   foreach sink $sinks {
-    lassign $sink x y
+    lassign $sink x y inst
     set diode [odb::dbInst_create $block $diode_master "clock_diode_[incr clock_diodes]"]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $diode
+    }
+    lappend diode_sinks $diode $x $y
   }
 }
 global_connect
 log_cmd detailed_placement
+
+# Distance of each clock diode from its sink after legalization
+set far_diodes 0
+set farthest 0.0
+foreach {diode x y} $diode_sinks {
+  lassign [[$diode findITerm A] getAvgXY] found dx dy
+  set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / [$block getDbUnitsPerMicron]}]
+  set farthest [expr {max($farthest, $distance)}]
+  incr far_diodes [expr {$distance > 20}]
+}
+utl::info FLW 973 [format "Clock diodes: %d more than 20 um from their sink, the farthest %.1f um" $far_diodes $farthest]
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_drt_clock.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 utl::info FLW 971 "Clock diodes: $clock_diodes at the sinks of $clock_nets clock nets over $::env(VSE_CLOCK_DIODE_SPAN) um; antenna violations on the global routes: [check_antennas]"
