@@ -9,6 +9,8 @@
 # on the extraction with the resized cells' old wires, and +0.091 ns on the
 # extraction of its routed result.
 export VSE_ECO_FINISH_SETUP_MARGIN = 0.05
+# Hold margin of its hold repair, that of the ECO (flow/eco.mk)
+export VSE_ECO_FINISH_HOLD_MARGIN = 0.05
 
 # Loads of a slew-miss net further than this from its driver (um, Manhattan)
 # get the drive buffer beside the nearest of them (flow/eco_lib.tcl).

@@ -1,7 +1,7 @@
 # Finishing round on the ECO's result: drive buffers on the slew misses that
-# the extraction still shows, and sizing for setup, on the signoff
-# command's extraction of that result; then only what changed is routed
-# again. Run by 'make eco-finish' after the ECO stage, through the flow's
+# the extraction still shows, sizing for setup and hold buffers, on the
+# signoff command's extraction of that result; then only what changed is
+# routed again. Run by 'make eco-finish' after the ECO stage, through the flow's
 # 'run' target.
 #
 # In:  VSE_ECO_INPUT (the ECO stage's result), the SPEF of each corner in
@@ -12,7 +12,8 @@
 # result traded slew and antenna misses for setup (ecotest-11a and b), since
 # its repair_design and hold repair add cells whose new nets are timed at
 # the wire-load model until they are routed. This round adds no cell but a
-# drive buffer on a net that misses its slew limit on the extraction, and
+# drive buffer on a net that misses its slew limit on the extraction and a
+# hold buffer in front of an input that misses the hold margin, and
 # otherwise only changes the size of cells. The buffer stands beside the
 # driver, or, where loads lie beyond VSE_ECO_DRIVE_REACH of the driver,
 # beside the nearest of those and drives them alone (flow/eco_lib.tcl). A trial of the
@@ -54,8 +55,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 if {[env_var_exists_and_non_empty VSE_ECO_DONT_USE]} {
   set_dont_use $::env(VSE_ECO_DONT_USE)
 }
+set repair_dont_use {}
 if {[env_var_exists_and_non_empty VSE_ECO_REPAIR_DONT_USE]} {
-  set_dont_use [get_lib_cells $::env(VSE_ECO_REPAIR_DONT_USE)]
+  set repair_dont_use [get_lib_cells $::env(VSE_ECO_REPAIR_DONT_USE)]
+  set_dont_use $repair_dont_use
 }
 
 # The clock network stays as built (flow/eco.tcl): clock nets dont-touch,
@@ -86,6 +89,16 @@ log_cmd repair_timing -setup -verbose -setup_margin $::env(VSE_ECO_FINISH_SETUP_
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(VSE_ECO_SETUP_ITERATIONS) \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 eco_figures "sized (extracted; the drive buffers' nets at the wire-load model)"
+
+# Hold. The ECO repairs hold with its new nets at the wire-load model, and
+# their route moved a few inputs by some tens of picoseconds: in diodes-1,
+# u_word_end.s2_start's scan input went from +0.051 ns to -0.020 ns at the
+# fast corner. The delay cells, barred above, are free for this repair.
+if {[llength $repair_dont_use]} {
+  unset_dont_use $repair_dont_use
+}
+log_cmd repair_timing -hold -verbose -hold_margin $::env(VSE_ECO_FINISH_HOLD_MARGIN)
+eco_figures "hold repaired (extracted; the new nets at the wire-load model)"
 legalize_changed $before_cells
 hold_clock_network 0
 check_placement
