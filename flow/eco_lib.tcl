@@ -173,10 +173,17 @@ proc buffer_slew_misses {} {
     # beside the nearest of them, so that the driver's wire ends there and
     # the buffer's own wire runs on from there to the others; the loads
     # within reach stay on the driver. With none beyond reach the buffer
-    # stands beside the driver and takes every load.
+    # stands beside the driver and takes every load. So does a driver that
+    # is weaker than the buffer: in diodes-2 an sg13g2_inv_1 drove 447 um
+    # of wire to the buffer at its far load, whose input slew then missed
+    # the limit (1.139 ns).
+    set driver_iterm [lindex $drivers 0]
+    set driver_pin [lindex [get_lib_pins */[[[$driver_iterm getInst] getMaster] getName]/[[$driver_iterm getMTerm] getName]] 0]
+    set buffer_pin [lindex [get_lib_pins */$::env(VSE_ECO_DRIVE_BUFFER)/X] 0]
+    set strong [expr {[get_property $driver_pin drive_resistance] <= [get_property $buffer_pin drive_resistance]}]
     set far {}
     set nearest ""
-    foreach load $loads {
+    foreach load [expr {$strong ? $loads : {}}] {
       lassign [iterm_xy $load] lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$distance > $reach} {
