@@ -12,10 +12,10 @@ figures.
 The block is not signed off. The figures on this page come from the final database of
 the fourth full pass (eco-8, judged in signoff-6, ``runs/signoff-6.rst``), whose outline
 is a core of 2640 x 1753.92 µm in a die of 2670.72 x 1784.16 µm, unless a figure names
-another run. The committed views now come from the final database of the fifth pass with
-the finishing round of ``d022891`` (finish-2, judged in signoff-9, ``runs/signoff-9.rst``):
-the same floorplan, pins, power grid, feed points and clock tree, with the ECO's and the
-finishing round's cells added; its sign-off figures are in the README.
+another run. The committed views now come from the final database of diodes-3 (judged in signoff-11,
+``runs/signoff-11.rst``): the same floorplan, pins, power grid, feed points and clock tree,
+with the clock diodes beside their sinks, and the ECO's and the finishing round's cells
+added; its sign-off figures are in the README.
 
 Views
 -----
@@ -356,14 +356,14 @@ The model rests on these assumptions, and the chip's timing must supply the rest
 the LEF, as an instance in an empty top with the specified drivers and loads, and compares
 eight ports' arcs with flat timing of the database at the same corner. On signoff-6's
 database, and again on signoff-8's (34 ps and 125.5 ps at the slow corner) and
-signoff-9's (33.9 and 125.4 ps), the typical and fast models agree with flat timing within the check's bars at
+signoff-9's (33.9 and 125.4 ps) and signoff-11's (34.1 and 125.7 ps), the typical and fast models agree with flat timing within the check's bars at
 all 24 figures each. At the slow corner the ``am_tvalid`` setup and hold checks are 34 ps
 off (bar 30 ps) and the ``am_tready`` clock-to-output 125 ps late (bar 120 ps), so the
 check fails there (``signoff/pending``); the other slow-corner figures are within 30 ps
-(checks) and 0.115 ns (clock-to-output). On signoff-4's database, where the checks agreed
-within 20 ps, the late clock-to-output was put down to the chip's timing driving the clock
-pin and loading the output pin each as one lumped capacitance; this pass's offsets were not
-examined further. ``runs/views-1.rst`` has signoff-4's figures and ``runs/signoff-6.rst`` this pass's.
+(checks) and 0.115 ns (clock-to-output). The slow offsets come from the ``am_clk`` port net (``runs/views-2.rst``): the
+port drives 1,236 um of wire to its first buffer, which the model counts both as the
+pin's lumped 157 fF and as wire delay inside the model, so the model's clock is about
+34 ps late; ``cfg_clk`` (850 um) is 18 ps off and ``clk`` 2 ps. ``runs/views-1.rst`` has signoff-4's figures and ``runs/signoff-6.rst`` this pass's.
 
 Resets
 ------
@@ -621,19 +621,21 @@ netlist in exactly its length.
 What is estimated or not signed off
 -----------------------------------
 
-* The block is not signed off. signoff-9, on the database of the committed views, ended
+* The block is not signed off. signoff-11, on the database of the committed views, ended
   with the mutants bar missed (24 of 30 against 26) and nothing else open; setup
-  (+0.089 ns), hold (+0.0067 ns), slew and capacitance, and antennas pass. The
-  project's clock check fails (insertion 3.122 ns, spread 0.739 ns) and so does its views
+  (+0.038 ns), hold (+0.018 ns), slew and capacitance, and antennas pass. The
+  project's clock check fails (insertion 3.076 ns, spread 0.670 ns) and so does its views
   check at the slow corner. The README and ``signoff/pending`` list the open items.
 * The clock-tree arcs of ``clk`` in eco-8's models reach 2.99 ns at the slow corner without
-  OCV (not read again on finish-2's, whose clock nets are the same); with the sign-off
-  constraints' derates the project's check reads 3.122 ns on finish-2's database, over the
+  OCV (not read again since); with the sign-off
+  constraints' derates the project's check reads 3.076 ns on diodes-3's database, over the
   specification's cap of 3.0 ns. The chip's tree must balance against the arcs, not
   against the specified cap.
 * The clock ports ``am_clk`` and ``cfg_clk`` drive their root buffers directly, 1,236 um
-  and 850 um from the pins (``am_clk``: 129.5 fF at the port on finish-1's extraction, whose clock nets finish-2 keeps),
-  so the chip's clock drivers see that wire. The models carry it as pin capacitance.
+  and 850 um from the pins (``am_clk``: 157 fF at the port in the slow model),
+  so the chip's clock drivers see that wire. The models carry it as pin capacitance, and
+  the slow model's ``am_clk`` arcs are about 34 ps late against flat timing for it
+  (``runs/views-2.rst``).
 * The macros' timing, currents and power rest on their Liberty views, and their
   contribution to the feed-point currents is an estimate.
 * The Liberty models cover the functional mode only, without OCV, and carry the late

@@ -104,3 +104,11 @@ signoff-9,2026-12-23,0c65b54,6_final signoff run --record -j 8 on finish-2 (SIGN
 portbuf-grt,2026-12-23,uncommitted,5_1 global route of a trial pass with a buffer beside the am_clk and cfg_clk pins before the tree (runs/portbuf-1.rst; tree of clk unchanged; 12 slew misses),-0.066,-0.1,0.037,0,,,,
 portbuf-route,2026-12-23,uncommitted,5_3 route of portbuf-1 (signoff --only parasitics slack on its result; 215 slew misses),-0.6919,,-0.211,,0,,,
 portbuf-eco,2026-12-23,uncommitted,5_4 ECO of portbuf-1 (gate refused: setup worse than its input; 197 endpoints; check-views on it: slow 54.7 ps and 146.3 ps; typ 31.6 ps),-0.90413,-84.77,-0.000939,,0,,,
+diodes-1-route,2026-12-23,0f8b0cb,5_3 route with the clock diodes in their sink's group (trial build folder from signoff-9's global route; FLW-0973: 2 clock diodes over 20 um from their sink; signoff --only parasitics slack on its result; 263 slew misses at the flow's estimate),-0.285763,,-0.135888,,0,,,
+diodes-1-eco,2026-12-23,0f8b0cb,5_4 ECO of diodes-1 (gate passes; 1047 cells added; no clock net touched),-0.14898,-0.9,-0.020195,,0,,,
+diodes-1-finish,2026-12-23,0f8b0cb,5_5 finishing round of diodes-1 (hold -0.019 ns at one scan input u_word_end.s2_start/SCD; clock 3.076 ns / 0.670 ns),0.028281,0,-0.019151,,0,,,
+diodes-2,2026-12-23,47ceb21,5_5 finishing round with hold repair on diodes-1's ECO result (16 cells added; finish-check),0.037485,0,0.050774,,0,,,
+signoff-10,2026-12-23,3e5a805,6_final signoff run --record -j 8 on diodes-2 (SIGNOFF FAIL: electrical 25 of 28 on one net _05247_ with a drive buffer at its far load; open mutants; slack 60 of 60),0.037485,0,0.050774,,0,1296700,,
+diodes-3,2026-12-23,2eaf21b,5_5 finishing round with the drive buffer beside weak drivers on diodes-1's ECO result (finish-check),0.037995,0,0.01805,,0,,,
+portbuf-2,2026-12-23,uncommitted,5_2 route of a trial pass from an empty build folder with the clock diodes and a buffer beside the am_clk and cfg_clk pins after the tree (global route -0.380 ns / -0.007 ns; the second antenna repair stopped with GRT-0232 after 2 h 34 min),-0.380,-3.1,-0.007,,,,,
+signoff-11,2026-12-23,569117f,6_final signoff run --record -j 8 on diodes-3 (SIGNOFF OPEN: 28 passed; open mutants only; electrical 28 of 28; 0 antenna nets; check-clock 3.076 ns / 0.670 ns; check-views slow 34.1 ps / 125.7 ps),0.037995,0,0.01805,,0,1296700,,

@@ -7,18 +7,20 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Final layout (macros grey, cells green), the final database of finish-2 judged in signoff-9](runs/final-9.png)
+![Final layout (macros grey, cells green), the final database of diodes-3 judged in signoff-11](runs/final-11.png)
 
-**Status: not signed off.** Latest pass: every stage to the ECO rebuilt from an empty
-build folder by `make views` at `1c2b55a` (ECO of `6f2bb91`), then the finishing round of
-`d022891` (finish-2), judged by `signoff run signoff/vse.toml --record -j 8` at commit
-`0c65b54` (signoff-9, `runs/signoff-9.rst`). **SIGNOFF OPEN**: 29 checks pass, setup
-(+0.089 ns), hold (+0.0067 ns), slew and capacitance (no miss), antennas (none), routing,
-LVS, DRC (main rules), parasitics, IR drop and gate-level simulation among them; one stays
-open, on the pending list: mutants (24 of 30 against 26, survivors that no input exposes).
-Of the project's checks, clock insertion (3.122 ns against 3.0 ns) and spread (0.739 ns
-against 0.6 ns) fail, and the views check fails at the slow corner by 4 and 5.4 ps; the
-others pass.
+**Status: not signed off.** Latest pass: the stages to the global route of `1c2b55a`'s
+rebuild (the same stage hashes), then the route stage with the clock diodes kept beside
+their sinks (`0f8b0cb`, diodes-1), the ECO, and the finishing round of `2eaf21b`
+(diodes-3), in a build folder of its own; judged by `signoff run signoff/vse.toml --record
+-j 8` at commit `569117f` (signoff-11, `runs/signoff-11.rst`). **SIGNOFF OPEN**: 28 checks
+pass, setup (+0.038 ns), hold (+0.018 ns), slew and capacitance (no miss), antennas
+(none), routing, LVS, DRC (main rules), parasitics, IR drop and gate-level simulation
+among them; `lock` was not applicable in that checkout and passes on its own run from
+this one; one item stays open, on the pending list: mutants (24 of 30 against 26,
+survivors that no input exposes). Of the project's checks, clock insertion (3.076 ns
+against 3.0 ns) and spread (0.670 ns against 0.6 ns) fail, and the views check fails at
+the slow corner by 4.1 and 5.7 ps; the others pass.
 `signoff/pending` holds the current figure and cause of every open item.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
@@ -32,39 +34,39 @@ on the SRAMs' typical-only power data.
 | hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns | rebuild-1 |
 | setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -2.060 ns, -0.181 ns, 249 slew misses; after repair, two hold rounds and three routes -0.196 ns (TNS -1.2 ns), +0.013 ns, 40 slew and 0 capacitance misses (estimate: global-route parasitics with the layer RC of each corner) | rebuild-1 |
 | global-route overflow | none | 0, 12 and 0 edges after the three routes | rebuild-1 |
-| detailed-routing violations | none | 0 | rebuild-1 (route stage) |
-| antenna nets after detailed routing | none | 246; the ECO repairs them on the routed wires | rebuild-1 (route stage) |
-| ECO and finishing round on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | ECO: setup -1.076 to -0.018 ns, hold -0.160 to +0.008 ns, 35 drive buffers, 1,005 cells added, 1,363 nets routed again, no clock net touched; finishing round: 1 drive buffer beside the far loads of the last slew miss, 5 cells resized, 12 nets routed again, setup +0.089 ns, hold +0.0067 ns, no slew miss; no open net, no antenna net; the stage's gate passes | eco-10 in rebuild-1 (`runs/signoff-8.rst`), finish-2 at `d022891` (`runs/signoff-9.rst`) |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.089 ns at the slow corner (`u_active_mgr.norm_class[0]` to `u_expander.head[12]`); hold +0.0067 ns at the fast corner (`u_frame_ctrl.state[3]` to `best_ptr[6]`'s scan input); recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-9 at `0c65b54` |
-| slew and capacitance | Liberty limits | no miss in any mode or corner (28 of 28 items; signoff-8: 1 slew miss, `wire16536/A` 1.175 ns) | signoff-9 at `0c65b54` |
-| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-9 at `0c65b54` |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-9 at `0c65b54` |
-| antennas | none | none (signoff-6: 2 nets) | signoff-9 at `0c65b54` |
-| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-9 at `0c65b54` |
-| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-9 at `0c65b54` |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-9 at `0c65b54` (bench figure) |
-| bench runs on the RTL | all pass | 17 of 17 items | signoff-9 at `0c65b54` |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-9 at `0c65b54` |
-| line and branch coverage | 90% | 98.8% of lines, 98.1% of branches (3 of 3 items) | signoff-9 at `0c65b54` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-9 at `0c65b54` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-9 at `0c65b54` |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-9 at `0c65b54`; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-9 at `0c65b54` |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-9 at `0c65b54` |
-| cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-9 at `0c65b54`; CI synthesis on `339d933` |
+| detailed-routing violations | none | 0 | diodes-1 (route stage) |
+| antenna nets after detailed routing | none | 235; the ECO repairs them on the routed wires | diodes-1 (route stage, `runs/diodes-1.rst`) |
+| ECO and finishing round on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | ECO: setup -0.286 to -0.149 ns, hold -0.136 to -0.020 ns, 31 drive buffers, 1,047 cells added, 1,362 nets routed again, no clock net touched; finishing round: 3 drive buffers, hold repair, 16 cells added, 14 resized, 62 nets routed again, setup +0.038 ns, hold +0.018 ns, no slew miss; no open net, no antenna net; the stage's gate passes | diodes-1 and diodes-3 (`runs/diodes-1.rst`) |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.038 ns at the slow corner (`tree0_rdata[33]` to the enable of the leaf gate copy `_75735__copy4`); hold +0.018 ns at the fast corner (`alloc_frame[6]` to `u_trace.u_mem`); recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-11 at `569117f` |
+| slew and capacitance | Liberty limits | no miss in any mode or corner (28 of 28 items; signoff-10: 3 pins on one net, worst 1.139 ns) | signoff-11 at `569117f` |
+| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-11 at `569117f` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-11 at `569117f` |
+| antennas | none | none | signoff-11 at `569117f` |
+| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-11 at `569117f` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-11 at `569117f` |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-11 at `569117f` (bench figure) |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff-11 at `569117f` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-11 at `569117f` |
+| line and branch coverage | 90% | 98.8% of lines, 98.1% of branches (3 of 3 items) | signoff-11 at `569117f` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-11 at `569117f` (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-11 at `569117f` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-11 at `569117f`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-11 at `569117f` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-11 at `569117f` |
+| cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-11 at `569117f`; CI synthesis on `339d933` |
 | flops behind clock gates | at least 90% | 99.1% | `make check-gating` on rebuild-1's synthesis (`c6619fa`) |
 | starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on rebuild-1's placement (`c6619fa`) |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.122 ns at `trans_costs[57]` (fails; 3.160 ns with the kit's later Liberty revision) | `make check-clock` on the final database with signoff-9's slow SPEF (`runs/signoff-9.rst`) |
-| clock skew | at most 0.6 ns | 0.739 ns (fails; 0.750 ns with the kit's later Liberty revision) | as above |
-| gate enables under 0.2 ns of slack | listed | 4 of 892, worst +0.126 ns (`u_gate_word.u_cell`, enable from `load_bigram_we`) | `scripts/gating_slack.tcl` on signoff-9's slow SPEF |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-9 |
-| idle power, share of full load | at most 15% | 7.8% (2.73 of 35.17 mW at the slow corner; 7.7% at the typical), the clock tree 83.6% of it; macros left out | `make check-power` on the final database with signoff-9's SPEF |
-| partial-load power, share of full load | at most 35% | 10.6% (3.75 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.5% at the typical) | as above |
-| static IR drop at full load | at most 1.6% | 0.812% on VDD (9.74 mV), 0.798% on VSS (9.57 mV), fed at the ten points of each rail (2 of 2 items) | signoff-9 at `0c65b54` |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-9 |
-| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-9 |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-9 |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 33.9 ps, `am_tready` clock-to-output 125.4 ps (fails) | `make check-views` on the views of signoff-9's database (open, `signoff/pending`) |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.076 ns at `u_word_end.bucket_mask[155]` (fails; signoff-9: 3.122 ns) | `make check-clock` on the final database with signoff-11's slow SPEF (`runs/signoff-11.rst`) |
+| clock skew | at most 0.6 ns | 0.670 ns (fails; signoff-9: 0.739 ns) | as above |
+| gate enables under 0.2 ns of slack | listed | 9 of 892, worst +0.038 ns (`_75735__copy4`, enable from `tree0_rdata[33]`) | `scripts/gating_slack.tcl` on signoff-11's slow SPEF |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-11 |
+| idle power, share of full load | at most 15% | 7.7% (2.71 of 35.03 mW at the slow corner; 7.7% at the typical), the clock tree 83.5% of it; macros left out | `make check-power` on the final database with signoff-11's SPEF |
+| partial-load power, share of full load | at most 35% | 10.6% (3.72 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.5% at the typical) | as above |
+| static IR drop at full load | at most 1.6% | 0.810% on VDD (9.72 mV), 0.796% on VSS (9.56 mV), fed at the ten points of each rail (2 of 2 items) | signoff-11 at `569117f` |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-11 |
+| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-11 |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-11 |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34.1 ps, `am_tready` clock-to-output 125.7 ps (fails) | `make check-views` on the views of signoff-11's database (open, `signoff/pending`) |
 
 ## RTL freeze
 
@@ -75,28 +77,30 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure; `runs/signoff-9.rst` and `runs/signoff-8.rst` have the tool lines.
+Each item stands in `signoff/pending` with its figure; `runs/signoff-11.rst`, `runs/diodes-1.rst` and `runs/views-2.rst` have the tool lines.
 
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
-- **Clock insertion and skew** (`make check-clock`): 3.122 ns and 0.739 ns on the final
-  database, against 3.0 and 0.6 ns. Two attempts changed the tree and missed (the clock
-  on Metal4 and Metal5; the tree balanced on the extraction's trunk resistance,
-  `runs/rc-clock-1.rst`, which read 3.693 and 1.175 ns); the layer-table estimate changed
-  no figure and was reverted, so it does not count as a third. The trunks' extracted resistance
-  is about five times the estimate, and the balance adds whole delay cells that it never
-  takes back; shorter or lower-resistance trunks are the lever left. The caps are missed
-  by tails (`runs/signoff-9.rst`): 177 of 10,107 sinks arrive after 3.0 ns and 154 before
-  2.52 ns.
+- **Clock insertion and skew** (`make check-clock`): 3.076 ns and 0.670 ns on the final
+  database, against 3.0 and 0.6 ns. Four attempts have missed: the clock on Metal4 and
+  Metal5, the tree balanced on the extraction's trunk resistance (`runs/rc-clock-1.rst`),
+  the balance on global-route estimates (`runs/cts-7.rst`), and the clock diodes kept
+  beside their sinks (`runs/diodes-1.rst`). The last found that 280 clock diodes of sinks
+  inside the slot-table fence had been legalized up to 181 um away, and that every sink
+  after 3.0 ns had such a stub on its path; with the diodes in the fence the sinks after
+  3.0 ns fell from 165 to 66, all below one branch of the `u_gate_word` tree, whose trunk
+  reads 0.4 ns later on the extraction than on the global-route estimate. The trunks'
+  extracted resistance is about five times the balance's estimate, and the balance adds
+  whole delay cells that it never takes back.
 - **Views check** (`make check-views`): at the slow corner the model is 34 ps off flat
-  timing at the `am_tvalid` checks (bar 30 ps) and 125.5 ps at the `am_tready`
-  clock-to-output (bar 120 ps). The `am_clk` port drives its root buffer directly over
-  1,236 um (129.5 fF at the port; `cfg_clk` 850 um), which the model lumps into the pin
-  capacitance. A trial pass with a buffer beside each clock pin (portbuf-1,
-  `runs/portbuf-1.rst`) made the offsets larger (54.7 ps and 146.3 ps on its ECO result,
-  and the typical corner failing), so the port net is not their source; the source is
-  not yet found. That pass's ECO also broke its gate (setup -0.904 ns), and the change
-  stayed out.
+  timing at the `am_tvalid` checks (bar 30 ps) and 125.7 ps at the `am_tready`
+  clock-to-output (bar 120 ps). The cause is the `am_clk` port net (`runs/views-2.rst`):
+  the port drives 1,236 um of wire to its first buffer, and the model counts it twice, as
+  the 157 fF lumped pin load and as wire delay inside the model; the offsets of the three
+  clocks grow with their port nets. portbuf-1 had not tested this, since the tree builder
+  moved its pin buffer to the centre of the sinks. A buffer beside each pin placed after
+  the tree (portbuf-2) did not reach a routed database: its route stage stopped with
+  `GRT-0232` in the second antenna repair, so the change is not in the flow.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
   delays are worse on this database by up to about 0.1 ns at the gate enables
@@ -104,10 +108,14 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-9.rst` and 
   and power scripts now read the platform's copy too. The database was not timed further
   on the later revision.
 - The full chain from a clean checkout (`make signoff`) was not run in one piece on this
-  database: `make views` built it from an empty build folder (the finishing round again
-  after its change), then the signoff command and the project's checks ran one after the
-  other, as `make signoff` runs them.
-- Hold margin is thin: +0.0067 ns at the fast corner (signoff-9).
+  database: the stages up to the global route came from `1c2b55a`'s rebuild, `make views`
+  ran the route stage and everything after it in the same build folder, and the signoff
+  command and the project's checks followed one after the other, as `make signoff` runs
+  them. A run of `make signoff` from an empty folder at `227e17a` was stopped in its
+  global route to free the cores for the trials.
+- Hold margin: +0.018 ns at the fast corner (signoff-11), with the finishing round now
+  repairing hold to 0.05 ns on the extraction of the ECO's result; its own route took
+  about 0.03 ns of that back.
 - DRC runs the kit's main rules only, as a release run does for a block of over 10,000
   cells, so the extra rules (one part holds the latch-up rules LU.c and LU.c1) and
   density are not checked on this block.
@@ -123,8 +131,13 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-9.rst` and 
   stage), and the finishing round's drive buffer takes its name from a counter that the
   ECO's buffers already used; the round now names them `eco_finish_drive_N`, and
   `insert_buffer` still appends a number of its own (`eco_finish_drive_120435`).
-- The route stage's second antenna repair can stop with `GRT-0232` (congestion) on a
-  different clock tree (route-10, `runs/rc-clock-1.rst`); the flow's own tree does not hit it.
+- The route stage's second antenna repair can stop with `GRT-0232` (congestion) after hours
+  on one thread in its incremental route: route-10 and rc-clock-1 on other clock trees,
+  and portbuf-2 (2 h 34 min, `runs/views-2.rst`) with the port buffers. The flow's own
+  tree does not hit it.
+- The ECO stage's drive buffers (`flow/eco.tcl`) still stand beside the driver; the
+  finishing round's rule for far loads and weak drivers (`flow/eco_lib.tcl`) is not
+  applied there, since moving it reruns the ECO stage.
 - The comment on `VSE_GRT_ANTENNA_ITERATIONS` in `flow/route.mk` still says that antennas
   are left to the rounds after detailed routing; they are repaired at the start of
   detailed routing (`flow/drt.mk`) and in the ECO.
@@ -147,8 +160,8 @@ checkout (`make signoff`) was not run in one piece: the stages ran through `make
 session's build folder, with the ECO stamp set by hand after its gate failed on the two
 antenna nets (`runs/signoff-6.rst`).
 
-No release has been cut since 1.0. The best routed database is now signoff-9's (the
-finishing round's result, status above); a release run on it would fail on its one open
+No release has been cut since 1.0. The best routed database is now signoff-11's (the
+finishing round's result of diodes-3, status above); a release run on it would fail on its one open
 item (mutants), which the release bars do not admit.
 
 ## Layout of the repository
