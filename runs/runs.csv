@@ -112,3 +112,4 @@ signoff-10,2026-12-23,3e5a805,6_final signoff run --record -j 8 on diodes-2 (SIG
 diodes-3,2026-12-23,2eaf21b,5_5 finishing round with the drive buffer beside weak drivers on diodes-1's ECO result (finish-check),0.037995,0,0.01805,,0,,,
 portbuf-2,2026-12-23,uncommitted,5_2 route of a trial pass from an empty build folder with the clock diodes and a buffer beside the am_clk and cfg_clk pins after the tree (global route -0.380 ns / -0.007 ns; the second antenna repair stopped with GRT-0232 after 2 h 34 min),-0.380,-3.1,-0.007,,,,,
 signoff-11,2026-12-23,569117f,6_final signoff run --record -j 8 on diodes-3 (SIGNOFF OPEN: 28 passed; open mutants only; electrical 28 of 28; 0 antenna nets; check-clock 3.076 ns / 0.670 ns; check-views slow 34.1 ps / 125.7 ps),0.037995,0,0.01805,,0,1296700,,
+portbuf-2b,2026-12-23,uncommitted,5_3 route of portbuf-2 again with one antenna cycle (make views VSE_DRT_ANTENNA_CYCLES=1); check-views on the routed database with its extraction: PASS at all three corners (slow am_tvalid 1.6 ps / am_tready 93.1 ps),-0.54289,-5.1,-0.34485,,0,,,

@@ -82,6 +82,35 @@ against -0.196 ns on the flow's pass, so the port buffers were not judged on a r
 database. The change stays out of the flow until a pass reaches the views check; the
 GRT-0232 stop is listed in the README.
 
+Second attempt (portbuf-2b): the same folder and changes, the route stage again with one
+antenna repair cycle in place of two (``make views VSE_DRT_ANTENNA_CYCLES=1`` on the command
+line, at the lowest priority beside signoff-11), so that the stalled second repair was
+skipped and the ECO took the antenna nets left::
+
+    [INFO FLW-0973] Clock diodes: 3 more than 20 um from their sink, the farthest 30.3 um
+    figures: period_ns=8.5 setup_slack_ns=-0.54289 hold_slack_ns=-0.34485     (extraction of the route)
+
+Its ECO and later stages had not ended when this record was written. The views were made
+from the routed database itself (``make view-files`` and ``make check-views`` with
+``VIEWS_ODB`` its ``5_route.odb``, ``VIEWS_SPEF_DIR`` the signoff command's extraction of
+it, a placeholder GDS), which is enough to compare the models with flat timing on the same
+database::
+
+    slow   am_tvalid/setup_rise             model 2.3666  flat 2.3682  diff -0.0016
+    slow   am_tready/clock_to_output_rise   model 4.1188  flat 4.0257  diff +0.0931
+    slow   cfg_din/setup_fall               model -0.1984 flat -0.2020 diff +0.0036
+    slow_1p08V_125C: 24 figures, 0 beyond 30 ps (checks) or 120 ps (clock to output)
+    typ_1p20V_25C: 24 figures, 0 beyond ...   (largest +0.0605, am_tready)
+    fast_1p32V_m40C: 24 figures, 0 beyond ... (largest +0.0392, am_tready)
+    PASS views against flat timing
+
+The ``am_clk`` pin capacitance in the slow model fell from 157.4 fF to 20.0 fF, the
+``am_tvalid`` offsets from 34 ps to 1.6 ps, the ``cfg_din`` offsets from 18 ps to 3.6 ps,
+and the ``am_tready`` clock-to-output from 125.7 ps to 93 ps late. This confirms the port
+nets as the cause and the pin buffers as the fix. It is measured on a routed database
+before the ECO (setup -0.543 ns, hold -0.345 ns there), not on a final one, so the change
+is not yet in the flow: it enters with a full pass that reaches sign-off.
+
 The lines that the trial put into ``flow/cts.tcl``, after the hook's first comment::
 
     # Port buffers of am_clk and cfg_clk, ahead of the constraints, whose port

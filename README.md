@@ -99,8 +99,10 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-11.rst`, `r
   the 157 fF lumped pin load and as wire delay inside the model; the offsets of the three
   clocks grow with their port nets. portbuf-1 had not tested this, since the tree builder
   moved its pin buffer to the centre of the sinks. A buffer beside each pin placed after
-  the tree (portbuf-2) did not reach a routed database: its route stage stopped with
-  `GRT-0232` in the second antenna repair, so the change is not in the flow.
+  the tree (portbuf-2) stopped in the route stage with `GRT-0232`; run again with one
+  antenna cycle (portbuf-2b), its routed database before the ECO passes the views check
+  at every corner (slow `am_tvalid` 1.6 ps, `am_tready` 93 ps). The change enters the
+  flow with a full pass that reaches sign-off.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
   delays are worse on this database by up to about 0.1 ns at the gate enables
