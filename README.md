@@ -47,7 +47,7 @@ on the SRAMs' typical-only power data.
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-11 at `569117f` (bench figure) |
 | bench runs on the RTL | all pass | 17 of 17 items | signoff-11 at `569117f` |
 | bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-11 at `569117f` |
-| line and branch coverage | 90% | 98.8% of lines, 98.1% of branches (3 of 3 items) | signoff-11 at `569117f` |
+| line and branch coverage | 90% | 3 of 3 items pass; 98.8% of lines and 98.1% of branches is signoff-9's reading, on the same RTL and bench | signoff-11 at `569117f`, signoff-9 |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-11 at `569117f` (open, `signoff/pending`) |
 | equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-11 at `569117f` |
 | netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-11 at `569117f`; `runs/cts-5.rst` |
