@@ -113,3 +113,7 @@ diodes-3,2026-12-23,2eaf21b,5_5 finishing round with the drive buffer beside wea
 portbuf-2,2026-12-23,uncommitted,5_2 route of a trial pass from an empty build folder with the clock diodes and a buffer beside the am_clk and cfg_clk pins after the tree (global route -0.380 ns / -0.007 ns; the second antenna repair stopped with GRT-0232 after 2 h 34 min),-0.380,-3.1,-0.007,,,,,
 signoff-11,2026-12-23,569117f,6_final signoff run --record -j 8 on diodes-3 (SIGNOFF OPEN: 28 passed; open mutants only; electrical 28 of 28; 0 antenna nets; check-clock 3.076 ns / 0.670 ns; check-views slow 34.1 ps / 125.7 ps),0.037995,0,0.01805,,0,1296700,,
 portbuf-2b,2026-12-23,uncommitted,5_3 route of portbuf-2 again with one antenna cycle (make views VSE_DRT_ANTENNA_CYCLES=1); check-views on the routed database with its extraction: PASS at all three corners (slow am_tvalid 1.6 ps / am_tready 93.1 ps),-0.54289,-5.1,-0.34485,,0,,,
+portbuf-3-grt,2026-12-23,uncommitted,5_1 global route of a full pass with the am_clk and cfg_clk pin buffers after the tree and one antenna cycle (branch; before repair -1.494 ns / -0.116 ns),-0.380,-3.1,-0.007,,,,,
+portbuf-3-route,2026-12-23,uncommitted,5_3 route of portbuf-3 (176 antenna nets after one cycle; signoff --only parasitics slack on its result),-0.54289,,-0.34485,,0,,,
+portbuf-3-eco,2026-12-23,uncommitted,5_4 ECO of portbuf-3 (gate passes; 1357 cells added; 1880 nets routed again; no clock net touched),-0.22865,,-0.10901,,0,,,
+signoff-12,2026-12-24,bb591d6,make signoff from an empty build folder on a new machine in one piece (every stage repeats diodes-3; SIGNOFF OPEN: 28 passed; open mutants only; rebuilt 4 of 4; check-clock 3.076 ns / 0.670 ns; check-views slow 34.1 ps),0.037995,0,0.01805,,0,1296700,,

@@ -9,18 +9,17 @@ block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macro
 
 ![Final layout (macros grey, cells green), the final database of diodes-3 judged in signoff-11](runs/final-11.png)
 
-**Status: not signed off.** Latest pass: the stages to the global route of `1c2b55a`'s
-rebuild (the same stage hashes), then the route stage with the clock diodes kept beside
-their sinks (`0f8b0cb`, diodes-1), the ECO, and the finishing round of `2eaf21b`
-(diodes-3), in a build folder of its own; judged by `signoff run signoff/vse.toml --record
--j 8` at commit `569117f` (signoff-11, `runs/signoff-11.rst`). **SIGNOFF OPEN**: 28 checks
-pass, setup (+0.038 ns), hold (+0.018 ns), slew and capacitance (no miss), antennas
-(none), routing, LVS, DRC (main rules), parasitics, IR drop and gate-level simulation
-among them; `lock` was not applicable in that checkout and passes on its own run from
-this one; one item stays open, on the pending list: mutants (24 of 30 against 26,
-survivors that no input exposes). Of the project's checks, clock insertion (3.076 ns
-against 3.0 ns) and spread (0.670 ns against 0.6 ns) fail, and the views check fails at
-the slow corner by 4.1 and 5.7 ps; the others pass.
+**Status: not signed off.** Latest pass: `make signoff` in one piece from an empty build
+folder at `bb591d6` on a new machine (signoff-12, `runs/signoff-12.rst`), whose every
+stage repeated the figures of diodes-3, the database that signoff-11 judged at `569117f`
+(`runs/signoff-11.rst`); the views it wrote equal the committed ones (`rebuilt` 4 of 4).
+**SIGNOFF OPEN**: 28 checks pass, setup (+0.038 ns), hold (+0.018 ns), slew and
+capacitance (no miss), antennas (none), routing, LVS, DRC (main rules), parasitics, IR
+drop and gate-level simulation among them; `lock` was not applicable in that clone and
+passes on its own run from this checkout; one item stays open, on the pending list:
+mutants (24 of 30 against 26, survivors that no input exposes). Of the project's checks,
+clock insertion (3.076 ns against 3.0 ns) and spread (0.670 ns against 0.6 ns) fail, and
+the views check fails at the slow corner by 4.1 and 5.7 ps; the others pass.
 `signoff/pending` holds the current figure and cause of every open item.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
@@ -37,23 +36,23 @@ on the SRAMs' typical-only power data.
 | detailed-routing violations | none | 0 | diodes-1 (route stage) |
 | antenna nets after detailed routing | none | 235; the ECO repairs them on the routed wires | diodes-1 (route stage, `runs/diodes-1.rst`) |
 | ECO and finishing round on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | ECO: setup -0.286 to -0.149 ns, hold -0.136 to -0.020 ns, 31 drive buffers, 1,047 cells added, 1,362 nets routed again, no clock net touched; finishing round: 3 drive buffers, hold repair, 16 cells added, 14 resized, 62 nets routed again, setup +0.038 ns, hold +0.018 ns, no slew miss; no open net, no antenna net; the stage's gate passes | diodes-1 and diodes-3 (`runs/diodes-1.rst`) |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.038 ns at the slow corner (`tree0_rdata[33]` to the enable of the leaf gate copy `_75735__copy4`); hold +0.018 ns at the fast corner (`alloc_frame[6]` to `u_trace.u_mem`); recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-11 at `569117f` |
-| slew and capacitance | Liberty limits | no miss in any mode or corner (28 of 28 items; signoff-10: 3 pins on one net, worst 1.139 ns) | signoff-11 at `569117f` |
-| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-11 at `569117f` |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-11 at `569117f` |
-| antennas | none | none | signoff-11 at `569117f` |
-| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-11 at `569117f` |
-| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-11 at `569117f` |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-11 at `569117f` (bench figure) |
-| bench runs on the RTL | all pass | 17 of 17 items | signoff-11 at `569117f` |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-11 at `569117f` |
-| line and branch coverage | 90% | 3 of 3 items pass; 98.8% of lines and 98.1% of branches is signoff-9's reading, on the same RTL and bench | signoff-11 at `569117f`, signoff-9 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-11 at `569117f` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-11 at `569117f` |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-11 at `569117f`; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-11 at `569117f` |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-11 at `569117f` |
-| cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-11 at `569117f`; CI synthesis on `339d933` |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.038 ns at the slow corner (`tree0_rdata[33]` to the enable of the leaf gate copy `_75735__copy4`); hold +0.018 ns at the fast corner (`alloc_frame[6]` to `u_trace.u_mem`); recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| slew and capacitance | Liberty limits | no miss in any mode or corner (28 of 28 items; signoff-10: 3 pins on one net, worst 1.139 ns) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| antennas | none | none | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-11 at `569117f` and signoff-12 at `bb591d6` (bench figure) |
+| bench runs on the RTL | all pass | 17 of 17 items | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| line and branch coverage | 90% | 3 of 3 items pass; 98.8% of lines and 98.1% of branches is signoff-9's reading, on the same RTL and bench | signoff-11 at `569117f` and signoff-12 at `bb591d6`, signoff-9 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-11 at `569117f` and signoff-12 at `bb591d6`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-11 at `569117f` and signoff-12 at `bb591d6`; CI synthesis on `339d933` |
 | flops behind clock gates | at least 90% | 99.1% | `make check-gating` on rebuild-1's synthesis (`c6619fa`) |
 | starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on rebuild-1's placement (`c6619fa`) |
 | clock insertion delay from the corner pin | at most 3.0 ns | 3.076 ns at `u_word_end.bucket_mask[155]` (fails; signoff-9: 3.122 ns) | `make check-clock` on the final database with signoff-11's slow SPEF (`runs/signoff-11.rst`) |
@@ -62,7 +61,7 @@ on the SRAMs' typical-only power data.
 | SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-11 |
 | idle power, share of full load | at most 15% | 7.7% (2.71 of 35.03 mW at the slow corner; 7.7% at the typical), the clock tree 83.5% of it; macros left out | `make check-power` on the final database with signoff-11's SPEF |
 | partial-load power, share of full load | at most 35% | 10.6% (3.72 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.5% at the typical) | as above |
-| static IR drop at full load | at most 1.6% | 0.810% on VDD (9.72 mV), 0.796% on VSS (9.56 mV), fed at the ten points of each rail (2 of 2 items) | signoff-11 at `569117f` |
+| static IR drop at full load | at most 1.6% | 0.810% on VDD (9.72 mV), 0.796% on VSS (9.56 mV), fed at the ten points of each rail (2 of 2 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
 | memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-11 |
 | scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-11 |
 | control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-11 |
@@ -77,7 +76,7 @@ report, a review or a failing test, named in its commit.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure; `runs/signoff-11.rst`, `runs/diodes-1.rst` and `runs/views-2.rst` have the tool lines.
+Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `runs/signoff-11.rst`, `runs/diodes-1.rst` and `runs/views-2.rst` have the tool lines.
 
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
@@ -101,20 +100,17 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-11.rst`, `r
   moved its pin buffer to the centre of the sinks. A buffer beside each pin placed after
   the tree (portbuf-2) stopped in the route stage with `GRT-0232`; run again with one
   antenna cycle (portbuf-2b), its routed database before the ECO passes the views check
-  at every corner (slow `am_tvalid` 1.6 ps, `am_tready` 93 ps). The change enters the
-  flow with a full pass that reaches sign-off.
+  at every corner (slow `am_tvalid` 1.6 ps, `am_tready` 93 ps). A full pass with the
+  change (portbuf-3, `runs/signoff-12.rst`) came out worse from the global route on
+  (-0.380 ns there, -0.543 ns on the routed extraction, -0.229 ns after the ECO, against
+  -0.196, -0.286 and -0.149 ns for the flow's own pass) and had not reached sign-off when
+  this was written; the change is not in the flow.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
   delays are worse on this database by up to about 0.1 ns at the gate enables
   (`scripts/gating_slack.tcl`: -0.008 ns against +0.126 ns). The project's clock, gating
   and power scripts now read the platform's copy too. The database was not timed further
   on the later revision.
-- The full chain from a clean checkout (`make signoff`) was not run in one piece on this
-  database: the stages up to the global route came from `1c2b55a`'s rebuild, `make views`
-  ran the route stage and everything after it in the same build folder, and the signoff
-  command and the project's checks followed one after the other, as `make signoff` runs
-  them. A run of `make signoff` from an empty folder at `227e17a` was stopped in its
-  global route to free the cores for the trials.
 - Hold margin: +0.018 ns at the fast corner (signoff-11), with the finishing round now
   repairing hold to 0.05 ns on the extraction of the ECO's result; its own route took
   about 0.03 ns of that back.
