@@ -116,4 +116,5 @@ portbuf-2b,2026-12-23,uncommitted,5_3 route of portbuf-2 again with one antenna 
 portbuf-3-grt,2026-12-23,uncommitted,5_1 global route of a full pass with the am_clk and cfg_clk pin buffers after the tree and one antenna cycle (branch; before repair -1.494 ns / -0.116 ns),-0.380,-3.1,-0.007,,,,,
 portbuf-3-route,2026-12-23,uncommitted,5_3 route of portbuf-3 (176 antenna nets after one cycle; signoff --only parasitics slack on its result),-0.54289,,-0.34485,,0,,,
 portbuf-3-eco,2026-12-23,uncommitted,5_4 ECO of portbuf-3 (gate passes; 1357 cells added; 1880 nets routed again; no clock net touched),-0.22865,,-0.10901,,0,,,
+portbuf-3-finish,2026-12-24,uncommitted,5_5 finishing round of portbuf-3 (gate passes; 31 cells added; signoff --only on its result; stopped in its final stage),-0.13731,,-0.026422,,0,,,
 signoff-12,2026-12-24,bb591d6,make signoff from an empty build folder on a new machine in one piece (every stage repeats diodes-3; SIGNOFF OPEN: 28 passed; open mutants only; rebuilt 4 of 4; check-clock 3.076 ns / 0.670 ns; check-views slow 34.1 ps),0.037995,0,0.01805,,0,1296700,,

@@ -88,14 +88,23 @@ global route, final             -0.380 ns, -0.007 ns      -0.196 ns, +0.013 ns
 antenna nets on the routes      176 after one cycle       123 after two
 route, extracted                -0.543 ns, -0.345 ns      -0.286 ns, -0.136 ns
 ECO (gate PASS)                 -0.229 ns, -0.109 ns      -0.149 ns, -0.020 ns
+finishing round                 -0.137 ns, -0.026 ns      +0.038 ns, +0.018 ns
 ==============================  ========================  ========================
 
 The port buffers did what they were for (the ``am_clk`` and ``cfg_clk`` port nets now end
 at a buffer beside each pin), but the pass came out worse at every stage from the global
 route on: the repair at global route left -0.380 ns where the flow's own pass left
 -0.196 ns, the single antenna cycle left 53 more antenna nets for the ECO, and the
-extraction of the route read -0.543 ns and -0.345 ns. Its finishing round, running
-when this record was written, sized setup to +0.042 ns and repaired hold to +0.050 ns
-on the extraction of the ECO's result with the old wires (2 drive buffers, 31 cells
-added, 22 resized, 108 nets to route again); the figure after its own route was not yet
-read. The change is not in the flow: it enters only with a pass that reaches sign-off.
+extraction of the route read -0.543 ns and -0.345 ns. Its finishing round sized setup to
++0.042 ns and repaired hold to +0.050 ns on the extraction of the ECO's result with the
+old wires (2 drive buffers, 31 cells added, 22 resized, 108 nets routed again), and its
+gate passed; the signoff command's extraction of the routed result then read::
+
+    fail setup/func/slow_1p08V_125C: -0.13731 ns (at least 0), u_search.u_expander.test_bank$_DFFE_PP_/Q to _75737__copy2/GATE; 22 of 23098 endpoints miss, by 2.008 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.026422 ns (at least 0), scan_in[0] to u_search.u_lane1.issued_byte[1]$_DFF_P_/SCD; 1 of 23074 endpoints miss, by 0.02642 ns in all
+
+The pass was stopped there, in its final stage: with setup -0.137 ns and hold -0.026 ns
+it could not reach sign-off, and the views check on its routed database had already been
+shown by portbuf-2b. The port buffers stay out of the flow. The setup miss is again at a
+leaf clock-gate enable; how much of the worse global route comes from the port buffers
+and how much from repair landing differently on a changed netlist was not separated.

@@ -103,8 +103,8 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `r
   at every corner (slow `am_tvalid` 1.6 ps, `am_tready` 93 ps). A full pass with the
   change (portbuf-3, `runs/signoff-12.rst`) came out worse from the global route on
   (-0.380 ns there, -0.543 ns on the routed extraction, -0.229 ns after the ECO, against
-  -0.196, -0.286 and -0.149 ns for the flow's own pass) and had not reached sign-off when
-  this was written; the change is not in the flow.
+  -0.196, -0.286 and -0.149 ns for the flow's own pass), and its finishing round ended at
+  setup -0.137 ns and hold -0.026 ns; the change is not in the flow.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
   delays are worse on this database by up to about 0.1 ns at the gate enables
@@ -133,6 +133,13 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `r
   on one thread in its incremental route: route-10 and rc-clock-1 on other clock trees,
   and portbuf-2 (2 h 34 min, `runs/views-2.rst`) with the port buffers. The flow's own
   tree does not hit it.
+- Message IDs: `flow/drt_antennas.tcl` reports with FLW 973, which `flow/eco_finish.tcl`
+  also uses for an error, and FLW 905, 950, 951, 960, 961 and 967 each stand for two
+  different messages in two scripts. `flow/eco_finish.tcl`'s header and
+  `flow/eco_finish.mk`'s `VSE_ECO_DRIVE_REACH` comment do not name the driver-strength
+  condition that `flow/eco_lib.tcl` applies. The mends were made and run in portbuf-3 only,
+  which did not reach sign-off; each reruns stages from the floorplan on, so they wait for
+  the next full pass.
 - The ECO stage's drive buffers (`flow/eco.tcl`) still stand beside the driver; the
   finishing round's rule for far loads and weak drivers (`flow/eco_lib.tcl`) is not
   applied there, since moving it reruns the ECO stage.
