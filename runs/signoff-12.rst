@@ -67,7 +67,7 @@ The project's checks, as ``make signoff`` ran them after the signoff command::
 ``make signoff`` ends with an error, as it must while the clock and views checks fail.
 
 Everything here equals signoff-11 (``runs/signoff-11.rst``): the flow is deterministic at a
-fixed thread count, and the committed files rebuild the signed-off figures on a new
+fixed thread count, and the committed files rebuild signoff-11's figures on a new
 machine.
 
 portbuf-3: the port buffers in a full pass
@@ -76,8 +76,9 @@ portbuf-3: the port buffers in a full pass
 Beside this run, a second clone ran ``make views`` with the pin buffers of ``am_clk`` and
 ``cfg_clk`` placed after the tree (the lines of ``runs/views-2.rst`` in ``flow/cts.tcl``),
 the route stage's antenna repair cut to one cycle (``VSE_DRT_ANTENNA_CYCLES = 1``: the
-second cycle stopped portbuf-2 with ``GRT-0232`` after 2 h 34 min), unique message IDs
-and the finishing round's comments mended. Its figures:
+second cycle stopped portbuf-2 with ``GRT-0232`` after 2 h 34 min), unique message IDs,
+the finishing round's comments mended and ``flow/eco_lib.tcl``'s far-load search put under
+an ``if`` (the same behaviour). Its figures:
 
 ==============================  ========================  ========================
 stage                           portbuf-3                 this run
@@ -91,11 +92,12 @@ ECO (gate PASS)                 -0.229 ns, -0.109 ns      -0.149 ns, -0.020 ns
 finishing round                 -0.137 ns, -0.026 ns      +0.038 ns, +0.018 ns
 ==============================  ========================  ========================
 
-The port buffers did what they were for (the ``am_clk`` and ``cfg_clk`` port nets now end
-at a buffer beside each pin), but the pass came out worse at every stage from the global
+The port buffers stood beside their pins (the clock-tree log: ``am_clk``'s at (36.3,
+1067.6) um, ``cfg_clk``'s at (1753.7, 28.6) um), but the pass came out worse at every stage from the global
 route on: the repair at global route left -0.380 ns where the flow's own pass left
--0.196 ns, the single antenna cycle left 53 more antenna nets for the ECO, and the
-extraction of the route read -0.543 ns and -0.345 ns. Its finishing round sized setup to
+-0.196 ns, the single antenna cycle left 176 antenna violations on the global routes against
+123 after two, and the extraction of the route read -0.543 ns and -0.345 ns, the same
+figures as portbuf-2b's route. Its finishing round sized setup to
 +0.042 ns and repaired hold to +0.050 ns on the extraction of the ECO's result with the
 old wires (2 drive buffers, 31 cells added, 22 resized, 108 nets routed again), and its
 gate passed; the signoff command's extraction of the routed result then read::
@@ -104,7 +106,8 @@ gate passed; the signoff command's extraction of the routed result then read::
     fail hold/func/fast_1p32V_m40C: -0.026422 ns (at least 0), scan_in[0] to u_search.u_lane1.issued_byte[1]$_DFF_P_/SCD; 1 of 23074 endpoints miss, by 0.02642 ns in all
 
 The pass was stopped there, in its final stage: with setup -0.137 ns and hold -0.026 ns
-it could not reach sign-off, and the views check on its routed database had already been
-shown by portbuf-2b. The port buffers stay out of the flow. The setup miss is again at a
+it could not reach sign-off. The views check was not run on its databases; on
+portbuf-2b's routed database, whose extraction read the same figures, it passed
+(``runs/views-2.rst``). The port buffers stay out of the flow. The setup miss is again at a
 leaf clock-gate enable; how much of the worse global route comes from the port buffers
 and how much from repair landing differently on a changed netlist was not separated.

@@ -55,17 +55,17 @@ on the SRAMs' typical-only power data.
 | cells | about 31,000 (estimate) | 49,371 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 | signoff-11 at `569117f` and signoff-12 at `bb591d6`; CI synthesis on `339d933` |
 | flops behind clock gates | at least 90% | 99.1% | `make check-gating` on rebuild-1's synthesis (`c6619fa`) |
 | starting utilization, outline | 53%, 3:2 | 53.5% (61.6% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` on rebuild-1's placement (`c6619fa`) |
-| clock insertion delay from the corner pin | at most 3.0 ns | 3.076 ns at `u_word_end.bucket_mask[155]` (fails; signoff-9: 3.122 ns) | `make check-clock` on the final database with signoff-11's slow SPEF (`runs/signoff-11.rst`) |
+| clock insertion delay from the corner pin | at most 3.0 ns | 3.076 ns at `u_word_end.bucket_mask[155]` (fails; signoff-9: 3.122 ns) | `make check-clock` on the final database with signoff-11's slow SPEF (`runs/signoff-11.rst`); repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
 | clock skew | at most 0.6 ns | 0.670 ns (fails; signoff-9: 0.739 ns) | as above |
 | gate enables under 0.2 ns of slack | listed | 9 of 892, worst +0.038 ns (`_75735__copy4`, enable from `tree0_rdata[33]`) | `scripts/gating_slack.tcl` on signoff-11's slow SPEF |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-11 |
-| idle power, share of full load | at most 15% | 7.7% (2.71 of 35.03 mW at the slow corner; 7.7% at the typical), the clock tree 83.5% of it; macros left out | `make check-power` on the final database with signoff-11's SPEF |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-11; repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
+| idle power, share of full load | at most 15% | 7.7% (2.71 of 35.03 mW at the slow corner; 7.7% at the typical), the clock tree 83.5% of it; macros left out | `make check-power` on the final database with signoff-11's SPEF; repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
 | partial-load power, share of full load | at most 35% | 10.6% (3.72 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.5% at the typical) | as above |
 | static IR drop at full load | at most 1.6% | 0.810% on VDD (9.72 mV), 0.796% on VSS (9.56 mV), fed at the ten points of each rail (2 of 2 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-11 |
-| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-11 |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-11 |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34.1 ps, `am_tready` clock-to-output 125.7 ps (fails) | `make check-views` on the views of signoff-11's database (open, `signoff/pending`) |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` on the final database of signoff-11; repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
+| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` on the final database of signoff-11; repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` on the final database of signoff-11; repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | typical and fast within; slow: `am_tvalid` checks 34.1 ps, `am_tready` clock-to-output 125.7 ps (fails) | `make check-views` on the views of signoff-11's database, repeated with the same result in signoff-12's `make signoff` at `bb591d6` (open, `signoff/pending`) |
 
 ## RTL freeze
 
