@@ -1,8 +1,10 @@
 // Configuration ring on cfg_clk. An update copies the ring to the shadow registers and
 // toggles update_toggle, after which the core takes the shadow. A capture toggles
 // capture_toggle, and the ring is loaded with the core's held status word when the core
-// toggles back. A capture asked for while one is pending or while the core is in reset
-// is not answered.
+// toggles back. While the core is in reset, as this side sees it through core_level, an
+// update's toggle and a capture's request are held and sent once the core has left reset;
+// a capture whose answer the core's reset cut off is asked again then. A capture asked
+// for while one is pending, or on the edge that answers one, is not answered.
 module vse_cfg_ring (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,6 +33,9 @@ module vse_cfg_ring (
   logic [63:0] ring;
   logic        bist_run;
   logic        pending;
+  logic        update_held;
+  logic [1:0]  update_recent;
+  logic        capture_held;
   logic        core_level;
   logic        done_sync;
   logic        done_late;
@@ -82,7 +87,9 @@ module vse_cfg_ring (
 
   assign cfg_dout = ring[63];
 
-  // Shadow registers. bist_start marks an update that took bist_run from 0 to 1.
+  // Shadow registers. bist_start marks an update that took bist_run from 0 to 1. The
+  // shadow is written on the update's edge; its toggle goes out on that edge when the
+  // core is out of reset, and otherwise waits in update_held until it is.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beam <= BEAM_DEFAULT;
@@ -90,25 +97,51 @@ module vse_cfg_ring (
       word_penalty <= WORD_PENALTY_DEFAULT;
       bist_run <= 1'b0;
       bist_start <= 1'b0;
-      update_toggle <= 1'b0;
     end else if (update_request) begin
       beam <= ring[11:0];
       lm_scale <= ring[15:12];
       word_penalty <= ring[23:16];
       bist_run <= ring[24];
       bist_start <= ring[24] & ~bist_run;
-      update_toggle <= ~update_toggle;
     end
   end
 
-  // Status capture
+  // A toggle sent in the three edges before core_level rises may have reached the core
+  // in reset, or just before it, so it is sent again after the reset; the core takes the
+  // same shadow twice at most.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      update_held <= 1'b0;
+      update_recent <= 2'd0;
+      update_toggle <= 1'b0;
+    end else if (core_level) begin
+      update_held <= update_held | update_request | (update_recent != 2'd0);
+      update_recent <= 2'd0;
+    end else if (update_held || update_request) begin
+      update_held <= 1'b0;
+      update_recent <= 2'd3;
+      update_toggle <= ~update_toggle;
+    end else if (update_recent != 2'd0) begin
+      update_recent <= update_recent - 2'd1;
+    end
+  end
+
+  // Status capture. A request waits in capture_held while the core is in reset, and is
+  // sent once the core is out of reset.
+  // A pending capture that meets a reset of the core goes back to waiting, since the
+  // core drops a request that arrives while it is in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_held <= 1'b0;
       pending <= 1'b0;
       capture_toggle <= 1'b0;
-    end else if (core_level || answer) begin
+    end else if (core_level) begin
+      capture_held <= capture_held | pending | capture_request;
       pending <= 1'b0;
-    end else if (capture_request && !pending) begin
+    end else if (answer) begin
+      pending <= 1'b0;
+    end else if (!pending && (capture_held || capture_request)) begin
+      capture_held <= 1'b0;
       pending <= 1'b1;
       capture_toggle <= ~capture_toggle;
     end
