@@ -221,6 +221,7 @@ module vse_frame_ctrl (
   logic [1:0] queue_first;
   logic [1:0] queue_last;
   logic       frame_event;
+  logic       free_recent;
 
   assign frame_event = core_link & ~am_level & (frame_late != frame_seen);
   assign queue_push = frame_event;
@@ -283,7 +284,7 @@ module vse_frame_ctrl (
       IDLE: begin
         if (bist_pending) begin
           state_next = CLAIM;
-        end else if (queue_count != 2'd0 && !am_level) begin
+        end else if (queue_count != 2'd0 && !am_level && !free_recent) begin
           queue_pop = 1'b1;
           if (queue_first[0]) begin
             state_next = CLAIM;
@@ -439,6 +440,10 @@ module vse_frame_ctrl (
   // Half returned after the search, or at once for an ignored frame. Nothing
   // is returned while the link is down, because the loader frees both halves
   // when it comes back.
+  //
+  // The loader sees a toggle only when each level lasts longer than an am_clk period,
+  // so no frame is popped in the cycle after a toggle: two toggles are at least two
+  // core cycles apart (17 ns against 10 ns).
   logic free_half;
 
   assign free_half = (state == SEARCH && done) || (queue_pop && !queue_first[0] && !utt_open);
@@ -446,8 +451,12 @@ module vse_frame_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_toggle <= 1'b0;
-    end else if (free_half && core_link) begin
-      free_toggle <= ~free_toggle;
+      free_recent <= 1'b0;
+    end else begin
+      free_recent <= free_half & core_link;
+      if (free_half && core_link) begin
+        free_toggle <= ~free_toggle;
+      end
     end
   end
 
