@@ -55,7 +55,7 @@ for {set bands [expr {max(1, int($height / $band) - 3)}]} {$bands <= int($height
   }
 }
 if {$best eq ""} {
-  utl::error FLW 905 "No strap-pitch outline within 5% of aspect $aspect"
+  utl::error FLW 907 "No strap-pitch outline within 5% of aspect $aspect"
 }
 lassign $best key bands pitches
 set rows [expr {16 * $bands}]

@@ -13,7 +13,8 @@ export VSE_ECO_FINISH_SETUP_MARGIN = 0.05
 export VSE_ECO_FINISH_HOLD_MARGIN = 0.05
 
 # Loads of a slew-miss net further than this from its driver (um, Manhattan)
-# get the drive buffer beside the nearest of them (flow/eco_lib.tcl).
+# get the drive buffer beside the nearest of them, when the driver is at least
+# as strong as the buffer (flow/eco_lib.tcl).
 # finish-1 put its one drive buffer beside the driver of net16534, whose
 # loads stand 830 and 1,270 um away: routed again, the net carried 0.48 pF
 # and the far load's slew rose from 1.006 to 1.175 ns (signoff-8).

@@ -15,8 +15,9 @@
 # drive buffer on a net that misses its slew limit on the extraction and a
 # hold buffer in front of an input that misses the hold margin, and
 # otherwise only changes the size of cells. The buffer stands beside the
-# driver, or, where loads lie beyond VSE_ECO_DRIVE_REACH of the driver,
-# beside the nearest of those and drives them alone (flow/eco_lib.tcl). A trial of the
+# driver, or, where loads lie beyond VSE_ECO_DRIVE_REACH of a driver that
+# is at least as strong as the buffer, beside the nearest of those loads and
+# drives them alone (flow/eco_lib.tcl). A trial of the
 # sizing alone on eco-10's result resized 5 cells and routed 10 nets again,
 # and the extraction of its result read setup +0.091 ns where its input
 # read -0.018 ns, with hold at +0.008 ns both times, no antenna net and the
@@ -38,7 +39,7 @@ set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
 set spef_dir $::env(VSE_ECO_SPEF_DIR)
 foreach {corner file} [list slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef] {
   if {![file exists $spef_dir/$file]} {
-    utl::error FLW 973 "ECO finish: no parasitics for corner $corner ($spef_dir/$file)"
+    utl::error FLW 977 "ECO finish: no parasitics for corner $corner ($spef_dir/$file)"
   }
   log_cmd read_spef -corner $corner $spef_dir/$file
 }

@@ -13,7 +13,7 @@ set nets {}
 foreach name $::env(VSE_ECO_OPEN_NETS) {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 967 "ECO opens: no net $name"
+    utl::error FLW 978 "ECO opens: no net $name"
   }
   lappend nets $net
 }

@@ -15,7 +15,7 @@ proc route_block {report} {
 }
 
 proc figures {label} {
-  utl::info FLW 951 [repair_figures "Global route, $label"]
+  utl::info FLW 909 [repair_figures "Global route, $label"]
 }
 
 log_cmd pin_access

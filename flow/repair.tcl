@@ -66,7 +66,7 @@ proc remove_named_buffers {names what} {
   if {[llength $names] > 0} {
     remove_buffers {*}$names
   }
-  utl::info FLW 950 "Removed [llength $names] $what."
+  utl::info FLW 908 "Removed [llength $names] $what."
   return [llength $names]
 }
 

@@ -183,10 +183,10 @@ foreach macro [$block getInsts] {
   }
 }
 if {!$macros} {
-  utl::error FLW 960 "No macro found for the SRAM pin edges"
+  utl::error FLW 911 "No macro found for the SRAM pin edges"
 }
 if {$missed} {
-  utl::error FLW 961 "$missed cells found no room in front of their SRAM pins"
+  utl::error FLW 912 "$missed cells found no room in front of their SRAM pins"
 }
 
 global_connect
