@@ -131,7 +131,8 @@ module vse_expander #(
 
   // A link fills the first candidate still waiting for one. A parent whose own
   // look-ahead fails the test has no child that passes it, so its level dies
-  // when its second-child link arrives.
+  // when its second-child link arrives. So does the parent of a candidate that
+  // fails and carries the ordered flag, when the candidate's link arrives.
   function automatic level_t fill(input level_t level, input logic arrives,
                                   input logic [9:0] link, input logic none,
                                   input logic fail);
@@ -428,6 +429,14 @@ module vse_expander #(
   assign children_fail = !widest_beam && (test_bank ? {4'd0, tree1_rdata[36:29]} > child_slack2
                                                    : {4'd0, tree0_rdata[36:29]} > child_slack2);
 
+  // A candidate that fails its own look-ahead and carries the ordered flag (bit 57)
+  // has no later sibling that passes, so its parent's level dies with its link
+  logic        sibling_fail;
+
+  assign sibling_fail = !widest_beam && tag2.candidate
+                      && (test_bank ? tree1_rdata[57] && {4'd0, tree1_rdata[36:29]} > slack2
+                                    : tree0_rdata[57] && {4'd0, tree0_rdata[36:29]} > slack2);
+
   level_t      top_now;
   level_t      below_now;
   level_t      third_now;
@@ -437,15 +446,15 @@ module vse_expander #(
   assign top_now = fill(top, sibling_to_top || child_to_top,
                         sibling_to_top ? sibling_link : child_link,
                         sibling_to_top ? sibling_none : child_none,
-                        child_to_top && children_fail);
+                        (child_to_top && children_fail) || (sibling_to_top && sibling_fail));
   assign below_now = fill(below, sibling_to_below || child_to_below,
                           sibling_to_below ? sibling_link : child_link,
                           sibling_to_below ? sibling_none : child_none,
-                          child_to_below && children_fail);
+                          (child_to_below && children_fail) || (sibling_to_below && sibling_fail));
   assign third_now = fill(third, sibling_to_third || child_to_third,
                           sibling_to_third ? sibling_link : child_link,
                           sibling_to_third ? sibling_none : child_none,
-                          child_to_third && children_fail);
+                          (child_to_third && children_fail) || (sibling_to_third && sibling_fail));
 
   // the saved level under the third, which replaces it on a pop
   logic sibling_to_fourth;
@@ -465,7 +474,7 @@ module vse_expander #(
   assign fourth_now = fill(fourth, sibling_to_fourth || child_to_fourth,
                            sibling_to_fourth ? sibling_link : child_link,
                            sibling_to_fourth ? sibling_none : child_none,
-                           child_to_fourth && children_fail);
+                           (child_to_fourth && children_fail) || (sibling_to_fourth && sibling_fail));
 
   // A level spilled out of the below register is written to the array one cycle
   // late, with the link of that cycle merged in. Until then only the third
@@ -490,7 +499,7 @@ module vse_expander #(
   assign top_from_link = top_link && top.next_state == PENDING;
   assign top_to_later = top_link && top.next_state != PENDING && top.later_state == PENDING;
   assign top_none = sibling_to_top ? sibling_none : child_none;
-  assign top_fail = child_to_top && children_fail;
+  assign top_fail = (child_to_top && children_fail) || (sibling_to_top && sibling_fail);
   assign top_closed = !depth_select[0] && (top.dead || top.next_state == NONE || top_fail || (top_from_link && top_none));
   assign open_empty = depth_select[0] || (depth_select[1] && top_closed);
 
@@ -883,7 +892,7 @@ module vse_expander #(
     assign updated = fill(current, sibling_here || child_here,
                           sibling_here ? sibling_link : child_link,
                           sibling_here ? sibling_none : child_none,
-                          child_here && children_fail);
+                          (child_here && children_fail) || (sibling_here && sibling_fail));
 
     always_ff @(posedge clk) begin
       if (late || sibling_here || child_here) begin
