@@ -458,10 +458,11 @@ module vse_word_end #(
   logic [11:0]      best_cost;
 
   // A word-end cost is never below the frame's best, so w - best <= beam is tested as
-  // w <= best + beam, which keeps the subtraction off the enable path.
+  // w <= best + beam, which keeps the subtraction off the enable path. A saturated
+  // cost stays INF after the subtraction, so it passes only the widest beam.
   assign limit = {1'b0, best} + {1'b0, beam};
-  assign relative = held_cost - best;
-  assign keep = {1'b0, held_cost} <= limit;
+  assign relative = (held_cost == INF) ? INF : held_cost - best;
+  assign keep = (held_cost == INF) ? (beam == INF) : ({1'b0, held_cost} <= limit);
   assign walk_start = fe_pending & ~(s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | (|m_write));
   assign check = walking & visiting & (~req_q | alloc_ack);
   assign advance = walking & (~visiting | check);
