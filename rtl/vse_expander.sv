@@ -175,6 +175,7 @@ module vse_expander #(
   logic        active;
   logic        capped;
   logic        go;
+  logic [10:0] item_count;
 
   // record queue: the head in its own register, the rest in a ring behind it
   record_t     head;
@@ -580,7 +581,13 @@ module vse_expander #(
     end
   end
 
-  assign go = active && !capped && lane0_items <= 3'(ITEM_QUEUE - 2) && lane1_items <= 3'(ITEM_QUEUE - 2);
+  // Near the item limit a read waits until the reads ahead of it have made their
+  // items, so that no read is in flight behind the one that finds the list full
+  logic        room;
+
+  assign room = item_count + {10'd0, tag1_valid} + {10'd0, tag2_valid} <= ITEM_LIMIT;
+  assign go = active && !capped && room && lane0_items <= 3'(ITEM_QUEUE - 2)
+            && lane1_items <= 3'(ITEM_QUEUE - 2);
 
   always_comb begin
     root_level.dead = 1'b0;
@@ -963,7 +970,6 @@ module vse_expander #(
   end
 
   // items, at most 1,024 a frame, registered on their way to the lanes
-  logic [10:0] item_count;
   logic        passes;
   logic        makes_item;
   logic        item_write;
