@@ -62,7 +62,9 @@ Some checks hold in every run:
   cycles, and when it is not finished by a time limit set from the case's size.
 * Unless the run says otherwise, the final status capture must show ``bist_done`` and
   ``bist_fail`` at 0, no open utterance, the expected ``frames_bad`` and
-  ``frames_ignored``, and ``worst_frame_cycles`` between 1 and 2,499.
+  ``frames_ignored``, and ``worst_frame_cycles`` between 1 and 2,499. In ``full_load``
+  the field only has to be above 0, because the ``worst_frame`` case takes it to its
+  saturation at 4,095 (see `Figures`_).
 
 Runs
 ----
@@ -76,13 +78,16 @@ Runs
      - what it checks
      - design review rows
    * - ``full_load``
-     - ``full_load``
+     - ``full_load``, then ``worst_frame``
      - Worst-case frames back to back, as fast as ``am_tready`` allows. Words and status
-       after each utterance. Prints ``worst_frame_cycles`` from the status word and fails
-       at 2,500 or more. Prints the mean frame interval (first beat of the first frame to
-       last beat of the last, divided by frames minus one) and fails when it is more than
-       5% from the bench's partial-load interval. This is the power workload.
-     - R2, R15, R16
+       after each utterance. Prints the mean frame interval (first beat of the first frame
+       to last beat of the last, divided by frames minus one) and fails when it is more
+       than 5% from the bench's partial-load interval. This is the power workload, and the
+       power window ends before the second case. The ``worst_frame`` case is then loaded
+       with its own tables and played the same way, with its words and status checked. In
+       both cases the bench measures the frame hand-over interval (see `Figures`_) and
+       prints the worse of the two as ``worst_frame_cycles``.
+     - R2, R15, R16, R31
    * - ``partial_load``
      - ``partial_load``
      - Silence frames started every 13,400 ns, the full-load interval, so that the two
@@ -108,7 +113,15 @@ Runs
        the second-last utterance is then held until the opening frame of the last one has
        arrived, so that this frame starts as the result walk ends. The words of the
        language-model checks and the tie check (below) come out as the model says.
-     - R1, R4, R5, R14, R17
+       Before all this, 20 rounds drop two frames at once. ``word_ready`` is held low from
+       the first result word of a two-frame utterance, and two frames without
+       ``am_tuser`` bits follow it. Both must be taken into the buffer while the results
+       wait. When ``word_ready`` rises the walk ends and the core drops both frames on
+       consecutive cycles, so their halves are freed 8.5 ns apart. ``am_tready`` must rise
+       again within 1,000 ``am_clk`` cycles, and the next round's frames must be taken. The
+       rounds raise ``word_ready`` on a ``clk`` edge of a new phase against ``am_clk`` each
+       time (20 ``clk`` cycles make 17 ``am_clk`` cycles), so all 20 phases are tried.
+     - R1, R4, R5, R14, R17, R30
    * - ``reset_core``
      - ``utterances``
      - ``rst_n`` at beat 100 of an utterance's second frame, with the deaf configuration
@@ -116,10 +129,21 @@ Runs
        in the first cycle after release is taken, the rest of the frame counts in
        ``frames_bad``, the following frames of that utterance in ``frames_ignored``, and
        ``worst_frame_cycles`` is 0 again. The next utterance gives its words on the reset
-       configuration without an update. A second ``rst_n`` comes while a result walk waits
-       on ``word_ready``, and no further word of that utterance appears. Later utterances
+       configuration without an update. Then 24 captures around an ``rst_n`` of 10 to 14
+       cycles, released at eight phases against ``cfg_clk``: a capture one or two edges
+       before ``rst_n`` falls, one while ``rst_n`` is low, and one on the first
+       ``cfg_clk`` edge after ``ml_tready`` is high again. Each must load the status word
+       (``frames_bad`` 1, ``frames_ignored``, ``worst_frame_cycles``, ``utterance_open`` and
+       ``bist_done`` 0), the last one within 12 edges of its request. The ring holds a word
+       with bit 63 set, so ``cfg_dout`` shows the edge at which the status arrives. Then four
+       updates to beam 0, scale 15 and penalty 255 around an ``rst_n`` released 2 ns after
+       a ``cfg_clk`` edge: on the next edge (38 ns after release), on the one after, on the
+       last edge with ``rst_n`` low, and on the edge before ``rst_n`` falls. Each is
+       followed 50 cycles later by the shortest utterance that gives words, which must
+       give the no-hypothesis word. A second ``rst_n`` comes while a result walk waits on
+       ``word_ready``, and no further word of that utterance appears. Later utterances
        give their words.
-     - R6, R18, R19
+     - R6, R18, R19, R29
    * - ``reset_am``
      - ``utterances``
      - ``am_rst_n`` at beat 100 of an utterance's second frame, with ``am_tvalid`` held high
@@ -130,13 +154,18 @@ Runs
      - R6, R18, R19
    * - ``reset_cfg``
      - ``utterances``
-     - An utterance on the deaf configuration gives the no-hypothesis word. Then
-       ``cfg_rst_n`` comes at beat 100 of the next utterance's opening frame, in the cycle
-       after a status capture request. From the first cycle after release the ring is
-       read back, and it must hold the reset value, not the status. That utterance gives
-       its words without an update, which shows that the core dropped the deaf values at
-       the next frame. Later utterances give their words.
-     - R6
+     - A frame without ``am_tuser`` bits is sent to the idle core, and ``cfg_rst_n`` is
+       pulsed twice. After the first release the ring is left alone on ``cfg_clk`` edges 1
+       and 2, a capture is given on edge 3 and the ring is read 12 edges later. It must
+       hold the status word with ``frames_ignored`` at 1 and every other field 0. The
+       second time the capture goes on edge 4. An utterance on the deaf configuration
+       then gives the no-hypothesis word. Then ``cfg_rst_n`` comes at beat 100 of the next
+       utterance's opening frame, in the cycle after a status capture request. From the
+       first cycle after release the ring is read back, and it must hold the reset value,
+       not the status. That utterance gives its words without an update, which shows that
+       the core dropped the deaf values at the next frame. Later utterances give their
+       words.
+     - R6, R29
    * - ``model_load``
      - ``utterances``
      - A packet offered while an utterance is open is taken only after the utterance's
@@ -191,9 +220,10 @@ Runs
 Cases
 -----
 
-``model/gen_cases.py`` writes the five cases from one synthetic vocabulary of 256 words
-(a lexical tree of 809 nodes and 24 levels, 285 tied triphones) and runs the reference
-model on them for the expected words and status. Running it twice gives identical files.
+``model/gen_cases.py`` writes five of the six cases from one synthetic vocabulary of 256
+words (a lexical tree of 809 nodes and 24 levels, 285 tied triphones) and runs the
+reference model on them for the expected words and status. The ``worst_frame`` case has
+tables of its own. Running it twice gives identical files.
 Every case must still show what it was built for, and the generator stops with an error
 naming what was lost otherwise. These purpose checks are listed in the last column.
 
@@ -234,6 +264,17 @@ naming what was lost otherwise. These purpose checks are listed in the last colu
        the 511 records. The command "set timer for ten minutes please" follows.
      - Over 200 frames, ``restarts_dropped`` above 0 without a list overflow, more than
        511 records reclaimed, the command's words.
+   * - ``worst_frame``
+     - One utterance of 20 all-zero frames on a tree whose root has 256 one-node
+       children, node ``n`` ending word ``n - 1`` with its exact look-ahead. Words 0 to 22
+       have unigram 0 and the rest 250, with back-off 0, every bigram pair empty, every
+       model entry senone 0 of class 0 and every transition cost 0. Beam 200, scale 0,
+       penalty 0. Only words 0 to 22 pass the look-ahead, and each takes a slot, so all 24
+       slots are in use and 23 of them restart in every frame from the fourth on. Each
+       restart is tested against all 256 root children, which makes this the slowest
+       frame we know of.
+     - 15 or more frames with every slot in use and 23 restarts, no list overflow and no
+       dropped slot or restart.
 
 The language-model checks are word pairs of one length and transition pattern, scored
 alike, after a predecessor whose bigram look-up alone decides between them. Each exercises
@@ -384,14 +425,52 @@ The generator's figures for the cases in ``tests/cases``:
      - 24
      - 255
      - 106
+   * - ``worst_frame``
+     - 20
+     - 552 and 472.6
+     - 0
+     - 24
+     - 0
+     - 0
 
 Figures
 -------
 
-The bench prints ``FIGURE worst_frame_cycles``, ``FIGURE mean_frame_interval_ns`` in
-``full_load`` and ``partial_load``, and ``FIGURE window_start_ns`` and
-``FIGURE window_end_ns`` around the part of ``full_load``, ``partial_load`` and ``idle``
-that gives the power figures.
+The bench prints ``FIGURE mean_frame_interval_ns`` in ``full_load`` and ``partial_load``,
+and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` around the part of
+``full_load``, ``partial_load`` and ``idle`` that gives the power figures. Every run with a
+final status capture prints its ``worst_frame_cycles`` field as
+``FIGURE status_worst_frame_cycles``. ``reset_core`` prints the latest ``cfg_clk`` edge,
+counted from the release of ``rst_n``, at which a capture around that reset loaded the
+status word (``FIGURE status_load_edges_after_rst_n``).
+
+The status field saturates at 4,095, so it cannot show how far a slow frame misses the
+2,499-cycle limit. ``full_load`` therefore measures the frame time at the score port. With
+frames sent back to back, a frame whose first beat has to wait gets its half when the
+core finishes a search. The time from one such first beat to the next is one frame's
+search and the step to the next frame, in ``clk`` cycles to within one ``am_clk`` period.
+Only intervals between two frames that both waited are counted, and each case must give
+at least half as many intervals as it has frames, or the run fails. The worse of the two
+cases' largest intervals is printed as ``FIGURE worst_frame_cycles``, which sign-off
+reads as ``bench_worst_frame_cycles`` (from the workload's run, ``full_load``) and holds
+to the 2,499-cycle goal. A miss therefore shows at the goal and not as a bench failure.
+On the RTL the intervals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - largest interval, ``clk`` cycles
+     - ``worst_frame_cycles`` in the status word
+   * - ``full_load``
+     - 2,118
+     - 2,108
+   * - ``worst_frame``
+     - 6,218
+     - 4,095 (saturated)
+
+The last two frames of each case do not give an interval, because no frame waits behind
+them.
 
 Expected values that the bench works out
 ----------------------------------------

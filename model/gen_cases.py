@@ -168,6 +168,11 @@ HIGH_BEAM_CONFIG = Config(beam=4000, lm_scale=1, word_penalty=0)
 HIGH_BEST_SCORES = {"low": (100, 110), "high": (140, 220)}
 WIDE_WORDS = ("show the weather", "call mom", "stop")
 
+# The worst-frame case has a tree of its own, whose first HEARD_WORDS words alone have a
+# look-ahead within its beam. Each of them holds a slot, so with the start slot every slot
+# is in use.
+HEARD_WORDS = SLOTS - 1
+
 # Left-context letter pairs tie to triphones, and the transition class follows the centre letter
 VOWELS = set("aeiouy")
 STOPS = set("bdgkptcq")
@@ -431,8 +436,27 @@ class Vocabulary:
             words.append(base | (mask << 9) | (self.backoff[word] << 16) | (self.unigram[word] << 24))
 
         trans = [cost for cost, _ in TRANSITIONS] + [cost for _, cost in TRANSITIONS]
-        return {TABLE_MODEL: model, TABLE_TREE: tree, TABLE_BIGRAM: bigram, TABLE_WORDS: words,
-                TABLE_TRANS: trans}
+        return {TABLE_MODEL: model, TABLE_TREE: ordered(tree), TABLE_BIGRAM: bigram,
+                TABLE_WORDS: words, TABLE_TRANS: trans}
+
+
+def ordered(tree):
+    """The tree image with bit 57 set on every node that no later sibling undercuts in
+    look-ahead, so that the expander may end a chain at such a node when it fails."""
+    tree = list(tree)
+    for parent, entry in enumerate(tree):
+        if not (entry >> 18) & 1:
+            continue
+        chain = []
+        child = parent + 1
+        while child:
+            chain.append(child)
+            child = (tree[child] >> 19) & 0x3FF
+        for place, child in enumerate(chain):
+            lookahead = (tree[child] >> 29) & 0xFF
+            if all((tree[later] >> 29) & 0xFF >= lookahead for later in chain[place + 1:]):
+                tree[child] |= 1 << 57
+    return tree
 
 
 def packet(table, first, entries, wide):
@@ -543,13 +567,15 @@ def design_events(reports):
 class Case:
     """Utterances searched with config. An update maps a frame's position in the case to the
     configuration written while that frame is searched, which the search takes from the
-    next frame on."""
+    next frame on. A case with beats of its own loads those tables instead of the
+    vocabulary's."""
 
-    def __init__(self, name, config, utterances, updates=None):
+    def __init__(self, name, config, utterances, updates=None, beats=None):
         self.name = name
         self.config = config
         self.utterances = utterances
         self.updates = updates or {}
+        self.beats = beats
 
 
 def fork(search):
@@ -801,6 +827,28 @@ def long_utterance(vocab, tables, rotation=96):
     return Case("long", config, [frames])
 
 
+def worst_frame(vocab, tables, frames=20, heard=HEARD_WORDS):
+    """A tree of its own, in which the root's 256 children are one-node words (node n ends
+    word n - 1), and every score, senone, transition cost and language-model weight is 0. Only
+    the first heard words have a look-ahead within the beam. Each of them takes a slot and
+    keeps a restart there, so the scored stream stays at 552 items while every restart is
+    tested against all 256 root children."""
+    config = Config(beam=200, lm_scale=0, word_penalty=0)
+    unigram = [0 if word < heard else 250 for word in range(256)]
+    tree = [0] * 1024
+    tree[0] = (1 << 18) | (2 << 47)
+    for node in range(1, 257):
+        sibling = node + 1 if node < 256 else 0
+        after_next = node + 2 if node < 255 else 0
+        tree[node] = (((node - 1) << 9) | (1 << 17) | (sibling << 19) | (unigram[node - 1] << 29)
+                      | (after_next << 37))
+    empty = sum(255 << (16 * i + 8) for i in range(4))
+    images = {TABLE_MODEL: [0] * 512, TABLE_TREE: ordered(tree), TABLE_BIGRAM: [empty] * 512,
+              TABLE_WORDS: [score << 24 for score in unigram], TABLE_TRANS: [0] * 8}
+    silence = [[0] * 1024 for _ in range(frames)]
+    return Case("worst_frame", config, [silence], beats=table_stream(images))
+
+
 # Output
 
 def hex_lines(values, digits):
@@ -849,6 +897,10 @@ def emit(case, beats, directory):
     return reports, results, statuses
 
 
+def spelled(vocab, case, word):
+    return vocab.words[word] if case.beats is None else f"word {word}"
+
+
 def describe(vocab, case, reports, results, statuses):
     loaded = [r for r in reports if r.items]
     lines = [f"{case.name}: {len(reports)} frames, {len(statuses)} utterances, {len(results)} result words"]
@@ -869,7 +921,7 @@ def describe(vocab, case, reports, results, statuses):
     lines.append("  " + ", ".join(f"{key} {value}" for key, value in events.items()))
     for index, words in enumerate(split_results(results)):
         status = statuses[index]
-        text = " ".join("<none>" if word >> 22 & 1 else f"{vocab.words[word & 0xFF]}@{word >> 8 & 0xFFF}"
+        text = " ".join("<none>" if word >> 22 & 1 else f"{spelled(vocab, case, word & 0xFF)}@{word >> 8 & 0xFFF}"
                         + ("*" if word >> 21 & 1 else "") for word in words)
         lines.append("  utterance %d: %s | overflow %d, slots dropped %d, restarts dropped %d, frames %d" % (
             index, text, status >> 14 & 1, status >> 16 & 0xFF, status >> 24 & 0xFF, status >> 32 & 0xFFF))
@@ -965,6 +1017,10 @@ def check_purpose(vocab, case, reports, results, statuses):
         expect(fields[0][2] > 0 and fields[0][0] == 0, "restarts dropped without list overflow")
         expect(sum(r.records_freed for r in reports) > 511, "records reclaimed")
         expect(sentences[0].endswith("set timer for ten minutes please"), "the spoken command")
+    elif case.name == "worst_frame":
+        full = [r for r in reports if len(r.restart_slots) == HEARD_WORDS and r.slots_in_use == SLOTS]
+        expect(len(full) >= 15, f"15 frames with every slot in use and {HEARD_WORDS} restarts")
+        expect(fields[0][:3] == (0, 0, 0), "no list overflow, dropped slot or dropped restart")
     if failures:
         raise SystemExit(f"{case.name}: lost its purpose: " + ", ".join(failures))
 
@@ -988,10 +1044,10 @@ def main():
     vocab = Vocabulary()
     beats = table_stream(vocab.images())
     tables = Tables.from_stream(beats)
-    builders = [full_load, partial_load, utterances, limits, long_utterance]
+    builders = [full_load, partial_load, utterances, limits, long_utterance, worst_frame]
     for builder in builders:
         case = builder(vocab, tables)
-        reports, results, statuses = emit(case, beats, args.out)
+        reports, results, statuses = emit(case, case.beats or beats, args.out)
         print(describe(vocab, case, reports, results, statuses))
         check_purpose(vocab, case, reports, results, statuses)
         if args.frames:
