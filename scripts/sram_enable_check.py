@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM enable check: no macro port is enabled on a clock edge without a read or a write.
+"""SRAM enable check: every enabled edge of a macro port is a write or a read whose data the unit takes.
 
     python3 scripts/sram_enable_check.py [--odb DATABASE.odb | --netlist NETLIST.v]
 """
@@ -22,8 +22,9 @@ SRAM_MODELS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bi
 MACROS = ["u_score0", "u_score1", "u_model0", "u_model1", "u_list0a", "u_list0b", "u_list1a",
           "u_list1b", "u_tree0", "u_tree1", "u_bigram", "u_words", "u_trace"]
 PORTS = {(macro, "a") for macro in MACROS} | {("u_score0", "b"), ("u_score1", "b")}
-PORT_LINE = re.compile(r"SRAM_PORT (\S+) edges (\d+) accesses (\d+) idle_enables (\d+) unknown (\d+)")
-INSTANCE = re.compile(r"(u_[a-z0-9]+)[./\\]+u_mem\W.*u_monitor_([ab])$")
+FIELDS = ["edges", "writes", "used_reads", "unused", "stray_uses", "reset_cut", "in_flight", "unknown"]
+PORT_LINE = re.compile(r"SRAM_PORT (\S+) " + " ".join(r"%s (\d+)" % field for field in FIELDS))
+INSTANCE = re.compile(r"\.(u_[a-z0-9]+)_([ab])$")
 
 
 def fail(message):
@@ -107,6 +108,8 @@ def main():
                os.path.join(ROOT, "tb/checks/vse_sram_monitor.sv")]
     command += expand(bench["files"]) + [os.path.join(ROOT, "tb/checks/vse_sram_check_top.sv")]
     command += sources + models
+    if args.netlist:
+        command.append("-DVSE_NETLIST")
     with open(os.path.join(work, "build.log"), "w") as handle:
         if subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode:
             fail("Verilator build failed, see %s/build.log" % work)
@@ -126,7 +129,7 @@ def main():
             future.result()
 
     # Counts, summed over the runs
-    totals = {port: [0, 0, 0, 0] for port in PORTS}
+    totals = {port: [0] * len(FIELDS) for port in PORTS}
     problems = []
     for plusargs in runs:
         with open(logs[plusargs]) as handle:
@@ -146,33 +149,35 @@ def main():
                 problems.append("unexpected or repeated monitor %s" % match.group(1))
                 continue
             seen.add(port)
-            for index in range(4):
+            for index in range(len(FIELDS)):
                 totals[port][index] += int(match.group(index + 2))
         if seen != PORTS:
             problems.append("run %s reported %d of %d ports" % (plusargs, len(seen), len(PORTS)))
         for line in lines:
-            if line.startswith("SRAM_IDLE_ENABLE"):
+            if line.startswith(("SRAM_UNUSED_READ", "SRAM_IDLE_ENABLE", "SRAM_STRAY_USE")):
                 print("  %s: %s" % (plusargs, line))
 
-    print("%-9s %-4s %10s %10s %12s %8s" % ("macro", "port", "edges", "accesses", "idle_enables", "unknown"))
-    idle = 0
-    unknown = 0
+    # Table, summed over the runs
+    print("%-9s %-4s" % ("macro", "port") + "".join(" %11s" % field for field in FIELDS))
+    sums = dict.fromkeys(FIELDS, 0)
     for macro in MACROS:
         for port in ("a", "b"):
             if (macro, port) in totals:
-                edges, accesses, idle_enables, unknowns = totals[(macro, port)]
-                print("%-9s %-4s %10d %10d %12d %8d" % (macro, port.upper(), edges, accesses, idle_enables, unknowns))
-                idle += idle_enables
-                unknown += unknowns
-    print("FIGURE sram_idle_enables %d" % idle)
-    print("FIGURE sram_unknown_enables %d" % unknown)
+                counts = totals[(macro, port)]
+                print("%-9s %-4s" % (macro, port.upper()) + "".join(" %11d" % count for count in counts))
+                for field, count in zip(FIELDS, counts):
+                    sums[field] += count
+    print("FIGURE sram_unused_enables %d" % sums["unused"])
+    print("FIGURE sram_stray_uses %d" % sums["stray_uses"])
+    print("FIGURE sram_unknown_enables %d" % sums["unknown"])
     print("runs %d, run time %.0f s, logs in %s" % (len(runs), time.time() - start, work))
     for problem in problems:
         print("  cannot judge: %s" % problem)
-    if problems or idle or unknown:
-        fail("%d enables without an access, %d unknown, %d runs that failed or were not fully reported"
-             % (idle, unknown, len(problems)))
-    print("PASS no SRAM enabled on an edge without a read or a write, over %d runs" % len(runs))
+    if problems or sums["unused"] or sums["stray_uses"] or sums["unknown"]:
+        fail("%d enabled edges without a write or a used read, %d uses without a read, %d unknown, "
+             "%d runs that failed or were not fully reported"
+             % (sums["unused"], sums["stray_uses"], sums["unknown"], len(problems)))
+    print("PASS every enabled SRAM edge is a write or a read whose data is used, over %d runs" % len(runs))
     return 0
 
 
