@@ -148,7 +148,8 @@ The last column says whether the test or run has passed, failed, or is still pla
      - high
      - The expander makes every tree read, one a cycle, and walks sibling chains with the
        tree record's two extra links (the sibling after next and the second child).
-     - ``full_load`` (``worst_frame_cycles`` below 2,500), passes
+     - ``full_load`` (frame time at the score port, worst over ``full_load`` and
+       ``worst_frame``: 2,106 cycles), passes
    * - R16
      - The traceback mark pass was not in the frame budget. With 511 live records it adds
        at least 511 reads after the search, and a worst-case frame of the plan's 2,000
@@ -189,12 +190,16 @@ The last column says whether the test or run has passed, failed, or is still pla
        it on the fourth ``clk`` edge after the update toggle reaches its synchronizer. With
        the 8.5 ns bound on the crossing's delay that is up to 42.5 ns after the update
        edge, and 51 ns with a metastable first stage. The core can read the 0 of the
-       second update, and the BIST never starts.
+       second update, and the BIST never starts. An update held over a core reset (R29)
+       meets the same case without consecutive edges. It is sent on the edge at which the
+       ring sees the core leave reset, which the chip cannot see, and a second update
+       given while it is held replaces its shadow values, the BIST start flag included.
      - low
-     - None in the RTL. The interface forbids updates on consecutive edges. Turning the
-       BIST start into a toggle of its own would remove the rule.
+     - None in the RTL. The interface forbids updates on consecutive edges, and any
+       update after a held BIST request until shortly after the release of ``rst_n``.
+       Turning the BIST start into a toggle of its own would remove both rules.
      - the crossings check (structure only) passes on the placed netlist; no bench run
-       gives consecutive updates
+       gives consecutive updates or two updates over one core reset
    * - R21
      - The model loader's root gate was enabled by ``ml_allow & ml_tvalid``. The gate sits
        at the clock root, 2.8 ns ahead of the registers, while ``ml_tvalid``'s budget
@@ -287,6 +292,45 @@ The last column says whether the test or run has passed, failed, or is still pla
        before its last delay cells, and it takes no overshoot back
        (``runs/cts-7.rst``).
      - ``runs/grt-13.rst``, ``runs/cts-7.rst``
+   * - R29
+     - Ring requests were lost after a reset of either side. A capture on the third or
+       fourth ``cfg_clk`` edge after ``cfg_rst_n`` read back the ring's reset word 0x4190,
+       a capture in the first 200 ns or so after ``rst_n`` read back the configuration
+       word still in the ring, and an update on the first or second edge after ``rst_n``
+       was dropped, so the utterance ran on the defaults. The ring's copy of the core's
+       in-reset level resets to 1 and follows the core's 16-cycle hold-off two edges
+       late, and both ends dropped the requests that they saw in that window.
+     - high
+     - The ring holds an update or a capture while it sees the core in reset and sends
+       it once it sees the core out of reset. A capture still waiting for its answer when
+       the core's reset comes, and an update sent in the three edges before the ring sees
+       that reset, are sent again after it (:doc:`interface`, Configuration ring).
+     - directed tests in ``reset_cfg`` and ``reset_core``, pass
+   * - R30
+     - Two buffer halves freed one core cycle apart were lost. With ``word_ready`` low, two
+       ignored frames queued behind an utterance were popped on consecutive ``clk``
+       cycles, and the half-free toggle changed twice within one ``am_clk`` period. The
+       score loader's synchronizer saw neither change, both halves stayed full and
+       ``am_tready`` never rose again (in about one round in seven).
+     - high
+     - No frame is popped in the cycle after a toggle, so the half-free toggle changes at
+       most once every two ``clk`` cycles (17 ns against the 10 ns ``am_clk`` period).
+     - a directed test in ``utterances``, passes
+   * - R31
+     - A frame in which many slots restart and most children of the root fail the
+       look-ahead. The expander reads the tree record of each candidate child to test its
+       look-ahead, one read a cycle, and every restarting slot tests every child of the
+       root, so the rejected reads go far beyond the 512 that the lanes' issue cycles
+       leave free (:doc:`specification`, Frame timing). With 256 root children, 23 of them
+       within the beam, and every slot restarting, a frame of 552 items took 6,218 cycles.
+     - high
+     - The ordered flag of a tree node (:doc:`search`, Tables) lets a failing candidate
+       end its sibling chain, so a chain costs at most two rejected reads. The case
+       generator sets it wherever it holds. The bound holds for any tree only when the
+       children of each node are numbered in order of look-ahead, so that every node
+       carries the flag.
+     - ``full_load`` (the ``worst_frame`` case, frame time measured at the score port:
+       919 cycles, 6,218 with the flag clear), passes
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

@@ -384,8 +384,10 @@ asserted alone, at any time, and the block keeps its crossings consistent.
      - ``clk``
      - ``clk`` must run for the release to take effect. ``ml_tready`` and
        ``word_valid`` stay low until the core has left reset, so a handshake in the
-       first cycle after release is handled normally. Tables keep their contents, but
-       after power-up every table must be loaded before the first utterance.
+       first cycle after release is handled normally. An update or a status capture
+       given on the ring during the reset is held by the ring and made once the core
+       has left reset. Tables keep their contents, but after power-up every table must
+       be loaded before the first utterance.
    * - ``am_rst_n``
      - ``am_clk``
      - ``am_tready`` stays low until the core has finished or dropped its frame and
@@ -414,8 +416,12 @@ Rules for the chip
 * Model tables can be loaded only while no utterance is open. The DMA must wait on
   ``ml_tready``, which stays low during an utterance and its result words.
 * Configuration values take effect at the start of the next frame searched. After a status
-  capture request, the ring must not be shifted for 12 ``cfg_clk`` cycles. Two updates
-  must not be given on consecutive ``cfg_clk`` edges.
+  capture request, the ring must not be shifted or updated until the status word has been
+  loaded, which takes longer when the request meets a core reset. Two updates must not be
+  given on consecutive ``cfg_clk`` edges. When an update that takes ``bist_run`` from 0
+  to 1 is given during a core reset, or just before it, no other update may follow until
+  shortly after the release of ``rst_n``. :doc:`interface` (Configuration ring) gives
+  both bounds.
 
 Power
 -----
@@ -565,14 +571,19 @@ edge of ``cfg_clk`` with ``cfg_shift`` high.
    for one edge). The test starts once no frame search, result walk or model-load
    packet is running, and aborts an open utterance. The score loader finishes or drops
    the frame it is receiving and holds ``am_tready`` low until the test ends.
-2. Wait at least 5,200 ``clk`` cycles (about 44 µs at 8.5 ns).
+2. Wait at least 5,200 ``clk`` cycles (about 44 µs at 8.5 ns). The wait counts from the
+   update, or from the later moment at which the test can start: the acceptance of the
+   last result word of a closing utterance, the last beat of a model-load packet, or the
+   end of a frame search that was running at the update.
 3. Request a status capture (``cfg_update`` and ``cfg_shift`` both high for one edge),
    wait 12 ``cfg_clk`` cycles without shifting, and shift the 64-bit status word out on
-   ``cfg_dout``. ``bist_done`` (bit 13) is set when the test has finished, and
-   ``bist_fail`` (bits 12:0) has one bit for each macro that failed, in the order
-   ``u_score0``, ``u_score1``, ``u_model0``, ``u_model1``, ``u_list0a``, ``u_list0b``,
-   ``u_list1a``, ``u_list1b``, ``u_tree0``, ``u_tree1``, ``u_bigram``, ``u_words``,
-   ``u_trace``.
+   ``cfg_dout``. Repeat this step until ``bist_done`` (bit 13) is set. Then ``bist_fail``
+   (bits 12:0) has one bit for each macro that failed, in the order ``u_score0``,
+   ``u_score1``, ``u_model0``, ``u_model1``, ``u_list0a``, ``u_list0b``, ``u_list1a``,
+   ``u_list1b``, ``u_tree0``, ``u_tree1``, ``u_bigram``, ``u_words``, ``u_trace``.
+   Both fields are cleared when the macros switch to their BIST ports, not at the
+   request, so a capture made before the test has started still reads the previous
+   test's result.
 4. Load every table again before the next utterance. ``bist_run`` must be written back
    to 0 by a later update before another test can be started.
 

@@ -251,8 +251,10 @@ unfinished 64-bit entry at ``ml_tlast`` are dropped. A packet of one beat (heade
 ``ml_tready`` is high while no utterance is open, no frame search or result walk is
 running, BIST is not running and ``rst_n`` is not asserted. Once a packet has started it
 is accepted to its last beat, and a frame that opens an utterance waits until that
-beat. Tables keep their contents across utterances and across ``am_rst_n`` and
-``cfg_rst_n``. They are not cleared by ``rst_n``, but a memory BIST overwrites all of them.
+beat. A packet cut by ``rst_n`` ends there. Which of its entries are written is free, and
+the first beat after release is read as a header, so the packet must be sent again.
+Tables keep their contents across utterances and across ``am_rst_n`` and ``cfg_rst_n``.
+They are not cleared by ``rst_n``, but a memory BIST overwrites all of them.
 
 Word results
 ------------
@@ -290,10 +292,27 @@ new bit 63. A configuration value is therefore shifted in with its bit 63 first.
   updates must not be given on consecutive edges, because the second one can clear the
   BIST start flag before the core has taken it.
 * ``cfg_update`` high with ``cfg_shift`` high asks for a status capture. No shift takes
-  place on that edge. The ring is loaded with the status word within 12 ``cfg_clk``
-  cycles, and it must not be shifted in between. Capture is answered only while
-  ``rst_n`` is high.
+  place on that edge. While the core runs, the ring is loaded with the status word within
+  12 ``cfg_clk`` cycles, and it must not be shifted or updated in between.
 * Both low: the ring holds.
+
+The core takes an update and answers a capture only while it is out of reset. An update
+or a capture requested while the core is in reset (``rst_n`` low, and the short time after
+its release until the core has left reset) is held by the ring and made once the core has
+left reset. A capture that was waiting for its answer when ``rst_n`` fell is asked again
+after release, so it is answered with the status after the reset. An update given in the
+three ``cfg_clk`` edges before the ring sees ``rst_n`` fall is made again after release.
+The ring sees ``rst_n`` fall on the second or third ``cfg_clk`` edge after it falls. A
+BIST request (``bist_run`` from 0 to 1) follows the path of its update. For a request that
+meets ``rst_n`` in any of these ways, a held update is sent and the capture is loaded
+within 12 ``cfg_clk`` cycles of the release of ``rst_n``.
+
+Updates held or made again together reach the core as one, with the values of the last.
+A BIST request is then made only when that last update took ``bist_run`` from 0 to 1. A
+held update is sent on an edge that the chip cannot see, so the rule against consecutive
+updates is wider around a core reset. When an update that takes ``bist_run`` from 0 to 1
+is held or made again, no other update may be given until that bound after the release
+of ``rst_n`` has passed.
 
 The ring, the shadow registers and the capture logic are released by the ``cfg_clk``
 reset synchronizer, which holds them in reset for the first two rising edges of
@@ -369,8 +388,9 @@ third edge on.
      - ``frames_ignored``
      - frames dropped outside an utterance since ``rst_n``, saturating at 15
 
-Fields 14 to 43 are cleared when an utterance opens. The reference model computes every
-field except ``worst_frame_cycles``.
+Fields 14 to 43 are cleared by ``rst_n``, and all of them except ``utterance_open`` are
+cleared when an utterance opens. The reference model computes every field except
+``worst_frame_cycles``.
 
 The bad-frame count is kept on ``am_clk`` and crosses to the core as a Gray code, so a
 capture sees a new count three ``clk`` edges after the ``am_clk`` edge that made it.
@@ -397,19 +417,23 @@ them learn when ``clk`` is.
      - The search, the open utterance, the active lists, the slots, the traceback free
        list, BIST, the model loader and the result sender stop at once, and no word of the
        aborted utterance is sent. ``word_valid`` and ``ml_tready`` are low during reset.
-       The core returns to the default configuration and keeps it until the next
-       ``cfg_update``. Tables keep their contents. On the score side ``am_tready`` goes
+       The core returns to the default configuration and keeps it until an update reaches
+       it, which can be one that the ring held over the reset (see `Configuration
+       ring`_). Tables keep their contents. On the score side ``am_tready`` goes
        low, a frame being received is finished as a bad frame (its remaining beats are
        discarded up to ``am_tlast``), and both halves become free.
    * - ``am_rst_n``
      - The score loader's beat count, halves and flags are cleared, and ``am_tready`` is
        low. The core finishes the frame it is searching, if any, drops frames that were
-       buffered but not started, and aborts the open utterance without a result.
-       ``am_tready`` rises only after the core has done so, with both halves free.
+       buffered but not started, and aborts the open utterance without a result. An
+       utterance whose closing frame is being searched is aborted as well. A result walk
+       that has begun is finished. ``am_tready`` rises only after the core has done so,
+       with both halves free.
    * - ``cfg_rst_n``
-     - The ring and the shadow registers return to their reset values. The core takes the
-       default beam, scale and penalty at the start of the next frame. A status capture in
-       progress is abandoned.
+     - The ring and the shadow registers return to the configuration fields' reset values
+       (ring word 0x4190). The core takes the default beam, scale and penalty at the start
+       of the next frame. A status capture in progress is abandoned, and an update that the
+       ring holds for the core is dropped.
 
 After ``rst_n`` or ``am_rst_n``, a beat or handshake offered in the first cycle after
 release is handled normally, because the ready signals stay low until the logic behind
@@ -420,7 +444,9 @@ applied on the first two ``cfg_clk`` edges after ``cfg_rst_n`` is released (see
 No toggle crossing reports an event because of a reset at either end. While a sender is
 in reset its receiver follows the synchronized toggle without acting on it, and the
 toggle is delayed one receiver cycle more than the sender's in-reset level, so that the
-level is always seen first.
+level is always seen first. Requests made while the receiver is in reset are held by the
+sender rather than dropped. The ring holds an update or a capture until the core has left
+reset (see `Configuration ring`_).
 
 Memory BIST
 -----------
@@ -438,7 +464,9 @@ cycles. The score buffers are written through port A and read through port B.
 When it ends, ``bist_done`` is set and ``bist_fail`` holds one bit for each macro. The
 score loader then starts again with both halves free. Every table, list and slot is left
 with test data, so tables must be loaded again before the next utterance. ``bist_done``
-and ``bist_fail`` are cleared when a new test starts and by ``rst_n``.
+and ``bist_fail`` are cleared when the macros are switched to their BIST ports, not at
+the request, and by ``rst_n``. A capture made between the request and the switch still
+reads the previous test's result.
 
 Requests that meet
 ------------------
@@ -468,4 +496,14 @@ Requests that meet
      - cannot occur: the loader writes only a free half, and the search reads only a
        half that has been handed over
    * - a capture request and an update request
-     - only one can be given on one edge; each is handled in the order given
+     - only one can be given on one edge. After a capture request the ring must not be
+       shifted or updated until the status word has been loaded
+   * - a second capture request before the status word of the first has been loaded, or on
+       the edge that loads it
+     - the second request gives no load
+   * - an update or a capture request and a core reset
+     - held by the ring and made once the core has left reset, as given under
+       `Configuration ring`_
+   * - two updates held or made again over one core reset
+     - the core takes the values of the last one, and a BIST request only when the last
+       one took ``bist_run`` from 0 to 1

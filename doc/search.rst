@@ -18,8 +18,9 @@ ordinary minimum. Scores are 8 bits and transition costs 8 bits.
 
 Costs in the active lists are relative to a per-frame base. At the start of frame ``t``
 every stored cost is renormalized by subtracting ``B(t-1)``, the best cost of frame
-``t-1`` in that frame's own base (``INF`` stays ``INF``). Stored costs are never below
-the base, so the subtraction never wraps.
+``t-1`` in that frame's own base. Stored costs are never below the base, so the
+subtraction never wraps. Subtracting a base leaves ``INF`` as ``INF`` wherever it is
+done, here and in steps 2 and 8.2 below.
 
 Tables
 ------
@@ -40,12 +41,16 @@ Tables
    * - 28:19
      - next sibling, 0 for none
    * - 36:29
-     - unigram look-ahead, the least unigram score of any word below or at this node
+     - unigram look-ahead, the least unigram score of any word below or at this node. It
+       must hold exactly this minimum, because no child of a node whose own look-ahead
+       fails is entered
    * - 46:37
      - sibling after the next sibling, 0 for none
    * - 56:47
      - second child, 0 for none
-   * - 63:57
+   * - 57
+     - ordered: no later sibling of this node has a smaller look-ahead
+   * - 63:58
      - 0
 
 Nodes are numbered depth first, so a node's subtree is the range right after it. Node 0
@@ -53,7 +58,10 @@ is the root and has no HMM. The tree is at most 24 levels deep below the root. T
 extra links (the sibling after next and the second child) let the expander know each
 candidate's successor one read ahead, so that it walks a sibling chain at one node a
 cycle. They are redundant with the first three link fields, and the model-table
-generator fills them.
+generator fills them. The ordered flag lets the expander stop a sibling chain at the
+first candidate that fails the look-ahead, since no later sibling can pass. It may be
+clear on any node, but it must not be set where it does not hold, because the expander
+would then skip later siblings that pass.
 
 .. list-table:: Model table entry (32 bits, one a tied triphone)
    :header-rows: 1
@@ -133,8 +141,10 @@ A tree-copy slot ``s`` (``SLOTS`` of them, 24 in this design) holds:
 * a next restart (valid, cost, traceback pointer), merged in this frame;
 * whether the next stream holds a record of the slot.
 
-A slot is in use while it has a pending restart, a next restart or a record in the
-stream. Otherwise it is free.
+A slot is taken when an utterance opens (slot 0) or by a word end (step 7), and is then
+in use. A slot becomes free only at a frame end (step 8.3), when it has no pending
+restart and no record in the new stream. In the middle of a frame a slot in use stays in
+use, even before any record of it has been written to the next stream.
 
 Opening an utterance
 --------------------

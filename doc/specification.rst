@@ -264,9 +264,26 @@ slot work and allocation take 160 cycles and the total is 1,727.
 
 The margin covers stalls that the RTL may add, mainly short word-end back-pressure and
 look-ahead misses. The expander has 1,536 read cycles for 1,024 items, so up to 512 tree
-reads of candidates that fail the look-ahead are free. Each further rejected candidate
-costs one cycle. ``worst_frame_cycles`` in the status word counts from ``start`` to
-``frame_end_done``, and the ``full_load`` testbench run reports it.
+reads of candidates that fail the look-ahead are free, and each further one costs a cycle.
+
+A sibling chain is read one candidate a cycle, so without a bound every restart reads
+every child of the root. With 24 slots restarting into 256 root children, of which 23
+pass, that is about 4,600 rejected reads and 6,200 cycles a frame. The ordered flag of the
+tree record (bit 57) bounds this. It states that no later sibling has a smaller
+look-ahead, so a flagged candidate that fails closes its parent's level, and only the
+read issued behind it is lost. When the table generator numbers each node's children in
+order of look-ahead and flags them, every parent that enters children costs at most two
+rejected reads, and a parent that fails its own look-ahead costs one (its first child is
+already being read). Since the look-ahead of a node is the least of its subtree, a parent
+that passes enters at least one child, so a frame reads at most its items, one rejection
+for each item and two for each restarting slot: 2,096 reads at 24 slots, 560 more than the
+lanes' 1,536 issue cycles. The worst case is then about 2,223 cycles, and 2,319 at 40
+slots. These totals are an estimate from the sum above, not a measurement.
+
+``worst_frame_cycles`` in the status word counts from ``start`` to ``frame_end_done`` and
+saturates at 4,095. The testbench therefore also measures each frame's time at the score
+port, and reports the worst over ``full_load`` and the look-ahead case as the frame-time
+figure.
 
 Clocks
 ------
@@ -402,6 +419,15 @@ of its bits changing.
    * - status answer toggle, with the held status word
      - ``clk`` to ``cfg_clk``
      - synchronizer, then qualified data
+
+A receiver sees a toggle's change only when the new level lasts longer than one of its
+own clock periods. That matters for the two toggles that go into a slower clock. The
+half-free toggle changes at most once every two ``clk`` cycles (17 ns, longer than the
+10 ns ``am_clk`` period), because frame control pops no frame in the cycle after a
+toggle, so the loader sees each change. The status answer toggle changes once per
+capture, and the ring asks for the next capture only after it has seen the answer. The
+other toggles go to the faster clock: frame-ready from ``am_clk`` to ``clk``, and the
+update and capture toggles from ``cfg_clk`` to ``clk``.
 
 A reset at one end of a toggle crossing must never look like an event at the other. While
 a sender is in reset, its receiver copies the synchronized toggle into its last-seen
