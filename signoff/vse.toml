@@ -69,9 +69,13 @@ names = ["word_data[23]", "word_data[24]", "word_data[25]", "word_data[26]", "wo
          "word_data[28]", "word_data[29]", "word_data[30]", "word_data[31]"]
 reason = "bits 31:23 of the result word are reserved and tied to 0 (interface, Word results)"
 
+# Activity from the full_load run's window of back-to-back worst-case frames,
+# which the bench prints; the run plays the worst_frame case after it
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 # Supply feed points: the chip's TopMetal2 taps the TopMetal1 straps at five
 # points a rail on the north edge and five on the south edge
-[power]
 sources.VDD = [["TopMetal1", 300.36, 1768.26], ["TopMetal1", 780.36, 1768.26], ["TopMetal1", 1320.36, 1768.26], ["TopMetal1", 1860.36, 1768.26], ["TopMetal1", 2400.36, 1768.26], ["TopMetal1", 300.36, 15.90], ["TopMetal1", 780.36, 15.90], ["TopMetal1", 1320.36, 15.90], ["TopMetal1", 1860.36, 15.90], ["TopMetal1", 2400.36, 15.90]]
 sources.VSS = [["TopMetal1", 270.36, 1768.67], ["TopMetal1", 810.36, 1768.26], ["TopMetal1", 1350.36, 1768.26], ["TopMetal1", 1890.36, 1768.26], ["TopMetal1", 2370.36, 1768.26], ["TopMetal1", 270.36, 15.49], ["TopMetal1", 810.36, 15.90], ["TopMetal1", 1350.36, 15.90], ["TopMetal1", 1890.36, 15.90], ["TopMetal1", 2370.36, 15.90]]
 
