@@ -331,6 +331,24 @@ The last column says whether the test or run has passed, failed, or is still pla
        carries the flag.
      - ``full_load`` (the ``worst_frame`` case, frame time measured at the score port:
        919 cycles, 6,218 with the flag clear), passes
+   * - R32
+     - A next restart whose cost saturated at ``INF`` passed the frame-end test whenever
+       ``B(t) + beam`` reached 4,095 with a beam below 4,095, became a pending restart and
+       could be sent as a result, where the search rules drop it (step 8.2).
+     - medium
+     - The word-end unit passes an ``INF`` cost only at the widest beam, and the record
+       keeps ``INF``.
+     - ``limits`` (the ``saturated_restart`` case at beam 4,000 and at 4,095), passes
+   * - R33
+     - When a frame reached 1,024 items, the up to two tree reads already in flight behind
+       the read that found the list full returned data that the expander dropped, so the
+       tree banks were enabled without a used access (78 reads over 45 frames of
+       ``limits``).
+     - low
+     - Near the limit a read waits until the reads ahead of it have made their items, so
+       at most one read can find the list full.
+     - ``scripts/sram_enable_check.py`` (a read counts only when its data is taken),
+       passes
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

@@ -63,8 +63,8 @@ Some checks hold in every run:
 * Unless the run says otherwise, the final status capture must show ``bist_done`` and
   ``bist_fail`` at 0, no open utterance, the expected ``frames_bad`` and
   ``frames_ignored``, and ``worst_frame_cycles`` between 1 and 2,499. In ``full_load``
-  the field only has to be above 0, because the ``worst_frame`` case takes it to its
-  saturation at 4,095 (see `Figures`_).
+  the field only has to be above 0, because that run measures the frame time at the
+  score port instead (see `Figures`_).
 
 Runs
 ----
@@ -133,16 +133,18 @@ Runs
        cycles, released at eight phases against ``cfg_clk``: a capture one or two edges
        before ``rst_n`` falls, one while ``rst_n`` is low, and one on the first
        ``cfg_clk`` edge after ``ml_tready`` is high again. Each must load the status word
-       (``frames_bad`` 1, ``frames_ignored``, ``worst_frame_cycles``, ``utterance_open`` and
-       ``bist_done`` 0), the last one within 12 edges of its request. The ring holds a word
+       (``frames_bad`` 1, ``frames_ignored``, ``worst_frame_cycles``, ``bist_done`` and bits
+       14 to 43 all 0), the last one within 12 edges of its request. The ring holds a word
        with bit 63 set, so ``cfg_dout`` shows the edge at which the status arrives. Then four
        updates to beam 0, scale 15 and penalty 255 around an ``rst_n`` released 2 ns after
        a ``cfg_clk`` edge: on the next edge (38 ns after release), on the one after, on the
        last edge with ``rst_n`` low, and on the edge before ``rst_n`` falls. Each is
        followed 50 cycles later by the shortest utterance that gives words, which must
        give the no-hypothesis word. A second ``rst_n`` comes while a result walk waits on
-       ``word_ready``, and no further word of that utterance appears. Later utterances
-       give their words.
+       ``word_ready``, and no further word of that utterance appears. A capture just before
+       it must show the model's fields of that utterance (56 frames in ``frame_count``).
+       After each ``rst_n`` of the run, bits 14 to 43 of the status word must read 0.
+       Later utterances give their words.
      - R6, R18, R19, R29
    * - ``reset_am``
      - ``utterances``
@@ -200,12 +202,17 @@ Runs
        After a reload the same utterance gives its words.
      - R7
    * - ``limits``
-     - ``limits``
+     - ``limits``, then ``saturated_restart``
      - Words and status of the 27 utterances listed below, with a list overflow, more
        distinct word ends than the 24 slots, two configuration updates in one utterance,
        the late-slot and high-slot utterances, the searches down the deep names, the
        saved-level search, and the widest beam and a saturating beam set between
-       utterances. ``word_ready`` drops at random as in ``utterances``.
+       utterances. ``word_ready`` drops at random as in ``utterances``. The
+       ``saturated_restart`` case is then loaded with its own tables, and its two
+       utterances are played with words and status checked. The first must give the
+       no-hypothesis word, because a next restart of cost ``INF`` never passes the frame
+       end below the widest beam (:doc:`search`, One frame, step 8.2), even when
+       ``B(t) + beam`` reaches 4,095. The second, at the widest beam, must give the word.
      - R2, R5
    * - ``long``
      - ``long``
@@ -220,10 +227,11 @@ Runs
 Cases
 -----
 
-``model/gen_cases.py`` writes five of the six cases from one synthetic vocabulary of 256
+``model/gen_cases.py`` writes five of the seven cases from one synthetic vocabulary of 256
 words (a lexical tree of 809 nodes and 24 levels, 285 tied triphones) and runs the
-reference model on them for the expected words and status. The ``worst_frame`` case has
-tables of its own. Running it twice gives identical files.
+reference model on them for the expected words and status. The ``worst_frame`` and
+``saturated_restart`` cases have tables of their own. Running it twice gives identical
+files.
 Every case must still show what it was built for, and the generator stops with an error
 naming what was lost otherwise. These purpose checks are listed in the last column.
 
@@ -271,10 +279,24 @@ naming what was lost otherwise. These purpose checks are listed in the last colu
        model entry senone 0 of class 0 and every transition cost 0. Beam 200, scale 0,
        penalty 0. Only words 0 to 22 pass the look-ahead, and each takes a slot, so all 24
        slots are in use and 23 of them restart in every frame from the fourth on. Each
-       restart is tested against all 256 root children, which makes this the slowest
-       frame we know of.
+       restart walks the 256 root children, and every child carries the ordered flag, so
+       a restart stops at the first child that fails. With the flag clear the same frames
+       are the slowest we know of.
      - 15 or more frames with every slot in use and 23 restarts, no list overflow and no
        dropped slot or restart.
+   * - ``saturated_restart``
+     - Two utterances of 12 frames on a tree whose root has two children: a leaf ``X``
+       that ends no word, and a chain of four nodes that ends word 0. ``X`` scores 0 in
+       every frame but the last, where it scores 100, and the chain scores 255. Word 0 has
+       unigram 255, every transition cost is 0, and the case runs at beam 4,000, scale 15
+       and penalty 255. The word's first end comes in the last frame with cost 3,060, so
+       its language score of 956 and the penalty take the next restart to ``INF``, and
+       ``B(t)`` is 100. An update to beam 4,095 is written during the first utterance's
+       last frame.
+     - Word ends in the closing frames alone, only ``INF`` next restarts there,
+       ``B(t) + beam`` of 4,095 or more at beam 4,000 with no pending restart and the
+       no-hypothesis word, then the widest beam, at which the restart is kept and gives
+       one word.
 
 The language-model checks are word pairs of one length and transition pattern, scored
 alike, after a predecessor whose bigram look-up alone decides between them. Each exercises
@@ -432,6 +454,13 @@ The generator's figures for the cases in ``tests/cases``:
      - 24
      - 0
      - 0
+   * - ``saturated_restart``
+     - 24
+     - 5 and 3.5
+     - 0
+     - 2
+     - 0
+     - 0
 
 Figures
 -------
@@ -463,11 +492,11 @@ On the RTL the intervals are:
      - largest interval, ``clk`` cycles
      - ``worst_frame_cycles`` in the status word
    * - ``full_load``
-     - 2,118
-     - 2,108
+     - 2,106
+     - 2,096
    * - ``worst_frame``
-     - 6,218
-     - 4,095 (saturated)
+     - 919
+     - 2,096, still the ``full_load`` figure, since the field keeps the most since ``rst_n``
 
 The last two frames of each case do not give an interval, because no frame waits behind
 them.
@@ -503,7 +532,6 @@ The interface does not fix every outcome, and the bench then checks less.
 * ``utterance_open`` during a result walk is not checked.
 * Whether the rest of a frame dropped for a memory BIST counts in ``frames_bad`` is not
   checked.
-* The model's status fields after an ``rst_n`` in mid-utterance are not checked.
 * A capture followed by an update on the next edge is not exercised, because the update
   could copy the ring before or after the status arrives.
 * During a memory BIST, a model-load packet is offered only once ``am_tready`` has been
@@ -573,4 +601,9 @@ it would reload. The monitor is not part of the repository.
 The directed tests still check something of their own. A restart limit that wraps past
 4,094 instead of saturating fails ``limits`` in utterance 25, and a core that does not
 return to the defaults while the ring is in reset fails ``cfg_ring`` at the reset 4 cycles
-after the update. We saw both by planting the fault in a scratch copy of the RTL.
+after the update. We saw both by planting the fault in a scratch copy of the RTL. In the
+same way, a ``frame_count`` that ``rst_n`` does not clear fails ``reset_core`` at every
+status check after a reset. A frame-end test that keeps an ``INF`` next restart whenever
+``B(t) + beam`` reaches 4,095, as the word-end unit did before it was fixed, fails
+``limits`` in the first ``saturated_restart`` utterance with word 0 in place of the
+no-hypothesis word. We ran that case on a copy of the RTL from before the fix.

@@ -11,8 +11,9 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from vse_model import (LIST_LIMIT, SLOTS, TABLE_BIGRAM, TABLE_MODEL, TABLE_TRANS, TABLE_TREE,
-                       TABLE_WORDS, Config, Search, Tables, add)
+from vse_model import (INF, LIST_LIMIT, RESULT_EMPTY, RESULT_LAST, SLOTS, TABLE_BIGRAM,
+                       TABLE_MODEL, TABLE_TRANS, TABLE_TREE, TABLE_WORDS, Config, Search, Tables,
+                       add)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -172,6 +173,10 @@ WIDE_WORDS = ("show the weather", "call mom", "stop")
 # look-ahead within its beam. Each of them holds a slot, so with the start slot every slot
 # is in use.
 HEARD_WORDS = SLOTS - 1
+
+# The saturated-restart case: a beam below the widest, with the largest scale, penalty and
+# unigram, so that a word end of relative cost about 3,000 makes a next restart of INF
+SATURATED_CONFIG = Config(beam=4000, lm_scale=15, word_penalty=255)
 
 # Left-context letter pairs tie to triphones, and the transition class follows the centre letter
 VOWELS = set("aeiouy")
@@ -849,6 +854,40 @@ def worst_frame(vocab, tables, frames=20, heard=HEARD_WORDS):
     return Case("worst_frame", config, [silence], beats=table_stream(images))
 
 
+def saturated_restart(vocab, tables, depth=4, closing_best=100):
+    """A tree of its own with two root children: a leaf X that is no word end, scored 0,
+    and a chain of depth nodes that ends word 0, scored 255. The word's first end comes
+    in the last frame, where its language score and penalty take the next restart to
+    INF, and X's score of closing_best there takes B(t) + beam past 4,095. The first
+    utterance runs at beam 4,000, where the saturated restart must be dropped, and the
+    second at the widest beam, where it is kept."""
+    config = SATURATED_CONFIG
+    tree = [0] * 1024
+    tree[0] = (1 << 18) | (2 << 47)
+    tree[1] = 1 | (2 << 19)
+    for node in range(2, depth + 2):
+        last = node == depth + 1
+        tree[node] = node | (int(last) << 17) | (int(not last) << 18) | (255 << 29)
+    model = [0] * 512
+    model[1] = 1 | (1 << 10) | (1 << 20)
+    for triphone in range(2, depth + 2):
+        model[triphone] = 2 | (2 << 10) | (2 << 20)
+    empty = sum(255 << (16 * i + 8) for i in range(4))
+    images = {TABLE_MODEL: model, TABLE_TREE: ordered(tree), TABLE_BIGRAM: [empty] * 512,
+              TABLE_WORDS: [255 << 24] + [0] * 255, TABLE_TRANS: [0] * 8}
+
+    frames = []
+    for index in range(3 * depth):
+        scores = [0] * 1024
+        scores[1] = closing_best if index == 3 * depth - 1 else 0
+        scores[2] = 255
+        frames.append(scores)
+    widest = Config(beam=INF, lm_scale=config.lm_scale, word_penalty=config.word_penalty)
+    updates = {len(frames) - 1: widest}
+    return Case("saturated_restart", config, [frames, copy.deepcopy(frames)], updates,
+                beats=table_stream(images))
+
+
 # Output
 
 def hex_lines(values, digits):
@@ -1021,6 +1060,24 @@ def check_purpose(vocab, case, reports, results, statuses):
         full = [r for r in reports if len(r.restart_slots) == HEARD_WORDS and r.slots_in_use == SLOTS]
         expect(len(full) >= 15, f"15 frames with every slot in use and {HEARD_WORDS} restarts")
         expect(fields[0][:3] == (0, 0, 0), "no list overflow, dropped slot or dropped restart")
+    elif case.name == "saturated_restart":
+        narrow, wide = (frames[-1] for frames in by_utterance)
+        widest = list(case.updates.values())
+        utterance_words = list(split_results(results))
+        expect(not any(r.word_ends for frames in by_utterance for r in frames[:-1]),
+               "word ends in the closing frames alone")
+        expect(narrow.word_ends and all(end.total == INF for end in narrow.word_ends),
+               "only next restarts saturated at INF in the first closing frame")
+        expect(case.config.beam < INF and narrow.best + case.config.beam >= INF,
+               "B(t) + beam at 4,095 or more with a beam below 4,095")
+        expect(narrow.restarts == 0 and utterance_words[0] == [RESULT_EMPTY | RESULT_LAST],
+               "no pending restart and the no-hypothesis word")
+        expect(widest == [Config(INF, case.config.lm_scale, case.config.word_penalty)],
+               "the widest beam in the second utterance")
+        expect(wide.word_ends and all(end.total == INF for end in wide.word_ends) and wide.restarts == 1,
+               "a saturated next restart kept at the widest beam")
+        expect(len(utterance_words[1]) == 1 and not utterance_words[1][0] & RESULT_EMPTY,
+               "one result word at the widest beam")
     if failures:
         raise SystemExit(f"{case.name}: lost its purpose: " + ", ".join(failures))
 
@@ -1044,7 +1101,8 @@ def main():
     vocab = Vocabulary()
     beats = table_stream(vocab.images())
     tables = Tables.from_stream(beats)
-    builders = [full_load, partial_load, utterances, limits, long_utterance, worst_frame]
+    builders = [full_load, partial_load, utterances, limits, long_utterance, worst_frame,
+                saturated_restart]
     for builder in builders:
         case = builder(vocab, tables)
         reports, results, statuses = emit(case, case.beats or beats, args.out)

@@ -1419,6 +1419,7 @@ module vse_tb;
     real interval;
     int full_cycles;
     int worst_cycles;
+    int ignored;
 
     wait_start();
     if (test_name inside {"full_load", "partial_load", "utterances", "limits", "long"}) begin
@@ -1556,6 +1557,20 @@ module vse_tb;
         note($sformatf("case worst_frame: worst hand-over interval %0d clk cycles", worst_cycles));
         frame_cycles = full_cycles > worst_cycles ? full_cycles : worst_cycles;
       end
+
+      // A word end whose next restart saturates at INF in the closing frame, first at
+      // beam 4,000 with B(t) + beam past 4,095, where it must be dropped, then at the
+      // widest beam, where it is kept
+      if (test_name == "limits") begin
+        ignored = case_ignored;
+        phase = "saturated next restart";
+        load_case("saturated_restart");
+        write_config(case_config);
+        load_tables();
+        for (int u = 0; u < utterances; u++)
+          play(u);
+        case_ignored += ignored;
+      end
       expect_final(0, case_ignored + bench_ignored);
       run_done = 1'b1;
     end
@@ -1632,7 +1647,7 @@ module vse_tb;
       check_field("after rst_n", status, FRAMES_BAD, 1);
       check_field("after rst_n", status, FRAMES_IGNORED, saturate(utt_last[aborted] - frame, 15));
       check_field("after rst_n", status, WORST_FRAME_CYCLES, 0);
-      check_field("after rst_n", status, UTTERANCE_OPEN, 0);
+      check_fields("after rst_n", status, 64'h0, MODEL_FIELDS);
       play(aborted + 1);
       if (defaults)
         write_config(case_config);
@@ -1673,7 +1688,7 @@ module vse_tb;
           check_field("capture after rst_n", status, FRAMES_BAD, 1);
           check_field("capture after rst_n", status, FRAMES_IGNORED, 0);
           check_field("capture after rst_n", status, WORST_FRAME_CYCLES, 0);
-          check_field("capture after rst_n", status, UTTERANCE_OPEN, 0);
+          check_fields("capture after rst_n", status, 64'h0, MODEL_FIELDS);
           check_field("capture after rst_n", status, BIST_DONE, 0);
         end
       end
@@ -1723,6 +1738,14 @@ module vse_tb;
       expect_from(walk);
       push_frames(utt_first[walk], utt_last[walk]);
       wait_held();
+
+      // The closed utterance's fields must read as the model says before the reset,
+      // and 0 after it
+      phase = "status before rst_n in a result walk";
+      capture_status(status);
+      check_fields($sformatf("utterance %0d before rst_n", walk), status, status_line[walk][63:0],
+                   MODEL_FIELDS & ~field_mask(UTTERANCE_OPEN));
+      need(field(status_line[walk][63:0], FRAME_COUNT) > 0, "the utterance before rst_n counts no frame");
       clk_wait(100);
       if (!word_valid)
         fail("no result word waiting before rst_n in the result walk");
@@ -1737,7 +1760,7 @@ module vse_tb;
       check_field("after rst_n in a walk", status, FRAMES_BAD, 1);
       check_field("after rst_n in a walk", status, FRAMES_IGNORED, 0);
       check_field("after rst_n in a walk", status, WORST_FRAME_CYCLES, 0);
-      check_field("after rst_n in a walk", status, UTTERANCE_OPEN, 0);
+      check_fields("after rst_n in a walk", status, 64'h0, MODEL_FIELDS);
 
       play_rest(walk + 1);
       expect_final(1, case_ignored - ignored_before(utt_last[walk] + 1));
