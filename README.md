@@ -9,18 +9,20 @@ block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macro
 
 ![Final layout (macros grey, cells green), the final database of diodes-3 judged in signoff-11](runs/final-11.png)
 
-**Status: not signed off.** Latest pass: `make signoff` in one piece from an empty build
-folder at `bb591d6` on a new machine (signoff-12, `runs/signoff-12.rst`), whose every
-stage repeated the figures of diodes-3, the database that signoff-11 judged at `569117f`
-(`runs/signoff-11.rst`); the views it wrote equal the committed ones (`rebuilt` 4 of 4).
-**SIGNOFF OPEN**: 28 checks pass, setup (+0.038 ns), hold (+0.018 ns), slew and
-capacitance (no miss), antennas (none), routing, LVS, DRC (main rules), parasitics, IR
-drop and gate-level simulation among them; `lock` was not applicable in that clone and
-passes on its own run from this checkout; one item stays open, on the pending list:
-mutants (24 of 30 against 26, survivors that no input exposes). Of the project's checks,
-clock insertion (3.076 ns against 3.0 ns) and spread (0.670 ns against 0.6 ns) fail, and
-the views check fails at the slow corner by 4.1 and 5.7 ps; the others pass.
-`signoff/pending` holds the current figure and cause of every open item.
+**Status: not signed off.** The RTL changed after the last layout, to mend requests on
+the configuration ring lost after a reset, a score-port hang after two ignored frames,
+frame time with look-ahead rejections, a saturated restart cost at the frame end and tree
+reads issued past the item limit (commits `0803e80`, `9243ec1`, `0f95322`, `5aa9290`,
+`dec1756`; design review R29 to R33). On this RTL the bench, coverage and the project's
+RTL checks pass, and the frame-time goal is met (2,106 cycles, measured at the score
+port). The layout of this RTL is not closed: its first pass (signoff-13,
+`runs/signoff-13.rst`) routed clean, but the extraction of its route read setup -0.717 ns
+and hold -0.684 ns, because two clock trunks were routed up to 3.4 times their length
+(the `u_gate_search` trunk 4,736 um against 1,394 um from driver to loads), and its ECO
+left setup at -0.704 ns on the global-route estimate. The layout rows of the table below
+are therefore those of the previous RTL at `bb591d6` (signoff-12, `runs/signoff-12.rst`),
+and they do not describe the current RTL. `signoff/pending` holds the figure and cause of
+every open item the signoff command reports.
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
@@ -43,11 +45,11 @@ on the SRAMs' typical-only power data.
 | antennas | none | none | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
 | LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
 | DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,108 cycles | signoff-11 at `569117f` and signoff-12 at `bb591d6` (bench figure) |
-| bench runs on the RTL | all pass | 17 of 17 items | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,106 cycles, the worst frame interval at the score port over `full_load` and `worst_frame` (256 root children with every slot restarting: 919 cycles with the ordered flag, 6,218 without); 2,223 cycles is the estimate of the bound with every node flagged (specification, Frame timing) | `signoff run --only design,bench` at `e90fd3f` (`bench_worst_frame_cycles`) |
+| bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32 | CI at `7228488` |
 | bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
 | line and branch coverage | 90% | 3 of 3 items pass; 98.8% of lines and 98.1% of branches is signoff-9's reading, on the same RTL and bench | signoff-11 at `569117f` and signoff-12 at `bb591d6`, signoff-9 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (1 of 2 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` (open, `signoff/pending`) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | mut-2 at `e90fd3f` (open, `signoff/pending`) |
 | equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
 | netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-11 at `569117f` and signoff-12 at `bb591d6`; `runs/cts-5.rst` |
 | netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
@@ -58,7 +60,7 @@ on the SRAMs' typical-only power data.
 | clock insertion delay from the corner pin | at most 3.0 ns | 3.076 ns at `u_word_end.bucket_mask[155]` (fails; signoff-9: 3.122 ns) | `make check-clock` on the final database with signoff-11's slow SPEF (`runs/signoff-11.rst`); repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
 | clock skew | at most 0.6 ns | 0.670 ns (fails; signoff-9: 0.739 ns) | as above |
 | gate enables under 0.2 ns of slack | listed | 9 of 892, worst +0.038 ns (`_75735__copy4`, enable from `tree0_rdata[33]`) | `scripts/gating_slack.tcl` on signoff-11's slow SPEF |
-| SRAM enabled without an access | never | 0 over the twelve runs on the RTL and on the final netlist | `make check-sram` on the final database of signoff-11; repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
+| SRAM enabled without an access | never | 0 over the twelve runs on the RTL, counting a read only when the unit takes its data (`runs/sram-check-1.rst`; the check fails with 413,318 on a copy whose score buffers read every cycle, and found 78 tree reads past the item limit before `dec1756`); the final netlist of this RTL was not run | `python3 scripts/sram_enable_check.py` at `f2b4b8d`, and CI at `7228488` |
 | idle power, share of full load | at most 15% | 7.7% (2.71 of 35.03 mW at the slow corner; 7.7% at the typical), the clock tree 83.5% of it; macros left out | `make check-power` on the final database with signoff-11's SPEF; repeated with the same result in signoff-12's `make signoff` at `bb591d6` |
 | partial-load power, share of full load | at most 35% | 10.6% (3.72 mW at the slow corner, frames at full load's mean interval within 0.7%; 10.5% at the typical) | as above |
 | static IR drop at full load | at most 1.6% | 0.810% on VDD (9.72 mV), 0.796% on VSS (9.56 mV), fed at the ten points of each rail (2 of 2 items) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
@@ -69,15 +71,34 @@ on the SRAMs' typical-only power data.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `339d933` (the files in `rtl/` have not changed since). The
-die outline that 53% starting utilization gives is 2,670.72 x 1,784.16 um (4.765 mm2),
-with a core of 2,640.00 x 1,753.92 um (29 bands of 16 rows by 44 strap pitches). From here an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL was frozen at `339d933` for the layout passes up to signoff-12. It changed at
+`0803e80`, `9243ec1`, `0f95322`, `5aa9290` and `dec1756`, each commit naming the failing
+test or check that called for it (design review R29 to R33). The die outline that 53%
+starting utilization gives is 2,670.72 x 1,784.16 um (4.765 mm2), with a core of
+2,640.00 x 1,753.92 um (29 bands of 16 rows by 44 strap pitches). Every ECO stage is part
+of the flow and runs in each pass, so there is no separate ECO script or metal patch to
+keep.
 
 ## What is open
 
 Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `runs/signoff-11.rst`, `runs/diodes-1.rst` and `runs/views-2.rst` have the tool lines.
 
+- **Layout of the current RTL**: signoff-13 (`runs/signoff-13.rst`) has not reached
+  sign-off. Global route ended with 93 edges of overflow (0 on the previous RTL), at the
+  west edge of the slot-table fence (x 864 to 900 um, y 200 to 700 um, word-end nets). One
+  antenna cycle before detailed routing (a trial on a branch, not in the flow) routed
+  with no violation; the flow's two cycles were still in the second cycle's incremental
+  route after more than four hours on one thread. The routed clock trunks
+  `clkbuf_node_3176_net` (`u_gate_search`, 4,736 um, 3,557 um of it on Metal5) and
+  `clkbuf_node_1593_net` (`u_gate_word`, 2,023 um against 780 um) made u_score0's clock
+  0.7 ns late, and the route's extraction read -0.717 ns setup and -0.684 ns hold (505
+  endpoints at the slow corner). The ECO, which leaves clock nets alone, added 2,804
+  cells and ended at setup +0.185 ns and hold -0.771 ns on the global-route estimate
+  before its own route and extraction. The fix is to be found in how the clock trunks
+  are routed, and the views, clock and power checks wait for it.
+- **Frame-time bound**: the 2,223-cycle bound holds only when every node carries the
+  ordered flag, that is when the table generator numbers children in order of
+  look-ahead; the bench's main vocabulary flags 658 of its 808 children.
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
 - **Clock insertion and skew** (`make check-clock`): 3.076 ns and 0.670 ns on the final
@@ -133,13 +154,6 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `r
   on one thread in its incremental route: route-10 and rc-clock-1 on other clock trees,
   and portbuf-2 (2 h 34 min, `runs/views-2.rst`) with the port buffers. The flow's own
   tree does not hit it.
-- Message IDs: `flow/drt_antennas.tcl` reports with FLW 973, which `flow/eco_finish.tcl`
-  also uses for an error, and FLW 905, 950, 951, 960, 961 and 967 each stand for two
-  different messages in two scripts. `flow/eco_finish.tcl`'s header and
-  `flow/eco_finish.mk`'s `VSE_ECO_DRIVE_REACH` comment do not name the driver-strength
-  condition that `flow/eco_lib.tcl` applies. The mends were made and run in portbuf-3 only,
-  which did not reach sign-off; each reruns stages from the floorplan on, so they wait for
-  the next full pass.
 - The ECO stage's drive buffers (`flow/eco.tcl`) still stand beside the driver; the
   finishing round's rule for far loads and weak drivers (`flow/eco_lib.tcl`) is not
   applied there, since moving it reruns the ECO stage.
