@@ -16,8 +16,8 @@ repair                     misses
 global route, final        setup -0.262 ns, hold -0.015 ns; 41 slew        -0.196 ns, +0.013 ns
                            misses; overflow 93, 83 and 93 edges            overflow 0, 12, 0
 route, two antenna cycles  196 violations after the first; the second      
-                           cycle's incremental route ran on one thread
-                           from 10:06 for over four hours
+                           cycle's incremental route stopped with
+                           GRT-0232 at 11:52 after 1 h 46 min
 route, one cycle (branch)  0 violations after detailed routing             
 route, extracted           setup -0.717 ns, hold -0.684 ns                 -0.286 ns, -0.136 ns
 ECO round 1 (branch)       2,804 cells added, 4,653 nets to route;         1,047 cells added

@@ -87,8 +87,8 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `r
   sign-off. Global route ended with 93 edges of overflow (0 on the previous RTL), at the
   west edge of the slot-table fence (x 864 to 900 um, y 200 to 700 um, word-end nets). One
   antenna cycle before detailed routing (a trial on a branch, not in the flow) routed
-  with no violation; the flow's two cycles were still in the second cycle's incremental
-  route after more than four hours on one thread. The routed clock trunks
+  with no violation; with the flow's two cycles the second cycle's incremental route
+  stopped with `GRT-0232` (congestion) after 1 h 46 min on one thread. The routed clock trunks
   `clkbuf_node_3176_net` (`u_gate_search`, 4,736 um, 3,557 um of it on Metal5) and
   `clkbuf_node_1593_net` (`u_gate_word`, 2,023 um against 780 um) made u_score0's clock
   0.7 ns late, and the route's extraction read -0.717 ns setup and -0.684 ns hold (505
