@@ -42,6 +42,9 @@ of it on Metal5, against 1,394 um, and ``clkbuf_node_1593_net`` of ``u_gate_word
 2,023 um against 780 um; five clock nets in all are longer than 1.5 times that sum by more
 than 200 um. The ECO leaves clock nets alone, so it can only pad the data paths.
 
+``runs/signoff-13-route.png`` shows the routed database of the branch (macros grey,
+cells green).
+
 Not run: the ECO's route and extraction, the finishing round, the final database, the
 views, the signoff command on a final database and the project's layout checks. Next:
 find why the detailed router takes the trunks around, for example by routing the clock

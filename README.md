@@ -19,7 +19,8 @@ port). The layout of this RTL is not closed: its first pass (signoff-13,
 `runs/signoff-13.rst`) routed clean, but the extraction of its route read setup -0.717 ns
 and hold -0.684 ns, because two clock trunks were routed up to 3.4 times their length
 (the `u_gate_search` trunk 4,736 um against 1,394 um from driver to loads), and its ECO
-left setup at -0.704 ns on the global-route estimate. The layout rows of the table below
+stood at setup +0.185 ns and hold -0.771 ns on the global-route estimate before its own
+route (`runs/signoff-13-route.png` is its routed database). The layout rows of the table below
 are therefore those of the previous RTL at `bb591d6` (signoff-12, `runs/signoff-12.rst`),
 and they do not describe the current RTL. `signoff/pending` holds the figure and cause of
 every open item the signoff command reports.
@@ -48,7 +49,7 @@ on the SRAMs' typical-only power data.
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,106 cycles, the worst frame interval at the score port over `full_load` and `worst_frame` (256 root children with every slot restarting: 919 cycles with the ordered flag, 6,218 without); 2,223 cycles is the estimate of the bound with every node flagged (specification, Frame timing) | `signoff run --only design,bench` at `e90fd3f` (`bench_worst_frame_cycles`) |
 | bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32 | CI at `7228488` |
 | bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
-| line and branch coverage | 90% | 3 of 3 items pass; 98.8% of lines and 98.1% of branches is signoff-9's reading, on the same RTL and bench | signoff-11 at `569117f` and signoff-12 at `bb591d6`, signoff-9 |
+| line and branch coverage | 90% | 98.8% of lines and 97.9% of branches (3 of 3 items) | `signoff run --only design,bench,coverage` at `f2b4b8d` |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | mut-2 at `e90fd3f` (open, `signoff/pending`) |
 | equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-11 at `569117f` and signoff-12 at `bb591d6` |
 | netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-11 at `569117f` and signoff-12 at `bb591d6`; `runs/cts-5.rst` |
@@ -81,7 +82,7 @@ keep.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `runs/signoff-11.rst`, `runs/diodes-1.rst` and `runs/views-2.rst` have the tool lines.
+The mutants, clock and views items stand in `signoff/pending` with their figures; `runs/signoff-12.rst`, `runs/signoff-11.rst`, `runs/diodes-1.rst` and `runs/views-2.rst` have the tool lines.
 
 - **Layout of the current RTL**: signoff-13 (`runs/signoff-13.rst`) has not reached
   sign-off. Global route ended with 93 edges of overflow (0 on the previous RTL), at the
@@ -152,8 +153,8 @@ Each item stands in `signoff/pending` with its figure; `runs/signoff-12.rst`, `r
   `insert_buffer` still appends a number of its own (`eco_finish_drive_120435`).
 - The route stage's second antenna repair can stop with `GRT-0232` (congestion) after hours
   on one thread in its incremental route: route-10 and rc-clock-1 on other clock trees,
-  and portbuf-2 (2 h 34 min, `runs/views-2.rst`) with the port buffers. The flow's own
-  tree does not hit it.
+  and portbuf-2 (2 h 34 min, `runs/views-2.rst`) with the port buffers, and signoff-13
+  on the flow's own tree after the RTL change (1 h 46 min).
 - The ECO stage's drive buffers (`flow/eco.tcl`) still stand beside the driver; the
   finishing round's rule for far loads and weak drivers (`flow/eco_lib.tcl`) is not
   applied there, since moving it reruns the ECO stage.
