@@ -120,4 +120,6 @@ portbuf-3-finish,2026-12-24,uncommitted,5_5 finishing round of portbuf-3 (gate p
 signoff-12,2026-12-24,bb591d6,make signoff from an empty build folder on a new machine in one piece (every stage repeats diodes-3; SIGNOFF OPEN: 28 passed; open mutants only; rebuilt 4 of 4; check-clock 3.076 ns / 0.670 ns; check-views slow 34.1 ps),0.037995,0,0.01805,,0,1296700,,
 signoff-13-cts,2026-12-24,dec1756,4 clock tree of the repaired RTL,0.070,0,0.051,,,,,
 signoff-13-grt,2026-12-24,dec1756,5_1 global route after repair and the second hold repair (overflow 93 edges),-0.262,-1.6,-0.015,93 edges,,,,
-signoff-13-route,2026-12-24,dec1756,5_3 route with one antenna cycle on a branch; signoff --only parasitics,slack on it (two clock trunks detoured),-0.71716,-90.24,-0.68408,,0,,,
+signoff-13-route,2026-12-24,dec1756,5_3 route with one antenna cycle on a branch (0 violations); signoff parasitics and slack on it (two clock trunks detoured),-0.71716,-90.24,-0.68408,,0,,,
+signoff-13-route2,2026-12-24,dec1756,5_2 route with the flow's two antenna cycles (second cycle's incremental route stopped with GRT-0232 after 1 h 46 min),,,,,,,,
+signoff-13-eco,2026-12-24,uncommitted,5_4 ECO round 1 on the one-cycle route (2804 cells added; 4653 nets to route; estimate from the global routes before its route; not finished),0.185,0,-0.771,,,,,
