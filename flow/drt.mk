@@ -8,9 +8,12 @@
 export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/drt_antennas.tcl
 export VSE_DRT_ANTENNA_ITERATIONS = 5
 export VSE_DRT_ANTENNA_MARGIN = 20
-# Repair and full global route, twice: on grt-12 the violations on the new
-# routes fell from 218 after the first to 124 after the second
-export VSE_DRT_ANTENNA_CYCLES = 2
+# Repair and full global route, once. A second cycle took the violations on
+# the new routes from 218 to 124 on grt-12, but its incremental route can run
+# for hours on one thread after the diodes and then stop with GRT-0232
+# (portbuf-2, and signoff-13's first pass after 196 violations and 108
+# edges of overflow); the ECO repairs what one cycle leaves
+export VSE_DRT_ANTENNA_CYCLES = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # A diode at every sink of a clock net longer than this (flow/drt_antennas.tcl)
 export VSE_CLOCK_DIODE_SPAN = 200
