@@ -88,4 +88,49 @@ utl::info FLW 973 [format "Clock diodes: %d more than 20 um from their sink, the
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_drt_clock.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 utl::info FLW 971 "Clock diodes: $clock_diodes at the sinks of $clock_nets clock nets over $::env(VSE_CLOCK_DIODE_SPAN) um; antenna violations on the global routes: [check_antennas]"
+
+# Clock nets: guides from a route of the clock nets alone. In the full routes
+# above the clock nets share Metal4 and Metal5 with the signal nets and are
+# ripped up and taken round congestion like them: in signoff-13's one-cycle
+# route the u_gate_search trunk clkbuf_node_3176_net had 6,363 um of guides
+# on those layers and 4,736 um of wire against 1,394 um from its driver to
+# its loads, and u_score0's clock arrived 0.7 ns late (runs/signoff-13.rst).
+# Routed alone, which takes seconds, they keep their short paths. The signal
+# nets keep the guides of the full route, which set_nets_to_route leaves in
+# the database, and the detailed router settles the tracks that the two now
+# share. The global router holds only the clock routes after this, so
+# nothing below may read its routes of signal nets.
+proc clock_guides {nets} {
+  set length 0
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {Metal4 Metal5}} continue
+      set box [$guide getBox]
+      set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+  }
+  return [expr {$length / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set clock_net_list {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_net_list $net
+  }
+}
+set guides_before [clock_guides $clock_net_list]
+set longest NULL
+set longest_before 0
+foreach net $clock_net_list {
+  set length [clock_guides [list $net]]
+  if {$length > $longest_before} {
+    set longest $net
+    set longest_before $length
+  }
+}
+set_nets_to_route [lmap net $clock_net_list {$net getName}]
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_drt_clock_alone.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 979 [format "Clock nets routed alone: %d nets, guides on Metal4 and Metal5 %.0f um before and %.0f um after; the longest before, %s, %.0f and %.0f um" \
+  [llength $clock_net_list] $guides_before [clock_guides $clock_net_list] \
+  [$longest getName] $longest_before [clock_guides [list $longest]]]
 check_placement -verbose
