@@ -157,9 +157,10 @@ eco-opens:
 	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb; \
 	ln -sfn $$check $(BUILD)/signoff/eco-check
 
-# Finishing round on the ECO stage's result (flow/eco_finish.tcl): drive
+# Finishing rounds on the ECO stage's result (flow/eco_finish.tcl): drive
 # buffers on the slew misses left and sizing for setup, on the signoff
-# command's extraction of that result. Its input is the ECO stage's own
+# command's extraction of that result, VSE_ECO_FINISH_ROUNDS times
+# (flow/eco_finish.mk), each round on the result of the one before. Its input is the ECO stage's own
 # result, which stays as it is: the last open-net repair if there was one,
 # otherwise the last round. Its result is checked by the signoff command
 # (finish-check) and must have no open net. The ECO stage and this round
@@ -175,17 +176,22 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.hash $(STAMPS)/eco.done
 	input=$$(ls $(RESULTS)/5_4_eco_opens*.odb 2>/dev/null | sort -V | tail -1 || true); \
 	input=$$(basename $${input:-5_4_eco_$(VSE_ECO_ROUNDS).odb} .odb); \
 	test -f $(RESULTS)/$$input.odb || { echo "eco-finish: no $$input.odb"; exit 1; }; \
-	echo "eco-finish: input $$input"; \
-	signoff run signoff/vse.toml --only parasitics,slack --out $(BUILD)/signoff/finish-parasitics -D stage=$$input || true; \
-	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-parasitics/parasitics \
-	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_5_finish \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_finish
-	cat $(RESULTS)/5_5_finish.rpt
-	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/finish-check -D stage=5_5_finish || true
+	for round in $$(seq 1 $(VSE_ECO_FINISH_ROUNDS)); do \
+	  output=5_5_finish$$(test $$round = 1 || echo _$$round); \
+	  echo "eco-finish: round $$round, input $$input, output $$output"; \
+	  signoff run signoff/vse.toml --only parasitics,slack --out $(BUILD)/signoff/finish-parasitics$$(test $$round = 1 || echo -$$round) -D stage=$$input || true; \
+	  VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-parasitics$$(test $$round = 1 || echo -$$round)/parasitics \
+	  VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=$$output \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=$$output; \
+	  cat $(RESULTS)/$$output.rpt; \
+	  input=$$output; \
+	done; \
+	echo $$input > $(BUILD)/signoff/finish-last
+	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/finish-check -D stage=$$(cat $(BUILD)/signoff/finish-last) || true
 	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/finish-check/report.json); \
 	test -z "$$nets" || { echo "eco-finish: open nets: $$nets"; exit 1; }
 	python3 scripts/eco_gate.py $(BUILD)/signoff/eco-parasitics-1/report.json $(BUILD)/signoff/finish-check/report.json
-	cp $(RESULTS)/5_5_finish.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/$$(cat $(BUILD)/signoff/finish-last).odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Final database, GDS and reports

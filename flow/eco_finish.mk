@@ -5,6 +5,13 @@
 # (flow/eco.mk): the barred cells, the drive buffer, the antenna margin and
 # rounds.
 #
+# Rounds, each on the signoff command's extraction of the round before's
+# routed result. signoff-14's first round read setup +0.071 ns on the
+# extraction with the nets of its two drive buffers at the wire-load model,
+# and -0.257 ns on the extraction of its routed result (two endpoints,
+# load_words_we to u_model1.read_q through one of those buffers).
+export VSE_ECO_FINISH_ROUNDS = 2
+
 # Setup margin of its sizing: ecotest-12's sizing at 0.05 ns read +0.090 ns
 # on the extraction with the resized cells' old wires, and +0.091 ns on the
 # extraction of its routed result.
