@@ -123,3 +123,7 @@ signoff-13-grt,2026-12-24,dec1756,5_1 global route after repair and the second h
 signoff-13-route,2026-12-24,dec1756,5_3 route with one antenna cycle on a branch (0 violations); signoff parasitics and slack on it (two clock trunks detoured),-0.71716,-90.24,-0.68408,,0,,,
 signoff-13-route2,2026-12-24,dec1756,5_2 route with the flow's two antenna cycles (second cycle's incremental route stopped with GRT-0232 after 1 h 46 min),,,,,,,,
 signoff-13-eco,2026-12-24,uncommitted,5_4 ECO round 1 on the one-cycle route (2804 cells added; 4653 nets to route; estimate from the global routes before its route; not finished),0.185,0,-0.771,,,,,
+signoff-14-route,2026-12-24,6fbb01e,5_3 route with one antenna cycle and the clock nets' guides from a route of their own (FLW-0979: longest clock net 6362 to 1764 um of guides; 0 violations); signoff parasitics and slack on it,-0.57625,-5.2,-0.13993,0 edges (clock-only route),0,,,
+signoff-14-eco,2026-12-24,6fbb01e,5_4 ECO round (1022 cells added; 1356 nets routed again; no clock net touched; four antenna rounds); eco-opens-1 check; gate PASS,-0.36066,-1.2,-0.086324,,0,,,
+signoff-14-finish,2026-12-24,4218c61,5_5 two finishing rounds (first: 12 cells added and -0.257 ns on its extraction; second by hand with the committed recipe: 6 resized); finish-check slack 60 of 60 and antenna pass,0.050221,0,0.050757,,0,,,
+signoff-14,2026-12-24,4218c61,6_final signoff run --record -j 8 (SIGNOFF FAIL: 27 passed; failed electrical: scan_out[3] and scan_out[2] slew 1.487 and 1.284 ns; open mutants; rebuilt 4 of 4 with the new views in views/; check-clock 3.019 ns / 0.704 ns; check-views PASS),0.050221,0,0.050757,,0,1279420,,
