@@ -349,6 +349,24 @@ The last column says whether the test or run has passed, failed, or is still pla
        at most one read can find the list full.
      - ``scripts/sram_enable_check.py`` (a read counts only when its data is taken),
        passes
+   * - R34
+     - The full global routes before detailed routing treated the clock nets like the
+       signal nets: where Metal4 and Metal5 were crowded, south of the spine and at the
+       slot-table fence's east edge, they ripped the clock trunks up and took them round.
+       On signoff-13's one-cycle route the ``u_gate_search`` trunk
+       ``clkbuf_node_3176_net`` had 6,363 µm of guides and 4,736 µm of wire against
+       1,394 µm from its driver to its two loads, by way of the core's east edge, and
+       ``u_score0``'s clock came 0.7 ns late: setup -0.717 ns and hold -0.684 ns (505
+       endpoints) on the route's extraction.
+     - high
+     - Fixed in the route stage (``flow/drt_antennas.tcl``): after the last full route the
+       clock nets are routed again on their own, which gives them the guides of an empty
+       grid and leaves the signal nets' guides as they were. On signoff-14 the longest
+       clock net's guides fell from 6,362 to 1,764 µm, its routed wire to 1,630 µm, and
+       two clock nets instead of five are longer than 1.5 times their driver-to-load sum
+       by over 200 µm. The route's extraction read setup -0.576 ns (49 endpoints) and
+       hold -0.140 ns (262 endpoints at the fast corner).
+     - ``runs/signoff-13.rst``, ``runs/signoff-14.rst``
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

@@ -12,10 +12,10 @@ figures.
 The block is not signed off. The figures on this page come from the final database of
 the fourth full pass (eco-8, judged in signoff-6, ``runs/signoff-6.rst``), whose outline
 is a core of 2640 x 1753.92 µm in a die of 2670.72 x 1784.16 µm, unless a figure names
-another run. The committed views now come from the final database of diodes-3 (judged in signoff-11,
-``runs/signoff-11.rst``): the same floorplan, pins, power grid, feed points and clock tree,
-with the clock diodes beside their sinks, and the ECO's and the finishing round's cells
-added; its sign-off figures are in the README.
+another run. The committed views now come from the final database of signoff-14
+(``runs/signoff-14.rst``), the repaired RTL of ``dec1756`` on the same floorplan, pins,
+power grid and feed points, with its own clock tree, ECO and finishing rounds; its
+sign-off figures are in the README.
 
 Views
 -----
@@ -356,14 +356,14 @@ The model rests on these assumptions, and the chip's timing must supply the rest
 the LEF, as an instance in an empty top with the specified drivers and loads, and compares
 eight ports' arcs with flat timing of the database at the same corner. On signoff-6's
 database, and again on signoff-8's (34 ps and 125.5 ps at the slow corner) and
-signoff-9's (33.9 and 125.4 ps) and signoff-11's (34.1 and 125.7 ps), the typical and fast models agree with flat timing within the check's bars at
-all 24 figures each. At the slow corner the ``am_tvalid`` setup and hold checks are 34 ps
-off (bar 30 ps) and the ``am_tready`` clock-to-output 125 ps late (bar 120 ps), so the
-check fails there (``signoff/pending``); the other slow-corner figures are within 30 ps
-(checks) and 0.115 ns (clock-to-output). The slow offsets come from the ``am_clk`` port net (``runs/views-2.rst``): the
-port drives 1,236 um of wire to its first buffer, which the model counts both as the
-pin's lumped 157 fF and as wire delay inside the model, so the model's clock is about
-34 ps late; ``cfg_clk`` (850 um) is 18 ps off and ``clk`` 2 ps. ``runs/views-1.rst`` has signoff-4's figures and ``runs/signoff-6.rst`` this pass's.
+signoff-9's (33.9 and 125.4 ps) and signoff-11's (34.1 and 125.7 ps), the typical and
+fast models agreed with flat timing within the check's bars, and the slow model missed
+them at the ``am_tvalid`` checks and the ``am_tready`` clock-to-output. The slow offsets
+come from the ``am_clk`` port net (``runs/views-2.rst``): the port drove 1,236 um of wire
+to its first buffer, which the model counts both as the pin's lumped capacitance and as
+wire delay inside the model. On signoff-14's database, the committed views, all three
+models pass (slow: ``am_tvalid`` checks 20.9 ps, ``am_tready`` clock-to-output 112.1 ps,
+``am_clk`` pin 111 fF against 157 fF before; ``runs/signoff-14.rst``). ``runs/views-1.rst`` has signoff-4's figures and ``runs/signoff-6.rst`` this pass's.
 
 Resets
 ------
@@ -632,21 +632,21 @@ netlist in exactly its length.
 What is estimated or not signed off
 -----------------------------------
 
-* The block is not signed off. signoff-11, on the database of the committed views, ended
-  with the mutants bar missed (24 of 30 against 26) and nothing else open; setup
-  (+0.038 ns), hold (+0.018 ns), slew and capacitance, and antennas pass. The
-  project's clock check fails (insertion 3.076 ns, spread 0.670 ns) and so does its views
-  check at the slow corner. The README and ``signoff/pending`` list the open items.
+* The block is not signed off. signoff-14, on the database of the committed views,
+  passes setup (+0.050 ns), hold (+0.051 ns), antennas, DRC and LVS, fails slew at two
+  scan-out pins, and leaves the mutants bar missed (24 of 30 against 26). The project's
+  clock check fails (insertion 3.019 ns, spread 0.704 ns). The README and
+  ``signoff/pending`` list the open items.
 * The clock-tree arcs of ``clk`` in eco-8's models reach 2.99 ns at the slow corner without
   OCV (not read again since); with the sign-off
-  constraints' derates the project's check reads 3.076 ns on diodes-3's database, over the
+  constraints' derates the project's check reads 3.019 ns on signoff-14's database, over the
   specification's cap of 3.0 ns. The chip's tree must balance against the arcs, not
   against the specified cap.
-* The clock ports ``am_clk`` and ``cfg_clk`` drive their root buffers directly, 1,236 um
-  and 850 um from the pins (``am_clk``: 157 fF at the port in the slow model),
-  so the chip's clock drivers see that wire. The models carry it as pin capacitance, and
-  the slow model's ``am_clk`` arcs are about 34 ps late against flat timing for it
-  (``runs/views-2.rst``).
+* The clock ports ``am_clk`` and ``cfg_clk`` drive their root buffers directly, so the
+  chip's clock drivers see that wire; the models carry it as pin capacitance (``am_clk``:
+  111 fF in signoff-14's slow model, 157 fF on the previous RTL's database, where the
+  slow model's ``am_clk`` arcs were about 34 ps late against flat timing,
+  ``runs/views-2.rst``).
 * The macros' timing, currents and power rest on their Liberty views, and their
   contribution to the feed-point currents is an estimate.
 * The Liberty models cover the functional mode only, without OCV, and carry the late
