@@ -160,16 +160,16 @@ eco-opens:
 # Finishing rounds on the ECO stage's result (flow/eco_finish.tcl): drive
 # buffers on the slew misses left and sizing for setup, on the signoff
 # command's extraction of that result, VSE_ECO_FINISH_ROUNDS times
-# (flow/eco_finish.mk), each round on the result of the one before. Its input is the ECO stage's own
-# result, which stays as it is: the last open-net repair if there was one,
-# otherwise the last round. Its result is checked by the signoff command
-# (finish-check) and must have no open net. The ECO stage and this round
-# are judged together against the routed database that the ECO started
-# from (scripts/eco_gate.py on eco-parasitics-1): on eco-10's result the
-# round took setup from -0.018 to +0.089 ns and hold from +0.0081 to
-# +0.0079 ns (finish-1), which a gate against its own input refuses. Its
-# own figures before and after stand in finish-parasitics and finish-check.
-# The result then takes the place of 5_route.odb.
+# (flow/eco_finish.mk), each round on the result of the one before. Its input
+# is the ECO stage's own result, which stays as it is: the last open-net
+# repair if there was one, otherwise the last round. Its result is checked by
+# the signoff command (finish-check) and must have no open net. The ECO stage
+# and this round are judged together against the routed database that the ECO
+# started from (scripts/eco_gate.py on eco-parasitics-1): on eco-10's result
+# the round took setup from -0.018 to +0.089 ns and hold from +0.0081 to
+# +0.0079 ns (finish-1), which a gate against its own input refuses. Its own
+# figures before and after stand in finish-parasitics and finish-check. The
+# result then takes the place of 5_route.odb.
 eco-finish: $(STAMPS)/eco_finish.done
 $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.hash $(STAMPS)/eco.done
 	rm -f $(RESULTS)/5_5_*
@@ -177,10 +177,10 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.hash $(STAMPS)/eco.done
 	input=$$(basename $${input:-5_4_eco_$(VSE_ECO_ROUNDS).odb} .odb); \
 	test -f $(RESULTS)/$$input.odb || { echo "eco-finish: no $$input.odb"; exit 1; }; \
 	for round in $$(seq 1 $(VSE_ECO_FINISH_ROUNDS)); do \
-	  output=5_5_finish$$(test $$round = 1 || echo _$$round); \
+	  tag=$$(test $$round = 1 || echo _$$round); output=5_5_finish$$tag; \
 	  echo "eco-finish: round $$round, input $$input, output $$output"; \
-	  signoff run signoff/vse.toml --only parasitics,slack --out $(BUILD)/signoff/finish-parasitics$$(test $$round = 1 || echo -$$round) -D stage=$$input || true; \
-	  VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-parasitics$$(test $$round = 1 || echo -$$round)/parasitics \
+	  signoff run signoff/vse.toml --only parasitics,slack --out $(BUILD)/signoff/finish-parasitics$$tag -D stage=$$input || true; \
+	  VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-parasitics$$tag/parasitics \
 	  VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=$$output \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=$$output; \
 	  cat $(RESULTS)/$$output.rpt; \
