@@ -77,7 +77,8 @@ south edge: ``scan_out_buffer_3`` (``sg13g2_buf_8``) stands at (951.9, 1196.3) a
 3,848 um of wire to the pin at (1737.1, 0.4); ``scan_out_buffer_2`` at (863.1, 901.4)
 drives 4,307 um to (1728.5, 0.4). Both wires are about twice the Manhattan distance. The
 finishing rounds counted them (two slew misses left in each) but put no drive buffer on
-them: their rule buffers beside the nearest far load, and a port is not a cell load. Not
+them: their rule (``buffer_slew_misses`` in ``flow/eco_lib.tcl``) skips every net that
+has a port. Not
 mended in this pass.
 
 The project's checks (same session)::

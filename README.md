@@ -30,43 +30,43 @@ the rows for those stages name signoff-13.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.310 ns (estimate: placement parasitics) | signoff-13 at `dec1756` (`runs/signoff-13.rst`) |
-| setup slack after the clock tree | >= 0 ns | +0.070 ns (estimate: placement parasitics) | signoff-13 |
-| hold slack after the clock tree, fast corner | >= 0 ns | +0.051 ns | signoff-13 |
-| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.499 ns, -0.265 ns, 459 slew misses; after repair, two hold rounds and three routes -0.262 ns, -0.015 ns, 41 slew misses (estimate: global-route parasitics with the layer RC of each corner) | signoff-13 |
-| global-route overflow | none | 93, 83 and 93 edges after the three routes; the route stage's last full route 93, and the clock nets' own route 0 | signoff-13; signoff-14 (route stage) |
-| detailed-routing violations | none | 0 | signoff-14 (route stage) |
-| antenna nets after detailed routing | none | 290; the ECO repairs them on the routed wires (26, 2, 2 and 0 over its four rounds) | signoff-14 (ECO stage) |
-| ECO and finishing rounds on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | route's extraction setup -0.576 ns, hold -0.140 ns; ECO: 1,022 cells added, 1,356 nets routed again, no clock net touched, then -0.361 ns and -0.086 ns; finishing round 1: 2 drive buffers, 12 cells added, -0.257 ns; round 2: 6 cells resized, 11 nets, +0.050 ns and +0.051 ns; the stage's gate passes | signoff-14 (`runs/signoff-14.rst`) |
+| setup slack after the clock tree | >= 0 ns | +0.070 ns (estimate: placement parasitics) | signoff-13 at `dec1756` |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.051 ns | signoff-13 at `dec1756` |
+| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.499 ns, -0.265 ns, 459 slew misses; after repair, two hold rounds and three routes -0.262 ns, -0.015 ns, 41 slew misses (estimate: global-route parasitics with the layer RC of each corner) | signoff-13 at `dec1756` |
+| global-route overflow | none | 93, 83 and 93 edges after the three routes; the route stage's last full route 93, and the clock nets' own route 0 | signoff-13 at `dec1756`; signoff-14 at `4218c61` (route stage) |
+| detailed-routing violations | none | 0 | signoff-14 at `4218c61` (route stage) |
+| antenna nets after detailed routing | none | 290; the ECO repairs them on the routed wires (26, 2, 2 and 0 over its four rounds) | signoff-14 at `4218c61` (ECO stage) |
+| ECO and finishing rounds on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | route's extraction setup -0.576 ns, hold -0.140 ns; ECO: 1,022 cells added, 1,356 nets routed again, no clock net touched, then -0.361 ns and -0.086 ns; finishing round 1: 2 drive buffers, 12 cells added, -0.257 ns; round 2: 6 cells resized, 11 nets, +0.050 ns and +0.051 ns; the stage's gate passes | signoff-14 at `4218c61` (`runs/signoff-14.rst`) |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.050 ns, hold +0.051 ns; recovery, removal and the typical corner pass, in `func`, `bist` and `shift` (60 of 60 items) | signoff-14 at `4218c61` |
-| slew and capacitance | Liberty limits | fails: slew at `scan_out[3]` 1.487 ns and `scan_out[2]` 1.284 ns at the slow corner (at most 1 ns), in every mode; capacitance and fanout pass (19 of 28 items) | signoff-14 |
-| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-14 |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-14 |
-| antennas | none | none | signoff-14 |
-| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-14 |
-| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-14 |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,106 cycles, the worst frame interval at the score port over `full_load` and `worst_frame` (256 root children with every slot restarting: 919 cycles with the ordered flag, 6,218 without); 2,223 cycles is the estimate of the bound with every node flagged (specification, Frame timing) | signoff-14 (`bench_worst_frame_cycles`) |
-| bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32 | signoff-14 |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-14 |
-| line and branch coverage | 90% | pass (3 of 3 items; 98.8% of lines and 97.9% of branches at `f2b4b8d`) | signoff-14; `signoff run --only design,bench,coverage` at `f2b4b8d` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | signoff-14 and mut-2 at `e90fd3f` (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-14 |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-14; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-14 |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-14 |
-| cells | about 31,000 (estimate) | 49,708 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 on the previous RTL | signoff-14; CI synthesis on `339d933` |
-| flops behind clock gates | at least 90% | 99.0% | `make check-gating` in signoff-14 |
-| starting utilization, outline | 53%, 3:2 | 53.5% (61.4% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` in signoff-14 |
+| slew and capacitance | Liberty limits | fails: slew at `scan_out[3]` 1.487 ns and `scan_out[2]` 1.284 ns at the slow corner (at most 1 ns), in every mode; capacitance and fanout pass (19 of 28 items) | signoff-14 at `4218c61` |
+| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-14 at `4218c61` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-14 at `4218c61` |
+| antennas | none | none | signoff-14 at `4218c61` |
+| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-14 at `4218c61` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-14 at `4218c61` |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | 2,106 cycles, the worst frame interval at the score port over `full_load` and `worst_frame` (256 root children with every slot restarting: 919 cycles with the ordered flag, 6,218 without); 2,223 cycles is the estimate of the bound with every node flagged (specification, Frame timing) | signoff-14 at `4218c61` (`bench_worst_frame_cycles`) |
+| bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32 | signoff-14 at `4218c61` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-14 at `4218c61` |
+| line and branch coverage | 90% | pass (3 of 3 items; 98.8% of lines and 97.9% of branches at `f2b4b8d`) | signoff-14 at `4218c61`; `signoff run --only design,bench,coverage` at `f2b4b8d` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | signoff-14 at `4218c61` and mut-2 at `e90fd3f` (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-14 at `4218c61` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-14 at `4218c61`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-14 at `4218c61` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-14 at `4218c61` |
+| cells | about 31,000 (estimate) | 49,708 after synthesis (`synth_cells`); `runs/synthesis-slots.rst` counted 39,444 logic cells, 9,925 buffers and 10,259 flops at `SLOTS` = 24 on the previous RTL | signoff-14 at `4218c61`; CI synthesis on `339d933` |
+| flops behind clock gates | at least 90% | 99.0% | `make check-gating` in signoff-14 at `4218c61` |
+| starting utilization, outline | 53%, 3:2 | 53.5% (61.4% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` in signoff-14 at `4218c61` |
 | clock insertion delay from the corner pin | at most 3.0 ns | 3.019 ns at `u_word_end.pred_word[151]` (fails; previous RTL 3.076 ns) | `make check-clock` on signoff-14's final database with its slow SPEF |
 | clock skew | at most 0.6 ns | 0.704 ns (fails; previous RTL 0.670 ns) | as above |
 | gate enables under 0.2 ns of slack | listed | 9 of 892, worst +0.038 ns on the previous RTL's database; not run on signoff-14's | `scripts/gating_slack.tcl` on signoff-11's slow SPEF |
-| SRAM enabled without an access | never | 0 over the twelve runs, on the RTL and on the final netlist, counting a read only when the unit takes its data (`runs/sram-check-1.rst`; the check fails with 413,318 on a copy whose score buffers read every cycle, and found 78 tree reads past the item limit before `dec1756`) | `make check-sram` in signoff-14 |
+| SRAM enabled without an access | never | 0 over the twelve runs, on the RTL and on the final netlist, counting a read only when the unit takes its data (`runs/sram-check-1.rst`; the check fails with 413,318 on a copy whose score buffers read every cycle, and found 78 tree reads past the item limit before `dec1756`) | `make check-sram` in signoff-14 at `4218c61` |
 | idle power, share of full load | at most 15% | 6.8% (2.29 of 33.77 mW at the slow corner; 6.7% at the typical), the clock tree 80.3% of it; macros left out | `make check-power` on signoff-14's final database |
 | partial-load power, share of full load | at most 35% | 9.9% (3.36 mW at the slow corner, frames at full load's mean interval within 0.7%; 9.8% at the typical) | as above |
-| static IR drop at full load | at most 1.6% | 0.883% on VDD (10.6 mV), 0.854% on VSS (10.3 mV), fed at the ten points of each rail (2 of 2 items) | signoff-14 |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` in signoff-14 |
-| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` in signoff-14 |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` in signoff-14 |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | pass at all three corners (slow: `am_tvalid` checks 20.9 ps, `am_tready` clock-to-output 112.1 ps) | `make check-views` in signoff-14 |
+| static IR drop at full load | at most 1.6% | 0.883% on VDD (10.6 mV), 0.854% on VSS (10.3 mV), fed at the ten points of each rail (2 of 2 items) | signoff-14 at `4218c61` |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` in signoff-14 at `4218c61` |
+| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` in signoff-14 at `4218c61` |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` in signoff-14 at `4218c61` |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | pass at all three corners (slow: `am_tvalid` checks 20.9 ps, `am_tready` clock-to-output 112.1 ps) | `make check-views` in signoff-14 at `4218c61` |
 
 ## RTL freeze
 
@@ -80,14 +80,14 @@ keep.
 
 ## What is open
 
-The mutants and clock items stand in `signoff/pending` with their figures; `runs/signoff-14.rst` has the tool lines of the last pass.
+The scan-out slew (`vse:electrical`, added after signoff-14, whose verdict read it as a fail), mutants and clock items stand in `signoff/pending` with their figures; `runs/signoff-14.rst` has the tool lines of the last pass.
 
 - **Scan-out slew** (signoff `electrical`): on signoff-14's final database the port
   buffers `scan_out_buffer_3` and `scan_out_buffer_2` stand at the chain ends in the hub
   and drive 3,848 and 4,307 um of wire to their pins on the south edge, about twice the
   Manhattan distance; the pins see 1.487 and 1.284 ns of slew at the slow corner against
-  1 ns. The finishing rounds' drive buffer goes beside the nearest far cell load, and a
-  port is none, so they left both. To mend: a buffer by each pin, as a scripted ECO on
+  1 ns. The finishing rounds' drive-buffer rule skips every net that has a
+  port (`buffer_slew_misses` in `flow/eco_lib.tcl`), so they left both. To mend: a buffer by each pin, as a scripted ECO on
   the routed database, and the signoff command again.
 - **Clock insertion and skew** (`make check-clock`): 3.019 ns and 0.704 ns on signoff-14's
   final database, against 3.0 and 0.6 ns (previous RTL 3.076 and 0.670 ns). Four earlier
@@ -188,7 +188,7 @@ the Debian packages it uses.
 | `make bench` | the twelve bench runs under the signoff command |
 | `make model`, `make cases` | the model's self-check; regenerate the test cases |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, redone when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make eco-finish`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO rounds on the routed database (ending with `make eco-opens`), the finishing round (drive buffers and sizing on the ECO's result), the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco-finish`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO rounds on the routed database (ending with `make eco-opens`), the finishing rounds (drive buffers and sizing on the ECO's result, `VSE_ECO_FINISH_ROUNDS` times), the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
 | `make signoff` | every stage to GDS, the signoff command and the project's checks |
 | `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, bist, views, utilization) |
 | `make ir-map` | the static IR-drop map from the signoff run's drop results |
