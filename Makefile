@@ -18,6 +18,7 @@ RESULTS := $(BUILD)/flow/results/ihp-sg13g2/vse/base
 include flow/drt.mk
 include flow/eco.mk
 include flow/eco_finish.mk
+include flow/eco_paths.mk
 
 SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
 FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
@@ -31,7 +32,7 @@ ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl flow/eco_opens.tcl script
 ECO_FINISH_INPUTS := flow/eco_finish.mk flow/eco_finish.tcl flow/eco_lib.tcl flow/repair.tcl scripts/open_nets.py scripts/eco_gate.py
 FINAL_INPUTS := flow/route.mk
 
-.PHONY: all synth floorplan place cts grt route eco eco-finish final views early clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-finish eco-paths final views early clean FORCE
 all: place
 
 # Input hash of a stage: $(1) stage, $(2) input files, $(3) previous stage
@@ -193,6 +194,27 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.hash $(STAMPS)/eco.done
 	python3 scripts/eco_gate.py $(BUILD)/signoff/eco-parasitics-1/report.json $(BUILD)/signoff/finish-check/report.json
 	cp $(RESULTS)/$$(cat $(BUILD)/signoff/finish-last).odb $(RESULTS)/5_route.odb
 	touch $@
+
+# Long nets of the worst setup paths routed again on the finishing rounds'
+# result (flow/eco_paths.tcl, settings in flow/eco_paths.mk), on the signoff
+# command's extraction of that result (finish-check). Not a stage of the
+# flow: on signoff-16 its result read setup -0.193 ns against its input's
+# -0.107 ns, since the nets took Metal4 round the tree column again, and its
+# gate refused it (runs/signoff-16.rst). It leaves 5_route.odb as it is; the
+# result and its check stay in 5_6_paths.odb and build/signoff/paths-check.
+eco-paths: $(STAMPS)/eco_finish.done
+	rm -f $(RESULTS)/5_6_*
+	input=$$(cat $(BUILD)/signoff/finish-last); \
+	test -f $(RESULTS)/$$input.odb || { echo "eco-paths: no $$input.odb"; exit 1; }; \
+	test -s $(BUILD)/signoff/finish-check/parasitics/slow_1p08V_125C.spef || { echo "eco-paths: no extraction in finish-check"; exit 1; }; \
+	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-check/parasitics \
+	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_6_paths \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=5_6_paths
+	cat $(RESULTS)/5_6_paths.rpt
+	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/paths-check -D stage=5_6_paths || true
+	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/paths-check/report.json); \
+	test -z "$$nets" || { echo "eco-paths: open nets: $$nets"; exit 1; }
+	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-check/report.json $(BUILD)/signoff/paths-check/report.json
 
 # Final database, GDS and reports
 final: $(STAMPS)/final.done
