@@ -269,8 +269,9 @@ The last column says whether the test or run has passed, failed, or is still pla
        an ECO route stalled at the corner), and the fence now stops 80 µm short of the
        macro's column (``VSE_SLOT_FENCE_EAST_GAP``).
      - ``runs/route-4.rst``, ``runs/route-6.rst``, ``runs/route-7.rst``;
-       ``runs/signoff-15.rst`` and ``runs/grt-18.rst`` (no overflowed edge at global
-       route); detailed routing of the next pass
+       ``runs/signoff-15.rst``; ``runs/grt-18.rst`` (no overflowed edge at global
+       route) and ``runs/signoff-16.rst`` (detailed route clean after 14 iterations, the
+       ECO and finishing routes converged)
    * - R27
      - The flow timed every corner with the kit's one nominal layer RC (2 ohm a cut),
        while the signoff command extracts the slow corner at 1.12 times nominal
@@ -377,6 +378,19 @@ The last column says whether the test or run has passed, failed, or is still pla
        by over 200 µm. The route's extraction read setup -0.576 ns (49 endpoints) and
        hold -0.140 ns (262 endpoints at the fast corner).
      - ``runs/signoff-13.rst``, ``runs/signoff-14.rst``
+   * - R35
+     - The two tree banks' pins face opposite sides of the tree column (``u_tree0``
+       north, ``u_tree1`` south), and the expander's selection and clock-gate enable
+       logic serves both, so a path from ``tree0_rdata`` to the enable of the leaf gate
+       ``_76134_`` and its copies crosses the column north-south three times. The macros
+       block Metal2 and Metal4, so each crossing goes round the column's east end:
+       0.230 and 0.368 ns of the path lie in two such wires on signoff-16's extraction.
+     - high
+     - Open: setup -0.107 ns at the slow corner on three enables (``signoff/pending``).
+       Buffers on the two wires and a route again with TopMetal1 allowed, both on the
+       routed database, made it worse and were refused. The banks' pins on one side of
+       the column, or the column split, needs a new pass from placement.
+     - ``runs/signoff-16.rst``
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

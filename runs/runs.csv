@@ -133,3 +133,9 @@ signoff-15-grt,2026-12-25,7ffa139,5_1 global route after repair and the second h
 signoff-15-route,2026-12-25,7ffa139,5_3 route with the clock nets' guides from a route of their own (FLW-0979: longest clock net 4514 to 1533 um of guides); 6 shorts on Metal5; extraction at the start of the ECO round,-1.072,-33.2,-0.099,0 edges (clock-only route),6,,,
 signoff-15-eco,2026-12-25,7ffa139,5_4 ECO round (1224 cells added; 1482 nets routed again); detailed route stalled at 332 violations at u_tree1's south-west corner and stopped; figure is the round's estimate before its route,0.058,0,0.051,,332,,,
 grt-18,2026-12-25,uncommitted,5_1 global route of signoff-15's RTL and flow with the slot-table fence 80 um short of u_tree1's column (overflow 0 in all three routes; committed with a comment at 90b3bc8),-0.147,-0.6,-0.039,0 edges,,2848094,62,
+signoff-16-route,2026-12-25,4261320,5_3 route of the flow of 90b3bc8 (fence 80 um short of u_tree1) on the RTL of f2be0d3; clock nets' guides from a route of their own (FLW-0979); 0 violations after 14 iterations; extraction at the start of the ECO round,-0.678097,-7.2,-0.098235,0 edges (clock-only route),0,,,
+signoff-16-eco,2026-12-25,4261320,5_4 ECO round (24 drive buffers; 729 cells added; 77 resized; 890 nets routed again; no clock net touched); eco-opens-1 check; gate PASS,-0.212397,-1.2,-0.066178,,0,,,
+signoff-16-finish,2026-12-25,4261320,5_5 two finishing rounds (first: 4 drive buffers and 29 cells added; second: 12 resized); finish-check antenna pass; gate PASS,-0.107284,-0.2,0.050125,,0,,,
+eco-paths-1,2026-12-25,uncommitted,5_6 trial on signoff-16's finishing result: a buffer beside tree0_rdata[33] and buffers on net9778 and net18193 (3 cells); paths-check; gate FAIL (worse setup and hold),-0.35202,-1.2,0.03771,,0,,,
+eco-paths-2,2026-12-25,aefaa8d,5_6 trial on signoff-16's finishing result: the worst path's five long nets routed again with TopMetal1 allowed (make eco-paths; no TopMetal1 wire came of it); gate FAIL,-0.193205,-0.5,0.050011,,0,,,
+signoff-16,2026-12-25,aefaa8d,6_final signoff run --record -j 8 (SIGNOFF OPEN: 27 passed; open slack (-0.107 ns on three clock-gate enables behind the tree column); goals (6232 cycles); mutants (24 of 30); electrical 28 of 28; rebuilt 4 of 4); check-clock 2.996 ns / 0.627 ns (spread fails); check-power and check-views PASS,-0.10728,-0.2,0.050125,,0,1277566,64.5,71476
