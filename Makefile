@@ -19,6 +19,7 @@ include flow/drt.mk
 include flow/eco.mk
 include flow/eco_finish.mk
 include flow/eco_paths.mk
+include flow/eco_patch.mk
 
 SYNTH_INPUTS := $(RTL) synth/vse.tcl synth/abc.script
 FLOORPLAN_INPUTS := flow/config.mk constraints/vse_func.sdc flow/setup.tcl \
@@ -30,9 +31,10 @@ GRT_INPUTS := flow/route.mk flow/route_layers.tcl flow/grt.tcl flow/repair.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl flow/drt.mk flow/drt_antennas.tcl
 ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/repair.tcl flow/eco_opens.tcl scripts/open_nets.py scripts/eco_gate.py
 ECO_FINISH_INPUTS := flow/eco_finish.mk flow/eco_finish.tcl flow/eco_lib.tcl flow/repair.tcl scripts/open_nets.py scripts/eco_gate.py
+ECO_PATCH_INPUTS := flow/eco_patch.mk flow/eco_patch.tcl $(VSE_ECO_PATCH) flow/eco_lib.tcl flow/repair.tcl scripts/open_nets.py scripts/eco_gate.py
 FINAL_INPUTS := flow/route.mk
 
-.PHONY: all synth floorplan place cts grt route eco eco-finish eco-paths final views early clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-finish eco-paths eco-patch final views early clean FORCE
 all: place
 
 # Input hash of a stage: $(1) stage, $(2) input files, $(3) previous stage
@@ -51,7 +53,8 @@ $(eval $(call stage_hash,grt,$(GRT_INPUTS),cts))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),grt))
 $(eval $(call stage_hash,eco,$(ECO_INPUTS),route))
 $(eval $(call stage_hash,eco_finish,$(ECO_FINISH_INPUTS),eco))
-$(eval $(call stage_hash,final,$(FINAL_INPUTS),eco_finish))
+$(eval $(call stage_hash,eco_patch,$(ECO_PATCH_INPUTS),eco_finish))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),eco_patch))
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -216,9 +219,34 @@ eco-paths: $(STAMPS)/eco_finish.done
 	test -z "$$nets" || { echo "eco-paths: open nets: $$nets"; exit 1; }
 	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-check/report.json $(BUILD)/signoff/paths-check/report.json
 
+# Logic patch on the finishing rounds' result (flow/eco_patch.tcl with the
+# patch VSE_ECO_PATCH, flow/eco_patch.mk), on the signoff command's
+# extraction of that result (finish-check). Its input is the finishing
+# rounds' own result, named in finish-last, so that a rerun starts from the
+# same database. The result is checked (patch-check), must have no open net
+# and be no worse in setup or hold than its input (scripts/eco_gate.py on
+# finish-check), and then takes the place of 5_route.odb. The patch names
+# the cells of one database and stops on any other (runs/signoff-16.rst).
+eco-patch: $(STAMPS)/eco_patch.done
+$(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.hash $(STAMPS)/eco_finish.done
+	rm -f $(RESULTS)/5_7_*
+	input=$$(cat $(BUILD)/signoff/finish-last); \
+	test -f $(RESULTS)/$$input.odb || { echo "eco-patch: no $$input.odb"; exit 1; }; \
+	test -s $(BUILD)/signoff/finish-check/parasitics/slow_1p08V_125C.spef || { echo "eco-patch: no extraction in finish-check"; exit 1; }; \
+	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-check/parasitics VSE_ECO_PATCH=$(ROOT)/$(VSE_ECO_PATCH) \
+	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_7_patch \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_7_patch
+	cat $(RESULTS)/5_7_patch.rpt
+	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/patch-check -D stage=5_7_patch || true
+	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/patch-check/report.json); \
+	test -z "$$nets" || { echo "eco-patch: open nets: $$nets"; exit 1; }
+	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-check/report.json $(BUILD)/signoff/patch-check/report.json
+	cp $(RESULTS)/5_7_patch.odb $(RESULTS)/5_route.odb
+	touch $@
+
 # Final database, GDS and reports
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco_finish.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco_patch.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-final
 	$(ORFS) do-gds
