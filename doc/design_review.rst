@@ -386,11 +386,15 @@ The last column says whether the test or run has passed, failed, or is still pla
        block Metal2 and Metal4, so each crossing goes round the column's east end:
        0.230 and 0.368 ns of the path lie in two such wires on signoff-16's extraction.
      - high
-     - Open: setup -0.107 ns at the slow corner on three enables (``signoff/pending``).
-       Buffers on the two wires and a route again with TopMetal1 allowed, both on the
-       routed database, made it worse and were refused. The banks' pins on one side of
-       the column, or the column split, needs a new pass from placement.
-     - ``runs/signoff-16.rst``
+     - Fixed on the routed database by a logic patch (``flow/eco_patch.tcl``,
+       ``flow/eco_patch_16.tcl``): both inputs of the merging nand come from south of
+       the column, so a copy of it and of the next nand stands there and drives the five
+       south gates, with no crossing left on their path; setup +0.053 ns on the
+       extraction (signoff-16: -0.107 ns). Buffers on the two wires and a route again
+       with TopMetal1 allowed had made it worse. The floorplan itself is unchanged: a new
+       pass from placement with the banks' pins on one side of the column would need no
+       patch.
+     - ``runs/signoff-16.rst``, ``runs/signoff-17.rst``
 
 Budgets that the review recomputed and found to close: the SRAM read path (port B of the
 score buffers at 6.69 ns leaves about 1.2 ns), the slot merge loop (about 4.5 ns at 40

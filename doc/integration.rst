@@ -12,8 +12,9 @@ figures.
 The block is not signed off. The figures on this page come from the final database of
 the fourth full pass (eco-8, judged in signoff-6, ``runs/signoff-6.rst``), whose outline
 is a core of 2640 x 1753.92 µm in a die of 2670.72 x 1784.16 µm, unless a figure names
-another run. The committed views now come from the final database of signoff-16
-(``runs/signoff-16.rst``), the RTL of ``f2be0d3`` on the same outline, pins, power grid
+another run. The committed views now come from the final database of signoff-17
+(``runs/signoff-17.rst``: signoff-16's layout, ``runs/signoff-16.rst``, with a logic patch
+on one clock-gate enable), the RTL of ``f2be0d3`` on the same outline, pins, power grid
 and feed points, with the slot-table fence 80 um short of the tree column and its own
 clock tree, ECO and finishing rounds; its sign-off figures are in the README.
 
@@ -364,9 +365,9 @@ to its first buffer, which the model counts both as the pin's lumped capacitance
 wire delay inside the model. On signoff-14's database all three
 models passed (slow: ``am_tvalid`` checks 20.9 ps, ``am_tready`` clock-to-output 112.1 ps,
 ``am_clk`` pin 111 fF against 157 fF before; ``runs/signoff-14.rst``), and on
-signoff-16's, the committed views, they pass again (slow: worst check ``cfg_din`` 22.5
-ps, worst clock-to-output ``cfg_dout`` 109.6 ps, ``am_clk`` pin 44.7 fF;
-``runs/signoff-16.rst``). ``runs/views-1.rst`` has signoff-4's figures and ``runs/signoff-6.rst`` this pass's.
+signoff-16's and signoff-17's, the committed views, they pass again (slow: worst check
+``cfg_din`` 22.5 ps, worst clock-to-output ``cfg_dout`` 109.6 ps, ``am_clk`` pin 44.7 fF;
+``runs/signoff-16.rst``, ``runs/signoff-17.rst``). ``runs/views-1.rst`` has signoff-4's figures and ``runs/signoff-6.rst`` this pass's.
 
 Resets
 ------
@@ -641,20 +642,19 @@ netlist in exactly its length.
 What is estimated or not signed off
 -----------------------------------
 
-* The block is not signed off. signoff-16, on the database of the committed views,
-  passes hold (+0.050 ns), slew and capacitance, antennas, DRC and LVS, misses setup by
-  0.107 ns at the slow corner on three clock-gate enables, and leaves the frame-time goal
-  and the mutants bar missed (24 of 30 against 26). The README and ``signoff/pending``
+* The block is not signed off. signoff-17, on the database of the committed views,
+  passes setup (+0.053 ns), hold (+0.050 ns), slew and capacitance, antennas, DRC and
+  LVS, and leaves the frame-time goal and the mutants bar missed (24 of 30 against 26). The README and ``signoff/pending``
   list the open items, the project's clock check among them.
 * The clock-tree arcs of ``clk`` in eco-8's models reach 2.99 ns at the slow corner without
   OCV (not read again since); with the sign-off
-  constraints' derates the project's check reads 2.996 ns on signoff-16's database (3.019 ns
-  on signoff-14's), just within the specification's cap of 3.0 ns, with 0.627 ns of spread
+  constraints' derates the project's check reads 2.996 ns on signoff-16's and signoff-17's databases
+  (3.019 ns on signoff-14's), just within the specification's cap of 3.0 ns, with 0.627 ns of spread
   against a cap of 0.6 ns. The chip's tree must balance against the arcs, not
   against the specified cap.
 * The clock ports ``am_clk`` and ``cfg_clk`` drive their root buffers directly, so the
   chip's clock drivers see that wire; the models carry it as pin capacitance (``am_clk``:
-  44.7 fF in signoff-16's slow model, 111 fF in signoff-14's, 157 fF on an earlier RTL's database, where the
+  44.7 fF in signoff-17's slow model, 111 fF in signoff-14's, 157 fF on an earlier RTL's database, where the
   slow model's ``am_clk`` arcs were about 34 ps late against flat timing,
   ``runs/views-2.rst``).
 * The macros' timing, currents and power rest on their Liberty views, and their

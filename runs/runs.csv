@@ -139,3 +139,6 @@ signoff-16-finish,2026-12-25,4261320,5_5 two finishing rounds (first: 4 drive bu
 eco-paths-1,2026-12-25,uncommitted,5_6 trial on signoff-16's finishing result: a buffer beside tree0_rdata[33] and buffers on net9778 and net18193 (3 cells); paths-check; gate FAIL (worse setup and hold),-0.35202,-1.2,0.03771,,0,,,
 eco-paths-2,2026-12-25,aefaa8d,5_6 trial on signoff-16's finishing result: the worst path's five long nets routed again with TopMetal1 allowed (make eco-paths; no TopMetal1 wire came of it); gate FAIL,-0.193205,-0.5,0.050011,,0,,,
 signoff-16,2026-12-25,aefaa8d,6_final signoff run --record -j 8 (SIGNOFF OPEN: 27 passed; open slack (-0.107 ns on three clock-gate enables behind the tree column); goals (6232 cycles); mutants (24 of 30); electrical 28 of 28; rebuilt 4 of 4); check-clock 2.996 ns / 0.627 ns (spread fails); check-power and check-views PASS,-0.10728,-0.2,0.050125,,0,1277566,64.5,71476
+eco-patch-1,2026-12-25,uncommitted,5_7 logic patch trial on signoff-16's finishing result: _75585_ and _65125_ cloned south of the tree column with head_valid wired directly; patch-check; gate FAIL (head_valid's own paths),-0.61394,-4.2,0.050179,,0,,,
+signoff-17-patch,2026-12-25,24472a0,5_7 eco_patch stage (flow/eco_patch_16.tcl: 4 cells added; wire18194 removed; 8 nets routed again); patch-check slack 60 of 60 and antenna pass; gate PASS,0.053414,0,0.050177,,0,,,
+signoff-17,2026-12-25,24472a0,6_final signoff run --record -j 8 (SIGNOFF OPEN: 28 passed; open goals (6232 cycles) and mutants (24 of 30); slack 60 of 60; rebuilt 4 of 4); check-clock 2.996 ns / 0.627 ns (spread fails); check-power and check-views PASS,0.053414,0,0.050177,,0,1277603,64.5,71479

@@ -7,26 +7,29 @@ vocabulary with a bigram language model applied through word-conditioned tree co
 At the end of an utterance the words of the best hypothesis leave on the north edge. The
 block is implemented flat in IHP SG13G2 at 8.5 ns (117.6 MHz) with 13 SRAM macros.
 
-![Final layout (macros grey, cells green), the final database of signoff-16](runs/final-16.png)
+![Final layout (macros grey, cells green), the final database of signoff-17](runs/final-17.png)
 
 **Status: not signed off.** The current RTL (`f2be0d3`, the expander's sibling bound) is
-laid out to a final database in signoff-16 (`runs/signoff-16.rst`: the flow of `90b3bc8`,
-whose slot-table fence stops 80 um short of the tree column, run in a clone of `4261320`).
-`signoff run signoff/vse.toml --record -j 8` on it at `aefaa8d` reads **SIGNOFF OPEN**:
-27 checks pass, among them hold (+0.050 ns), slew and capacitance (the scan-out pins that
-failed in signoff-14 now pass), DRC, LVS, antennas, IR drop, gate-level simulation and the
-rebuilt views; three are open and listed in `signoff/pending`: setup (-0.107 ns at the
-slow corner on three clock-gate enables whose path crosses the `u_tree0`/`u_tree1` column
-three times), the frame-time goal (6,232 cycles on `late_children`) and mutants (24 of
-30). Of the project's own checks, all pass on that database but the clock spread (0.627 ns
-against 0.6 ns; insertion 2.996 ns, within its cap).
+laid out to a final database: signoff-16 (`runs/signoff-16.rst`, the flow of `90b3bc8`,
+whose slot-table fence stops 80 um short of the tree column) and signoff-17
+(`runs/signoff-17.rst`), which adds the `eco_patch` stage on signoff-16's finishing result
+(`24472a0`: two gates of a clock-gate enable cloned south of the tree column, design
+review R35). `signoff run signoff/vse.toml --record -j 8` on signoff-17's database at
+`24472a0` reads **SIGNOFF OPEN**: 28 checks pass, among them setup (+0.053 ns) and hold
+(+0.050 ns) in every mode and corner, slew and capacitance, DRC, LVS, antennas, IR drop,
+gate-level simulation and the rebuilt views; two are open and listed in
+`signoff/pending`: the frame-time goal (6,232 cycles on `late_children`) and mutants (24
+of 30). Of the project's own checks, all pass on that database but the clock spread
+(0.627 ns against 0.6 ns; insertion 2.996 ns, within its cap).
 
 Figures name their run (`runs/`, one row each in `runs/runs.csv`) and commit. An estimate
 rests on the typical corner, on parasitics estimated from placement or global routes, or
 on the SRAMs' typical-only power data. signoff-16's synthesis, floorplan, placement,
 clock tree and global route are those of the run of `90b3bc8` recorded with grt-18
 (`runs/grt-18.rst`); route, ECO, finishing rounds, final, views, the signoff command and
-the checks ran on them in the same build.
+the checks ran on them in the same build. signoff-17 reused signoff-16's stages up to the
+finishing rounds (hashes unchanged) and ran the patch, final, views, the signoff command
+and the checks. Rows that name signoff-16 are of stages that the patch did not change.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -37,37 +40,37 @@ the checks ran on them in the same build.
 | global-route overflow | none | 0, 0 and 0 edges after the three routes (signoff-15: 81, 300, 381) | signoff-16 |
 | detailed-routing violations | none | 0, after 14 iterations (58 min) | signoff-16 (route stage) |
 | antenna nets after detailed routing | none | 308 on the routed wires; the ECO and finishing rounds repair them (the final database has none) | signoff-16 |
-| ECO and finishing rounds on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | route's extraction setup -0.678 ns, hold -0.098 ns; ECO: 729 cells added, 77 resized, 890 nets routed again, no clock net touched, then -0.212 ns and -0.066 ns; finishing round 1: 4 drive buffers, 29 cells, hold to +0.050 ns; round 2: 12 resized, setup -0.107 ns; the stage's gate passes | signoff-16 (`runs/signoff-16.rst`) |
-| sign-off on the routed database: setup, hold, recovery | >= 0 ns | **setup -0.107 ns** at the slow corner in `func` and `bist`, 3 of 23,111 endpoints (clock-gate enables `_76134__copy2`, `_76134__copy1`, `_76134_`; open, `signoff/pending`); hold +0.050 ns; recovery, removal, the typical and fast corners and `shift` pass (58 of 60 items) | signoff-16 at `aefaa8d` |
-| slew and capacitance | Liberty limits | pass (28 of 28 items; signoff-14's scan-out misses are gone) | signoff-16 at `aefaa8d` |
-| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-16 at `aefaa8d` |
-| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-16 at `aefaa8d` |
-| antennas | none | none | signoff-16 at `aefaa8d` |
-| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-16 at `aefaa8d` |
-| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-16 at `aefaa8d` |
-| worst-case frame of 1,024 HMMs | under 2,500 cycles | **missed**: 6,232 cycles on `late_children`, where the 23 root children within the beam follow 233 that fail and 23 slots restart every frame; `full_load` 1,995, `chain_frame` (1,008 items, every parent with two failing leaves) 2,427, `root_children` (ordered flag clear) 907, `worst_frame` 907. The expander reads one candidate a cycle, and the ordered flag and the sibling bound end a chain only once no later sibling passes, so no bound holds for every tree (specification, Frame timing; `signoff/pending`) | frame-time-1 at `7ffa139` (`runs/frame-time-1.rst`); 6,232 again in signoff-16 (`bench_worst_frame_cycles`) |
-| bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32 | signoff-16 at `aefaa8d` |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-16 at `aefaa8d` |
-| line and branch coverage | 90% | pass (3 of 3 items; 98.8% of lines and 98.3% of branches) | signoff-16 at `aefaa8d` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | signoff-16 at `aefaa8d`; mut-2 at `e90fd3f` and mut-3 on the RTL of `f2be0d3`, the same six survivors (open, `signoff/pending`) |
-| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-16 at `aefaa8d` |
-| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-16 at `aefaa8d`; `runs/cts-5.rst` |
-| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-16 at `aefaa8d` |
-| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-16 at `aefaa8d` |
-| cells | about 31,000 (estimate) | 49,569 after synthesis (`synth_cells`), 39,564 logic cells, 10,264 registers, 71,476 placed; `runs/synthesis-slots.rst` counted 9,925 of the synthesized cells as buffers at `SLOTS` = 24 on an earlier RTL | signoff-16 at `aefaa8d` |
-| flops behind clock gates | at least 90% | 99.0% | `make check-gating` in signoff-16 |
-| starting utilization, outline | 53%, 3:2 | 53.5% (61.5% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` in signoff-16 |
-| clock insertion delay from the corner pin | at most 3.0 ns | 2.996 ns (signoff-14 on the previous RTL: 3.019 ns) | `make check-clock` on signoff-16's final database with its slow SPEF |
+| ECO and finishing rounds on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | route's extraction setup -0.678 ns, hold -0.098 ns; ECO: 729 cells added, 77 resized, 890 nets routed again, no clock net touched, then -0.212 ns and -0.066 ns; finishing round 1: 4 drive buffers, 29 cells, hold to +0.050 ns; round 2: 12 resized, setup -0.107 ns; the stage's gate passes (signoff-16); logic patch (`eco_patch`): 4 cells added, `wire18194` removed, 8 nets routed again, setup +0.053 ns, hold +0.050 ns, its gate passes (signoff-17) | signoff-16 and signoff-17 (`runs/signoff-16.rst`, `runs/signoff-17.rst`) |
+| sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.053 ns, hold +0.050 ns; recovery, removal and the typical and fast corners pass, in `func`, `bist` and `shift` (60 of 60 items); signoff-16 before the patch: setup -0.107 ns on three clock-gate enables | signoff-17 at `24472a0` |
+| slew and capacitance | Liberty limits | pass (28 of 28 items; signoff-14's scan-out misses are gone since signoff-16) | signoff-17 at `24472a0` |
+| routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-17 at `24472a0` |
+| placement, grid, macros, clocks, constraints, exceptions, corners, power | pass | pass (placement 3, grid 7, macros 19, clocks 33, sdc 31, constrained 26, exceptions 3, corners 15, power 5 items) | signoff-17 at `24472a0` |
+| antennas | none | none | signoff-17 at `24472a0` |
+| LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-17 at `24472a0` |
+| DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-17 at `24472a0` |
+| worst-case frame of 1,024 HMMs | under 2,500 cycles | **missed**: 6,232 cycles on `late_children`, where the 23 root children within the beam follow 233 that fail and 23 slots restart every frame; `full_load` 1,995, `chain_frame` (1,008 items, every parent with two failing leaves) 2,427, `root_children` (ordered flag clear) 907, `worst_frame` 907. The expander reads one candidate a cycle, and the ordered flag and the sibling bound end a chain only once no later sibling passes, so no bound holds for every tree (specification, Frame timing; `signoff/pending`) | frame-time-1 at `7ffa139` (`runs/frame-time-1.rst`); 6,232 again in signoff-17 (`bench_worst_frame_cycles`) |
+| bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32 | signoff-17 at `24472a0` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-17 at `24472a0` |
+| line and branch coverage | 90% | pass (3 of 3 items; 98.8% of lines and 98.3% of branches) | signoff-17 at `24472a0` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | signoff-17 at `24472a0`; mut-2 at `e90fd3f` and mut-3 on the RTL of `f2be0d3`, the same six survivors (open, `signoff/pending`) |
+| equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-17 at `24472a0` |
+| netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-17 at `24472a0`; `runs/cts-5.rst` |
+| netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-17 at `24472a0` |
+| clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-17 at `24472a0` |
+| cells | about 31,000 (estimate) | 49,569 after synthesis (`synth_cells`), 39,564 logic cells, 10,264 registers, 71,479 placed; `runs/synthesis-slots.rst` counted 9,925 of the synthesized cells as buffers at `SLOTS` = 24 on an earlier RTL | signoff-17 at `24472a0` |
+| flops behind clock gates | at least 90% | 99.0% | `make check-gating` in signoff-17 |
+| starting utilization, outline | 53%, 3:2 | 53.5% (61.5% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` in signoff-17 |
+| clock insertion delay from the corner pin | at most 3.0 ns | 2.996 ns (signoff-14 on the previous RTL: 3.019 ns) | `make check-clock` on signoff-17's final database with its slow SPEF |
 | clock skew | at most 0.6 ns | 0.627 ns (fails; 0.855 ns with OCV; signoff-14: 0.704 ns) | as above |
-| gate enables under 0.2 ns of slack | listed | 11 of 889: the seven behind `tree0_rdata` from -0.107 ns, four behind the active-list manager from +0.099 ns | `scripts/gating_slack.tcl` on signoff-16's slow SPEF |
-| SRAM enabled without an access | never | 0 over the twelve runs, on the RTL and on the final netlist, counting a read only when the unit takes its data (`runs/sram-check-1.rst`; the check fails with 413,318 on a copy whose score buffers read every cycle, and found 78 tree reads past the item limit before `dec1756`) | `make check-sram` in signoff-16 |
-| idle power, share of full load | at most 15% | 6.9% (2.414 of 34.853 mW of cells at the slow corner; 6.8% at the typical), the clock tree 81.2% of it; macros left out | `make check-power` on signoff-16's final database |
+| gate enables under 0.2 ns of slack | listed | 6 of 889: two behind `tree0_rdata` from +0.080 ns, four behind the active-list manager from +0.099 ns (signoff-16 before the patch: 11, from -0.107 ns) | `scripts/gating_slack.tcl` on signoff-17's slow SPEF |
+| SRAM enabled without an access | never | 0 over the twelve runs, on the RTL and on the final netlist, counting a read only when the unit takes its data (`runs/sram-check-1.rst`; the check fails with 413,318 on a copy whose score buffers read every cycle, and found 78 tree reads past the item limit before `dec1756`) | `make check-sram` in signoff-17 |
+| idle power, share of full load | at most 15% | 6.9% (2.414 of 34.846 mW of cells at the slow corner; 6.8% at the typical), the clock tree 81.2% of it; macros left out | `make check-power` on signoff-17's final database |
 | partial-load power, share of full load | at most 35% | 10.3% (3.582 mW at the slow corner, frames every 13,465 ns against full load's mean 12,996 ns; 10.2% at the typical) | as above |
-| static IR drop at full load | at most 1.6% | 0.941% on VDD (11.29 mV, at `u_score0`'s VDD! pin), 0.915% on VSS (10.98 mV), fed at the ten points of each rail (2 of 2 items) | signoff-16 at `aefaa8d`; `make ir-map` (`runs/signoff-16-ir.png`) |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` in signoff-16 |
-| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` in signoff-16 |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` in signoff-16 |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | pass at all three corners (slow: worst check `cfg_din` 22.5 ps, worst clock-to-output `cfg_dout` 109.6 ps) | `make check-views` in signoff-16 |
+| static IR drop at full load | at most 1.6% | 0.941% on VDD (11.29 mV, at `u_score0`'s VDD! pin), 0.915% on VSS (10.98 mV), fed at the ten points of each rail (2 of 2 items) | signoff-17 at `24472a0`; `make ir-map` (the same figures on signoff-16 and signoff-17; map `runs/signoff-16-ir.png`) |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` in signoff-17 |
+| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` in signoff-17 |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` in signoff-17 |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | pass at all three corners (slow: worst check `cfg_din` 22.5 ps, worst clock-to-output `cfg_dout` 109.6 ps) | `make check-views` in signoff-17 |
 
 ## RTL freeze
 
@@ -76,44 +79,40 @@ The RTL was frozen at `339d933` for the layout passes up to signoff-12. It chang
 the failing test or check that called for it (design review R29 to R33, and R31 for the
 sibling bound). The die outline that 53% starting utilization gives is 2,670.72 x 1,784.16
 um (4.765 mm2), with a core of 2,640.00 x 1,753.92 um (29 bands of 16 rows by 44 strap
-pitches). Every ECO stage is part of the flow and runs in each pass. The one ECO
-script outside it, `flow/eco_paths.tcl` (`make eco-paths`), runs on the finishing rounds'
+pitches). Every ECO stage is part of the flow and runs in each pass; the last, `eco_patch`
+(`flow/eco_patch.tcl`), applies the patch `flow/eco_patch_16.tcl`, which holds for the
+database of the flow at `24472a0` on the RTL of `f2be0d3` only. The one ECO script
+outside the flow, `flow/eco_paths.tcl` (`make eco-paths`), runs on the finishing rounds'
 result of the flow at `aefaa8d` and later; its result was refused on signoff-16 and is
 not in the final database.
 
 ## What is open
 
-The setup miss (`vse:slack:setup/*/slow_1p08V_125C`), the frame-time goal (`vse:goals`), mutants and the clock spread stand in `signoff/pending` with their figures; `runs/signoff-16.rst` has the tool lines of the pass on the current RTL.
+The frame-time goal (`vse:goals`), mutants and the clock spread stand in `signoff/pending` with their figures; `runs/signoff-16.rst` and `runs/signoff-17.rst` have the tool lines of the passes on the current RTL.
 
-- **Setup at three clock-gate enables** (signoff `slack`, signoff-16): -0.107, -0.062 and
-  -0.044 ns at the slow corner, all from `tree0_rdata` to the enable of the leaf gate
-  `_76134_` and two of its copies. The path crosses the column of `u_tree0` and
-  `u_tree1` north-south three times, and the macros block Metal2 and Metal4, so each
-  crossing goes round the column's east end: 0.230 and 0.368 ns of the path lie in two
-  such wires (0.30 and 0.49 pF). The finishing rounds took the ECO's -0.212 ns to -0.107
-  ns by sizing. Buffers on those wires (-0.352 ns) and routing them again with TopMetal1
-  allowed (-0.193 ns; `make eco-paths`, `flow/eco_paths.tcl`, not a stage of the flow)
-  were refused by the ECO gate. The pins of `u_tree0` face north and those of `u_tree1`
-  south, and the expander's selection and enable logic serves both, so the cure is in
-  the floorplan and needs a new pass from placement.
 - **Frame time** (signoff `goals`): 6,232 cycles against 2,499 on `late_children`, where
   23 restarting slots each read 233 failing root children before the 23 that pass. The
   expander tests one candidate a cycle, and the ordered flag and the sibling bound end a
   chain only once no later sibling passes; reading two candidates a cycle was worked out
   and cannot walk a chain faster (`runs/frame-time-1.rst`). No bound on the frame time
   holds for every tree that the tables allow (specification, Frame timing).
-- **Clock skew** (`make check-clock`): 0.627 ns against 0.6 ns on signoff-16's final
+- **Clock skew** (`make check-clock`): 0.627 ns against 0.6 ns on signoff-17's final
   database; insertion 2.996 ns, within its cap of 3.0 ns (signoff-14 on the previous RTL:
   3.019 and 0.704 ns). Four earlier attempts missed: the clock on Metal4 and Metal5, the
   tree balanced on the extraction's trunk resistance (`runs/rc-clock-1.rst`), the balance
   on global-route estimates (`runs/cts-7.rst`), and the clock diodes kept beside their
   sinks (`runs/diodes-1.rst`). The trunks' extracted resistance is about five times the
   balance's estimate, and the balance adds whole delay cells that it never takes back.
-- signoff-16 is not one `make signoff` from an empty folder: synthesis to global route ran
-  in one build with the committed flow of `90b3bc8`, route to final in the same build
-  from its stage hashes, and the views, the signoff command and the checks with the
-  `signoff` target's commands (`runs/signoff-16.rst`). The signoff command ran in the
-  checkout with `build/` linked to that build.
+- signoff-17 is not one `make signoff` from an empty folder: synthesis to global route ran
+  in one build with the committed flow of `90b3bc8`, route to the finishing rounds in the
+  same build from its stage hashes (signoff-16), the patch and final from `24472a0`, and
+  the views, the signoff command and the checks with the `signoff` target's commands
+  (`runs/signoff-17.rst`). The signoff command ran in the checkout with `build/` linked to
+  that build.
+- The logic patch (`flow/eco_patch_16.tcl`) names the cells of this one database. Any
+  change to the RTL or to a stage before it makes it stop on the first missing name, and
+  the pass then needs its own patch or none; the cure that needs no patch is a floorplan
+  with both tree banks' pins on one side of the column (design review R35), not run.
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
@@ -140,9 +139,10 @@ The setup miss (`vse:slack:setup/*/slow_1p08V_125C`), the frame-time goal (`vse:
 - The ECO stage's drive buffers (`flow/eco.tcl`) still stand beside the driver; the
   finishing round's rule for far loads and weak drivers (`flow/eco_lib.tcl`) is not
   applied there, since moving it reruns the ECO stage.
-- `flow/eco_paths.tcl` repeats the finishing round's routing tail (antenna rounds, the
-  checks for unrouted nets, filler); it sources `flow/eco_lib.tcl` rather than changing
-  it, which would rerun the finishing rounds.
+- `flow/eco_paths.tcl` and `flow/eco_patch.tcl` repeat the finishing round's setup and
+  routing tail (constraints, held clock, antenna rounds, the checks for unrouted nets,
+  filler); they source `flow/eco_lib.tcl` rather than changing it, which would rerun the
+  finishing rounds.
 - `flow/floorplan.tcl` sizes the taller slot-table fence of `90b3bc8` but does not check
   that it clears `u_tree1`'s halo; signoff-16's global and detailed routes found no
   congestion there.
@@ -168,9 +168,9 @@ checkout (`make signoff`) was not run in one piece: the stages ran through `make
 session's build folder, with the ECO stamp set by hand after its gate failed on the two
 antenna nets (`runs/signoff-6.rst`).
 
-No release has been cut since 1.0. The best routed database is now signoff-16's (status
-above); a release run on it would fail on setup, the frame-time goal and mutants, since
-the release bars admit no open item. It was not run.
+No release has been cut since 1.0. The best routed database is now signoff-17's (status
+above); a release run on it would fail on the frame-time goal and mutants, since the
+release bars admit no open item. It was not run.
 
 ## Layout of the repository
 
@@ -201,7 +201,8 @@ the Debian packages it uses.
 | `make bench` | the twelve bench runs under the signoff command |
 | `make model`, `make cases` | the model's self-check; regenerate the test cases |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, redone when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make eco-finish`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO rounds on the routed database (ending with `make eco-opens`), the finishing rounds (drive buffers and sizing on the ECO's result, `VSE_ECO_FINISH_ROUNDS` times), the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco-finish`, `make eco-patch`, `make final`, `make views` | later stages: clock tree, global route with repair, detailed route, the ECO rounds on the routed database (ending with `make eco-opens`), the finishing rounds (drive buffers and sizing on the ECO's result, `VSE_ECO_FINISH_ROUNDS` times), the logic patch of `VSE_ECO_PATCH` (`flow/eco_patch.mk`), the GDS and the hand-off views (one timing view a corner, each written in a session of its own) |
+| `make eco-paths` | a trial outside the flow: the worst paths' long nets routed again with TopMetal1 allowed; its gate refused it on signoff-16 |
 | `make signoff` | every stage to GDS, the signoff command and the project's checks |
 | `make check-*` | the project's checks one by one (reset, sram, scan, gating, clock, power, bist, views, utilization) |
 | `make ir-map` | the static IR-drop map from the signoff run's drop results |
