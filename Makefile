@@ -198,49 +198,44 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.hash $(STAMPS)/eco.done
 	cp $(RESULTS)/$$(cat $(BUILD)/signoff/finish-last).odb $(RESULTS)/5_route.odb
 	touch $@
 
+# One ECO script on the finishing rounds' result, with the signoff command's
+# extraction of that result (finish-check): $(1) name in messages, $(2) the
+# script in flow/, $(3) output stem, $(4) the signoff check's folder, $(5)
+# extra environment. Its input is the finishing rounds' own result, named in
+# finish-last, so that a rerun starts from the same database. The result is
+# checked by the signoff command, must have no open net and be no worse in
+# setup or hold than its input (scripts/eco_gate.py on finish-check).
+define eco_on_finish
+	rm -f $(RESULTS)/$(3)*
+	input=$$(cat $(BUILD)/signoff/finish-last); \
+	test -f $(RESULTS)/$$input.odb || { echo "$(1): no $$input.odb"; exit 1; }; \
+	test -s $(BUILD)/signoff/finish-check/parasitics/slow_1p08V_125C.spef || { echo "$(1): no extraction in finish-check"; exit 1; }; \
+	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-check/parasitics $(5) \
+	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=$(3) \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(2) RUN_LOG_NAME_STEM=$(3)
+	cat $(RESULTS)/$(3).rpt
+	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/$(4) -D stage=$(3) || true
+	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/$(4)/report.json); \
+	test -z "$$nets" || { echo "$(1): open nets: $$nets"; exit 1; }
+	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-check/report.json $(BUILD)/signoff/$(4)/report.json
+endef
+
 # Long nets of the worst setup paths routed again on the finishing rounds'
-# result (flow/eco_paths.tcl, settings in flow/eco_paths.mk), on the signoff
-# command's extraction of that result (finish-check). Not a stage of the
-# flow: on signoff-16 its result read setup -0.193 ns against its input's
+# result (flow/eco_paths.tcl, settings in flow/eco_paths.mk). Not a stage of
+# the flow: on signoff-16 its result read setup -0.193 ns against its input's
 # -0.107 ns, since the nets took Metal4 round the tree column again, and its
 # gate refused it (runs/signoff-16.rst). It leaves 5_route.odb as it is; the
 # result and its check stay in 5_6_paths.odb and build/signoff/paths-check.
 eco-paths: $(STAMPS)/eco_finish.done
-	rm -f $(RESULTS)/5_6_*
-	input=$$(cat $(BUILD)/signoff/finish-last); \
-	test -f $(RESULTS)/$$input.odb || { echo "eco-paths: no $$input.odb"; exit 1; }; \
-	test -s $(BUILD)/signoff/finish-check/parasitics/slow_1p08V_125C.spef || { echo "eco-paths: no extraction in finish-check"; exit 1; }; \
-	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-check/parasitics \
-	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_6_paths \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=5_6_paths
-	cat $(RESULTS)/5_6_paths.rpt
-	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/paths-check -D stage=5_6_paths || true
-	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/paths-check/report.json); \
-	test -z "$$nets" || { echo "eco-paths: open nets: $$nets"; exit 1; }
-	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-check/report.json $(BUILD)/signoff/paths-check/report.json
+	$(call eco_on_finish,eco-paths,eco_paths.tcl,5_6_paths,paths-check,)
 
 # Logic patch on the finishing rounds' result (flow/eco_patch.tcl with the
-# patch VSE_ECO_PATCH, flow/eco_patch.mk), on the signoff command's
-# extraction of that result (finish-check). Its input is the finishing
-# rounds' own result, named in finish-last, so that a rerun starts from the
-# same database. The result is checked (patch-check), must have no open net
-# and be no worse in setup or hold than its input (scripts/eco_gate.py on
-# finish-check), and then takes the place of 5_route.odb. The patch names
-# the cells of one database and stops on any other (runs/signoff-16.rst).
+# patch VSE_ECO_PATCH, flow/eco_patch.mk), checked in patch-check; its result
+# then takes the place of 5_route.odb. The patch names the cells of one
+# database and stops on any other (runs/signoff-17.rst).
 eco-patch: $(STAMPS)/eco_patch.done
 $(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.hash $(STAMPS)/eco_finish.done
-	rm -f $(RESULTS)/5_7_*
-	input=$$(cat $(BUILD)/signoff/finish-last); \
-	test -f $(RESULTS)/$$input.odb || { echo "eco-patch: no $$input.odb"; exit 1; }; \
-	test -s $(BUILD)/signoff/finish-check/parasitics/slow_1p08V_125C.spef || { echo "eco-patch: no extraction in finish-check"; exit 1; }; \
-	VSE_ECO_SPEF_DIR=$(ROOT)/$(BUILD)/signoff/finish-check/parasitics VSE_ECO_PATCH=$(ROOT)/$(VSE_ECO_PATCH) \
-	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=5_7_patch \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_7_patch
-	cat $(RESULTS)/5_7_patch.rpt
-	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/patch-check -D stage=5_7_patch || true
-	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/patch-check/report.json); \
-	test -z "$$nets" || { echo "eco-patch: open nets: $$nets"; exit 1; }
-	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-check/report.json $(BUILD)/signoff/patch-check/report.json
+	$(call eco_on_finish,eco-patch,eco_patch.tcl,5_7_patch,patch-check,VSE_ECO_PATCH=$(ROOT)/$(VSE_ECO_PATCH))
 	cp $(RESULTS)/5_7_patch.odb $(RESULTS)/5_route.odb
 	touch $@
 
