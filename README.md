@@ -33,14 +33,14 @@ and the checks. Rows that name signoff-16 are of stages that the patch did not c
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.042 ns after repair, hold -0.581 ns before the tree (estimate: placement parasitics) | signoff-16 (placement stage) |
-| setup slack after the clock tree | >= 0 ns | +0.102 ns (-1.353 ns before repair; estimate: placement parasitics) | signoff-16 |
-| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns (-0.742 ns before repair) | signoff-16 |
-| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.461 ns, -0.097 ns, 266 slew misses; after repair and the second hold repair -0.147 ns, -0.039 ns, 8 slew misses (estimate: global-route parasitics) | signoff-16 (grt-18's figures, `runs/grt-18.rst`) |
-| global-route overflow | none | 0, 0 and 0 edges after the three routes (signoff-15: 81, 300, 381) | signoff-16 |
-| detailed-routing violations | none | 0, after 14 iterations (58 min) | signoff-16 (route stage) |
-| antenna nets after detailed routing | none | 308 on the routed wires; the ECO and finishing rounds repair them (the final database has none) | signoff-16 |
-| ECO and finishing rounds on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | route's extraction setup -0.678 ns, hold -0.098 ns; ECO: 729 cells added, 77 resized, 890 nets routed again, no clock net touched, then -0.212 ns and -0.066 ns; finishing round 1: 4 drive buffers, 29 cells, hold to +0.050 ns; round 2: 12 resized, setup -0.107 ns; the stage's gate passes (signoff-16); logic patch (`eco_patch`): 4 cells added, `wire18194` removed, 8 nets routed again, setup +0.053 ns, hold +0.050 ns, its gate passes (signoff-17) | signoff-16 and signoff-17 (`runs/signoff-16.rst`, `runs/signoff-17.rst`) |
+| setup slack after placement, slow corner, 5% OCV, ideal clocks | >= -0.43 ns (5% of 8.5 ns) | +0.042 ns after repair, hold -0.581 ns before the tree (estimate: placement parasitics) | signoff-16 at `90b3bc8` (placement stage) |
+| setup slack after the clock tree | >= 0 ns | +0.102 ns (-1.353 ns before repair; estimate: placement parasitics) | signoff-16 at `90b3bc8` |
+| hold slack after the clock tree, fast corner | >= 0 ns | +0.050 ns (-0.742 ns before repair) | signoff-16 at `90b3bc8` |
+| setup, hold and slew at global route | >= 0 ns, Liberty limits | before repair -1.461 ns, -0.097 ns, 266 slew misses; after repair and the second hold repair -0.147 ns, -0.039 ns, 8 slew misses (estimate: global-route parasitics) | signoff-16 at `90b3bc8` (grt-18's figures, `runs/grt-18.rst`) |
+| global-route overflow | none | 0, 0 and 0 edges after the three routes (signoff-15: 81, 300, 381) | signoff-16 at `90b3bc8` |
+| detailed-routing violations | none | 0, after 14 iterations (58 min) | signoff-16 at `90b3bc8` (route stage) |
+| antenna nets after detailed routing | none | 308 on the routed wires; the ECO and finishing rounds repair them (the final database has none) | signoff-16 at `90b3bc8` |
+| ECO and finishing rounds on the routed database | converge, leave the clock alone, no open net, no antenna net, nothing worse | route's extraction setup -0.678 ns, hold -0.098 ns; ECO: 729 cells added, 77 resized, 890 nets routed again, no clock net touched, then -0.212 ns and -0.066 ns; finishing round 1: 4 drive buffers, 29 cells, hold to +0.050 ns; round 2: 12 resized, setup -0.107 ns; the stage's gate passes (signoff-16); logic patch (`eco_patch`): 4 cells added, `wire18194` removed, 8 nets routed again, setup +0.053 ns, hold +0.050 ns, its gate passes (signoff-17) | signoff-16 at `90b3bc8` and signoff-17 at `24472a0` (`runs/signoff-16.rst`, `runs/signoff-17.rst`) |
 | sign-off on the routed database: setup, hold, recovery | >= 0 ns | setup +0.053 ns, hold +0.050 ns; recovery, removal and the typical and fast corners pass, in `func`, `bist` and `shift` (60 of 60 items); signoff-16 before the patch: setup -0.107 ns on three clock-gate enables | signoff-17 at `24472a0` |
 | slew and capacitance | Liberty limits | pass (28 of 28 items; signoff-14's scan-out misses are gone since signoff-16) | signoff-17 at `24472a0` |
 | routing and extraction | no open net, every net extracted | pass (routing 6 of 6, parasitics 3 of 3 items) | signoff-17 at `24472a0` |
@@ -58,19 +58,19 @@ and the checks. Rows that name signoff-16 are of stages that the patch did not c
 | netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-17 at `24472a0` |
 | clock-domain crossings | every crossing with a listed scheme | 12 of 12 items | signoff-17 at `24472a0` |
 | cells | about 31,000 (estimate) | 49,569 after synthesis (`synth_cells`), 39,564 logic cells, 10,264 registers, 71,479 placed; `runs/synthesis-slots.rst` counted 9,925 of the synthesized cells as buffers at `SLOTS` = 24 on an earlier RTL | signoff-17 at `24472a0` |
-| flops behind clock gates | at least 90% | 99.0% | `make check-gating` in signoff-17 |
-| starting utilization, outline | 53%, 3:2 | 53.5% (61.5% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` in signoff-17 |
-| clock insertion delay from the corner pin | at most 3.0 ns | 2.996 ns (signoff-14 on the previous RTL: 3.019 ns) | `make check-clock` on signoff-17's final database with its slow SPEF |
+| flops behind clock gates | at least 90% | 99.0% | `make check-gating` in signoff-17 at `24472a0` |
+| starting utilization, outline | 53%, 3:2 | 53.5% (61.5% placed), core 2,640.0 x 1,753.9 um, 1.51:1 | `make check-utilization` in signoff-17 at `24472a0` |
+| clock insertion delay from the corner pin | at most 3.0 ns | 2.996 ns (signoff-14 on the previous RTL: 3.019 ns) | `make check-clock` on signoff-17's final database with its slow SPEF, at `24472a0` |
 | clock skew | at most 0.6 ns | 0.627 ns (fails; 0.855 ns with OCV; signoff-14: 0.704 ns) | as above |
-| gate enables under 0.2 ns of slack | listed | 6 of 889: two behind `tree0_rdata` from +0.080 ns, four behind the active-list manager from +0.099 ns (signoff-16 before the patch: 11, from -0.107 ns) | `scripts/gating_slack.tcl` on signoff-17's slow SPEF |
-| SRAM enabled without an access | never | 0 over the twelve runs, on the RTL and on the final netlist, counting a read only when the unit takes its data (`runs/sram-check-1.rst`; the check fails with 413,318 on a copy whose score buffers read every cycle, and found 78 tree reads past the item limit before `dec1756`) | `make check-sram` in signoff-17 |
-| idle power, share of full load | at most 15% | 6.9% (2.414 of 34.846 mW of cells at the slow corner; 6.8% at the typical), the clock tree 81.2% of it; macros left out | `make check-power` on signoff-17's final database |
+| gate enables under 0.2 ns of slack | listed | 6 of 889: two behind `tree0_rdata` from +0.080 ns, four behind the active-list manager from +0.099 ns (signoff-16 before the patch: 11, from -0.107 ns) | `scripts/gating_slack.tcl` on signoff-17's slow SPEF, at `24472a0` |
+| SRAM enabled without an access | never | 0 over the twelve runs, on the RTL and on the final netlist, counting a read only when the unit takes its data (`runs/sram-check-1.rst`; the check fails with 413,318 on a copy whose score buffers read every cycle, and found 78 tree reads past the item limit before `dec1756`) | `make check-sram` in signoff-17 at `24472a0` |
+| idle power, share of full load | at most 15% | 6.9% (2.414 of 34.846 mW of cells at the slow corner; 6.8% at the typical), the clock tree 81.2% of it; macros left out | `make check-power` on signoff-17's final database, at `24472a0` |
 | partial-load power, share of full load | at most 35% | 10.3% (3.582 mW at the slow corner, frames every 13,465 ns against full load's mean 12,996 ns; 10.2% at the typical) | as above |
 | static IR drop at full load | at most 1.6% | 0.941% on VDD (11.29 mV, at `u_score0`'s VDD! pin), 0.915% on VSS (10.98 mV), fed at the ten points of each rail (2 of 2 items) | signoff-17 at `24472a0`; `make ir-map` (the same figures on signoff-16 and signoff-17; map `runs/signoff-16-ir.png`) |
-| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` in signoff-17 |
-| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` in signoff-17 |
-| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` in signoff-17 |
-| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | pass at all three corners (slow: worst check `cfg_din` 22.5 ps, worst clock-to-output `cfg_dout` 109.6 ps) | `make check-views` in signoff-17 |
+| memory BIST, all 13 macros | passes on the final netlist | 13 of 13 macros pass by name in gate-level simulation of the final netlist; a stuck data bit in each macro in turn fails it on that macro alone | `make check-bist` in signoff-17 at `24472a0` |
+| scan chains | 8, shifting through | every chain shifts its pattern through in exactly its length | `make check-scan` in signoff-17 at `24472a0` |
+| control outputs after reset, four-state | never unknown | none unknown, RTL and final netlist | `make check-reset` in signoff-17 at `24472a0` |
+| views against flat timing | checks within 30 ps, clock-to-output within 120 ps | pass at all three corners (slow: worst check `cfg_din` 22.5 ps, worst clock-to-output `cfg_dout` 109.6 ps) | `make check-views` in signoff-17 at `24472a0` |
 
 ## RTL freeze
 
