@@ -65,8 +65,9 @@ clear on any node, but it must not be set where it does not hold, because the ex
 would then skip later siblings that pass. The sibling bound ``b`` stops the chain after a
 candidate, whether the candidate passes or not, when ``x + 4b > beam``, so only the read
 already issued behind it is lost. A bound of 0 always holds, a larger one must never be
-set where it does not hold, and the model-table generator fills the largest that holds
-(62 on a node whose later siblings all have look-aheads of 250 or more).
+set where it does not hold, and the model-table generator fills the largest that holds:
+the least look-ahead of the later siblings divided by four and rounded down (62 when that
+least is 250 or 251, 63 when it is 252 to 255).
 
 .. list-table:: Model table entry (32 bits, one a tied triphone)
    :header-rows: 1
