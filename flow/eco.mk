@@ -48,7 +48,7 @@ export VSE_ECO_ANTENNAS = 1
 export VSE_ECO_ANTENNA_ROUNDS = 4
 export VSE_ECO_ANTENNA_MARGIN = 20
 # The driver of a net that repair_design leaves with a slew or capacitance
-# miss on the extraction gets this buffer beside it (flow/eco.tcl,
+# miss on the extraction gets this buffer beside it (flow/eco_lib.tcl,
 # buffer_slew_misses); empty for none
 export VSE_ECO_DRIVE_BUFFER = sg13g2_buf_8
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 0

@@ -24,128 +24,13 @@
 # resized cells are legalized, so only those move; every net with a pin on a
 # new, resized or moved cell loses its wires and is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-set eco_output $::env(VSE_ECO_OUTPUT)
 load_design $::env(VSE_ECO_INPUT) 5_route.sdc
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 
-# Constraints as after the tree (flow/cts.tcl): the committed SDC with the
-# propagated clocks, scan_en free so that shift paths get hold repair
-set ::clock_tree_built 1
-read_sdc $::env(VSE_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
-
-set spef_dir $::env(VSE_ECO_SPEF_DIR)
-foreach {corner file} [list slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef] {
-  if {![file exists $spef_dir/$file]} {
-    utl::error FLW 960 "ECO: no parasitics for corner $corner ($spef_dir/$file)"
-  }
-  log_cmd read_spef -corner $corner $spef_dir/$file
-}
-
-set report [open $::env(RESULTS_DIR)/$eco_output.rpt w]
-proc eco_figures {label} {
-  set line [repair_figures $label]
-  puts $::report $line
-  flush $::report
-  utl::info FLW 961 $line
-}
-proc eco_line {line} {
-  puts $::report $line
-  flush $::report
-  utl::info FLW 962 $line
-}
-eco_figures "before (extracted)"
-report_checks -path_delay max -fields {slew cap} -digits 3 > $::env(REPORTS_DIR)/${eco_output}_before.rpt
-report_checks -path_delay min -fields {slew cap} -digits 3 >> $::env(REPORTS_DIR)/${eco_output}_before.rpt
-
-# What each cell and net is: master, location and orientation; pins
-set block [ord::get_db_block]
-proc cell_states {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc net_states {} {
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] [net_pins $net]
-  }
-  return $nets
-}
-
-# Legalize the cells that are new or resized since $cells, the others locked
-proc legalize_changed {cells} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  log_cmd detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Take the wires off every net that is new, whose pins changed, or with a
-# pin on a cell added, resized or moved since $cells and $nets; returns the
-# counts
-proc unroute_changed {cells nets} {
-  set touched [dict create]
-  set added 0
-  set resized 0
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells $name]} {
-      incr added
-      dict set touched $name 1
-    } elseif {$now ne [dict get $cells $name]} {
-      if {[lindex $now 0] ne [lindex [dict get $cells $name] 0]} { incr resized } else { incr moved }
-      dict set touched $name 1
-    }
-  }
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $touched [[$iterm getInst] getName]]} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr unrouted
-    }
-  }
-  return [list $added $resized $moved $unrouted]
-}
+eco_read_extraction "ECO"
+report_checks -path_delay max -fields {slew cap} -digits 3 > $::env(REPORTS_DIR)/$::env(VSE_ECO_OUTPUT)_before.rpt
+report_checks -path_delay min -fields {slew cap} -digits 3 >> $::env(REPORTS_DIR)/$::env(VSE_ECO_OUTPUT)_before.rpt
 
 set before_cells [cell_states]
 set before_nets [net_states]
@@ -178,31 +63,6 @@ if {[env_var_exists_and_non_empty VSE_ECO_WIRE_LOAD]} {
 # It did not: in eco-6 a held net kept its mux2_1 driver on 873 fF
 # (_51808_/X, signoff-5's 167 slew misses). So a net with a slew or
 # capacitance miss of its own is not held, and takes its buffers.
-proc electrical_miss_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set nets [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [[sta::sta_to_db_net $net] getName] 1
-      }
-      continue
-    }
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-      utl::error FLW 967 "ECO: a slew or capacitance miss on '$name', which is no pin or port"
-    }
-    if {[$bterm getNet] ne "NULL"} {
-      dict set nets [[$bterm getNet] getName] 1
-    }
-  }
-  return $nets
-}
 proc diode_nets {} {
   set missed [electrical_miss_nets]
   set ::diode_nets_missed 0
@@ -230,92 +90,8 @@ proc diode_nets {} {
   return $nets
 }
 
-# The clock network stays as the tree and routing stages built it: no
-# buffer, diode, resize or new route on a clock net or on a cell with a pin
-# on one. eco-5's second round rerouted two double-width trunk nets that it
-# had given diodes and left them in pieces (signoff-4). The clock nets are
-# held with dont-touch, and the registers and clock gates by a dont-use on
-# every sequential master, since a dont-touch on those cells stops the
-# repair at the first data net into one (RSZ-3006 at a gate's enable,
-# ecotest-10). The resizer leaves the tree's buffers and delay cells alone
-# on its own.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets $net
-  }
-}
-set sequential {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isSequential] || [string match *gcp* [$master getName]]} {
-      lappend sequential [$master getName]
-    }
-  }
-}
-proc hold_clock_network {held} {
-  foreach net $::clock_nets {
-    $net setDoNotTouch $held
-  }
-}
-eco_line "ECO: [llength $clock_nets] clock nets held, [llength $sequential] sequential masters barred from resizing"
-
-# The hold is lifted for antenna repair, which cannot connect a diode to a
-# dont-touch net (ODB-0373). A diode that it puts on a clock net whose wire
-# it left is taken out again; one whose wire it took stays, since that net
-# is routed again anyway.
-proc remove_clock_diodes {cells} {
-  set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $cells [$inst getName]]} continue
-    if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm A] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  return $removed
-}
-
-# A slew miss that repair_design leaves on the extraction lies on a routed
-# wire far longer than the placement's Steiner estimate that the repair
-# buffers by: on eco-8's result item_word[7]'s D net ran 2,249 um, over the
-# SRAMs on Metal4 and Metal5 and down a channel between them, for a
-# half-perimeter of 803 um, and its sg13g2_mux2_2 driver gave 1.8 ns into
-# 0.51 pF (signoff-6). Such a net gets a VSE_ECO_DRIVE_BUFFER at its
-# driver, which then carries the routed load; a net of a port, a clock net
-# or a held net gets none. Returns the number of buffers.
-proc buffer_slew_misses {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach name [lsort [dict keys [electrical_miss_nets]]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    if {[llength [$net getBTerms]] > 0} continue
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      }
-    }
-    if {[llength $drivers] != 1} continue
-    lassign [[lindex $drivers 0] getAvgXY] found x y
-    if {!$found} {
-      lassign [[[lindex $drivers 0] getInst] getLocation] x y
-    }
-    incr count
-    log_cmd insert_buffer -buffer_cell $::env(VSE_ECO_DRIVE_BUFFER) -net [get_nets $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_drive_$count -net_name eco_drive_net_$count
-  }
-  return $count
-}
-
 # Pass 1, on the extraction
-hold_clock_network 1
-set_dont_use $sequential
+eco_hold_clock "ECO"
 # The delay cells are buffers to repair_design and the setup repair too:
 # with sg13g2_buf_1 and sg13g2_buf_2 barred, the first pass of eco-9 put
 # sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd3_1 as wire and fanout buffers
@@ -343,7 +119,7 @@ foreach name $held {
 }
 eco_figures "pass 1 after repair_design (extracted)"
 if {$::env(VSE_ECO_DRIVE_BUFFER) ne ""} {
-  eco_line "ECO: [buffer_slew_misses] drive buffers ($::env(VSE_ECO_DRIVE_BUFFER)) on nets that repair_design left with a slew or capacitance miss"
+  eco_line "ECO: [buffer_slew_misses "ECO" eco_drive ""] drive buffers ($::env(VSE_ECO_DRIVE_BUFFER)) on nets that repair_design left with a slew or capacitance miss"
   eco_figures "pass 1 after the drive buffers (extracted; their nets at the wire-load model)"
 }
 log_cmd repair_timing -setup -verbose -setup_margin $::env(VSE_ECO_SETUP_MARGIN) \
@@ -397,7 +173,7 @@ if {$::env(VSE_ECO_SIZING_PASS)} {
 lassign [unroute_changed $before_cells $before_nets] added resized moved unrouted
 eco_line "ECO: $added cells added, $resized resized, $moved moved since the input; $unrouted nets routed again"
 set rerouted_clock {}
-foreach net $clock_nets {
+foreach net $::clock_nets {
   if {[$net getWire] eq "NULL"} {
     lappend rerouted_clock [$net getName]
   }
@@ -409,41 +185,4 @@ foreach net $clock_nets {
 # counted, and the stage's gate judges the result's opens.
 eco_line "ECO: [llength $rerouted_clock] clock nets routed again, such as [lrange $rerouted_clock 0 4]"
 
-# Detailed routing of the changed nets, as the flow routes (detail_route.tcl)
-# A report every five rounds, so that a route that does not converge shows
-# where its violations lie (eco-1 stopped at 575 with no report)
-set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd detailed_route {*}$route_args
-set rounds 0
-while {$rounds < $::env(VSE_ECO_ANTENNA_ROUNDS) && [check_antennas]} {
-  set diode_cells [cell_states]
-  repair_antennas -ratio_margin $::env(VSE_ECO_ANTENNA_MARGIN)
-  eco_line "ECO: antenna round [incr rounds], [remove_clock_diodes $diode_cells] diodes on clock nets taken out"
-  log_cmd detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 963 "ECO: nets left unrouted"
-}
-# design_is_routed passed a clock net that the eco-4 trial left open, so
-# every signal net with two or more pins must also have a wire
-set wireless {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend wireless [$net getName]
-  }
-}
-if {[llength $wireless]} {
-  utl::error FLW 966 "ECO: [llength $wireless] nets with two or more pins have no wire, such as [lrange $wireless 0 4]"
-}
-
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-close $report
-write_db $::env(RESULTS_DIR)/$eco_output.odb
+eco_route_changed "ECO"

@@ -27,9 +27,10 @@ set merged [odb::dbNet_create $block eco_patch_merge]
 set enable [odb::dbNet_create $block eco_patch_enable]
 set south_enable [odb::dbNet_create $block eco_patch_south_enable]
 patch_add eco_patch_75585 sg13g2_nand2_2 1440.0 620.0 [list A $south_a B $south_b Y $merged]
-# head_valid reaches the clone through a buffer beside its flop: loaded
-# directly with the wire round the column, the flop's own paths in the
-# expander missed by up to 0.614 ns (first trial of this patch)
+# head_valid reaches the clone through a buffer of its own, 8 um below
+# _65125_'s B pin, where head_valid's wire already runs: loaded directly
+# with the wire round the column, the flop's own paths in the expander
+# missed by up to 0.614 ns (first trial of this patch)
 set head_valid_south [odb::dbNet_create $block eco_patch_head_valid]
 lassign [[[patch_inst _65125_] findITerm B] getAvgXY] - hx hy
 patch_add eco_patch_head_buffer sg13g2_buf_4 [expr {$hx / double([$block getDbUnitsPerMicron])}] \

@@ -26,63 +26,16 @@
 # exceeds VSE_ECO_PATH_CAP, with that load beyond VSE_ECO_DRIVE_REACH of the
 # driver.
 source $::env(SCRIPTS_DIR)/load.tcl
-set eco_output $::env(VSE_ECO_OUTPUT)
 load_design $::env(VSE_ECO_INPUT) 5_route.sdc
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 
-# Constraints as after the tree, and as the ECO stage takes them
-set ::clock_tree_built 1
-read_sdc $::env(VSE_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
-
-set spef_dir $::env(VSE_ECO_SPEF_DIR)
-foreach {corner file} [list slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef] {
-  if {![file exists $spef_dir/$file]} {
-    utl::error FLW 980 "ECO paths: no parasitics for corner $corner ($spef_dir/$file)"
-  }
-  log_cmd read_spef -corner $corner $spef_dir/$file
-}
-set ::report [open $::env(RESULTS_DIR)/$eco_output.rpt w]
-eco_figures "before (extracted)"
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+eco_read_extraction "ECO paths"
 set before_cells [cell_states]
 set before_nets [net_states]
 remove_fillers
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-if {[env_var_exists_and_non_empty VSE_ECO_DONT_USE]} {
-  set_dont_use $::env(VSE_ECO_DONT_USE)
-}
-set repair_dont_use {}
-if {[env_var_exists_and_non_empty VSE_ECO_REPAIR_DONT_USE]} {
-  set repair_dont_use [get_lib_cells $::env(VSE_ECO_REPAIR_DONT_USE)]
-  set_dont_use $repair_dont_use
-}
-
-# The clock network stays as built: clock nets dont-touch, sequential
-# masters and clock gates barred from resizing
-set ::clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend ::clock_nets $net
-  }
-}
-set sequential {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isSequential] || [string match *gcp* [$master getName]]} {
-      lappend sequential [$master getName]
-    }
-  }
-}
-set_dont_use $sequential
-hold_clock_network 1
+set repair_dont_use [eco_bar_cells]
+eco_hold_clock "ECO paths"
 
 # Data-path steps of the worst path to an endpoint: a list of
 # {kind pin cap delay} with kind out (a driver, its net's cap in pF and its
@@ -186,46 +139,5 @@ check_placement
 lassign [unroute_changed $before_cells $before_nets] added resized moved unrouted
 eco_line "ECO paths: $added cells added, $resized resized, $moved moved; $unrouted nets to route again"
 log_cmd global_route -end_incremental
-set rerouted_clock {}
-foreach net $::clock_nets {
-  if {[$net getWire] eq "NULL"} {
-    lappend rerouted_clock [$net getName]
-  }
-}
-if {[llength $rerouted_clock]} {
-  utl::error FLW 983 "ECO paths: [llength $rerouted_clock] clock nets lost their wires, such as [lrange $rerouted_clock 0 4]"
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd detailed_route {*}$route_args
-set rounds 0
-while {$rounds < $::env(VSE_ECO_ANTENNA_ROUNDS) && [check_antennas]} {
-  set diode_cells [cell_states]
-  repair_antennas -ratio_margin $::env(VSE_ECO_ANTENNA_MARGIN)
-  eco_line "ECO paths: antenna round [incr rounds], [remove_clock_diodes $diode_cells] diodes on clock nets taken out"
-  log_cmd detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 984 "ECO paths: nets left unrouted"
-}
-set wireless {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend wireless [$net getName]
-  }
-}
-if {[llength $wireless]} {
-  utl::error FLW 985 "ECO paths: [llength $wireless] nets with two or more pins have no wire, such as [lrange $wireless 0 4]"
-}
-
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-close $::report
-write_db $::env(RESULTS_DIR)/$eco_output.odb
+eco_check_clock_wires "ECO paths"
+eco_route_changed "ECO paths"

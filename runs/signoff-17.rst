@@ -19,11 +19,12 @@ of it, each through a chain of buffers round the column's east end (``wire9779``
 with ``u_search.u_expander.head_valid``, and ``fanout18193`` and ``wire18194`` carry the
 enable back south to five of the seven gates of ``_76134_``. The patch places a copy of
 each nand south of the column, fed from the south ends of the two chains (``net9779``,
-``net9833``) and from ``head_valid`` through a buffer beside its flop, and moves the
-fifteen loads of ``net18193`` (the five gates and their ten antenna diodes) to a buffer
-after the copies. ``wire18194`` then drives nothing and is removed; the originals keep
-their loads north of the column. The copies compute the same function, since the chains
-between are buffers, so the path to the south gates has no crossing left.
+``net9833``) and from ``head_valid`` through a buffer of its own placed 8 um below
+``_65125_``'s B pin, and moves the fifteen loads of ``net18193`` (the five gates and their
+ten antenna diodes) to a buffer after the copies. ``wire18194`` then drives nothing and is
+removed; the originals keep their loads north of the column. The copies compute the same
+function, since the chains between are buffers, so the path to the south gates has no
+crossing left.
 
 The patch names the cells and nets of this database, and each of its helpers stops on a
 name that it does not find, so it applies to no other database. The stage's result is

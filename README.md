@@ -132,17 +132,12 @@ The frame-time goal (`vse:goals`), mutants and the clock spread stand in `signof
   interface forbids them (review R20).
 - The stage hashes cover each stage's input files, not the Makefile's recipes: a change
   to a recipe does not rerun its stage.
-- `flow/eco_lib.tcl` repeats the procedures of `flow/eco.tcl` (moving them reruns the ECO
-  stage), and the finishing round's drive buffer takes its name from a counter that the
-  ECO's buffers already used; the round now names them `eco_finish_drive_N`, and
-  `insert_buffer` still appends a number of its own (`eco_finish_drive_120435`).
-- The ECO stage's drive buffers (`flow/eco.tcl`) still stand beside the driver; the
-  finishing round's rule for far loads and weak drivers (`flow/eco_lib.tcl`) is not
-  applied there, since moving it reruns the ECO stage.
-- `flow/eco_paths.tcl` and `flow/eco_patch.tcl` repeat the finishing round's setup and
-  routing tail (constraints, held clock, antenna rounds, the checks for unrouted nets,
-  filler); they source `flow/eco_lib.tcl` rather than changing it, which would rerun the
-  finishing rounds.
+- The finishing round's drive buffers take their names from a counter that the ECO's
+  buffers already used; the round names them `eco_finish_drive_N`, and `insert_buffer`
+  still appends a number of its own (`eco_finish_drive_120435`).
+- The ECO stage's drive buffers still stand beside the driver: `flow/eco.tcl` calls the
+  shared `buffer_slew_misses` (`flow/eco_lib.tcl`) without the finishing round's reach
+  for far loads, since that changes the ECO's result, whose cells the patch names.
 - `flow/floorplan.tcl` sizes the taller slot-table fence of `90b3bc8` but does not check
   that it clears `u_tree1`'s halo; signoff-16's global and detailed routes found no
   congestion there.
