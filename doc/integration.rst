@@ -14,7 +14,8 @@ the fourth full pass (eco-8, judged in signoff-6, ``runs/signoff-6.rst``), whose
 is a core of 2640 x 1753.92 µm in a die of 2670.72 x 1784.16 µm, unless a figure names
 another run. The committed views now come from the final database of signoff-17
 (``runs/signoff-17.rst``: signoff-16's layout, ``runs/signoff-16.rst``, with a logic patch
-on one clock-gate enable), the RTL of ``f2be0d3`` on the same outline, pins, power grid
+on one clock-gate enable; signoff-18, ``runs/signoff-18.rst``, built them again
+byte-identical), the RTL of ``f2be0d3`` on the same outline, pins, power grid
 and feed points, with the slot-table fence 80 um short of the tree column and its own
 clock tree, ECO and finishing rounds; its sign-off figures are in the README.
 

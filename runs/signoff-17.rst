@@ -39,8 +39,8 @@ patch with ``head_valid`` wired to the copy      setup -0.614 ns: ``head_valid``
 directly                                         with the wire round the column, missed on its
                                                  own paths in the expander (19 endpoints);
                                                  refused by the gate
-patch with a buffer beside ``head_valid``'s      setup +0.053 ns, hold +0.050 ns, no antenna
-flop (committed)                                 net, no open net; the gate passes
+patch with ``head_valid`` through a buffer of    setup +0.053 ns, hold +0.050 ns, no antenna
+its own (committed)                              net, no open net; the gate passes
 ===============================================  =========================================
 
 The stage's own estimate before routing read +0.056 ns with the new nets unestimated.
