@@ -6,7 +6,7 @@ signoff-18: the ECO stages again, with the ECO scripts' shared procedures
 into procedures of ``flow/eco_lib.tcl``, which ``flow/eco.tcl`` now sources too. That
 file is an input of the ECO stage, so every stage from the ECO on ran again: in a copy
 of signoff-17's build, from signoff-16's routed database (route stage and earlier
-unchanged, hashes equal), 8 threads, 11:36 to 13:52 UTC (``make final``, then
+unchanged, hashes equal), 8 threads, 11:36 to 13:57 UTC (``make final``, then
 ``make signoff``; ``make eco-paths`` beside the views and the signoff command).
 
 Stages
@@ -33,7 +33,7 @@ Sign-off
 --------
 
 ``make signoff`` at ``2888865`` (``signoff run signoff/vse.toml --record -j 8``, then the
-project's checks), 13:13 to 13:52 UTC: **SIGNOFF OPEN**, 28 checks passed; open (listed
+project's checks), 13:13 to 13:57 UTC: **SIGNOFF OPEN**, 28 checks passed; open (listed
 in ``signoff/pending``): ``goals`` (``bench_worst_frame_cycles`` 6,232) and ``mutants``
 (24 of 30). All 127 figures of the report equal signoff-17's but the RTL simulation's
 run time (17.7 s against 20.0 s); ``runs/signoff.csv`` came out unchanged.
