@@ -161,6 +161,18 @@ eco-opens:
 	cp $(RESULTS)/$$stage.odb $(RESULTS)/5_route.odb; \
 	ln -sfn $$check $(BUILD)/signoff/eco-check
 
+# The signoff command's extraction, slack and antenna check of an ECO
+# script's result: $(1) name in messages, $(2) the result's stem, $(3) the
+# check's folder, $(4) the folder of the check that it is gated against. The
+# result must have no open net and be no worse in setup or hold
+# (scripts/eco_gate.py).
+define eco_check
+	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/$(3) -D stage=$(2) || true
+	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/$(3)/report.json); \
+	test -z "$$nets" || { echo "$(1): open nets: $$nets"; exit 1; }
+	python3 scripts/eco_gate.py $(BUILD)/signoff/$(4)/report.json $(BUILD)/signoff/$(3)/report.json
+endef
+
 # Finishing rounds on the ECO stage's result (flow/eco_finish.tcl): drive
 # buffers on the slew misses left and sizing for setup, on the signoff
 # command's extraction of that result, VSE_ECO_FINISH_ROUNDS times
@@ -191,10 +203,7 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.hash $(STAMPS)/eco.done
 	  input=$$output; \
 	done; \
 	echo $$input > $(BUILD)/signoff/finish-last
-	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/finish-check -D stage=$$(cat $(BUILD)/signoff/finish-last) || true
-	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/finish-check/report.json); \
-	test -z "$$nets" || { echo "eco-finish: open nets: $$nets"; exit 1; }
-	python3 scripts/eco_gate.py $(BUILD)/signoff/eco-parasitics-1/report.json $(BUILD)/signoff/finish-check/report.json
+	$(call eco_check,eco-finish,$$(cat $(BUILD)/signoff/finish-last),finish-check,eco-parasitics-1)
 	cp $(RESULTS)/$$(cat $(BUILD)/signoff/finish-last).odb $(RESULTS)/5_route.odb
 	touch $@
 
@@ -214,10 +223,7 @@ define eco_on_finish
 	VSE_ECO_INPUT=$$input.odb VSE_ECO_OUTPUT=$(3) \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(2) RUN_LOG_NAME_STEM=$(3)
 	cat $(RESULTS)/$(3).rpt
-	signoff run signoff/vse.toml --only parasitics,slack,antenna --out $(BUILD)/signoff/$(4) -D stage=$(3) || true
-	nets=$$(python3 scripts/open_nets.py $(BUILD)/signoff/$(4)/report.json); \
-	test -z "$$nets" || { echo "$(1): open nets: $$nets"; exit 1; }
-	python3 scripts/eco_gate.py $(BUILD)/signoff/finish-check/report.json $(BUILD)/signoff/$(4)/report.json
+	$(call eco_check,$(1),$(3),$(4),finish-check)
 endef
 
 # Long nets of the worst setup paths routed again on the finishing rounds'
