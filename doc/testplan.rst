@@ -122,6 +122,19 @@ Runs
        again within 1,000 ``am_clk`` cycles, and the next round's frames must be taken. The
        rounds raise ``word_ready`` on a ``clk`` edge of a new phase against ``am_clk`` each
        time (20 ``clk`` cycles make 17 ``am_clk`` cycles), so all 20 phases are tried.
+       Then 24 rounds bring a frame in the cycle in which the frame ahead of it leaves the
+       core's frame queue. The results of a one-frame utterance are held before their last
+       word, the opening frame of a two-frame utterance waits in the queue, and the second
+       frame stops before its last beat. From a ``clk`` falling edge, the last beat is
+       released after 60 ns and the word after 34 ns plus one ``clk`` period more each
+       round, 12 rounds at each of two phases against ``am_clk``. The last frame thus
+       arrives in the same cycle every round while the walk ends one cycle later each
+       time, so in one round of each twelve the opening frame is taken in the cycle in
+       which the last frame arrives. Before every round the queue's second entry holds a
+       frame without ``am_tuser`` bits (two of them wait behind the two-frame utterance's
+       held results and are dropped when its walk ends), so a last frame written to that
+       entry instead of the head loses its last flag, and the utterance stays open without
+       a result. Each round checks the two-frame utterance's words and status.
      - R1, R4, R5, R14, R17, R30
    * - ``reset_core``
      - ``utterances``
@@ -660,3 +673,12 @@ status check after a reset. A frame-end test that keeps an ``INF`` next restart 
 ``B(t) + beam`` reaches 4,095, as the word-end unit did before it was fixed, fails
 ``limits`` in the first ``saturated_restart`` utterance with word 0 in place of the
 no-hypothesis word. We ran that case on a copy of the RTL from before the fix.
+
+A frame that arrives in the cycle in which the queue's only frame is taken must be written
+to the queue's head. With the head's condition on a count of one read as a count of zero
+(``vse_frame_ctrl.sv``, line 247), it goes to the second entry instead, and the head takes
+that entry's old frame. In a scratch copy of the RTL with that change, ``utterances`` fails
+in round 6 of the rounds that bring a frame as a walk ends, with no result of the
+two-frame utterance, and a monitor in another scratch copy of the unchanged RTL saw the
+opening frame taken in the cycle in which the last frame arrived in rounds 6 and 18 alone
+(``runs/queue-pop-1.rst``).

@@ -31,6 +31,12 @@ module vse_tb;
   localparam int CYCLE_LIMIT = 2500;
   // rounds of two frames dropped at once, one for each phase of clk against am_clk
   localparam int PHASES = 20;
+  // Rounds of a frame's last beat released against the end of a result walk: the beat
+  // at POP_BEAT_NS after a clk falling edge, the last word at POP_WORD_NS plus one clk
+  // period a round, in POP_STEPS steps at each of two phases of clk against am_clk
+  localparam int POP_STEPS = 12;
+  localparam real POP_BEAT_NS = 60.0;
+  localparam real POP_WORD_NS = 34.0;
   localparam int BIST_MIN_CYCLES = 4000;
   localparam int IDLE_LIMIT = 60000;
   localparam int IDLE_RUN_CYCLES = 24000;
@@ -245,6 +251,8 @@ module vse_tb;
   int beats_accepted = 0;
   int am_gap = 0;
   bit am_pause = 1'b0;
+  // the sender waits before the last beat of this frame while it is set
+  int hold_last_of = -1;
   real pace_ns = 0.0;
   real pace_start_ns = 0.0;
   int pace_index = 0;
@@ -751,7 +759,7 @@ module vse_tb;
         job_frame = int'(job.frame);
         job_beat = 0;
         for (int b = 0; b < int'(job.beats); b++) begin
-          while (am_pause) begin
+          while (am_pause || (int'(job.frame) == hold_last_of && b == int'(job.last_at))) begin
             am_tvalid = 1'b0;
             am_wait(1);
           end
@@ -1289,6 +1297,121 @@ module vse_tb;
     bench_ignored += 2 * PHASES;
   endtask
 
+  // A frame that arrives in the cycle in which the frame ahead of it leaves the queue.
+  // Each round holds the result walk of a one-frame utterance before its last word,
+  // sends the opening frame of a two-frame utterance, which waits in the core's frame
+  // queue, and holds the second frame before its last beat. From a clk falling edge of
+  // a fixed phase against am_clk, the last beat is released after POP_BEAT_NS and the
+  // word after POP_WORD_NS plus one clk period more each round. The walk then ends, and
+  // the opening frame is taken, one cycle later each round, while the last frame arrives
+  // in the same cycle every time, so one round of the POP_STEPS takes the opening frame
+  // in the cycle in which the last one arrives. The steps run at two phases, 10 clk
+  // cycles apart. Before every round the queue's second entry holds a frame without
+  // am_tuser bits: two such frames wait behind the two-frame utterance's held results
+  // and are dropped when its walk ends, as in drop_two_frames. A last frame written to
+  // that entry instead of the head would lose its last flag, and the two-frame
+  // utterance would stay open without a result.
+  task automatic push_at_pop();
+    frame_job_t job;
+    int single;
+    int pair;
+    int waited;
+    int step;
+    real word_ns;
+
+    single = -1;
+    pair = -1;
+    for (int u = 0; u < utterances; u++) begin
+      if (single < 0 && utt_first[u] == utt_open[u] && utt_last[u] == utt_open[u] && !has_update(u))
+        single = u;
+      if (pair < 0 && utt_first[u] == utt_open[u] && utt_last[u] == utt_open[u] + 1 && !has_update(u))
+        pair = u;
+    end
+    need(single >= 0, "no one-frame utterance");
+    need(pair >= 0, "no two-frame utterance");
+    note($sformatf("%0d rounds of the last frame of utterance %0d arriving as the walk of utterance %0d ends",
+                   2 * POP_STEPS, pair, single));
+    job = frame_job(utt_open[pair]);
+    job.user_set = 1'b1;
+    job.user = 2'b00;
+
+    for (int round = 0; round < 2 * POP_STEPS; round++) begin
+      phase = $sformatf("round %0d of a frame arriving as the walk ends", round);
+      step = round % POP_STEPS;
+      word_ns = POP_WORD_NS + step * clk_period;
+      hold_utt = single;
+      hold_after = utt_words[single] - 1;
+      expect_from(single);
+      push_frames(utt_first[single], utt_last[single]);
+      wait_held();
+
+      // The opening frame waits in the queue and the last frame stops before its last beat.
+      hold_last_of = utt_last[pair];
+      push_frames(utt_first[pair], utt_last[pair]);
+      waited = 0;
+      while (!(job_frame == utt_last[pair] && job_beat == 255) && waited < 20000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (waited == 20000)
+        abort_run($sformatf("round %0d: frame %0d did not reach its last beat while the results were held", round,
+                            utt_last[pair]));
+      clk_wait(100);
+
+      while (clk_edges % PHASES != (round < POP_STEPS ? 0 : PHASES / 2))
+        clk_wait(1);
+      @(negedge clk);
+      fork
+        begin
+          #(POP_BEAT_NS);
+          hold_last_of = -1;
+        end
+        begin
+          #(word_ns);
+          hold_utt = -1;
+        end
+      join
+
+      waited = 0;
+      while (!utt_done[single] && waited < 20000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (!utt_done[single])
+        abort_run($sformatf("round %0d: the last word of utterance %0d was not taken", round, single));
+
+      // The two-frame utterance's results are held before their first word while two
+      // frames without am_tuser bits arrive, which refills the queue's second entry.
+      hold_utt = pair;
+      hold_after = 0;
+      expect_from(pair);
+      push_job(job);
+      push_job(job);
+      phase = $sformatf("round %0d: waiting for held results of utterance %0d", round, pair);
+      waited = 0;
+      while (!(expect_utt == pair && !word_ready && word_valid) && waited < 20000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (waited == 20000)
+        abort_run($sformatf("round %0d: no result of utterance %0d within 20,000 cycles; its last beat was released %0.1f ns before the last word of utterance %0d",
+                            round, pair, word_ns - POP_BEAT_NS, single));
+      waited = 0;
+      while (jobs_done < jobs_pushed && waited < 20000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (jobs_done < jobs_pushed)
+        abort_run($sformatf("round %0d: the two frames after utterance %0d were not both taken while its results were held",
+                            round, pair));
+      clk_wait(100);
+      hold_utt = -1;
+      wait_utterance(pair);
+      check_utterance_status(pair, MODEL_FIELDS);
+    end
+    bench_ignored += 4 * POP_STEPS;
+  endtask
+
   function automatic int first_long_utterance(input int from, input int frames_needed);
     for (int u = from; u < utterances; u++) begin
       if (utt_last[u] - utt_open[u] + 1 >= frames_needed)
@@ -1433,6 +1556,8 @@ module vse_tb;
       load_tables();
       if (test_name == "utterances")
         drop_two_frames();
+      if (test_name == "utterances")
+        push_at_pop();
       if (test_name == "full_load")
         start_handovers();
 
