@@ -53,10 +53,10 @@ Rows that name signoff-16 are of stages that the patch did not change.
 | LVS | clean | clean (13 of 13 items; the SRAMs are black boxes) | signoff-18 at `2888865` |
 | DRC | clean | the kit's main rules: no error (3 of 3 items); extra rules (latch-up LU.c, LU.c1 among them) and density not checked, as the release does above 10,000 cells | signoff-18 at `2888865` |
 | worst-case frame of 1,024 HMMs | under 2,500 cycles | **missed**: 6,232 cycles on `late_children`, where the 23 root children within the beam follow 233 that fail and 23 slots restart every frame; `full_load` 1,995, `chain_frame` (1,008 items, every parent with two failing leaves) 2,427, `root_children` (ordered flag clear) 907, `worst_frame` 907. The expander reads one candidate a cycle, and the ordered flag and the sibling bound end a chain only once no later sibling passes, so no bound holds for every tree (specification, Frame timing; `signoff/pending`) | frame-time-1 at `7ffa139` (`runs/frame-time-1.rst`); 6,232 again in signoff-17 and signoff-18 (`bench_worst_frame_cycles`) |
-| bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32 | signoff-18 at `2888865` |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros) | signoff-18 at `2888865` |
-| line and branch coverage | 90% | pass (3 of 3 items; 98.8% of lines and 98.3% of branches) | signoff-18 at `2888865` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | signoff-18 at `2888865`; mut-2 at `e90fd3f` and mut-3 on the RTL of `f2be0d3`, the same six survivors (open, `signoff/pending`) |
+| bench runs on the RTL | all pass | 17 of 17 items, with the directed tests of R29 to R32; again 17 of 17 with the rounds of `utterances` that bring a frame as the queue's only frame is taken | signoff-18 at `2888865`; queue-pop-1 at `f498098` (`runs/queue-pop-1.rst`) |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items, BIST among them (13 macros), on the bench of `2888865`; the rounds added at `f498098` have not run on the netlists | signoff-18 at `2888865` |
+| line and branch coverage | 90% | pass (3 of 3 items; 98.8% of lines and 98.3% of branches) | signoff-18 at `2888865`; the same in queue-pop-1 at `f498098` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, bar 85%); the control draw passes (19 of 20) | signoff-18 at `2888865`; mut-2 at `e90fd3f`, mut-3 on the RTL of `f2be0d3` and queue-pop-1 at `f498098`, the same six survivors (open, `signoff/pending`) |
 | equivalence with the synthesized netlist | proved | proved on the final netlist (6 of 6 items; with `scan_en` = 0) | signoff-18 at `2888865` |
 | netlist against the RTL | proved | proved on the final netlist with `scan_en` and `test_mode` held at 0 (6 of 6 items); with `test_mode` free the synthesized leaf gates' test enable differs from the RTL by design | signoff-18 at `2888865`; `runs/cts-5.rst` |
 | netlist structure | no latch, loop or unlisted constant | 7 of 7 items | signoff-18 at `2888865` |
@@ -119,6 +119,12 @@ The frame-time goal (`vse:goals`), mutants and the clock spread stand in `signof
   with both tree banks' pins on one side of the column (design review R35), not run.
 - **Mutants**: 24 of 30 against 26; `signoff/pending` lists the six survivors, the
   directed test that each got and why no input exposes them.
+- The rounds of `utterances` that bring a frame in the cycle in which the queue's only
+  frame is taken are placed by the RTL's latencies from the last word to the pop and from
+  the last beat to the frame's arrival. A change of either by more than six cycles moves
+  the one hitting round in each twelve out of the steps, and the run still passes, since
+  the bench cannot see the queue at the ports (`runs/queue-pop-1.rst`). The gate-level
+  runs have not played these rounds.
 - **Liberty revision**: the flow and the signoff command time with the flow platform's
   standard-cell Liberty (revision 0.1.3); the kit carries a later revision (0.1.4) whose
   delays are worse on this database by up to about 0.1 ns at the gate enables
