@@ -1238,6 +1238,19 @@ module vse_tb;
     wait_sent();
   endtask
 
+  // Waits until every queued frame has been sent, while the results of utterance are held.
+  task automatic wait_frames_taken(input int round, input int utterance);
+    int waited;
+    waited = 0;
+    while (jobs_done < jobs_pushed && waited < 20000) begin
+      clk_wait(1);
+      waited++;
+    end
+    if (jobs_done < jobs_pushed)
+      abort_run($sformatf("round %0d: the two frames after utterance %0d were not both taken while its results were held",
+                          round, utterance));
+  endtask
+
   // Two frames outside an utterance wait behind the held results of a short one. When
   // the walk ends both are dropped on consecutive cycles, and both halves must come
   // back. Each round raises word_ready on a clk edge of another phase against am_clk,
@@ -1268,14 +1281,7 @@ module vse_tb;
       push_job(job);
       push_job(job);
       wait_held();
-      waited = 0;
-      while (jobs_done < jobs_pushed && waited < 20000) begin
-        clk_wait(1);
-        waited++;
-      end
-      if (jobs_done < jobs_pushed)
-        abort_run($sformatf("round %0d: the two frames after the utterance were not both taken while its results were held",
-                            round));
+      wait_frames_taken(round, target);
       clk_wait(100);
       if (am_tready)
         fail("am_tready high with two frames waiting behind held results");
@@ -1353,7 +1359,7 @@ module vse_tb;
         clk_wait(1);
         waited++;
       end
-      if (waited == 20000)
+      if (!(job_frame == utt_last[pair] && job_beat == 255))
         abort_run($sformatf("round %0d: frame %0d did not reach its last beat while the results were held", round,
                             utt_last[pair]));
       clk_wait(100);
@@ -1393,17 +1399,10 @@ module vse_tb;
         clk_wait(1);
         waited++;
       end
-      if (waited == 20000)
+      if (!(expect_utt == pair && !word_ready && word_valid))
         abort_run($sformatf("round %0d: no result of utterance %0d within 20,000 cycles; its last beat was released %0.1f ns before the last word of utterance %0d",
                             round, pair, word_ns - POP_BEAT_NS, single));
-      waited = 0;
-      while (jobs_done < jobs_pushed && waited < 20000) begin
-        clk_wait(1);
-        waited++;
-      end
-      if (jobs_done < jobs_pushed)
-        abort_run($sformatf("round %0d: the two frames after utterance %0d were not both taken while its results were held",
-                            round, pair));
+      wait_frames_taken(round, pair);
       clk_wait(100);
       hold_utt = -1;
       wait_utterance(pair);
@@ -1554,10 +1553,10 @@ module vse_tb;
     if (test_name inside {"full_load", "partial_load", "utterances", "limits", "long"}) begin
       write_config(case_config);
       load_tables();
-      if (test_name == "utterances")
+      if (test_name == "utterances") begin
         drop_two_frames();
-      if (test_name == "utterances")
         push_at_pop();
+      end
       if (test_name == "full_load")
         start_handovers();
 
