@@ -44,6 +44,11 @@ signoff command's options (``--binary --timing``, ``-O1``), ``+period_ns=8.5``.
    cycles after the pop, into an empty queue; in rounds 7 to 11 and 19 to 23 it arrives
    before the pop, into the second entry. No other run has a push and a pop in one cycle.
 
+At ``b06d08e`` the bench's bounded wait for the frames behind held results became one
+task shared by both round sets. Run 2 gives the same two lines on it, and
+``signoff run signoff/vse.toml --only lock,design,bench -j 8`` passes 17 of 17 (the
+``utterances`` run took 2.4 s of wall time there, with the other runs beside it).
+
 Not run
 -------
 

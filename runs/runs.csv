@@ -143,3 +143,4 @@ eco-patch-1,2026-12-25,uncommitted,5_7 logic patch trial on signoff-16's finishi
 signoff-17-patch,2026-12-25,24472a0,5_7 eco_patch stage (flow/eco_patch_16.tcl: 4 cells added; wire18194 removed; 8 nets routed again); patch-check slack 60 of 60 and antenna pass; gate PASS,0.053414,0,0.050177,,0,,,
 signoff-17,2026-12-25,24472a0,6_final signoff run --record -j 8 (SIGNOFF OPEN: 28 passed; open goals (6232 cycles) and mutants (24 of 30); slack 60 of 60; rebuilt 4 of 4); check-clock 2.996 ns / 0.627 ns (spread fails); check-power and check-views PASS,0.053414,0,0.050177,,0,1277603,64.5,71479
 signoff-18,2026-12-25,2888865,6_final make signoff after the ECO scripts moved to shared procedures (eco; eco_finish; eco_patch; final rerun; 6_final.v and .def byte-identical to signoff-17); SIGNOFF OPEN: 28 passed; open goals (6232 cycles) and mutants (24 of 30); check-clock 2.996 ns / 0.627 ns (spread fails); other project checks PASS,0.053414,0,0.050177,,0,1277603,64.5,71479
+queue-pop-1,2026-12-26,f498098,RTL bench: signoff --only lock;design;bench;mutants;coverage (bench 17 of 17; mutants 24 of 30; coverage 98.8% / 98.3%); utterances fails in round 6 on a scratch copy with line 247's count of one read as zero; again at b06d08e,,,,,,,,
